@@ -100,7 +100,7 @@ Reset             Effect
 ================  ==================================================================================================
 ``rst_n``         Sample domain to its reset state: pass-through pipeline empty (``out_valid`` low), profile bus idle
                   (``profile_valid`` low), any flush abandoned, all status bits, counters, written flags and the armed
-                  apply cleared, every slot disabled, gate windows and blanking off, schedule reset (section 6.4). Staged
+                  apply cleared, every slot disabled, gate windows and blanking off, schedule reset (section 5.4). Staged
                   registers and active datapath values (phase, frequency, derivative, dispersion, gate bounds, scale,
                   coefficients) are not reset. After release both banks of every lane are cleared (section 5.1).
                   An access of the register port that is open is not acknowledged until the domain is out of reset.
@@ -117,7 +117,7 @@ No port accepts a transfer while the logic behind it is in reset: samples are ig
 Every sample leaves the block on the ``out_`` ports exactly four cycles after it entered: the values present at the
 ``in_`` ports at rising edge *k* appear at the ``out_`` ports during the cycle after rising edge *k* + 3, with
 ``out_valid`` high. ``out_valid`` is low in every other cycle. While ``out_valid`` is low, ``out_data``, ``out_channel``,
-``out_spectrum``, ``out_boundary`` and ``out_cal`` hold the values of the last sample that left; they are unknown after a
+``out_spectrum``, ``out_boundary`` and ``out_cal`` hold the values of the last sample that left, and are unknown after a
 reset until the first sample leaves.
 
 5 Folding
@@ -127,7 +127,7 @@ reset until the first sample leaves.
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each lane has two banks of 512 words, addressed as {slot, bin}. After the sample domain leaves reset, the block writes zero
-to every word of both banks of every lane. This clear takes 512 cycles, during which ``STATUS.CLEARING`` is set. Boundaries
+to every word of both banks of every lane. This clear takes about 520 cycles (at most 600; the exact count is free), during which ``STATUS.CLEARING`` is set. Boundaries
 during the clear are refused without an overrun.
 
 The first boundary accepted after the clear starts folding into bank 0. Nothing is flushed then. Every later accepted
@@ -135,9 +135,9 @@ boundary switches every lane to the other bank and starts a flush of the bank ju
 accepted boundary are passed through but not folded.
 
 A boundary is accepted when the clear has finished and no flush is pending. A flush is pending from the boundary that
-starts it until its last word has been read and cleared. A boundary that arrives while a flush is pending is refused: the
-sub-integration goes on in the same bank, the boundary applies nothing, and ``STATUS.OVERRUN`` is set and
-``OVERRUN_COUNT`` incremented.
+starts it until its last word has been read and cleared. A boundary that arrives while a flush is pending is refused. The
+sub-integration then goes on in the same bank, the boundary applies nothing, ``STATUS.OVERRUN`` is set and
+``OVERRUN_COUNT`` is incremented.
 
 5.2 Detector
 ~~~~~~~~~~~~
@@ -198,7 +198,7 @@ zero after it is read, so the bank starts the next sub-integration empty.
 
 A beat is transferred at a rising edge of ``clk`` with both ``profile_valid`` and ``profile_ready`` high. Once
 ``profile_valid`` is high it stays high, with ``profile_data`` and ``profile_last`` unchanged, until the beat is
-transferred. ``profile_ready`` may take any value in any cycle. With ``profile_ready`` held high, a flush sends one beat in
+transferred, or until ``rst_n`` withdraws it. ``profile_ready`` may take any value in any cycle. With ``profile_ready`` held high, a flush sends one beat in
 every cycle, 1,536 cycles from its first beat to its last, both included. Back-pressure delays the flush, and with it the
 next accepted boundary.
 
@@ -231,34 +231,35 @@ boundary *T* arrives, the armed apply ends:
 - if the boundary is accepted, every flagged field is copied from its staged to its active copy, and its flag is cleared
 - if it is refused, nothing is copied, the flags stay set, and ``STATUS.APPLY_MISSED`` is set
 
-The copy takes effect for the boundary sample itself in every lane and in the coefficient table at once: the boundary
+The copy takes effect for the boundary sample itself, in every lane and in the coefficient table at once. The boundary
 sample and all later samples use the new values, and no earlier sample does. A copied phase, frequency or derivative is the
 value for the boundary's own spectrum, and replaces that marker's advance (section 5.3) for that field. Fields that were
 not flagged keep running without a jump.
 
 A commit whose *T* has already passed, that is (*T* - ``BOUNDARY_COUNT``) modulo 2\ :sup:`16` >= 2\ :sup:`15`, arms
-nothing and sets ``STATUS.APPLY_MISSED``. A commit while an apply is armed replaces the target. ``STATUS.APPLY_ARMED`` is
+nothing and sets ``STATUS.APPLY_MISSED``. A commit ends any apply that is armed. ``TARGET`` takes the written *T*, and the new commit arms or misses as above. ``STATUS.APPLY_ARMED`` is
 high from the commit until the apply ends. The host waits for it to fall before it stages the next set.
 
 6.2 Global registers
 ~~~~~~~~~~~~~~~~~~~~
 
-Addresses are byte addresses of 32-bit registers; ``cfg_address[1:0]`` is ignored. Unused bits read as 0. An address that
-is not listed reads as 0 and ignores writes; the access is acknowledged as usual. The global registers are listed below.
+Addresses are byte addresses of 32-bit registers, and ``cfg_address[1:0]`` is ignored. Unused bits read as 0. An address
+that is not listed reads as 0 and ignores writes, and the access is acknowledged as usual. The global registers are listed
+below.
 
-=======  ==================  ====  =========  ==============================================================
-Address  Register            Type  Reset      Fields
-=======  ==================  ====  =========  ==============================================================
-0x0000   ``ID``              RO    0x464F0006 [31:8] 0x464F00, [7:0] ``LANES``
-0x0004   ``STATUS``          RO    0          [0] ``APPLY_ARMED``, [1] ``APPLY_MISSED`` (W1C), [2] ``OVERRUN``
-                             W1C              (W1C), [3] ``CLEARING``, [4] ``FLUSHING`` (a flush is pending),
-                                              [5] ``FOLDING`` (folding has started)
-0x0008   ``COMMIT``          WO    --         [15:0] target boundary *T*; reads as 0
-0x000C   ``TARGET``          RO    0          [15:0] target of the armed or last apply
-0x0010   ``BOUNDARY_COUNT``  RO    0          [15:0] number of the next boundary
-0x0014   ``OVERRUN_COUNT``   RO    0          [15:0] refused boundaries (overruns), modulo 2\ :sup:`16`
-0x0100   ``COEFFICIENT[c]``  RW    --         at 0x0100 + 4 *c*, *c* = 0 to 63; [15:0] staged coefficient
-=======  ==================  ====  =========  ==============================================================
+=======  ==================  ====  ==========  ==============================================================
+Address  Register            Type  Reset       Fields
+=======  ==================  ====  ==========  ==============================================================
+0x0000   ``ID``              RO    0x464F0006  [31:8] 0x464F00, [7:0] ``LANES``
+0x0004   ``STATUS``          RO    0           [0] ``APPLY_ARMED``, [1] ``APPLY_MISSED`` (W1C), [2] ``OVERRUN``
+                             W1C               (W1C), [3] ``CLEARING``, [4] ``FLUSHING`` (a flush is pending),
+                                               [5] ``FOLDING`` (folding has started)
+0x0008   ``COMMIT``          WO    --          [15:0] target boundary *T*, reads as 0
+0x000C   ``TARGET``          RO    0           [15:0] target of the armed or last apply
+0x0010   ``BOUNDARY_COUNT``  RO    0           [15:0] number of the next boundary
+0x0014   ``OVERRUN_COUNT``   RO    0           [15:0] refused boundaries (overruns), modulo 2\ :sup:`16`
+0x0100   ``COEFFICIENT[c]``  RW    --          at 0x0100 + 4 *c*, *c* = 0 to 63, [15:0] staged coefficient
+=======  ==================  ====  ==========  ==============================================================
 
 Writing 1 to ``STATUS[1]`` or ``STATUS[2]`` clears that bit. The other ``STATUS`` bits ignore writes.
 
@@ -310,36 +311,47 @@ Internally the request crosses to the ``clk`` domain as a level through a two-fl
 the same way. The ``cfg_clk`` side lowers its internal request as soon as it sees the internal acknowledge, and raises
 ``cfg_ack`` in the same cycle, so the sample domain never sees one host request twice. It starts a new access only while
 the returned acknowledge is low. The ``clk`` side performs an access once per rising edge of its synchronized request, and
-returns the acknowledge only if the request is still high when the access is done. An access takes about 10 cycles of
-``cfg_clk`` from ``cfg_req`` to ``cfg_ack``; the exact number is free.
+returns the acknowledge only if the synchronized request stayed high for the whole access. An access whose request falls before it is done is finished without an acknowledge. An access takes about 10 cycles of
+``cfg_clk`` from ``cfg_req`` to ``cfg_ack``. The exact number is free.
 
 7.2 Outcomes where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The cases below are where two requests can meet on one register or resource. Each gives the outcome.
 
-=================================================  ============================================================================
-Case                                               Outcome
-=================================================  ============================================================================
-``COMMIT`` written in the cycle that boundary      The boundary comes first: it is counted, and the commit's *T* is compared
-*T* is taken                                       with the new count, so *T* has passed and ``APPLY_MISSED`` is set
-``COMMIT`` written while an apply is armed         The target is replaced
-Staging write while an apply is armed              Allowed. The write sets its flag, and is copied at the target boundary if
-                                                   it was done before that boundary was taken
-Staging write while an apply is travelling         Held in the sample domain until the boundary sample has passed the last
-along the lanes                                    lane, then done; its flag is set for a later apply. ``cfg_ack`` is late
-                                                   by those cycles
-Boundary during the post-reset clear               Refused without overrun; an apply that targets it is missed
-Boundary during a flush                            Refused: overrun (section 5.1)
-Apply that targets a refused boundary              Missed: nothing copied, flags kept, ``APPLY_MISSED`` set
-Read of a running phase, frequency or derivative   Returns the staged value. The active state cannot be read
-Write of ``STATUS`` in the cycle that sets a bit   The set wins
-Access during ``rst_n``                            Not answered until the sample domain is out of reset; then done on the
-                                                   reset state
-Access during ``cfg_rst_n``                        Abandoned; its write is done once or not at all; ``cfg_ack`` stays low
-``rst_n`` while ``cfg_ack`` is high and            The sample domain never repeats the access: the request that it had
-``cfg_req`` has not yet fallen                     seen was already lowered
-=================================================  ============================================================================
++--------------------------------------------------+----------------------------------------------------------------------------+
+| Case                                             | Outcome                                                                    |
++==================================================+============================================================================+
+| ``COMMIT`` done in the cycle in which boundary   | The boundary comes first. It is counted, and the commit's *T* is compared  |
+| *T* reaches the first feed stage                 | with the new count, so *T* has passed and ``APPLY_MISSED`` is set          |
++--------------------------------------------------+----------------------------------------------------------------------------+
+| ``COMMIT`` written while an apply is armed       | The armed apply ends unapplied, and the new commit arms or misses          |
++--------------------------------------------------+----------------------------------------------------------------------------+
+| Staging write while an apply is armed            | Allowed. The write sets its flag, and is copied at the target boundary if  |
+|                                                  | it was done before that boundary was taken                                 |
++--------------------------------------------------+----------------------------------------------------------------------------+
+| Staging write while an apply is travelling along | Held in the sample domain until the boundary sample has passed the last    |
+| the lanes                                        | lane, then done. Its flag is set for a later apply, and ``cfg_ack`` is     |
+|                                                  | late by those cycles                                                       |
++--------------------------------------------------+----------------------------------------------------------------------------+
+| Boundary during the post-reset clear             | Refused without overrun, and an apply that targets it is missed            |
++--------------------------------------------------+----------------------------------------------------------------------------+
+| Boundary during a flush                          | Refused with an overrun (section 5.1)                                      |
++--------------------------------------------------+----------------------------------------------------------------------------+
+| Apply that targets a refused boundary            | Missed. Nothing is copied, the flags are kept and ``APPLY_MISSED`` is set  |
++--------------------------------------------------+----------------------------------------------------------------------------+
+| Read of a running phase, frequency or derivative | Returns the staged value. The active state cannot be read                  |
++--------------------------------------------------+----------------------------------------------------------------------------+
+| Write of ``STATUS`` in the cycle that sets a bit | The set wins                                                               |
++--------------------------------------------------+----------------------------------------------------------------------------+
+| Access during ``rst_n``                          | Not answered until the sample domain is out of reset, then done on the     |
+|                                                  | reset state                                                                |
++--------------------------------------------------+----------------------------------------------------------------------------+
+| Access during ``cfg_rst_n``                      | Abandoned. Its write is done once or not at all, and ``cfg_ack`` stays low |
++--------------------------------------------------+----------------------------------------------------------------------------+
+| ``rst_n`` while ``cfg_ack`` is high and          | The sample domain never repeats the access, because the request that it    |
+| ``cfg_req`` has not yet fallen                   | had seen was already lowered                                               |
++--------------------------------------------------+----------------------------------------------------------------------------+
 
 8 Test ports
 ------------

@@ -1,0 +1,110 @@
+Fold engine: design review
+==========================
+
+1 Review of the plan
+--------------------
+
+The plan of the fold engine was reviewed before design work, against its requirements alone. The review worked concrete
+cases through the plan step by step: area and pin counts against the floorplan, timing budgets across boundaries and
+corners, the clock and power plans, and the hazards of the design itself. It recomputed the budgets and kept only faults
+that a failing case shows. The plan was then changed where a fix is listed, and no requirement was eased.
+
+Severity is high where the block would give wrong results or fail its layout in normal use, and medium where the fault
+shows only in a special case or at sign-off. Sections named in the tables are those of Fold engine: plan and Fold engine:
+interface. The cases of the review are listed below.
+
+====  ==========================================  ========  ====================================  ============================
+Case  Failing case                                Severity  Fix, or reason for none               Covered by
+====  ==========================================  ========  ====================================  ============================
+R1    A flush beat read word *w* on port 1 and    High      The zero write follows one cycle      An assertion in the SRAM
+      wrote zero to *w* on port 0 at the same               after its read, from the registered   wrapper, in every run, and
+      rising edge. The macro leaves that read               read address (plan 3.4)               the workload run's
+      and write undefined, so all 1,536 beats                                                     word-by-word profile check
+      would be undefined in silicon while the
+      simulation model still passes
+R2    Slot 0 has folded for a million spectra     High      A written flag for each staged        Apply run that commits one
+      when the host stages slot 1 alone and                 field, and the apply copies flagged   slot of one lane while the
+      commits. The apply copied every staged                fields only (interface 6.1)           others fold, checked against
+      value, so slot 0 jumped back to its old                                                     the model
+      staged phase, 18 bins off, in every lane
+R3    ``cfg_rst_n`` pulses for two cycles during  High      The ``clk`` side acknowledges an      Reset runs: each reset alone
+      a read of lane 5, and the host writes                 access only if its request is still   at its minimum length in
+      ``COMMIT`` in the first cycle after                   high when it is done, and the         every cycle of a transfer,
+      release. The ``clk`` side still sees the              ``cfg_clk`` side starts an access     both together, from a random
+      request high, finishes the old read and               only while the returned acknowledge   start, and an access in the
+      acknowledges it, so the commit is                     is low. Each reset lasts at least 4   first cycle after each reset
+      acknowledged and never done. A short                  cycles of ``cfg_clk`` and 16 of
+      ``rst_n`` in that phase returns stale read            ``clk``, and the longest access ends
+      data                                                  before a new request can arrive
+                                                            (interface 3.2 and 7.1, plan 3.5 and
+                                                            4.2)
+R4    80,000 cells at about 11 um² give 0.88      High      The width comes from the SRAM rows    The floorplan check in CI,
+      mm², a 7.81 mm² core and a width of 4.42              and the height from 55% utilization,  and the trial synthesis's
+      mm at 2.5:1. Six SRAMs with their gaps,               so the ratio lies between 2.5:1 and   cell area in the run table
+      SRAM 0's west side pins and the east                  2.7:1 (plan 5.1)
+      corridor need 4.48 to 4.55 mm
+R5    S1 took the 202 input pins straight and S4  Medium    One buffer per port at its pin with   Sign-off's electrical check
+      drove the outputs directly, but sign-off              the register beside it, about 0.3 ns  and the early check in CI
+      requires a buffer at every switching port,            taken from each port budget (plan
+      so about 470 ports fail                               5.4 and 7)
+R6    With the frequency in steps of 2⁻⁴⁸ turns   Medium    Frequency and derivative carry 72     A test of the reference
+      per spectrum (581.8 ns), the derivative's             fractional bits, a step of 6.2e-10    model, and the derivative
+      step is 1.05e-2 Hz/s. A 300 Hz binary                 Hz/s, and the top 48 bits of the      run against the model
+      pulsar at 20 m/s² (about 2e-5 Hz/s) rounds            frequency add into the phase
+      to zero and smears 4.6 bins over 60 s                 (interface 5.3)
+R7    The boundary sample that carries the apply  Medium    The lookup for the marked sample      Apply run with a changed
+      was looked up in the active table in the              reads the staged coefficient (plan    coefficient, the boundary
+      cycle in which the table switches, so it              2.1)                                  sample's bin checked against
+      folded with the new phase and dispersion                                                    the model
+      term but the old channel coefficient
+R8    The host commits, ``profile_ready`` stays   Medium    An armed-apply status bit that the    Apply runs with an overrun
+      low so every boundary is refused, and the             host waits on, and a stated outcome   while an apply is armed, and
+      apply stays armed. The host starts the                for a commit that meets a boundary.   a commit in the cycle of its
+      next set by writing one word of a 48-bit              Numbered target boundaries (C2)       boundary
+      phase. When the flush ends, the next                  later closed the case (interface 6.1
+      boundary applies half-written values                  and 7.2)
+R9    At ``LANES`` = 5 a loop over ``LANES``/2    Medium    ceil(``LANES``/2) pairs, and a pair   Every run at the count that
+      pairs never flushes lane 4, and the upper             with one lane sends zero in bits      the trial synthesis sets, if
+      half of its beats is undefined. The rule              63:32 (interface 5.7). The            odd. At six lanes, the
+      of the nearest 80,000 cells can also drop             lane-count rule stays, because the    workload's flush figure of
+      a lane that sign-off could hold                       requirements set it                   1,536 cycles
+R10   Sign-off feeds every met5 strap as a block  Medium    The IR run feeds the met5 straps      Sign-off's IR check with its
+      pin, so the block's IR run shows under 1%             only at their west and east ends,     power sources at the strap
+      and hides the drop along met5, which the              where the top joins them. The straps  ends, and the share in the
+      top shares. A 1.6 um strap 4.42 mm long is            are 3.2 um wide at 27.2 um a net      integration notes
+      about 79 ohm, and the SRAMs alone put 1.5             (plan 6)
+      mA on each of about 35 straps, 15 mV
+      (0.8%) before any logic current
+====  ==========================================  ========  ====================================  ============================
+
+2 Later cases
+-------------
+
+Three more cases were found by reading the plan against the register map before the RTL was written. Each changed the
+interface, and each was handled like the cases above. They are listed below.
+
+====  ==========================================  ========  ====================================  ============================
+Case  Failing case                                Severity  Fix, or reason for none               Covered by
+====  ==========================================  ========  ====================================  ============================
+C1    Slot 0 runs, and the host writes only its   High      Separate written flags for phase,     A directed check that writes
+      ``GATE`` register to move a window, then              frequency, derivative and set-up      only ``GATE`` while a slot
+      commits. A slot had one written flag, so              (interface 6.1)                       runs and sees its phase go
+      the apply also copied its staged phase and                                                  on without a jump
+      frequency, and the slot rewound to the
+      values it was first loaded with
+C2    The host computes slot 1's phase for the    High      Boundaries are numbered, ``COMMIT``   Directed checks of a refused
+      next boundary and commits. That boundary              names its target *T*, and a refused   target and of a passed
+      is refused for an overrun, or passes                  or passed target copies nothing and   target
+      before the commit is done, and the apply              sets ``APPLY_MISSED`` (interface
+      lands at a later boundary with a phase                6.1)
+      that is off by the spectra in between
+C3    The host writes ``COMMIT`` and sees         Medium    The ``cfg_clk`` side lowers its       A directed check that resets
+      ``cfg_ack``, and ``rst_n`` pulses before              internal request when it sees the     the sample domain in that
+      it lowers ``cfg_req``. The sample domain              acknowledge, and holds ``cfg_ack``    phase of the handshake
+      leaves reset with its synchronizer at 0,              until ``cfg_req`` falls (interface
+      takes the request that is still high for a            7.1)
+      new one, and commits again on the reset
+      state, arming an apply that the host did
+      not ask for
+====  ==========================================  ========  ====================================  ============================
+

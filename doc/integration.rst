@@ -1,0 +1,179 @@
+Fold engine: integration notes
+==============================
+
+1 The block
+-----------
+
+The fold engine is delivered as one hard block, ``fold_engine``, and the chip uses four copies in a chain behind its
+channelizer. Each copy takes the sample bus on its west edge and passes it unchanged out of its east edge four cycles
+later, so the copies are best placed west to east in the order of the chain. The block runs on two asynchronous clocks,
+``clk`` at 110 MHz and ``cfg_clk`` at 25 MHz. Its behaviour at the ports is specified in Fold engine: interface, and its
+structure, floorplan and timing in Fold engine: plan.
+
+The core is 4,498.6 um wide, and the die adds 10 um on every side. The height follows from the synthesized cell area and
+is to be filled from the trial synthesis run (about 1.76 mm for the die at the estimate of 0.88 mm\ :sup:`2` of cells).
+Inside the block signals use met1 to met4, and the LEF obstructs met1 to met4 over the whole block. Met5 holds the block's
+supply straps, which are also its supply pins.
+
+2 Ports and edges
+-----------------
+
+The ports are placed by group as below. Pins on the west and east edges are on met3, and those on the north and south edges
+on met2. Each port has one buffer next to its pin, and its register sits beside that buffer.
+
+=============  ==============================================================  ====  ==================================
+Group          Ports                                                           Pins  Edge
+=============  ==============================================================  ====  ==================================
+Sample input   ``clk``, ``rst_n``, ``in_valid``, ``in_data[191:0]``,           204   West, across the middle
+               ``in_channel[5:0]``, ``in_spectrum``, ``in_boundary``,
+               ``in_cal``
+Pass-through   ``out_`` and the same names                                     202   East, above the profile pins
+Profile        ``profile_valid``, ``profile_ready``, ``profile_data[63:0]``,   67    Revision A: east, lower middle.
+               ``profile_last``                                                      Revision B: south, eastern third
+Register port  ``cfg_clk``, ``cfg_rst_n``, ``cfg_req``, ``cfg_write``,         85    North, west end
+               ``cfg_address[15:0]``, ``cfg_write_data[31:0]``, ``cfg_ack``,
+               ``cfg_read_data[31:0]``
+Test           ``scan_en``, ``test_mode``, ``scan_in[15:0]``,                  34    North, beside the register port
+               ``scan_out[15:0]``
+=============  ==============================================================  ====  ==================================
+
+The revision B profile pins lie in the eastern third of the south edge, near the last gap of the south SRAM row and the
+east corridor, through which their nets reach the profile registers. All other pins are the same in both revisions.
+
+3 Clocks and port budgets
+-------------------------
+
+The clocks are listed below. They are asynchronous to each other, and the block needs both running during and after each
+reset.
+
+=============  ==========  ==========  ============  =================================================================
+Clock          Frequency   Period      Pin           Notes
+=============  ==========  ==========  ============  =================================================================
+``clk``        110 MHz     9.09 ns     West edge     Sample clock. 40 ns in shift mode
+``cfg_clk``    25 MHz      40 ns       North edge    Register-port clock, also the shift clock of chain 15
+=============  ==========  ==========  ============  =================================================================
+
+The port budgets below are the delays outside the block, with 270 ps of setup uncertainty. They count from the mean clock
+arrival at the block's port registers, which the Liberty views give as clock latency. Every input is assumed driven by
+``sky130_fd_sc_hd__buf_4`` and every output loaded with 20 fF.
+
+==========================================  ===========  ======================  ======================
+Ports                                       Clock        Revision A              Revision B
+==========================================  ===========  ======================  ======================
+``in_`` ports                               ``clk``      input 3.6 ns            input 4.5 ns
+``out_`` ports                              ``clk``      output 4.1 ns           output 5.0 ns
+``profile_`` ports                          ``clk``      4.5 ns in and out       4.5 ns in and out
+``cfg_`` ports                              ``cfg_clk``  20 ns in and out        20 ns in and out
+``scan_in``, ``scan_out`` (shift mode)      chain clock  10 ns in and out        10 ns in and out
+``rst_n``, ``cfg_rst_n``                    own clock    one period, no hold     one period, no hold
+==========================================  ===========  ======================  ======================
+
+Between two engines of the chain, revision B leaves the top 0.68 ns for the wire from one engine's ``out_`` pins to the
+next engine's ``in_`` pins, less the clock skew between the two engines. The outputs settle 3.82 ns after the clock
+(9.09 ns less 0.27 ns less 5.0 ns), and the inputs are needed by 4.5 ns. Revision A's figures leave no time for that
+connection (4.72 ns against 3.6 ns), although revision A is laid out to meet the revision B figures.
+
+4 Supply
+--------
+
+The block has one supply, ``VDD`` and ``VSS`` at 1.8 V, and the SRAMs' ``vccd1`` and ``vssd1`` are joined to it inside.
+Its pins are the met5 straps below.
+
+=========  =====  ========  ==============  ========================================================================
+Net        Layer  Width     Pitch (net)     Extent
+=========  =====  ========  ==============  ========================================================================
+``VDD``    met5   3.2 um    27.2 um         Horizontal, from the west edge of the die to the east edge
+``VSS``    met5   3.2 um    27.2 um         Horizontal, 13.6 um from the ``VDD`` straps, same extent
+=========  =====  ========  ==============  ========================================================================
+
+The straps are shared with the top's grid. The top continues them at the block's west and east edges, at the same width
+and positions as the LEF gives, and places no other met5 over the block.
+
+The block's IR run feeds the straps only at their west and east ends, with 8 mW on each SRAM, so the drop along met5 is
+part of the block's own figure. The block's share of the drop is 3% per rail, counted from the strap ends, and its
+estimate is under 1% (Fold engine: plan, section 6). The estimate rests on the specification's SRAM power and the SRAM's
+typical-only model. The top's drop from its supply to the strap ends adds to the block's, and must come from the chip's
+budget beyond the block's share.
+
+5 Resets
+--------
+
+The reset rules for the top are these:
+
+- ``rst_n`` and ``cfg_rst_n`` are active low and may be asserted at any time and released in any phase of their clocks.
+  The block synchronizes each release itself.
+- Each reset must be held low for at least 4 cycles of ``cfg_clk`` and 16 cycles of ``clk``, 160 ns at the nominal clocks,
+  with both clocks running.
+- Either reset may be asserted alone, also during a register access. The outcomes are given in Fold engine: interface,
+  sections 3.2 and 7.2.
+- A domain leaves reset at the second rising edge of its clock after its reset rises, and accepts its first transfer at the
+  third.
+- While ``rst_n`` is low the block passes no samples through (``out_valid`` stays low), so the engines behind it in the
+  chain see no samples either. After ``rst_n`` the block clears its banks for 512 cycles and folds from the first accepted
+  boundary after that.
+- With ``test_mode`` high the reset synchronizers are bypassed, and the reset pins drive the registers directly. Both
+  resets must be held high during a scan shift.
+
+6 Profile bus
+-------------
+
+A beat is transferred at a rising edge of ``clk`` at which ``profile_valid`` and ``profile_ready`` are both high. Once
+``profile_valid`` is high, it stays high with ``profile_data`` and ``profile_last`` unchanged until the beat is taken.
+``profile_ready`` may take any value in any cycle and may depend on ``profile_valid`` within the cycle, because no output
+of the block depends on ``profile_ready`` within the cycle.
+
+A flush sends 1,536 beats (512 for each lane pair, with an odd ``LANES`` rounded up), the last with ``profile_last`` high,
+in the order and format of Fold engine: interface, section 5.7. With ``profile_ready`` held high it takes 1,536 cycles.
+Back-pressure slows the flush, and a boundary that arrives while a flush is still pending is refused and counted as an
+overrun. With ``profile_ready`` held high, sub-integrations of 25 spectra or more never overrun. A reset of the sample
+domain withdraws a beat that is waiting and abandons the flush, so the receiver must discard a flush that has not ended
+with ``profile_last``.
+
+7 Register port
+---------------
+
+The register port is a four-phase request and acknowledge handshake on ``cfg_clk``, with a 16-bit byte address and 32-bit
+data. The host raises ``cfg_req`` only while ``cfg_ack`` is low, holds address, write flag and data until it sees
+``cfg_ack`` high, and then lowers ``cfg_req``. An access takes about 10 cycles of ``cfg_clk``. The handshake and the
+register map are given in Fold engine: interface, sections 6 and 7.
+
+8 Scan and test
+---------------
+
+The block has full scan and clock gating. The test ports take the values below in the two modes that are signed off.
+
+=========  ===========  =============  ===================  ====================================================
+Mode       ``scan_en``  ``test_mode``  Clocks               Use
+=========  ===========  =============  ===================  ====================================================
+func       0            0              9.09 ns and 40 ns    Normal operation
+shift      1            1              40 ns both           Scan shift at 25 MHz
+=========  ===========  =============  ===================  ====================================================
+
+There are 16 chains, chain *i* from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 hold the ``clk`` domain and shift on
+``clk``, and chain 15 holds the ``cfg_clk`` domain and shifts on ``cfg_clk``. The chains' lengths are to be filled from the
+trial synthesis run, and the netlist view gives their order. With ``test_mode`` high every clock gate is open. In
+functional use the top holds ``scan_en`` and ``test_mode`` at 0.
+
+9 Hand-off views
+----------------
+
+``make views`` builds the views below for each revision from its routed database. Revision B's come from the database
+that its change script leaves.
+
+===========  =====================================================================================  ====================
+View         Contents                                                                               Copies
+===========  =====================================================================================  ====================
+GDS          The whole layout, SRAMs included                                                       One a revision
+LEF          Outline, signal pins, met5 supply pins, obstructions on met1 to met4                   One a revision
+Liberty      Timing model in func mode, written with no driving cell at the clock ports             Each revision and
+                                                                                                    corner
+Netlist      Verilog netlist with scan stitched and the SRAMs as instances                          One a revision
+SPEF         Parasitics, max RC at the slow corner, min RC at the fast, nominal at the typical      Each revision and
+                                                                                                    corner
+SDC          The block's constraints                                                                Each revision and
+                                                                                                    mode
+===========  =====================================================================================  ====================
+
+The corners are ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. Each Liberty view is written in a session of its own corner,
+and its arcs leave out the clock port's driving cell, so the top adds its own. Arcs that pass through an SRAM rest on the
+SRAM's typical-only model with a 10% derate, so their figures are estimates.

@@ -1,0 +1,519 @@
+Fold engine: plan
+=================
+
+1 The design
+------------
+
+The fold engine is one of four identical engines behind the channelizer of a multi-beam pulsar timing back end. Each engine
+takes the same six beams of dual-polarization voltages, one sample per beam per cycle of the 110 MHz sample clock, and
+folds the total intensity of each beam into 128-bin profiles for four pulsar slots. Finished profiles leave over
+a 64-bit valid/ready profile bus while folding goes on, and the input bus leaves the east edge unchanged four cycles later
+for the next engine. The behaviour at the ports and in the registers is specified in Fold engine: interface, which this
+plan implements.
+
+The block is built flat, as one level named ``fold_engine``, in sky130A with the ``sky130_fd_sc_hd`` cells and twelve
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros (683.1 x 416.54 um, 0.2845 mm\ :sup:`2` each, 3.414 mm\ :sup:`2` together).
+It is not partitioned, because the pass-through, flush and register buses cross every lane and the logic of each lane is
+tied to its two SRAMs.
+
+The lane count is the parameter ``LANES`` of ``fold_engine``. Six lanes are planned, and the trial synthesis sets
+``LANES`` within 3 to 6, nearest the planned 80,000 cells. All units and the flush allow an odd count, in which the last
+lane pair has one lane. Sizes in this plan are for six lanes.
+
+2 Units
+-------
+
+2.1 Global units
+~~~~~~~~~~~~~~~~
+
+The units are listed below. Each is a module in a separate file, and the SRAM, the clock gate and the two synchronizers
+sit behind wrappers (section 2.3).
+
+=====================  =========  ====================================================================================
+Unit                   Instances  Function
+=====================  =========  ====================================================================================
+``sample_feed``        1          Stages S1 to S4 of the input bus, boundary decision at S1, taps to the lanes
+``coefficient_table``  1          64 staged and 64 active 16-bit channel coefficients, looked up from S1's channel
+``config_port``        1          ``cfg_clk`` side of the register port, its handshake and its held address and data
+``register_bus``       1          Access decoding, global registers, commit, pipelined bus along the lanes     
+``beam_lane``          ``LANES``  Detector, predictor, aligner, accumulator, lane registers and two SRAMs
+``flush_sequencer``    1          Post-reset clear, bank state, readout and clear of the finished banks
+``profile_output``     1          Beat FIFO with credits and the profile registers at the pins
+=====================  =========  ====================================================================================
+
+``sample_feed`` carries the input bus through S1 to S4. S1 captures the input ports. Its valid bit has a reset, and its
+data fields are clock-gated by ``in_valid``, so they hold the last sample while none arrives. At S1 the boundary decision
+is made from S1's contents, the flush sequencer's state (clear done, flush pending, folding, bank) and the apply state
+(armed, target, boundary count). These side fields and the channel's coefficient are registered into S2 beside the sample,
+and S2 to S4 carry both. The boundary count and the armed apply live here, beside the decision that uses them, and a
+commit in the cycle of a boundary is compared with the count after that boundary.
+
+``coefficient_table`` holds a written flag for each coefficient. At an apply the flagged entries are copied to the active
+copy at the same edge at which the boundary sample leaves S1, so the lookup for that sample reads the staged coefficient.
+Every other sample reads the active one.
+
+``config_port`` registers the host's request and holds address, write flag and write data from the start of an access
+until its acknowledge returns. Its request level crosses to ``clk`` and the acknowledge level crosses back, each through a
+``bit_synchronizer``. It lowers its internal request as soon as it sees the returned acknowledge, raises ``cfg_ack`` in the
+same cycle and holds it until ``cfg_req`` falls. It starts a new access only while the returned acknowledge is low.
+
+``register_bus`` performs one access for each rising edge of its synchronized request, and returns the acknowledge only if
+that request is still high when the access is done. It decodes the global registers, the coefficients and the lane windows
+of Fold engine: interface, section 6, and drives a write and read bus along the lanes with one register stage for each
+lane column. Staging writes are held while an apply travels from S1 to past the last lane's tap (section 3.5).
+
+``flush_sequencer`` sits at the west end of the channel. It clears both banks of all lanes after reset, keeps the bank,
+folding and flush-pending state, and after each swap reads and clears the finished banks (section 3.4). ``profile_output``
+sits in the south-east corner of the channel and holds the beat FIFO and the registers at the profile pins.
+``profile_ready`` reaches only the FIFO's read side and the clock gate of those registers, so no output depends on it
+within the cycle.
+
+2.2 Beam lane
+~~~~~~~~~~~~~
+
+Each ``beam_lane`` holds the units below and two ``sram_bank`` instances: bank 0 in the north row and bank 1 in the south
+row of its column.
+
+==================  ==================================================================================================
+Unit                Function
+==================  ==================================================================================================
+``detector``        Power of the four 8-bit fields (17 bits), times the 16-bit scale, shifted by 16, saturated to 8 bits
+``predictor``       Four slots of phase (48 bits), frequency (72 bits) and derivative (48 bits), staged and active, and
+                    the eight-entry schedule. All four slots advance at every spectrum marker
+``aligner``         Dispersion term times the channel coefficient, added to the owning slot's phase. Gives the bin and
+                    the hits of the slot's two gate windows, then the fold decision
+``accumulator``     Saturating 32-bit read-modify-write into the active bank, with forwarding. Lends the finished
+                    bank's ports to the flush and the post-reset clear
+``lane_registers``  Staged copies, written flags and active copies of the lane's and its slots' registers
+==================  ==================================================================================================
+
+Each slot has four written flags (phase, frequency, derivative and set-up), and the lane has one each for scale, blanking
+and schedule. At the sample that carries the apply, each flagged field is copied to its active copy and its flag cleared.
+The detector and the aligner are pipelined for 9.09 ns at the slow corner, with about 7 ns of logic in a stage at most, so
+the 16 x 16 multiply of the aligner takes two stages.
+
+2.3 Wrappers
+~~~~~~~~~~~~
+
+The wrappers are listed below. They hold the only instances of kit cells and macros in the RTL.
+
+======================  ==============================================================================================
+Wrapper                 Contents
+======================  ==============================================================================================
+``sram_bank``           One SRAM. Port 0 writes (``csb0`` and ``web0`` active low, ``wmask0`` all ones), port 1 reads,
+                        ``dout1`` leaves unregistered. ``clk0`` and ``clk1`` both come from ``clk``
+``clock_gate``          ``sky130_fd_sc_hd__sdlclkp``, with the enable on ``GATE`` and ``test_mode`` on ``SCE``
+``bit_synchronizer``    Two flops with an asynchronous clear
+``reset_synchronizer``  Two flops, asserted asynchronously and released synchronously. With ``test_mode`` high the
+                        output follows the reset input
+======================  ==============================================================================================
+
+3 Pipeline and latencies
+------------------------
+
+3.1 Sample feed and pass-through
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four stages of the feed are placed as below, about 1.5 mm apart along the bus corridor in the middle of the channel.
+
+=====  =========================================  =================================  ===========
+Stage  Place                                      Contents                           Lanes fed
+=====  =========================================  =================================  ===========
+S1     West edge, beside the ``in_`` buffers      Input ports                        none
+S2     About one third of the width               Sample and side fields             0, 1
+S3     About two thirds of the width              Sample and side fields             2, 3
+S4     East edge, beside the ``out_`` buffers     Sample and side fields             4, 5
+=====  =========================================  =================================  ===========
+
+Values at the ``in_`` ports at rising edge *k* are in S1 after edge *k* and in S4 after edge *k* + 3, and S4 drives the
+``out_`` ports. The pass-through takes exactly four cycles and needs no other logic. Lane *L* takes its tap bundle from
+stage 2 + *L*/2 (integer division). The fields of the bundle are given below, all aligned to one sample.
+
+===================  ====  =======================================================================================
+Field                Bits  Meaning
+===================  ====  =======================================================================================
+``tap_valid``        1     The sample is valid
+``tap_beam``         32    This lane's beam field of ``in_data``
+``tap_spectrum``     1     ``in_spectrum`` of the sample
+``tap_cal``          1     ``in_cal`` of the sample
+``tap_accept``       1     The sample is an accepted boundary. Bank and folding fields already show the new state
+``tap_apply``        1     The sample carries the apply. It uses the new values itself
+``tap_folding``      1     Folding has started
+``tap_bank``         1     Bank into which the sample folds
+``tap_coefficient``  16    The channel's active coefficient, already the new one when ``tap_apply`` is set
+===================  ====  =======================================================================================
+
+Only valid samples carry ``tap_spectrum``, ``tap_accept`` or ``tap_apply``. Lanes 4 and 5 see a sample two cycles after
+lanes 0 and 1, so the lanes swap banks and apply at the same sample, though not in the same cycle.
+
+3.2 Lane pipeline
+~~~~~~~~~~~~~~~~~
+
+A lane registers its tap, forms the weight in the detector and, in parallel, the owning slot's phase in the predictor. The
+predictor advances all four slots at a ``tap_spectrum`` sample before the aligner reads them, so the marker sample itself
+uses the advanced values. The aligner then gives the bin and the fold decision, and the accumulator receives a fold
+operation with its bank, address {slot, bin} and weight. The depth from tap to the accumulator is fixed in the RTL, so a
+lane reports that it has drained a fixed number of cycles after its ``tap_accept`` sample.
+
+3.3 Read-modify-write
+~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM captures its inputs at a rising edge and gives read data after the following falling edge, so a read has half a
+cycle. An operation whose read address is at the SRAM in cycle *c* runs as below.
+
+===========  =======================================================================================================
+Cycle        Operation *k*
+===========  =======================================================================================================
+*c*          Read address of port 1 at the SRAM, captured at the edge that ends the cycle. Compares registered
+*c* + 1      ``dout1`` valid after the falling edge, captured in the read-data register at the end of the cycle
+*c* + 2      Select, 3:1 mux, 32-bit saturating add. The result drives ``din0`` directly and is captured in the
+             distance-one register. The write is captured at the end of the cycle
+===========  =======================================================================================================
+
+The two operations behind *k* cannot use the SRAM's word, as the table below shows. Both take *k*'s result from a result
+register ahead of the adder, distance one winning over distance two when both match.
+
+=============  ==============================================  ===============================
+Operation      Its read at the SRAM                            Source of the old value
+=============  ==============================================  ===============================
+*k* + 1        Captured one edge before *k*'s write            Distance-one register
+*k* + 2        Captured at the edge of *k*'s write             Distance-two register
+*k* + 3        Captured after *k*'s write                      Read-data register
+=============  ==============================================  ===============================
+
+The SRAM leaves a read of the word that is written at the same edge undefined, so an operation that matches at distance two
+does not read the bank at all. The compares of {bank, address} against the two operations ahead are made in cycle *c* and
+registered, so the loop in *c* + 2 holds only the registered select, the 3:1 mux, the adder and the saturation, followed by
+about 1 mm of route round the macro to ``din0`` (section 5.2). At the slow corner this is estimated at 6 to 7 ns against
+8.4 ns after the 5% derate, which the trial synthesis and the first layout are to confirm. The ``din0`` setup time in that
+figure rests on the SRAM's typical-only model, so the margin is an estimate.
+
+3.4 Flush
+~~~~~~~~~
+
+After ``rst_n`` is released, the flush sequencer writes zero to all words of both banks in all lanes through port 0, one
+word in each cycle, while ``STATUS.CLEARING`` is set. The clear request travels the lane columns like a flush request.
+
+At an accepted boundary the bank bit of the following samples toggles at S1. Operations already in a lane finish into the
+old bank, and the lane pulses ``drained`` once its last read-modify-write there has been written. The sequencer keeps one
+flag per lane and starts reading when all lanes have drained. It then reads word *w* of both lanes of a pair with one
+request, *w* from 0 to 511, pairs (0, 1), (2, 3) and (4, 5) in turn, and issues one request in each cycle in which it
+holds a credit. The first accepted boundary after the clear starts folding and flushes nothing.
+
+A lane reads on port 1 of the finished bank and writes zero to the same word on port 0 one cycle later, from its registered
+read address, because a read and a write of one word at the same edge are undefined. Its ``flush_read_data`` is valid
+exactly 3 cycles after the request reaches it. The flush never uses the bank that the accumulator is folding into.
+
+Requests travel west to east through one register stage in each lane column, and the read data follows through a second
+set of stages in step with them, so all lanes have the same latency from request to the east end. Lane 2\ *p* puts its
+word in bits 31:0 of the beat and lane 2\ *p* + 1 in bits 63:32, with zero there when the pair has one lane. The last
+request carries ``profile_last``. Each beat that leaves the FIFO of ``profile_output`` returns a credit east to west
+through one stage a column. The credit loop is about 2 x ``LANES`` + 6 cycles: ``LANES`` + 4 from a request to its beat at
+the east end, two through the FIFO and its credit register, and ``LANES`` back. The FIFO holds 2 x ``LANES`` + 6 beats (18
+at six lanes) and the sequencer starts with as many credits, so with ``profile_ready`` high a flush sends one beat per
+cycle, 1,536 beats in 1,536 cycles.
+
+A flush is pending from its boundary until its last word has been read and cleared. Beyond its 1,536 read cycles that time
+holds the drain of the slowest lane and the trip of the last request along the columns, which the design keeps under 64
+cycles, one spectrum. A sub-integration of 25 spectra (1,600 cycles at one sample per cycle) or more then never
+overruns while ``profile_ready`` stays high.
+
+3.5 Register access
+~~~~~~~~~~~~~~~~~~~
+
+A host access crosses to ``clk`` in two to three cycles, runs in ``register_bus`` and returns through the acknowledge's
+synchronizer, about 10 cycles of ``cfg_clk`` in all. A lane register is reached over the lane bus, one stage a column, and
+answers with registered read data in the cycle after ``reg_read``, held until the next read.
+
+The apply is marked at S1 and each lane copies its flagged fields when the marked sample reaches its tap, up to three
+cycles later. A staging write in those cycles would race the copy, so ``register_bus`` holds staging writes to lanes and
+coefficients from the cycle in which the apply is marked until the boundary sample has passed the last lane's tap. The
+held write is then done, its flag is set for a later apply, and its acknowledge is late by those cycles.
+
+An access that ``cfg_rst_n`` abandons must have ended before the ``clk`` side can see a new request, which is at least
+4 + 2 cycles of ``cfg_clk`` (240 ns, 26 cycles of ``clk``) after the reset began. The longest access in the sample domain,
+a staging write to the last lane held behind an apply, is therefore kept well under 26 cycles of ``clk``.
+
+4 Clocks, resets and modes
+--------------------------
+
+4.1 Clocks
+~~~~~~~~~~
+
+The block has the two clocks below, asynchronous to each other.
+
+=============  ========  ===========  ==================================================================================
+Clock          Period    Pin          Registers
+=============  ========  ===========  ==================================================================================
+``clk``        9.09 ns   West edge    Sample domain: feed, lanes, SRAM ``clk0`` and ``clk1``, register bus, flush, profile
+``cfg_clk``    40 ns     North edge   Register-port domain: ``config_port`` and its synchronizers
+=============  ========  ===========  ==================================================================================
+
+The only crossings are between ``config_port`` and ``register_bus``. The request and acknowledge levels pass through
+two-flop synchronizers. Address, write flag and write data are held while the request is high, and read data while the
+acknowledge is high, so they cross as qualified data. All paths between the clocks are bounded by a maximum delay of one
+``clk`` period with clock latency ignored and no hold check, because the qualified buses are read two or more cycles after
+they settle.
+
+One tree serves ``clk``, with the SRAMs' ``clk0`` and ``clk1`` balanced against the flops and the clock gates as nodes of
+the tree. It also balances the port registers at the west and east edges, 4.5 mm apart, because the port budgets count
+from the mean clock arrival at those registers. ``cfg_clk`` has a small separate tree.
+
+Setup is timed at ss_100C_1v60 and hold at ss_100C_1v60 and ff_n40C_1v95, with 270 ps of setup and 50 ps of hold
+uncertainty and 5% OCV. The SRAMs have a typical view only and carry a 10% derate, so the timing figures of SRAM pins are
+estimates.
+
+4.2 Resets
+~~~~~~~~~~
+
+Each domain has one ``reset_synchronizer``. Its reset input is asserted asynchronously and released at the second rising
+edge of the domain's clock, and the first transfer that the domain can accept is at the third. All control registers and
+valid bits of a domain reset from the synchronizer's output, and datapath registers have no reset. With ``test_mode`` high
+the synchronizers pass the reset inputs straight through. The reset inputs are bounded to one period of their own clock on
+the way to their synchronizers, with no hold check, because their release is synchronized again.
+
+A two-flop synchronizer shows a level change on the second or third edge of its clock. A reset of one domain forces that
+domain's handshake level low at once, and the reset must last until the other domain has seen it low, or that domain could
+take the level after the reset for the same transfer. Three edges of ``cfg_clk`` take up to 120 ns, which is 13.2 cycles
+of ``clk``, and three edges of ``clk`` take 27 ns. Each reset is therefore held low for at least 4 cycles of ``cfg_clk``
+and 16 cycles of ``clk``, 160 ns at the nominal clocks, which leaves one cycle of ``cfg_clk`` as margin.
+
+A reset of one domain alone returns that domain to its reset state and leaves the other running, with the full list of
+effects in Fold engine: interface, section 3.2.
+
+- ``rst_n`` empties the pass-through, idles the profile bus, abandons a flush and clears the status, counters, written
+  flags and armed apply. Staged registers and active datapath values keep their contents. After release both banks are
+  cleared, and folding starts at the first accepted boundary after the clear. An open access waits and is then done once,
+  on the reset state, because the ``cfg_clk`` side has kept its request.
+- ``cfg_rst_n`` drops ``cfg_ack`` and abandons the open access. The ``clk`` side finishes an access that it has begun but
+  does not acknowledge it, so a write is done once in full or not at all. The sample domain goes on folding.
+
+4.3 Modes
+~~~~~~~~~
+
+The two modes below are signed off, each at both corners.
+
+=========  ==========  ============  ===========  =============  ==========================================
+Mode       ``clk``     ``cfg_clk``   ``scan_en``  ``test_mode``  Use
+=========  ==========  ============  ===========  =============  ==========================================
+func       9.09 ns     40 ns         0            0              Normal operation
+shift      40 ns       40 ns         1            1              Scan shift at 25 MHz
+=========  ==========  ============  ===========  =============  ==========================================
+
+4.4 Scan
+~~~~~~~~
+
+All flops are replaced by their scan equivalents after the floorplan, and the chains are stitched by location after a
+first global placement. There are 16 chains. Chain 15 holds all registers of the ``cfg_clk`` domain and nothing else, and
+chains 0 to 14 share the ``clk`` domain's registers evenly, to within one flop. Each chain has one clock, so no lockup
+latch is needed. A synchronizer's first stage never ends a chain, so a scan output never carries a value that has just
+crossed clocks. ``scan_en`` and ``test_mode`` each get a buffer tree, and in shift mode the scan ports have 10 ns in and
+out of the 40 ns period. The chains' lengths are to be filled from the trial synthesis run. Until the chains are stitched,
+``scan_out`` is tied to 0 in the RTL.
+
+4.5 Clock gating
+~~~~~~~~~~~~~~~~
+
+Every register bank with an enable is clocked through a ``clock_gate``: staging and active registers, predictor state, the
+flush pipeline and the data fields of the feed stages. Each gate drives at least about eight flops, since a smaller bank
+saves less power than the gate costs. The gate's ``SCE`` pin is driven by ``test_mode``, so in test all gates are open and
+all flops shift and capture. The enable's setup to the gate's latch is timed as a clock-gating check.
+
+5 Floorplan
+-----------
+
+5.1 Outline
+~~~~~~~~~~~
+
+The outline is a rectangle with its long axis west to east. Its width comes from the SRAM rows and its height from the
+starting utilization of 55%, counted over the core with the cells and the 3.414 mm\ :sup:`2` of SRAM. The width of the core
+is the sum of the parts below.
+
+=====================  ==========  ==========================================================================
+Part                   Width (um)  Reason
+=====================  ==========  ==========================================================================
+West clearance         50          SRAM 0's west side pins and their routes
+Six SRAMs              4,098.6     6 x 683.1
+Five gaps              300         60 each, for the side pins of two lanes and the routes round each macro
+East corridor          50          SRAM 5's east side pins and, with the last south gap, the rev. B profile nets
+Core width             4,498.6
+=====================  ==========  ==========================================================================
+
+The core's height is (cell area + 3.414 mm\ :sup:`2`) / 0.55 divided by that width, so the ratio depends on the
+synthesized cell area as below. The channel is the height less two SRAM rows and two strips, 913.1 um.
+
+=============================================  ====================  ===========  =======  ============
+Cell area (mm\ :sup:`2`)                       Core (mm\ :sup:`2`)   Height (mm)  Ratio    Channel (um)
+=============================================  ====================  ===========  =======  ============
+0.71                                           7.50                  1.667        2.70:1   754
+0.80                                           7.66                  1.703        2.64:1   790
+0.88 (80,000 cells at about 11 um\ :sup:`2`)   7.81                  1.736        2.59:1   823
+1.00                                           8.03                  1.784        2.52:1   871
+1.04                                           8.10                  1.800        2.50:1   887
+=============================================  ====================  ===========  =======  ============
+
+The synthesized cell area, and the outline that it gives, are to be filled from the trial synthesis run.
+
+Between 0.71 and 1.04 mm\ :sup:`2` of cells the ratio lies between 2.5:1 and 2.7:1. Above 1.04 mm\ :sup:`2` the width
+grows to hold 2.5:1, and the extra goes into the gaps and the east corridor. Below 0.71 mm\ :sup:`2` the height is held at
+the width over 2.7 and the starting utilization comes out under 55%. The die adds 10 um round the core for the pins.
+
+5.2 Rows, strips and gaps
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two rows of six SRAMs run along the north and south edges of the core, each with a strip of standard-cell rows about 40 um
+high between it and the core's edge. Column *i* holds lane *i*. The SRAMs are placed as below, in core coordinates before
+snapping to the placement grid, with *H* the core's height.
+
+=============  ======  ===========  ====================  ===============
+Macro          Row     Orientation  x (um)                y (um)
+=============  ======  ===========  ====================  ===============
+Bank 0, *i*    North   MX           50 + 743.1 *i*        *H* - 456.54
+Bank 1, *i*    South   R0           50 + 743.1 *i*        40
+=============  ======  ===========  ====================  ===============
+
+The orientation turns each SRAM's read edge (``dout1``, ``addr1[1:0]``, ``csb1`` and ``clk1``) to the channel. The
+read-data registers sit at those pins, within about 100 um, because ``dout1`` may drive only 27.6 fF. The write port
+(``din0``, ``wmask0``, ``addr0[1:0]``) and ``addr1[8:7]`` lie on the outer edge, and the side pins (``addr0[8:2]``,
+``csb0``, ``web0`` and ``clk0`` on the west side, ``addr1[6:2]`` on the east side) lie in the outer half. The macros block
+met1 to met4, so these pins are reached through the gaps and the outer strips, a route of up to about 1 mm round the macro.
+Each gap carries about 55 such nets a row, for the lane on each side of it.
+
+Each SRAM has a placement halo of 5 um. Soft placement blockages cover the gaps, the west clearance beside the rows and the
+east corridor, so the placer leaves them to routes and their buffers.
+
+5.3 Placement of the units
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The channel between the rows holds the logic. A bus corridor along its middle carries the feed stages, the flush request,
+data and credit stages and the register bus stages. Lane *i*'s logic fills column *i* of the channel on both sides of the
+corridor, with its read-data registers along the channel's north edge for bank 0 and its south edge for bank 1.
+``coefficient_table``, ``register_bus`` and ``flush_sequencer`` sit at the west end of the channel, and ``config_port`` at
+its north-west corner beside the register-port pins. ``profile_output`` sits in the south-east corner, within reach of the
+profile pins of both revisions.
+
+5.4 Pins
+~~~~~~~~
+
+The pins are placed by group as below. Each port has one buffer next to its pin, and the port's register sits beside that
+buffer, because sign-off requires a buffer at every switching port. Pins on the west and east edges are on met3, and those
+on the north and south edges on met2.
+
+================  ====  =====================================================================================
+Group             Pins  Edge and span
+================  ====  =====================================================================================
+Sample input      204   West, across the channel's span (``in_`` ports, ``clk``, ``rst_n``)
+Pass-through      202   East, upper part of the channel's span
+Profile, rev. A   67    East, lower part of the channel's span, next to the south-east corner
+Profile, rev. B   67    South, eastern third, near the last south gap and the east corridor
+Register port     85    North, over column 0 (``cfg_`` ports, ``cfg_clk``, ``cfg_rst_n``)
+Test              34    North, beside the register port
+================  ====  =====================================================================================
+
+6 Power grid
+------------
+
+The grid has the layers below. Signals stay on met1 to met4, and met5 carries power only.
+
+=====  ================================  =========  ===========  =========================================================
+Layer  Use                               Width      Pitch (net)  Extent
+=====  ================================  =========  ===========  =========================================================
+met1   Rails                             0.48 um    5.44 um      All standard-cell rows
+met4   Straps, vertical                  1.6 um     27.14 um     Channel, strips, gaps, clearance and corridor
+met5   Straps, horizontal, supply pins   3.2 um     27.2 um      Whole block, from the west edge of the die to the east
+=====  ================================  =========  ===========  =========================================================
+
+``VDD`` and ``VSS`` straps alternate on each layer, 13.6 um apart on met5. The met5 straps cross all SRAMs and join their
+``vccd1`` and ``vssd1`` rings where they cross the rings' met4 sides. They are the block's supply pins and are shared with
+the top's grid, which joins them at their west and east ends.
+
+The grid is sized for 96 mW of SRAM at 8 mW each and an allowance of 100 mW for the logic, about 110 mA a rail at 1.8 V.
+The SRAM figure is the specification's assumption, and the SRAM has only a typical model, so the sizes below are
+estimates. With a core height of about 1.74 mm (0.88 mm\ :sup:`2` of cells), each met5 strap carries 110 mA x 27.2 um /
+1,736 um, about 1.7 mA. A strap 4.52 mm long and 3.2 um wide is 0.0285 x 4,519 / 3.2 = 40.2 ohm. Fed at both ends, with
+its load spread along it, its middle drops by I x R / 8 = 8.6 mV, 0.48% of the supply. The met4 straps join met5 every
+13.6 um, so met4, the vias and the rails add little, and the block's drop is estimated under 1% against its 3% per rail.
+Current density stays far inside the layers' limits. A met5 strap carries 1.7 mA where it is rated above 30 mA, and each
+SRAM draws 4.4 mA through about 30 via4 cuts a net, against 2.49 mA a cut.
+
+The IR run feeds the met5 straps at their west and east ends only, where the top joins them, with 8 mW on each SRAM and the
+workload's activity for the logic. The drop along met5 therefore falls inside the block's 3%.
+
+7 Budgets
+---------
+
+The budgets below are derived from the 9.09 ns period less 0.27 ns of setup uncertainty, 8.82 ns, and count from the mean
+clock arrival at the registers. Each port budget includes its port buffer, about 0.3 ns at the slow corner.
+
+=============================================  ==========  ==========  ==============================================
+Path                                           Rev. A      Rev. B      Derivation
+=============================================  ==========  ==========  ==============================================
+Input pin to S1                                5.2 ns      4.3 ns      8.82 less 3.6 (4.5) of input delay
+S4 to output pin                               4.7 ns      3.8 ns      8.82 less 4.1 (5.0) of output delay
+Profile ports, in and out                      4.3 ns      4.3 ns      8.82 less 4.5
+Register port in and out, on ``cfg_clk``       19.7 ns     19.7 ns     40 less 0.27 less 20
+``dout1`` to its read-data register            3.4 ns      3.4 ns      Data at 4.55 + 0.58 ns, less setup (estimate)
+Read-data register, add, ``din0``              8.8 ns      8.8 ns      Less derates, with 1 mm round the macro
+Feed stage to feed stage or to a lane          8.8 ns      8.8 ns      Whole cycle, about 1.5 mm of route
+Between the clocks                             9.09 ns     9.09 ns     Maximum delay (section 4.1)
+=============================================  ==========  ==========  ==============================================
+
+The SRAM gives read data 0.529 ns after the falling edge at 4.55 ns in its typical view, 0.58 ns with the 10% derate, so
+the ``dout1`` figure is an estimate. Revision A is laid out to the revision B figures with margin, so the change to
+revision B only moves the profile pins and repairs their nets.
+
+8 Revision B
+------------
+
+Revision B moves the profile pins to the eastern third of the south edge and tightens the input delay to 4.5 ns and the
+output delay to 5.0 ns. It is a script on the routed database of revision A, proved equivalent to the frozen RTL and signed
+off again. The clock tree is frozen, no flop is added or moved, the SRAMs and all other pins stay where they are, and at
+most 4% of the standard cells may be added, resized or moved. The change touches the 67 profile nets, a few hundred cells
+at most against about 3,200 (4% of 80,000), so the limit leaves a wide margin. The count is reported against its limit.
+
+9 Verification
+--------------
+
+9.1 Reference model and testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reference model is written from Fold engine: interface before the RTL. It takes the port stimulus and gives the
+pass-through, the accept or refusal of each boundary, the apply, each profile beat and each register value. The
+self-checking testbench drives the block at the top level, compares each beat with the model and checks the pass-through
+cycle by cycle. It has the runs below, named by what they do.
+
+======================  ========================================================================================  =========
+Run                     Content                                                                                   Covers
+======================  ========================================================================================  =========
+Workload                Six beams at one sample a cycle over several sub-integrations, all slots and windows      R1, R9
+                        in use, back-to-back samples on one word, ``profile_ready`` high
+Apply runs              One slot committed while the others fold, a ``GATE`` write alone, a changed               R2, R7,
+                        coefficient, a refused and a passed target, a commit in the cycle of its boundary,        R8, C1,
+                        an overrun while an apply is armed                                                        C2
+Reset runs              Each reset alone at its minimum length in mid-traffic and in each cycle of a transfer     R3, C3
+                        between the clocks, both together, from a random start state, an access in the first
+                        cycle after each reset ends, ``rst_n`` while ``cfg_ack`` and ``cfg_req`` are high
+Back-pressure           Random ``profile_ready``, flushes under pressure, overruns and their counter
+Derivative              A non-zero derivative held over many spectra                                              R6
+Registers               Reset values, read-back of staged copies, unmapped addresses, write-one-to-clear
+======================  ========================================================================================  =========
+
+The workload run prints ``FIGURE flush_cycles`` (first to last beat of one flush with ``profile_ready`` high, at most
+1,536) and ``FIGURE lane_samples_per_cycle`` (the lowest over the lanes of samples folded per cycle, at least 1.0), and
+its activity gives the power. Two assertions in the RTL run in all tests. No SRAM is written on port 0 at the address
+that port 1 reads at the same edge, and no lane register is written while an apply travels to that lane. The cases R1 to
+R10 and C1 to C3 are those of Fold engine: design review.
+
+9.2 Sign-off
+~~~~~~~~~~~~
+
+Revision A is signed off with ``signoff/fold_engine.toml``, which includes the locked limits, and revision B with
+``signoff/fold_engine_revb.toml``, with separate limits, a ``[frozen]`` table and separate targets. On each landing, CI
+runs the lock, design and testbench checks, the early check on the placed design, the flow at full size through detailed
+routing and the equivalence check of its last netlist against the RTL. A floorplan check in CI holds the placed design to
+the outline, utilization, keep-outs, pin sides, macro orientation, chains and routing layers of section 5.
+
+``make signoff`` rebuilds both revisions from a clean checkout to GDS and runs the sign-off command with the project's
+scripts: a scan shift simulation through each chain, a short four-state simulation in which no control output is unknown
+after reset, and the targets that the command does not measure, such as revision B's count of disturbed cells. Until the
+design passes, each miss stands in ``signoff/pending`` with its figure.
