@@ -1,0 +1,41 @@
+# ----------------------------------------------------------------
+# flow.mk: gatesyn and laypnr in the layout flow
+# ----------------------------------------------------------------
+# Included by flow/flow.mk, which sets PROJECT_ROOT, FLOW_BUILD, SDC,
+# NUM_CORES and RTL_FILES.
+
+# ================================================================
+# Place and route
+# ================================================================
+
+export OPENROAD_EXE ?= $(shell command -v laypnr)
+
+# laypnr's repair_design leaves the nets of ports under set_case_analysis
+# (scan_en, test_mode) unbuffered unless told; a second pass after the
+# stock repair gives them their buffer trees.
+export POST_RESIZE_TCL = $(PROJECT_ROOT)/tools/resize_case_ports.tcl
+
+# ================================================================
+# Synthesis
+# ================================================================
+
+SYNTH_DIR     = $(FLOW_BUILD)/synth
+SYNTH_NETLIST = $(FLOW_BUILD)/synth.v
+SYNTH_KIT     = $(PDK_ROOT)/sky130A/libs.ref
+SYNTH_PLATFORM = $(FLOW_HOME)/platforms/sky130hd
+
+export SYNTH_NETLIST_FILES = $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(SDC) $(PROJECT_ROOT)/tools/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	cd $(PROJECT_ROOT) && \
+	SYNTH_TOP=fold_engine \
+	SYNTH_RTL="$(RTL_FILES)" \
+	SYNTH_SDC=$(SDC) \
+	SYNTH_LIBS="$(SYNTH_KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SYNTH_KIT)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" \
+	SYNTH_LEFS="$(SYNTH_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(SYNTH_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(SYNTH_KIT)/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef" \
+	SYNTH_NETLIST=$@ \
+	SYNTH_REPORTS=$(SYNTH_DIR) \
+	NUM_CORES=$(NUM_CORES) \
+	gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -h "FLOW-040\|FLOW-042" $(SYNTH_DIR)/synth.log
