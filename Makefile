@@ -1,0 +1,74 @@
+# ----------------------------------------------------------------
+# Makefile: build, check and sign off the fold engine
+# ----------------------------------------------------------------
+# make ci         the test suite that every landing runs
+# make place      synthesis, floorplan and placement into build/flow
+# make signoff    the whole sign-off run (outside CI)
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD        := $(PROJECT_ROOT)/build
+THREADS      ?= 8
+CONFIG        = signoff/fold_engine.toml
+PLATFORM_DIR  = $(FLOW_HOME)/platforms/sky130hd
+
+include $(PROJECT_ROOT)/flow/flow.mk
+
+.PHONY: ci bench mutants place early check-floorplan check-floorplan-fault signoff clean
+
+ci: bench place early check-floorplan check-floorplan-fault
+	@echo "ci: all steps passed"
+
+# ================================================================
+# Function: bench on the RTL
+# ================================================================
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff_bench
+
+mutants:
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff_mutants
+
+# ================================================================
+# Layout through placement
+# ================================================================
+
+place: flow-place flow-report flow-picture
+
+early: $(FLOW_BUILD)/placed.def
+	signoff run $(CONFIG) --early $< -j $(THREADS) --out $(BUILD)/signoff_early
+
+# ================================================================
+# Floorplan and scan targets
+# ================================================================
+
+FLOORPLAN_CHECK = \
+	TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef \
+	CELL_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+	MACRO_LEF=$(MACRO_VIEWS)/$(SRAM_MASTER).lef \
+	SYNTH_AREA=$$(python3 scripts/synth_area.py $(SYNTH_NETLIST) $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef) \
+	START_UTILIZATION=$$(sed -n 's/^export START_UTILIZATION *= *//p' flow/config.mk) \
+	MAX_ROUTING_LAYER=$$(sed -n 's/^export MAX_ROUTING_LAYER *= *//p' flow/config.mk) \
+	openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
+
+check-floorplan: $(FLOW_BUILD)/placed.def
+	mkdir -p $(BUILD)/checks
+	DEF_FILE=$< $(FLOORPLAN_CHECK) > $(BUILD)/checks/floorplan.log 2>&1 || { grep "^check" $(BUILD)/checks/floorplan.log; exit 1; }
+	grep "^check" $(BUILD)/checks/floorplan.log
+
+# The same check on a copy with one SRAM turned over must fail on it
+check-floorplan-fault: $(FLOW_BUILD)/placed.def
+	mkdir -p $(BUILD)/checks
+	sed -f tests/cases/floorplan_fault.sed $< > $(BUILD)/checks/floorplan_fault.def
+	! DEF_FILE=$(BUILD)/checks/floorplan_fault.def $(FLOORPLAN_CHECK) > $(BUILD)/checks/floorplan_fault.log 2>&1
+	grep -q "^check macro_orientation: FAIL" $(BUILD)/checks/floorplan_fault.log
+	@echo "check-floorplan-fault: the turned SRAM fails macro_orientation, as it must"
+
+# ================================================================
+# Sign-off
+# ================================================================
+
+signoff:
+	signoff run $(CONFIG) -j $(THREADS)
+
+clean:
+	rm -rf $(BUILD)/flow $(BUILD)/signoff_* $(BUILD)/checks

@@ -1,0 +1,80 @@
+# ----------------------------------------------------------------
+# config.mk: layout flow settings of the fold engine
+# ----------------------------------------------------------------
+
+FLOW_DIR    := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+
+export DESIGN_NAME     = fold_engine
+export DESIGN_NICKNAME = fold_engine
+export PLATFORM        = sky130hd
+
+# ================================================================
+# Sources and constraints
+# ================================================================
+
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SDC_FILE     ?= $(PROJECT_DIR)/constraints/func.sdc
+
+# ================================================================
+# Libraries and corners
+# ================================================================
+
+# The SRAM has a typical view only, and it serves both corners. Its
+# Liberty and LEF are run-time copies: the Liberty without the 0.04 ns
+# slew limit on address and mask pins that stops repair, the LEF with
+# antenna gate areas on its inputs.
+export SRAM_MASTER     = sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_KIT               = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+MACRO_VIEWS            = $(WORK_HOME)/macros
+export ADDITIONAL_LEFS = $(MACRO_VIEWS)/$(SRAM_MASTER).lef
+export ADDITIONAL_LIBS = $(MACRO_VIEWS)/$(SRAM_MASTER).lib
+export ADDITIONAL_GDS  = $(SRAM_KIT)/gds/$(SRAM_MASTER).gds
+
+CELL_LIBS             = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# ================================================================
+# Floorplan
+# ================================================================
+
+# Outline from the cell area (floorplan.tcl): two rows of six SRAMs set
+# the width, the utilization the height
+export START_UTILIZATION = 0.55
+export WEST_CLEARANCE    = 50
+export EAST_CORRIDOR     = 50
+export SRAM_GAP          = 60
+export SRAM_STRIP        = 40
+
+export PRE_FLOORPLAN_TCL    = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pin_place.tcl
+export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
+
+# Signals stay on met1 to met4, met5 carries supply only
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export IO_PLACER_H       = met3
+export IO_PLACER_V       = met2
+
+# ================================================================
+# Placement
+# ================================================================
+
+# The cells fill under a third of the rows. At a target density of 0.60
+# the lanes drew toward the middle of the channel, up to 1.1 mm from their
+# own SRAMs; at 0.30 global routing overflowed at the mouths of the SRAM
+# gaps. At 0.45, with soft blockages in those mouths, the design routes
+# and most lanes sit within 0.3 mm of their own column, though the two
+# easternmost are still drawn west.
+export PLACE_DENSITY          = 0.45
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export GAP_BLOCKAGE_DEPTH     = 100
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL          = $(FLOW_DIR)/global_place.tcl
+export PRE_DETAIL_PLACE_TCL          = $(FLOW_DIR)/detail_place.tcl
