@@ -233,6 +233,7 @@ module beam_lane (
   // Bank 0 in the north row, bank 1 in the south row
   sram_bank u_bank_north (
     .clk           (clk),
+    .rst_sync_n    (rst_sync_n),
     .write_enable  (bank_write_enable[0]),
     .write_address (bank_write_address[0]),
     .write_data    (bank_write_data[0]),
@@ -243,6 +244,7 @@ module beam_lane (
 
   sram_bank u_bank_south (
     .clk           (clk),
+    .rst_sync_n    (rst_sync_n),
     .write_enable  (bank_write_enable[1]),
     .write_address (bank_write_address[1]),
     .write_data    (bank_write_data[1]),

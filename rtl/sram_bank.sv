@@ -3,6 +3,7 @@
 // ----------------------------------------------------------------
 module sram_bank (
   input  logic        clk,
+  input  logic        rst_sync_n,
   input  logic        write_enable,
   input  logic [8:0]  write_address,
   input  logic [31:0] write_data,
@@ -28,8 +29,16 @@ module sram_bank (
   );
 
   // The macro leaves a read of the word that port 0 writes at the same edge
-  // undefined. Case equality keeps the check quiet before reset has acted.
-  write_read_apart : assert property (@(posedge clk)
-    !(write_enable === 1'b1 && read_enable === 1'b1 && write_address === read_address));
+  // undefined. The enables are random until the lane's reset has acted once,
+  // so the check starts at the first edge that sees the reset.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n)
+      reset_seen <= 1'b1;
+  end
+
+  write_read_apart : assert property (@(posedge clk) disable iff (!reset_seen)
+    !(write_enable && read_enable && write_address == read_address));
 
 endmodule
