@@ -101,8 +101,9 @@ Reset             Effect
 ``rst_n``         Sample domain to its reset state: pass-through pipeline empty (``out_valid`` low), profile bus idle
                   (``profile_valid`` low), any flush abandoned, all status bits, counters, written flags and the armed
                   apply cleared, every slot disabled, gate windows and blanking off, schedule reset (section 5.4). Staged
-                  registers and active datapath values (phase, frequency, derivative, dispersion, gate bounds, scale,
-                  coefficients) are not reset. After release both banks of every lane are cleared (section 5.1).
+                  registers keep their values. Active datapath values (phase, frequency, derivative, dispersion, gate
+                  bounds, scale, coefficients) are unknown until they are next applied, because a reset can stop a
+                  spectrum marker or an apply part-way along the lanes. After release both banks of every lane are cleared (section 5.1).
                   An access of the register port that is open is not acknowledged until the domain is out of reset.
 ``cfg_rst_n``     Register-port domain to its reset state: ``cfg_ack`` low. An access in progress is abandoned. Its
                   write is either done once, in full, or not at all. The sample domain is not affected.
@@ -290,7 +291,9 @@ slot + 0x20     ``GATE``               [6:0] window 0 start, [13:7] window 0 sto
 ==============  =====================  ==============================================================================
 
 The active copies reset as follows: slot enable, window enables and ``BLANK`` to 0, ``SCHEDULE`` to 0. Active phase,
-frequency, derivative, dispersion, window bounds, scale and coefficients have no reset and are unknown until applied.
+frequency, derivative, dispersion, window bounds, scale and coefficients have no reset and are unknown after every
+``rst_n`` until applied. After ``rst_n`` the host therefore stages and applies every field of every slot it enables, every
+lane's ``SCALE`` and every coefficient before it uses the profiles.
 
 7 Register port
 ---------------
