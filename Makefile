@@ -13,7 +13,7 @@ PLATFORM_DIR  = $(FLOW_HOME)/platforms/sky130hd
 
 include $(PROJECT_ROOT)/flow/flow.mk
 
-.PHONY: ci bench mutants place early check-floorplan check-floorplan-fault signoff clean
+.PHONY: ci bench mutants place early check-floorplan check-floorplan-fault pictures signoff clean
 
 ci: bench place early check-floorplan check-floorplan-fault
 	@echo "ci: all steps passed"
@@ -36,6 +36,17 @@ place: flow-place flow-report flow-picture
 
 early: $(FLOW_BUILD)/placed.def
 	signoff run $(CONFIG) --early $< -j $(THREADS) --out $(BUILD)/signoff_early
+
+# The committed picture: drawn large enough to show the cells, then
+# reduced with ImageMagick
+pictures: $(FLOW_BUILD)/placed.def
+	QT_QPA_PLATFORM=offscreen \
+	TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef \
+	CELL_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+	MACRO_LEF=$(MACRO_VIEWS)/$(SRAM_MASTER).lef \
+	DEF_FILE=$< IMAGE_FILE=$(FLOW_BUILD)/placed_large.png IMAGE_WIDTH=1800 \
+	    openroad -exit -no_init -threads 4 flow/picture.tcl > $(FLOW_BUILD)/picture_large.log 2>&1
+	convert $(FLOW_BUILD)/placed_large.png -resize 1000x -colors 64 runs/placed.png
 
 # ================================================================
 # Floorplan and scan targets

@@ -8,7 +8,8 @@ read_lef $::env(MACRO_LEF)
 read_def $::env(DEF_FILE)
 
 # Cells, macros and pins; the supply grid and tap cells would hide them
-save_image -width 2400 \
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 2400}]
+save_image -width $width \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {Instances/Physical/* false} \
