@@ -53,7 +53,7 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # Synthesis and results
 # ================================================================
 
-synthesize
+synthesize -stages $::env(SYNTH_REPORTS)/stages
 
 set reports $::env(SYNTH_REPORTS)
 report_estimate -path_count 4 > $reports/synth_estimate.txt
