@@ -13,9 +13,12 @@ PLATFORM_DIR  = $(FLOW_HOME)/platforms/sky130hd
 
 include $(PROJECT_ROOT)/flow/flow.mk
 
+EQUIV_STAGE ?= 3_place
+include $(PROJECT_ROOT)/tools/equivalence.mk
+
 .PHONY: ci bench mutants place early check-floorplan check-floorplan-fault pictures signoff clean
 
-ci: bench place early check-floorplan check-floorplan-fault
+ci: bench place early check-floorplan check-floorplan-fault equivalence
 	@echo "ci: all steps passed"
 
 # ================================================================
