@@ -39,3 +39,14 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(SDC) $(PROJECT_ROOT)/tools/synth.tcl
 	NUM_CORES=$(NUM_CORES) \
 	gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h "FLOW-040\|FLOW-042" $(SYNTH_DIR)/synth.log
+
+# ================================================================
+# Clock tree
+# ================================================================
+
+# laypnr's tree builder aims at the libraries' own slew and may spend
+# skew on timing. The leaves aim at 0.13 ns, under the 0.15 ns that the
+# layout holds every clock pin to at the slow corner (cts_setup.tcl), and
+# the skew bound keeps the port registers near the mean arrival that the
+# port budgets count from.
+export CTS_ARGS = -max_slew 0.13 -max_skew 0.3
