@@ -78,3 +78,40 @@ export GAP_BLOCKAGE_DEPTH     = 100
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL          = $(FLOW_DIR)/global_place.tcl
 export PRE_DETAIL_PLACE_TCL          = $(FLOW_DIR)/detail_place.tcl
+
+# ================================================================
+# Clock tree
+# ================================================================
+
+# The stage's own repair would time the port budgets from an ideal clock.
+# Repair runs in cts_repair.tcl instead, after the constraints are read
+# again on the built tree; the flow drops SDC_FILE by then.
+export SKIP_CTS_REPAIR_TIMING = 1
+export CONSTRAINTS_SDC        = $(SDC_FILE)
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_setup.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
+
+# ================================================================
+# Timing repair
+# ================================================================
+
+# Hold is repaired at both corners. The margin covers the fast corner's
+# shorter paths after extraction, which the estimates before routing miss.
+export HOLD_SLACK_MARGIN = 0.15
+
+# ================================================================
+# Routing
+# ================================================================
+
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_repair.tcl
+
+# The stock antenna repair after global routing has no ratio margin;
+# global_route_repair.tcl runs it with one
+export SKIP_ANTENNA_REPAIR = 1
+
+# ================================================================
+# Finishing
+# ================================================================
+
+export USE_FILL = 1

@@ -1,8 +1,11 @@
 # ----------------------------------------------------------------
-# flow.mk: synthesis, floorplan and placement into build/flow
+# flow.mk: layout flow from synthesis to GDS into build/flow
 # ----------------------------------------------------------------
 # make -f flow/flow.mk flow-place      (also flow-synth, flow-floorplan,
 #                                      flow-picture, flow-report)
+# make -f flow/flow.mk flow-final      (also flow-cts, flow-grt, flow-grt-report,
+#                                      flow-route, flow-route-picture,
+#                                      flow-route-report)
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_BUILD   ?= $(PROJECT_ROOT)/build/flow
@@ -35,12 +38,21 @@ define write_def
 endef
 
 .PHONY: flow-synth flow-floorplan flow-place flow-picture flow-report
+.PHONY: flow-cts flow-grt flow-grt-report flow-route flow-final flow-route-picture flow-route-report
 
 flow-synth:     $(FLOW_RESULTS)/1_synth.odb
 flow-floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 flow-place:     $(FLOW_BUILD)/placed.def
 flow-picture:   $(FLOW_BUILD)/placed.png
 flow-report:    $(FLOW_BUILD)/placed_report.txt
+
+flow-cts:           $(FLOW_RESULTS)/4_cts.odb
+flow-grt:           $(FLOW_RESULTS)/5_1_grt.odb
+flow-grt-report:    $(FLOW_BUILD)/grt_report.txt
+flow-route:         $(FLOW_RESULTS)/5_route.odb
+flow-final:         $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds
+flow-route-picture: $(FLOW_BUILD)/routed.png
+flow-route-report:  $(FLOW_BUILD)/routed_report.txt
 
 # ================================================================
 # Run-time copies of the SRAM views
@@ -107,3 +119,97 @@ $(FLOW_BUILD)/placed_report.txt: $(FLOW_RESULTS)/3_place.odb $(PROJECT_ROOT)/flo
 	    > $@.log 2>&1
 	grep -h "^Report:\|GRT-904" $@.log > $@
 	cat $@
+
+# ================================================================
+# Clock tree and timing repair
+# ================================================================
+
+CTS_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/, cts_setup.tcl cts_repair.tcl clock_summary.tcl \
+    sram_clock.tcl test_net_repair.tcl) $(PROJECT_ROOT)/tools/flow.mk
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(CTS_SCRIPTS) $(SDC)
+	$(ORFS) do-cts
+	$(call write_def,4_cts)
+
+# ================================================================
+# Global and detailed routing
+# ================================================================
+
+ROUTE_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/, global_route.tcl global_route_repair.tcl)
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(ROUTE_SCRIPTS)
+	$(ORFS) do-5_1_grt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# ================================================================
+# Metal fill, final database and GDS
+# ================================================================
+
+# The platform's layer table streams the fill under each metal's own
+# number, where neither the kit's decks nor its extraction see it, and
+# the placement blockages onto a made-up layer. The run-time copy maps
+# the fill to the kit's fill layers (datatype 28) and leaves the
+# blockages out.
+KLAYOUT_TECH = $(FLOW_BUILD)/objects/sky130hd_fill.lyt
+FILL_LAYERS  = 'met1.FILL : 36/28';'met2.FILL : 41/28';'met3.FILL : 34/28';'met4.FILL : 51/28';'met5.FILL : 59/28'
+
+$(KLAYOUT_TECH): $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+	mkdir -p $(@D)
+	sed -e "s|layer_map(|layer_map($(FILL_LAYERS);|" \
+	    -e "s|<produce-placement-blockages>true|<produce-placement-blockages>false|" $< > $@
+
+$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_route.odb
+	$(ORFS) do-finish
+
+# The flow streams the ports' shapes as pin purpose (datatype 16) alone,
+# so the wires of the next level can stop short of the metal. They are
+# copied to the drawing purpose (datatype 20).
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def $(KLAYOUT_TECH) $(PROJECT_ROOT)/flow/gds_pins.py
+	$(ORFS) KLAYOUT_TECH_FILE=$(KLAYOUT_TECH) do-gds
+	klayout -zz -rd gds_file=$@ -r $(PROJECT_ROOT)/flow/gds_pins.py > $(FLOW_LOGS)/6_gds_pins.log 2>&1
+	grep "^GDS pins:" $(FLOW_LOGS)/6_gds_pins.log
+
+$(FLOW_BUILD)/final.def: $(FLOW_RESULTS)/6_final.def
+	cp $< $@
+
+$(FLOW_BUILD)/final.gds: $(FLOW_RESULTS)/6_final.gds
+	cp $< $@
+
+# ================================================================
+# Picture and report of the routed design
+# ================================================================
+
+$(FLOW_BUILD)/routed.png: $(FLOW_BUILD)/final.def $(PROJECT_ROOT)/flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen \
+	TECH_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	CELL_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	MACRO_LEF=$(MACRO_VIEWS)/$(SRAM_MASTER).lef \
+	DEF_FILE=$< IMAGE_FILE=$@ \
+	    openroad -exit -no_init -threads $(NUM_CORES) $(PROJECT_ROOT)/flow/picture.tcl \
+	    > $(FLOW_LOGS)/routed_picture.log 2>&1
+
+FLOW_REPORTS = $(FLOW_BUILD)/reports/sky130hd/fold_engine/base
+
+# Stage database, then extra variables for route_report.tcl
+define route_report
+	cd $(FLOW_RESULTS) && \
+	SLOW_LIB_FILES="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(MACRO_VIEWS)/$(SRAM_MASTER).lib" \
+	FAST_LIB_FILES="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(MACRO_VIEWS)/$(SRAM_MASTER).lib" \
+	ODB_FILE=$(FLOW_RESULTS)/$(1).odb SDC_FILE=$(SDC) $(2) \
+	CONGESTION_REPORT=$(FLOW_REPORTS)/congestion_post_slew_repair.rpt \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
+	    $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) $(PROJECT_ROOT)/flow/route_report.tcl \
+	    > $@.log 2>&1
+	grep -h "^Report:" $@.log > $@
+	cat $@
+endef
+
+REPORT_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/, route_report.tcl clock_summary.tcl)
+
+$(FLOW_BUILD)/grt_report.txt: $(FLOW_RESULTS)/5_1_grt.odb $(REPORT_SCRIPTS)
+	$(call route_report,5_1_grt,)
+
+$(FLOW_BUILD)/routed_report.txt: $(FLOW_RESULTS)/6_final.def $(REPORT_SCRIPTS)
+	$(call route_report,6_final,SPEF_FILE=$(FLOW_RESULTS)/6_final.spef DRC_REPORT=$(FLOW_REPORTS)/5_route_drc.rpt)

@@ -1,0 +1,55 @@
+# ----------------------------------------------------------------
+# cts_repair.tcl: constraints on the built tree, then timing repair
+# ----------------------------------------------------------------
+
+source [file join [file dirname [info script]] clock_summary.tcl]
+
+# ================================================================
+# Constraints on the built tree
+# ================================================================
+
+# The port budgets count from the mean clock arrival at the registers,
+# which the constraints find only once the tree stands. The flow has
+# dropped SDC_FILE by this stage, so the path comes in CONSTRAINTS_SDC.
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_SDC)
+estimate_parasitics -placement
+
+clock_summary "Clock tree built:"
+
+# ================================================================
+# SRAM clock pins
+# ================================================================
+
+source [file join [file dirname [info script]] sram_clock.tcl]
+
+# conb_1 beside some cells (o21ai_0, and3_1) breaks npc.2, so tie cells
+# keep one site clear on either side
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+
+clock_summary "Clock tree balanced:"
+report_tns
+report_wns
+report_worst_slack -min
+
+# ================================================================
+# Setup and hold repair
+# ================================================================
+
+source [file join [file dirname [info script]] test_net_repair.tcl]
+repair_timing_helper
+
+# ================================================================
+# Legalization
+# ================================================================
+
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+clock_summary "Clock tree repaired:"
+report_tns
+report_wns
+report_worst_slack -min
