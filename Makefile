@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------
 # make ci         the test suite that every landing runs
 # make place      synthesis, floorplan and placement into build/flow
+# make route      clock tree, routing, final DEF and GDS
 # make signoff    the whole sign-off run (outside CI)
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
@@ -13,17 +14,21 @@ PLATFORM_DIR  = $(FLOW_HOME)/platforms/sky130hd
 
 include $(PROJECT_ROOT)/flow/flow.mk
 
-EQUIV_STAGE ?= 3_place
+EQUIV_STAGE ?= 6_final
 include $(PROJECT_ROOT)/tools/equivalence.mk
 
-.PHONY: ci bench mutants place early check-floorplan check-floorplan-fault pictures signoff clean
+.PHONY: ci function bench mutants place route early check-floorplan check-floorplan-fault
+.PHONY: check-route check-route-fault pictures signoff clean
 
-ci: bench place early check-floorplan check-floorplan-fault equivalence
+ci: function place early check-floorplan check-floorplan-fault route check-route check-route-fault equivalence
 	@echo "ci: all steps passed"
 
 # ================================================================
 # Function: bench on the RTL
 # ================================================================
+
+function:
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff_function
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff_bench
@@ -36,6 +41,8 @@ mutants:
 # ================================================================
 
 place: flow-place flow-report flow-picture
+
+route: flow-final flow-route-report flow-route-picture
 
 early: $(FLOW_BUILD)/placed.def
 	signoff run $(CONFIG) --early $< -j $(THREADS) --out $(BUILD)/signoff_early
@@ -76,6 +83,30 @@ check-floorplan-fault: $(FLOW_BUILD)/placed.def
 	! DEF_FILE=$(BUILD)/checks/floorplan_fault.def $(FLOORPLAN_CHECK) > $(BUILD)/checks/floorplan_fault.log 2>&1
 	grep -q "^check macro_orientation: FAIL" $(BUILD)/checks/floorplan_fault.log
 	@echo "check-floorplan-fault: the turned SRAM fails macro_orientation, as it must"
+
+# ================================================================
+# Routed design
+# ================================================================
+
+ROUTE_CHECK = \
+	TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef \
+	CELL_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+	MACRO_LEF=$(MACRO_VIEWS)/$(SRAM_MASTER).lef \
+	DEF_FILE=$(FLOW_BUILD)/final.def PENDING=signoff/pending \
+	openroad -exit -no_init -threads 4 scripts/check_route.tcl
+
+check-route: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/routed_report.txt
+	mkdir -p $(BUILD)/checks
+	ROUTE_REPORT=$(FLOW_BUILD)/routed_report.txt $(ROUTE_CHECK) > $(BUILD)/checks/route.log 2>&1 || { grep "^check" $(BUILD)/checks/route.log; exit 1; }
+	grep "^check" $(BUILD)/checks/route.log
+
+# The same check on a report that claims router DRC violations must fail on them
+check-route-fault: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/routed_report.txt
+	mkdir -p $(BUILD)/checks
+	sed -f tests/cases/route_fault.sed $(FLOW_BUILD)/routed_report.txt > $(BUILD)/checks/route_fault.txt
+	! ROUTE_REPORT=$(BUILD)/checks/route_fault.txt $(ROUTE_CHECK) > $(BUILD)/checks/route_fault.log 2>&1
+	grep -q "^check route_drc: FAIL" $(BUILD)/checks/route_fault.log
+	@echo "check-route-fault: the claimed DRC violations fail route_drc, as they must"
 
 # ================================================================
 # Sign-off
