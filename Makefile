@@ -47,16 +47,19 @@ route: flow-final flow-route-report flow-route-picture
 early: $(FLOW_BUILD)/placed.def
 	signoff run $(CONFIG) --early $< -j $(THREADS) --out $(BUILD)/signoff_early
 
-# The committed picture: drawn large enough to show the cells, then
+# The committed pictures: drawn large enough to show the cells, then
 # reduced with ImageMagick
-pictures: $(FLOW_BUILD)/placed.def
-	QT_QPA_PLATFORM=offscreen \
+PICTURE = QT_QPA_PLATFORM=offscreen \
 	TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef \
 	CELL_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
-	MACRO_LEF=$(MACRO_VIEWS)/$(SRAM_MASTER).lef \
-	DEF_FILE=$< IMAGE_FILE=$(FLOW_BUILD)/placed_large.png IMAGE_WIDTH=1800 \
-	    openroad -exit -no_init -threads 4 flow/picture.tcl > $(FLOW_BUILD)/picture_large.log 2>&1
+	MACRO_LEF=$(MACRO_VIEWS)/$(SRAM_MASTER).lef IMAGE_WIDTH=1800 \
+	openroad -exit -no_init -threads 4 flow/picture.tcl
+
+pictures: $(FLOW_BUILD)/placed.def $(FLOW_BUILD)/final.def
+	DEF_FILE=$(FLOW_BUILD)/placed.def IMAGE_FILE=$(FLOW_BUILD)/placed_large.png $(PICTURE) > $(FLOW_BUILD)/picture_large.log 2>&1
 	convert $(FLOW_BUILD)/placed_large.png -resize 1000x -colors 64 runs/placed.png
+	DEF_FILE=$(FLOW_BUILD)/final.def IMAGE_FILE=$(FLOW_BUILD)/routed_large.png $(PICTURE) >> $(FLOW_BUILD)/picture_large.log 2>&1
+	convert $(FLOW_BUILD)/routed_large.png -resize 1000x -colors 64 runs/routed.png
 
 # ================================================================
 # Floorplan and scan targets

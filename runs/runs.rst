@@ -1,0 +1,22 @@
+Runs
+====
+
+Each run that decided something is listed below in the order in which it was made, with a record of its own where it
+changed the design or the flow. Slack is at ``ss_100C_1v60`` unless marked (ff: ``ff_n40C_1v95``). Placement figures use
+estimated wires and ideal clocks, routed figures extracted parasitics and the built tree. Cell area is standard cells
+without fill, on a 7.72 mm\ :sup:`2` core.
+
+===  ==============  =========  =========  ===  =============  ============  ===  ===========  ===================
+Run  Source          Stage      WNS (ns)   TNS  Hold WNS (ns)  Overflow      DRC  Cells (mm2)  Record
+===  ==============  =========  =========  ===  =============  ============  ===  ===========  ===================
+P0   before 4186071  placement  +0.324     0    +0.225         0% over 100%  --   1.185        placement.rst
+S1   4186071         synthesis  +0.11 est  --   --             --            --   0.836        trial_synthesis.rst
+R1   4186071         placement  +0.347     0    +0.314         0% over 100%  --   1.181        placement.rst
+R2   4186071         GDS        +0.482     0    +0.121 ff      3,186 tracks  0    1.265        routing.rst
+SO1  a later layout  sign-off   +0.562     --   +0.123 ff      --            0    --           routing.rst
+R9   48422ad         GDS        +0.446     0    +0.096 ff      7 tracks      0    1.290        routing.rst
+SO2  R9              sign-off   +0.507     --   +0.115 ff      --            0    --           routing.rst
+===  ==============  =========  =========  ===  =============  ============  ===  ===========  ===================
+
+All runs are of 2026-12-25. SO1 and SO2 ran ``signoff run --only slack,electrical,clocks,routing,antenna``: SO1 failed
+``electrical`` on the slew of the ``test_mode`` net, and SO2 passed all five groups. No whole sign-off run has been made.
