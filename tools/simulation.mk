@@ -1,0 +1,31 @@
+# ----------------------------------------------------------------
+# simulation.mk: four-state reset simulation with poppy
+# ----------------------------------------------------------------
+# Included by the Makefile, which sets BUILD, PROJECT_ROOT and RTL_FILES.
+
+SIM_DIR   = $(BUILD)/reset_unknown
+SIM_CELLS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+SIM_SRAM  = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+SIM_RUN   = poppy sim -v $(SIM_CELLS)/primitives.v -v $(SIM_CELLS)/sky130_fd_sc_hd.v -DFUNCTIONAL -DUNIT_DELAY= \
+            --top reset_unknown_tb --seed 1 --threads 4
+
+.PHONY: reset-unknown reset-unknown-fault
+
+reset-unknown:
+	mkdir -p $(SIM_DIR)
+	$(SIM_RUN) $(RTL_FILES) $(SIM_SRAM) $(PROJECT_ROOT)/tests/reset_unknown_tb.sv > $(SIM_DIR)/sim.log 2>&1 || \
+	    { grep -v "Writing\|Reading" $(SIM_DIR)/sim.log | tail -20; exit 1; }
+	grep "^reset_unknown:\|^RESET UNKNOWN" $(SIM_DIR)/sim.log
+	grep -q "^RESET UNKNOWN PASS" $(SIM_DIR)/sim.log
+
+# The same simulation on a copy of the RTL whose feed valid bits reset to
+# an unknown value must fail
+reset-unknown-fault:
+	rm -rf $(SIM_DIR)/fault
+	mkdir -p $(SIM_DIR)/fault
+	sed -f $(PROJECT_ROOT)/tests/cases/reset_unknown_fault.sed $(PROJECT_ROOT)/rtl/sample_feed.sv > $(SIM_DIR)/fault/sample_feed.sv
+	! cmp -s $(PROJECT_ROOT)/rtl/sample_feed.sv $(SIM_DIR)/fault/sample_feed.sv
+	! $(SIM_RUN) $(patsubst $(PROJECT_ROOT)/rtl/sample_feed.sv,$(SIM_DIR)/fault/sample_feed.sv,$(RTL_FILES)) \
+	    $(SIM_SRAM) $(PROJECT_ROOT)/tests/reset_unknown_tb.sv > $(SIM_DIR)/fault/sim.log 2>&1
+	grep -q "^RESET UNKNOWN FAIL" $(SIM_DIR)/fault/sim.log
+	@echo "reset-unknown-fault: unknown valid bits after reset fail the simulation, as they must"
