@@ -16,11 +16,12 @@ include $(PROJECT_ROOT)/flow/flow.mk
 
 EQUIV_STAGE ?= 6_final
 include $(PROJECT_ROOT)/tools/equivalence.mk
+include $(PROJECT_ROOT)/tools/simulation.mk
 
 .PHONY: ci function bench mutants place route early check-floorplan check-floorplan-fault
 .PHONY: check-route check-route-fault pictures signoff clean
 
-ci: function place early check-floorplan check-floorplan-fault route check-route check-route-fault equivalence
+ci: function reset-unknown reset-unknown-fault place early check-floorplan check-floorplan-fault route check-route check-route-fault equivalence
 	@echo "ci: all steps passed"
 
 # ================================================================
