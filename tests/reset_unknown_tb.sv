@@ -57,11 +57,11 @@ module reset_unknown_tb;
       if ($isunknown({out_valid, profile_valid})) begin
         unknown_count++;
         if (unknown_count <= 10)
-          $display("UNKNOWN at %0t ns: out_valid %b profile_valid %b", $time, out_valid, profile_valid);
+          $display("UNKNOWN at time %0t: out_valid %b profile_valid %b", $time, out_valid, profile_valid);
       end
       if (profile_valid === 1'b1 && $isunknown(profile_last)) begin
         unknown_count++;
-        $display("UNKNOWN at %0t ns: profile_last with profile_valid high", $time);
+        $display("UNKNOWN at time %0t: profile_last with profile_valid high", $time);
       end
     end
   end
@@ -71,7 +71,7 @@ module reset_unknown_tb;
     if (checking && $isunknown(cfg_ack)) begin
       unknown_count++;
       if (unknown_count <= 10)
-        $display("UNKNOWN at %0t ns: cfg_ack %b", $time, cfg_ack);
+        $display("UNKNOWN at time %0t: cfg_ack %b", $time, cfg_ack);
     end
   end
 
