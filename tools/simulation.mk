@@ -1,7 +1,8 @@
 # ----------------------------------------------------------------
-# simulation.mk: four-state reset simulation with poppy
+# simulation.mk: reset and scan simulations with poppy
 # ----------------------------------------------------------------
-# Included by the Makefile, which sets BUILD, PROJECT_ROOT and RTL_FILES.
+# Included by the Makefile, which sets BUILD, PROJECT_ROOT, RTL_FILES and
+# FLOW_RESULTS.
 
 SIM_DIR   = $(BUILD)/reset_unknown
 SIM_CELLS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
@@ -29,3 +30,31 @@ reset-unknown-fault:
 	    $(SIM_SRAM) $(PROJECT_ROOT)/tests/reset_unknown_tb.sv > $(SIM_DIR)/fault/sim.log 2>&1
 	grep -q "^RESET UNKNOWN FAIL" $(SIM_DIR)/fault/sim.log
 	@echo "reset-unknown-fault: unknown valid bits after reset fail the simulation, as they must"
+
+# ================================================================
+# Scan shift through every chain of the final netlist
+# ================================================================
+
+SHIFT_DIR = $(BUILD)/scan_shift
+SHIFT_RUN = poppy sim -v $(SIM_CELLS)/primitives.v -v $(SIM_CELLS)/sky130_fd_sc_hd.v -DFUNCTIONAL -DUNIT_DELAY= \
+            -nospecify --top scan_shift_tb --seed 1 --threads 4
+
+.PHONY: scan-shift scan-shift-fault
+
+$(SHIFT_DIR)/final.v: $(FLOW_RESULTS)/6_final.odb
+	mkdir -p $(SHIFT_DIR)
+	ODB_FILE=$< NETLIST_FILE=$@ laypnr -exit -no_init -threads 4 $(PROJECT_ROOT)/flow/write_netlist.tcl > $(SHIFT_DIR)/netlist.log 2>&1
+
+scan-shift: $(SHIFT_DIR)/final.v
+	$(SHIFT_RUN) $< $(SIM_SRAM) $(PROJECT_ROOT)/tests/scan_shift_tb.sv > $(SHIFT_DIR)/sim.log 2>&1 || \
+	    { grep -v "Writing\|Reading" $(SHIFT_DIR)/sim.log | tail -20; exit 1; }
+	grep "^scan_shift:\|^SCAN SHIFT" $(SHIFT_DIR)/sim.log
+	grep -q "^SCAN SHIFT PASS" $(SHIFT_DIR)/sim.log
+
+# The same shift through a netlist with one scan enable tied low must fail
+scan-shift-fault: $(SHIFT_DIR)/final.v
+	sed -f $(PROJECT_ROOT)/tests/cases/scan_shift_fault.sed $< > $(SHIFT_DIR)/fault.v
+	! cmp -s $< $(SHIFT_DIR)/fault.v
+	! $(SHIFT_RUN) $(SHIFT_DIR)/fault.v $(SIM_SRAM) $(PROJECT_ROOT)/tests/scan_shift_tb.sv > $(SHIFT_DIR)/fault.log 2>&1
+	grep -q "^SCAN SHIFT FAIL" $(SHIFT_DIR)/fault.log
+	@echo "scan-shift-fault: the tied scan enable breaks its chain, as it must"
