@@ -21,7 +21,7 @@ include $(PROJECT_ROOT)/tools/simulation.mk
 .PHONY: ci function bench mutants place route early check-floorplan check-floorplan-fault
 .PHONY: check-route check-route-fault pictures signoff clean
 
-ci: function reset-unknown reset-unknown-fault place early check-floorplan check-floorplan-fault route check-route check-route-fault equivalence
+ci: function reset-unknown reset-unknown-fault place early check-floorplan check-floorplan-fault route check-route check-route-fault scan-shift scan-shift-fault equivalence
 	@echo "ci: all steps passed"
 
 # ================================================================
