@@ -80,8 +80,8 @@ R10   Sign-off feeds every met5 strap as a block  Medium    The IR run feeds the
 2 Later cases
 -------------
 
-Three more cases were found by reading the plan against the register map before the RTL was written. Each changed the
-interface, and each was handled like the cases above. They are listed below.
+Three more cases were found by reading the plan against the register map before the RTL was written, and a fourth by the
+testbench. Each changed the interface, and each was handled like the cases above. They are listed below.
 
 ====  ==========================================  ========  ====================================  ============================
 Case  Failing case                                Severity  Fix, or reason for none               Covered by
@@ -106,5 +106,11 @@ C3    The host writes ``COMMIT`` and sees         Medium    The ``cfg_clk`` side
       new one, and commits again on the reset
       state, arming an apply that the host did
       not ask for
+C4    A spectrum marker or an apply is two to     Medium    The specification now leaves every    The reset-marker run: resets
+      four cycles into the feed when ``rst_n``              active datapath value unknown after   at each distance from a
+      falls. Lanes 0 and 1, or 0 to 3, have                 ``rst_n``, and the host applies       marker and an apply, then a
+      taken it and the others have not, so the              every field it uses again (interface  full apply, checked word by
+      lanes' phases part by one spectrum after              3.2 and 6.3)                          word
+      the reset
 ====  ==========================================  ========  ====================================  ============================
 
