@@ -31,7 +31,7 @@ refer to the records in [runs/](runs/).
 | Flush of six lanes | at most 1,536 cycles | 1,536 | bench workload |
 | Outline | about 2.5:1, 55% starting utilization | 4519.0 x 1738.1 um die, 2.60:1; 55.0% | R1, floorplan check |
 | Planned size | about 80,000 cells, `LANES` 3 to 6 | 70,331 synthesized cells at `LANES` = 6 | S1 |
-| Full scan, clock gating | every flop on a chain | 22,936 scan flops on 16 chains, 671 clock gates | R1, floorplan check |
+| Full scan, clock gating | every flop on a chain | 22,936 scan flops on 16 chains, 671 clock gates; a pattern shifts through every chain | R1, floorplan check, scan shift |
 | Signal layers | met1 to met4 | pins on met2 and met3, routing to met4 | SO2 |
 | Router DRC, antennas | none | 0, 0 | SO2 |
 | Equivalence of the layout netlist with the RTL | proved | proved (placed netlist) | E1 |
@@ -54,15 +54,15 @@ Closed:
 - Constraints for `func` and `shift`; synthesis, floorplan, scan replacement and stitching, placement, clock tree,
   routing, fill and GDS at full size, with setup, hold, clocks, electrical, routing and antenna checks of sign-off
   passing on the routed layout (SO2).
-- Equivalence of the layout netlist with the RTL, the floorplan and scan check, and the route check, each with a
-  deliberate fault that it catches, in CI.
+- Equivalence of the layout netlist with the RTL, the floorplan and scan check, the route check, the four-state reset
+  simulation and the scan shift simulation through all sixteen chains, each with a deliberate fault that it catches, in
+  CI.
 
 Open (each stands in [signoff/pending](signoff/pending) where sign-off judges it):
 
 - Mutants: 24 of 30 caught, against a bar of 26. Directed tests for the survivors are in progress.
 - No whole sign-off run yet: power, IR drop, DRC, LVS, gate-level simulation, structure, crossings and equivalence
   inside sign-off have not been run on the routed layout.
-- The project's own scan shift simulation and four-state reset simulation are not written yet.
 - RTL freeze, revision B and the hand-off views (`make views`) are later work.
 
 ## Repository
@@ -89,9 +89,11 @@ The test command is
 
 It runs the testbench, mutants and coverage through sign-off (`--only lock,design,bench,mutants,coverage`), synthesis
 and the layout flow at full size through routing and GDS, `signoff run --early` on the placed design, the floorplan and
-scan check and the route check, each with a deliberate fault that it must catch, and the equivalence proof of the final
-netlist against the RTL. `.ci/run` checks the tools and calls it. Other targets: `make place`, `make early`,
-`make route`, `make check-floorplan`, `make check-route`, `make equivalence`, `make signoff` (the whole sign-off run, outside CI) and `make pictures`.
+scan check, the route check, a four-state simulation in which no control output may be unknown after reset, and a
+scan shift simulation through every chain of the final netlist, each with a deliberate fault that it must catch, and the
+equivalence proof of the final netlist against the RTL. `.ci/run` checks the tools and calls it. Other targets: `make place`, `make early`,
+`make route`, `make check-floorplan`, `make check-route`, `make reset-unknown`, `make scan-shift`,
+`make equivalence`, `make signoff` (the whole sign-off run, outside CI) and `make pictures`.
 
 Required tools, installed on the build machine: the `signoff` command (the project's sign-off), OpenROAD and
 OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator, the sky130A PDK (`$PDK_ROOT`) with `sky130_fd_sc_hd` and
