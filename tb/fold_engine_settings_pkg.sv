@@ -240,13 +240,13 @@ package fold_engine_settings_pkg;
       end
     endfunction
 
-    // Every slot enabled and on the schedule, large derivatives in slots 0 and 1 if asked
+    // Every slot enabled and on the schedule, with large derivatives if asked
     function void every_slot_running(bit large_derivative);
       for (int lane = 0; lane < LANES; lane++) begin
         schedule[lane] = schedule_every_slot();
         for (int slot = 0; slot < SLOTS; slot++) begin
           gate[lane][slot][31] = 1'b1;
-          if (large_derivative && slot < 2)
+          if (large_derivative)
             derivative[lane][slot] = random_derivative(DERIVATIVE_LARGE);
         end
       end
@@ -295,16 +295,26 @@ package fold_engine_settings_pkg;
       queue_write(slot_address(lane, slot, OFFSET_GATE), gate[lane][slot]);
     endfunction
 
-    function void queue_all();
-      for (int lane = 0; lane < LANES; lane++) begin
-        queue_write(lane_address(lane, OFFSET_SCALE), 32'(scale[lane]));
+    // BLANK and SCHEDULE have reset values, so after rst_n they may be left as they are
+    function void queue_lane(int lane, bit lane_modes = 1'b1);
+      queue_write(lane_address(lane, OFFSET_SCALE), 32'(scale[lane]));
+      if (lane_modes) begin
         queue_write(lane_address(lane, OFFSET_BLANK), 32'(blank[lane]));
         queue_write(lane_address(lane, OFFSET_SCHEDULE), 32'(schedule[lane]));
-        for (int slot = 0; slot < enabled_slots; slot++)
-          queue_slot(lane, slot);
       end
+      for (int slot = 0; slot < enabled_slots; slot++)
+        queue_slot(lane, slot);
+    endfunction
+
+    function void queue_coefficients();
       for (int channel = 0; channel < channels; channel++)
         queue_write(coefficient_address(channel), 32'(coefficient[channel]));
+    endfunction
+
+    function void queue_all(bit lane_modes = 1'b1);
+      for (int lane = 0; lane < LANES; lane++)
+        queue_lane(lane, lane_modes);
+      queue_coefficients();
     endfunction
 
     // Every register of the map, at byte offsets 0 to 3

@@ -450,7 +450,9 @@ module fold_engine_tb;
       sample_edges_since_release = 0;
     else if (sample_edges_since_release < 1000000)
       sample_edges_since_release++;
-    sample_accepting = rst_n === 1'b1 && sample_edges_since_release >= 3;
+    // With test_mode high the reset synchronizer is bypassed, and the first edge after rst_n
+    // rises takes a sample
+    sample_accepting = rst_n === 1'b1 && sample_edges_since_release >= (test_mode === 1'b1 ? 1 : 3);
     if (sample_edges_since_release == 3)
       sample_accept_time = $realtime;
     sample = {in_valid, in_data, in_channel, in_spectrum, in_boundary, in_cal};
@@ -754,8 +756,8 @@ module fold_engine_tb;
       read_register(settings.read_address.pop_front());
   endtask
 
-  task automatic write_all_settings();
-    settings.queue_all();
+  task automatic write_all_settings(bit lane_modes = 1'b1);
+    settings.queue_all(lane_modes);
     write_queued();
   endtask
 
@@ -940,20 +942,26 @@ module fold_engine_tb;
     int b;
     int c;
     int d;
-    gen_data_mode = DATA_RANDOM;
+    gen_data_mode     = DATA_RANDOM;
+    gen_channel_count = 16;
     bring_up();
 
     // Four different channels, the last one gated out in every slot
-    a = $urandom_range(CHANNELS - 1);
-    b = (a + 1 + $urandom_range(CHANNELS - 2)) % CHANNELS;
+    a = $urandom_range(gen_channel_count - 1);
+    b = (a + 1 + $urandom_range(gen_channel_count - 2)) % gen_channel_count;
     c = b;
     while (c == a || c == b)
-      c = $urandom_range(CHANNELS - 1);
+      c = $urandom_range(gen_channel_count - 1);
     d = c;
     while (d == a || d == b || d == c)
-      d = $urandom_range(CHANNELS - 1);
+      d = $urandom_range(gen_channel_count - 1);
     settings.fixed_bins(a, b, d);
-    gen_cal_percent = 30;
+    settings.channels = gen_channel_count;
+    gen_cal_percent   = 30;
+
+    // Only the first 16 coefficients are applied, so the traffic keeps to them from the start
+    gen_channel_pattern.push_back(a);
+    gen_channel_mode = CHANNEL_PATTERN;
     start_folding();
 
     hit_segment(100, 300, a, b);
@@ -966,8 +974,9 @@ module fold_engine_tb;
     hit_segment(100, 300, a);
     next_subintegration();
 
-    // Random settings, staged while folding, and random traffic
+    // Random settings in slots 0 and 1, staged while folding, and random traffic
     settings.randomize_all(DERIVATIVE_MIXED);
+    settings.light(2, gen_channel_count);
     settings.blank_changed();
     write_all_settings();
     gen_channel_mode    = CHANNEL_RANDOM;
@@ -1071,8 +1080,20 @@ module fold_engine_tb;
     read_register(ADDRESS_BOUNDARY_COUNT);
     read_register(ADDRESS_OVERRUN_COUNT);
 
-    // Every register of the map, written and read back, with byte offsets 1 to 3
+    // Every register of the map, written and read back, with byte offsets 1 to 3. Each GATE is
+    // first written with its complement, so that every bit of it reads back at both values.
+    // Every slot runs and lanes 0 and 5 keep every sample, for the staging writes further down.
     settings.randomize_all(DERIVATIVE_MIXED);
+    settings.every_slot_running(1'b0);
+    settings.blank[0] = 2'b00;
+    settings.blank[5] = 2'b00;
+    for (int lane = 0; lane < LANES; lane++)
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        settings.queue_write(slot_address(lane, slot, OFFSET_GATE), ~settings.gate[lane][slot]);
+        settings.read_address.push_back(slot_address(lane, slot, OFFSET_GATE));
+      end
+    write_queued();
+    read_queued();
     write_all_settings();
     settings.queue_read_all();
     read_queued();
@@ -1111,10 +1132,27 @@ module fold_engine_tb;
     next_subintegration();
     read_register(ADDRESS_STATUS);
 
-    // A staging write that meets the apply as it travels along the lanes
-    for (int trial = 0; trial < 4; trial++) begin
-      int offset;
-      offset = execution_offset - 4 + trial < 0 ? 0 : execution_offset - 4 + trial;
+    // Staging writes that meet the apply as it travels: a coefficient, lane 0 and lane 5, each
+    // timed to reach its register while the boundary sample is at or before that register's
+    // lanes. Every slot folds, so the profiles show whether the apply copied the write.
+    for (int trial = 0; trial < 3; trial++) begin
+      int        offset;
+      bit [15:0] address;
+      case (trial)
+        0:       begin
+          address = coefficient_address($urandom_range(CHANNELS - 1));
+          offset  = execution_offset - 1;
+        end
+        1:       begin
+          address = slot_address(0, $urandom_range(SLOTS - 1), OFFSET_PHASE_HIGH);
+          offset  = execution_offset;
+        end
+        default: begin
+          address = slot_address(5, $urandom_range(SLOTS - 1), OFFSET_PHASE_HIGH);
+          offset  = execution_offset + 4;
+        end
+      endcase
+      offset = offset < 0 ? 0 : offset;
       while (cycles_since_boundary < SUBINTEGRATION_CYCLES - 300)
         @(posedge clk);
       wait_flush_done();
@@ -1122,7 +1160,7 @@ module fold_engine_tb;
       while (cycles_since_boundary < SUBINTEGRATION_CYCLES)
         @(posedge clk);
       fork
-        write_register(slot_address(5, trial % SLOTS, OFFSET_PHASE_HIGH), $urandom);
+        write_register(address, $urandom);
         boundary_after_request(offset);
       join
       wait_sample_cycles(8);
@@ -1227,8 +1265,8 @@ module fold_engine_tb;
       access_with_reset(offset, offset, sample, port);
   endtask
 
-  task automatic refold_after_reset();
-    write_all_settings();
+  task automatic refold_after_reset(bit lane_modes = 1'b1);
+    write_all_settings(lane_modes);
     commit_next();
     wait_clear_done();
     boundary_accepted();
@@ -1241,9 +1279,16 @@ module fold_engine_tb;
     close_t    outcome;
     gen_channel_mode  = CHANNEL_RANDOM;
     gen_channel_count = 16;
+    gen_cal_percent   = 30;
     bring_up();
     settings.randomize_all(DERIVATIVE_MIXED);
     settings.light(2, gen_channel_count);
+
+    // Staged lane modes unlike their reset values, for the last refold
+    for (int lane = 0; lane < LANES; lane++) begin
+      settings.blank[lane]         = 2'b01;
+      settings.schedule[lane][1:0] = 2'd1;
+    end
     start_folding();
     measure_access();
 
@@ -1299,8 +1344,10 @@ module fold_engine_tb;
       read_register(ADDRESS_TARGET);
     end
 
+    // BLANK and SCHEDULE are left at their reset values, and an apply must not copy their
+    // staged values, which were written before the resets
     gen_subintegration_cycles = 0;
-    refold_after_reset();
+    refold_after_reset(1'b0);
   endtask
 
   task automatic run_reset_port();
@@ -1331,11 +1378,24 @@ module fold_engine_tb;
 
   task automatic run_reset_both();
     gen_channel_mode  = CHANNEL_RANDOM;
+    gen_channel_count = 16;
     gen_ready_percent = 50;
 
     // Random start: no reset yet, traffic on the sample bus
     tracking = 1'b0;
     wait_sample_cycles(50 + $urandom_range(200));
+
+    // rst_n with test_mode high, released between clock edges
+    @(negedge clk);
+    test_mode = 1'b1;
+    rst_n     = 1'b0;
+    repeat (sample_reset_cycles)
+      @(negedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+    repeat (8)
+      @(negedge clk);
+    test_mode = 1'b0;
 
     // rst_n alone from the random state
     sample_reset_pulse();
@@ -1346,6 +1406,7 @@ module fold_engine_tb;
     both_reset_pulse();
     wait_port_ready();
     settings.randomize_all(DERIVATIVE_MIXED);
+    settings.light(2, gen_channel_count);
     start_folding();
     measure_access();
     next_subintegration();
@@ -1434,6 +1495,8 @@ module fold_engine_tb;
       read_register(slot_address(step, step, OFFSET_DERIVATIVE_HIGH));
       next_subintegration();
     end
+    // One derivative alone, long after the first apply. Any other field that this apply copied
+    // again would jump back by hundreds of large derivative steps.
     settings.derivative[1][2] = random_derivative(DERIVATIVE_LARGE);
     write_register(slot_address(1, 2, OFFSET_DERIVATIVE_LOW), settings.derivative[1][2][31:0]);
     write_register(slot_address(1, 2, OFFSET_DERIVATIVE_HIGH), 32'(settings.derivative[1][2][47:32]));
@@ -1542,11 +1605,13 @@ module fold_engine_tb;
   // ----------------------------------------------------------------
   // Run: spectrum markers inside the engine when rst_n falls
   // ----------------------------------------------------------------
-  // Slot 0 of every lane folds again after each reset, so its phase shows whether the marker
-  // was done or dropped, alike in every lane.
+  // The model keeps the outcome with the cut marker done and the one with it dropped. After the
+  // reset one lane of each pair folds slot 0 again, picked by the distance, and the others stay
+  // disabled as rst_n leaves them.
   task automatic marker_then_reset(int distance, bit boundary);
     gen_hold_markers = 1'b1;
     wait_sample_cycles(MARKER_SETTLE + 8);
+    scoreboard.keep_snapshots(1'b1);
     @(posedge clk);
     if (boundary)
       gen_boundary_now = 1'b1;
@@ -1558,8 +1623,14 @@ module fold_engine_tb;
     repeat (sample_reset_cycles)
       @(negedge clk);
     rst_n = 1'b1;
-    // Active values are unknown after rst_n: every field in use is applied again
-    write_all_settings();
+    scoreboard.keep_snapshots(1'b0);
+
+    // Active values are unknown after rst_n, so every field in use without a reset value is
+    // applied again. BLANK and SCHEDULE keep their reset values.
+    for (int pair = 0; pair < PAIRS; pair++)
+      settings.queue_lane(2 * pair + (distance + pair + int'(boundary)) % 2, 1'b0);
+    settings.queue_coefficients();
+    write_queued();
     commit_next();
     wait_clear_done();
     boundary_accepted();
@@ -1570,14 +1641,13 @@ module fold_engine_tb;
   task automatic run_reset_marker();
     int distance;
     gen_channel_mode  = CHANNEL_RANDOM;
-    gen_channel_count = 16;
+    gen_channel_count = 4;
     bring_up();
     settings.randomize_all(DERIVATIVE_MIXED);
     settings.light(1, gen_channel_count);
     start_folding();
     next_subintegration(300);
     wait_flush_done();
-    scoreboard.keep_snapshots(1'b1);
     for (distance = 1; distance <= 6; distance++)
       marker_then_reset(distance, 1'b0);
 
@@ -1589,7 +1659,6 @@ module fold_engine_tb;
       commit_next();
       marker_then_reset(distance, 1'b1);
     end
-    scoreboard.keep_snapshots(1'b0);
     finish_flushes();
   endtask
 
