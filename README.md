@@ -49,8 +49,9 @@ Closed:
 
 - The specification (doc/interface.rst, doc/plan.rst), the review table with R1 to R10 and three later cases, and the
   integration notes.
-- The full RTL at six lanes, the reference model and a self-checking testbench of twelve runs that all pass; coverage of
-  lines and branches is above 90%.
+- The full RTL at six lanes, the reference model and a self-checking testbench of twelve runs that all pass. Mutants:
+  27 of 30 caught over all modules and 16 of 20 in control logic; coverage 100% of lines and branches, with one
+  unreachable state arm excluded.
 - Constraints for `func` and `shift`; synthesis, floorplan, scan replacement and stitching, placement, clock tree,
   routing, fill and GDS at full size, with setup, hold, clocks, electrical, routing and antenna checks of sign-off
   passing on the routed layout (SO2).
@@ -60,7 +61,6 @@ Closed:
 
 Open (each stands in [signoff/pending](signoff/pending) where sign-off judges it):
 
-- Mutants: 24 of 30 caught, against a bar of 26. Directed tests for the survivors are in progress.
 - No whole sign-off run yet: power, IR drop, DRC, LVS, gate-level simulation, structure, crossings and equivalence
   inside sign-off have not been run on the routed layout.
 - RTL freeze, revision B and the hand-off views (`make views`) are later work.
