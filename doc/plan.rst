@@ -17,7 +17,9 @@ It is not partitioned, because the pass-through, flush and register buses cross 
 tied to its two SRAMs.
 
 The lane count is the parameter ``LANES`` of ``fold_engine``. Six lanes are planned, and the trial synthesis sets
-``LANES`` within 3 to 6, nearest the planned 80,000 cells. All units and the flush allow an odd count, in which the last
+``LANES`` within 3 to 6, nearest the planned 80,000 cells. At six lanes the trial synthesis gave 70,331 cells, of them
+22,936 registers, so ``LANES`` stays at 6, the count nearest 80,000. The planned size is corrected to about 70,000
+synthesized cells, which scan, repair and the clock tree bring to about 111,000 placed cells. All units and the flush allow an odd count, in which the last
 lane pair has one lane. Sizes in this plan are for six lanes.
 
 2 Units
@@ -185,7 +187,8 @@ The SRAM leaves a read of the word that is written at the same edge undefined, s
 does not read the bank at all. The compares of {bank, address} against the two operations ahead are made in cycle *c* and
 registered, so the loop in *c* + 2 holds only the registered select, the 3:1 mux, the adder and the saturation, followed by
 about 1 mm of route round the macro to ``din0`` (section 5.2). At the slow corner this is estimated at 6 to 7 ns against
-8.4 ns after the 5% derate, which the trial synthesis and the first layout are to confirm. The ``din0`` setup time in that
+8.4 ns after the 5% derate. In the first placement it took 4.2 ns of logic and 3.3 ns of buffers over the route, with
+0.32 ns to spare. The ``din0`` setup time in that
 figure rests on the SRAM's typical-only model, so the margin is an estimate.
 
 3.4 Flush
@@ -308,7 +311,8 @@ first global placement. There are 16 chains. Chain 15 holds all registers of the
 chains 0 to 14 share the ``clk`` domain's registers evenly, to within one flop. Each chain has one clock, so no lockup
 latch is needed. A synchronizer's first stage never ends a chain, so a scan output never carries a value that has just
 crossed clocks. ``scan_en`` and ``test_mode`` each get a buffer tree, and in shift mode the scan ports have 10 ns in and
-out of the 40 ns period. The chains' lengths are to be filled from the trial synthesis run. Until the chains are stitched,
+out of the 40 ns period. With 22,851 registers on ``clk`` and 85 on ``cfg_clk``, chains 0 to 14 hold 1,523
+or 1,524 flops and chain 15 holds 85. Until the chains are stitched,
 ``scan_out`` is tied to 0 in the RTL.
 
 4.5 Clock gating
@@ -352,7 +356,8 @@ Cell area (mm\ :sup:`2`)                       Core (mm\ :sup:`2`)   Height (mm)
 1.04                                           8.10                  1.800        2.50:1   887
 =============================================  ====================  ===========  =======  ============
 
-The synthesized cell area, and the outline that it gives, are to be filled from the trial synthesis run.
+The trial synthesis gave 0.836 mm\ :sup:`2` of cells, so the core is 4,498.8 x 1,716.3 um (7.721 mm\ :sup:`2`) and
+the die 4,519.0 x 1,738.1 um, a ratio of 2.60:1 at 55.0% starting utilization.
 
 Between 0.71 and 1.04 mm\ :sup:`2` of cells the ratio lies between 2.5:1 and 2.7:1. Above 1.04 mm\ :sup:`2` the width
 grows to hold 2.5:1, and the extra goes into the gaps and the east corridor. Below 0.71 mm\ :sup:`2` the height is held at
