@@ -19,4 +19,5 @@ SO2  R9              sign-off   +0.507     --   +0.115 ff      --            0  
 ===  ==============  =========  =========  ===  =============  ============  ===  ===========  ===================
 
 All runs are of 2026-12-25. SO1 and SO2 ran ``signoff run --only slack,electrical,clocks,routing,antenna``: SO1 failed
-``electrical`` on the slew of the ``test_mode`` net, and SO2 passed all five groups. No whole sign-off run has been made.
+``electrical`` on the slew of the ``test_mode`` net, and SO2 passed all five groups. SO3, a whole sign-off run on R9's
+layout, is recorded in ``signoff_whole.rst``.

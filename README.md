@@ -9,8 +9,9 @@ the project's own Tcl hooks.
 
 ![Routed layout: two rows of six SRAMs along the north and south edges, the lanes' logic in the channel between them](runs/routed.png)
 
-The design is **not signed off**. It is placed and routed at full size at 9.09 ns with positive slack at both corners,
-but no whole sign-off run has been made yet; see Status.
+The design is **not signed off**. It is placed and routed at full size at 9.09 ns with positive slack at both corners.
+A whole sign-off run (SO3) was started on the routed layout and had passed every check that had ended but one (structure,
+since mended) when this was written; DRC and LVS had not ended. See Status.
 
 ## Targets and results
 
@@ -35,11 +36,11 @@ refer to the records in [runs/](runs/).
 | Signal layers | met1 to met4 | pins on met2 and met3, routing to met4 | SO2 |
 | Router DRC, antennas | none | 0, 0 | SO2 |
 | Equivalence of the layout netlist with the RTL | proved | proved (placed netlist) | E1 |
-| Static IR drop, 8 mW per SRAM | within 3% per rail | not measured yet | -- |
+| Static IR drop, 8 mW per SRAM, fed at the met5 strap ends | within 3% per rail | 0.61% on VDD and on VSS (estimate: SRAM power as assumed) | SO3 |
 | DRC and LVS of the GDS | clean | not run yet | -- |
 | Revision B (4.5 ns in, 5.0 ns out, profile on the south edge) | ECO on the routed database | not started | -- |
 
-Runs S1, R1 and SO2 are recorded in [runs/runs.rst](runs/runs.rst). "bench" is the testbench run through
+Runs S1, R1, SO2 and SO3 are recorded in [runs/runs.rst](runs/runs.rst). "bench" is the testbench run through
 `signoff run --only lock,design,bench` on the RTL of this commit; E1 is `make equivalence` on the placed netlist of R1.
 Figures that rest on the SRAM's typical-only Liberty (derated by 10%) are estimates.
 
@@ -61,8 +62,8 @@ Closed:
 
 Open (each stands in [signoff/pending](signoff/pending) where sign-off judges it):
 
-- No whole sign-off run yet: power, IR drop, DRC, LVS, gate-level simulation, structure, crossings and equivalence
-  inside sign-off have not been run on the routed layout.
+- The whole sign-off run SO3 had not ended (DRC and LVS) when this was written, its structure failure (the unread
+  byte-offset bits of `cfg_address`) is mended but not run again, and `runs/signoff.csv` has not been recorded.
 - RTL freeze, revision B and the hand-off views (`make views`) are later work.
 
 ## Repository
