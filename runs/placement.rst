@@ -45,5 +45,5 @@ was not possible, because the flat netlist names only registers by lane.
 4 Result
 --------
 
-Placed timing meets the issue's bound (WNS no worse than -0.45 ns) with margin, so the design went on to the clock tree
+Placed timing meets the bound set for placement (WNS no worse than -0.45 ns, 5% of the period) with margin, so the design went on to the clock tree
 and routing unchanged. The congestion estimate shows a single hot spot at the mouth of the gap between SRAMs 0 and 1.
