@@ -6,13 +6,13 @@ Whole sign-off run on the routed layout
 
 Run SO3 is ``signoff run`` with every check, on R9's final DEF and GDS, from a copy of ``signoff/fold_engine.toml`` of
 commit a72e62c whose ``[files]`` and SRAM LEF point at R9's build folder (``build/flow_route``), with 6 threads. It was
-started at 22:31 and had not ended when this record was written: DRC and LVS were still running. The lines it had
+started at 22:31 and had not ended when this record was written: DRC was still running. The lines it had
 printed are in ``excerpts/signoff_whole_partial.txt``.
 
 2 Result so far
 ---------------
 
-Of the checks that had ended, all passed except ``structure``, which is listed below.
+Of the checks that had ended, all passed except ``structure`` and ``mutants``, as listed below.
 
 ==================  ========================================================================================
 Check               Result
@@ -28,7 +28,10 @@ gatesim             Passed: every run on the synthesized and the final netlist, 
 equiv, rtl          Passed, with ``scan_en`` and ``test_mode`` held at 0
 crossings           Passed: seven crossings and the reset schemes, in ``func``
 routing, antenna    Passed
-drc, lvs            Not ended at the time of this record
+lvs                 Passed: every pin and port on its net, the SRAMs as the kit's black boxes
+mutants             Failed only on a pending row under which nothing failed any more: the bench caught enough
+                    mutants, and commit bfdaad1 removed the row
+drc                 Not ended at the time of this record
 record              Not run: ``runs/signoff.csv`` has not been written
 ==================  ========================================================================================
 

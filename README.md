@@ -10,8 +10,8 @@ the project's own Tcl hooks.
 ![Routed layout: two rows of six SRAMs along the north and south edges, the lanes' logic in the channel between them](runs/routed.png)
 
 The design is **not signed off**. It is placed and routed at full size at 9.09 ns with positive slack at both corners.
-A whole sign-off run (SO3) was started on the routed layout and had passed every check that had ended but one (structure,
-since mended) when this was written; DRC and LVS had not ended. See Status.
+A whole sign-off run (SO3) was started on the routed layout and had passed every check that had ended, LVS included, but
+two (structure, and a stale pending row under mutants, both since mended) when this was written; DRC had not ended. See Status.
 
 ## Targets and results
 
@@ -37,7 +37,7 @@ refer to the records in [runs/](runs/).
 | Router DRC, antennas | none | 0, 0 | SO2 |
 | Equivalence of the layout netlist with the RTL | proved | proved (placed netlist) | E1 |
 | Static IR drop, 8 mW per SRAM, fed at the met5 strap ends | within 3% per rail | 0.61% on VDD and on VSS (estimate: SRAM power as assumed) | SO3 |
-| DRC and LVS of the GDS | clean | not run yet | -- |
+| DRC and LVS of the GDS | clean | LVS clean; DRC not ended | SO3 |
 | Revision B (4.5 ns in, 5.0 ns out, profile on the south edge) | ECO on the routed database | not started | -- |
 
 Runs S1, R1, SO2 and SO3 are recorded in [runs/runs.rst](runs/runs.rst). "bench" is the testbench run through
@@ -62,8 +62,9 @@ Closed:
 
 Open (each stands in [signoff/pending](signoff/pending) where sign-off judges it):
 
-- The whole sign-off run SO3 had not ended (DRC and LVS) when this was written, its structure failure (the unread
-  byte-offset bits of `cfg_address`) is mended but not run again, and `runs/signoff.csv` has not been recorded.
+- The whole sign-off run SO3 had not ended (DRC) when this was written. Its structure failure (the unread byte-offset
+  bits of `cfg_address`) and its stale pending row are mended but not run again, and `runs/signoff.csv` has not been
+  recorded.
 - RTL freeze, revision B and the hand-off views (`make views`) are later work.
 
 ## Repository
