@@ -7,8 +7,9 @@
 SIM_DIR   = $(BUILD)/reset_unknown
 SIM_CELLS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 SIM_SRAM  = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
-SIM_RUN   = poppy sim -v $(SIM_CELLS)/primitives.v -v $(SIM_CELLS)/sky130_fd_sc_hd.v -DFUNCTIONAL -DUNIT_DELAY= \
-            --top reset_unknown_tb --seed 1 --threads 4
+SIM_CELL_MODELS = poppy sim -v $(SIM_CELLS)/primitives.v -v $(SIM_CELLS)/sky130_fd_sc_hd.v -DFUNCTIONAL \
+                  -DUNIT_DELAY= --seed 1 --threads 4
+SIM_RUN   = $(SIM_CELL_MODELS) --top reset_unknown_tb
 
 .PHONY: reset-unknown reset-unknown-fault
 
@@ -36,8 +37,7 @@ reset-unknown-fault:
 # ================================================================
 
 SHIFT_DIR = $(BUILD)/scan_shift
-SHIFT_RUN = poppy sim -v $(SIM_CELLS)/primitives.v -v $(SIM_CELLS)/sky130_fd_sc_hd.v -DFUNCTIONAL -DUNIT_DELAY= \
-            -nospecify --top scan_shift_tb --seed 1 --threads 4
+SHIFT_RUN = $(SIM_CELL_MODELS) -nospecify --top scan_shift_tb
 
 .PHONY: scan-shift scan-shift-fault
 
