@@ -5,6 +5,10 @@
 include = "signoff/fold_engine.limits.toml"
 design  = "design.json"
 
+# The KLayout deck takes over its 90-minute time-out on this 7.8 mm2 die
+# (56 minutes reached two thirds of the deck): every time-out is tripled
+patience = 3
+
 [files]
 synth = "build/flow/synth.v"
 def   = "build/flow/final.def"
