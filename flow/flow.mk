@@ -16,6 +16,23 @@ PYTHON       ?= python3
 RTL_FILES := $(addprefix $(PROJECT_ROOT)/, $(shell cd $(PROJECT_ROOT) && $(PYTHON) -c \
     'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 
+# ================================================================
+# Content stamps
+# ================================================================
+
+# Stages depend on a stamp of each source file, which is rewritten only
+# when the file's checksum changes. A fresh checkout or a touched file
+# with the same content then redoes no stage.
+STAMPS  = $(FLOW_BUILD)/stamps
+content = $(patsubst $(PROJECT_ROOT)/%,$(STAMPS)/%.sha1,$(1))
+
+$(STAMPS)/%.sha1: FORCE
+	@mkdir -p $(@D)
+	@sha1sum < $(PROJECT_ROOT)/$* | cmp -s - $@ 2>/dev/null || sha1sum < $(PROJECT_ROOT)/$* > $@
+
+.PHONY: FORCE
+FORCE:
+
 include $(PROJECT_ROOT)/tools/flow.mk
 
 FLOW_RESULTS = $(FLOW_BUILD)/results/sky130hd/fold_engine/base
@@ -77,20 +94,20 @@ MACRO_FILES = $(MACRO_VIEWS)/$(SRAM_MASTER).lib $(MACRO_VIEWS)/$(SRAM_MASTER).le
 # Stages
 # ================================================================
 
-$(FLOW_RESULTS)/1_synth.odb: $(SYNTH_NETLIST) $(SDC) $(MACRO_FILES)
+$(FLOW_RESULTS)/1_synth.odb: $(SYNTH_NETLIST) $(call content,$(SDC)) $(MACRO_FILES)
 	$(ORFS) do-yosys do-1_synth
 
 FLOORPLAN_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/, \
     config.mk floorplan.tcl scan_replace.tcl macro_place.tcl pin_place.tcl pdn.tcl)
 
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOORPLAN_SCRIPTS)
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(call content,$(FLOORPLAN_SCRIPTS))
 	$(ORFS) do-floorplan
 	$(call write_def,2_floorplan)
 
 PLACE_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/, scan_stitch.tcl global_place.tcl detail_place.tcl) \
     $(POST_RESIZE_TCL)
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(call content,$(PLACE_SCRIPTS))
 	$(ORFS) do-place
 	$(call write_def,3_place)
 
@@ -101,7 +118,7 @@ $(FLOW_BUILD)/placed.def: $(FLOW_RESULTS)/3_place.odb
 # Picture and report of the placed design
 # ================================================================
 
-$(FLOW_BUILD)/placed.png: $(FLOW_BUILD)/placed.def $(PROJECT_ROOT)/flow/picture.tcl
+$(FLOW_BUILD)/placed.png: $(FLOW_BUILD)/placed.def $(call content,$(PROJECT_ROOT)/flow/picture.tcl)
 	QT_QPA_PLATFORM=offscreen \
 	TECH_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 	CELL_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
@@ -110,7 +127,7 @@ $(FLOW_BUILD)/placed.png: $(FLOW_BUILD)/placed.def $(PROJECT_ROOT)/flow/picture.
 	    openroad -exit -no_init -threads $(NUM_CORES) $(PROJECT_ROOT)/flow/picture.tcl \
 	    > $(FLOW_LOGS)/picture.log 2>&1
 
-$(FLOW_BUILD)/placed_report.txt: $(FLOW_RESULTS)/3_place.odb $(PROJECT_ROOT)/flow/place_report.tcl
+$(FLOW_BUILD)/placed_report.txt: $(FLOW_RESULTS)/3_place.odb $(call content,$(PROJECT_ROOT)/flow/place_report.tcl)
 	cd $(FLOW_RESULTS) && \
 	SLOW_LIB_FILES="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(MACRO_VIEWS)/$(SRAM_MASTER).lib" \
 	ODB_FILE=$< SDC_FILE=$(FLOW_RESULTS)/3_place.sdc \
@@ -127,7 +144,7 @@ $(FLOW_BUILD)/placed_report.txt: $(FLOW_RESULTS)/3_place.odb $(PROJECT_ROOT)/flo
 CTS_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/, cts_setup.tcl cts_repair.tcl clock_summary.tcl \
     sram_clock.tcl test_net_repair.tcl) $(PROJECT_ROOT)/tools/flow.mk
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(CTS_SCRIPTS) $(SDC)
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(call content,$(CTS_SCRIPTS) $(SDC))
 	$(ORFS) do-cts
 	$(call write_def,4_cts)
 
@@ -137,7 +154,7 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(CTS_SCRIPTS) $(SDC)
 
 ROUTE_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/, global_route.tcl global_route_repair.tcl)
 
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(ROUTE_SCRIPTS)
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(call content,$(ROUTE_SCRIPTS))
 	$(ORFS) do-5_1_grt
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
@@ -166,7 +183,7 @@ $(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_route.odb
 # The flow streams the ports' shapes as pin purpose (datatype 16) alone,
 # so the wires of the next level can stop short of the metal. They are
 # copied to the drawing purpose (datatype 20).
-$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def $(KLAYOUT_TECH) $(PROJECT_ROOT)/flow/gds_pins.py
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def $(KLAYOUT_TECH) $(call content,$(PROJECT_ROOT)/flow/gds_pins.py)
 	$(ORFS) KLAYOUT_TECH_FILE=$(KLAYOUT_TECH) do-gds
 	klayout -zz -rd gds_file=$@ -r $(PROJECT_ROOT)/flow/gds_pins.py > $(FLOW_LOGS)/6_gds_pins.log 2>&1
 	grep "^GDS pins:" $(FLOW_LOGS)/6_gds_pins.log
@@ -181,7 +198,7 @@ $(FLOW_BUILD)/final.gds: $(FLOW_RESULTS)/6_final.gds
 # Picture and report of the routed design
 # ================================================================
 
-$(FLOW_BUILD)/routed.png: $(FLOW_BUILD)/final.def $(PROJECT_ROOT)/flow/picture.tcl
+$(FLOW_BUILD)/routed.png: $(FLOW_BUILD)/final.def $(call content,$(PROJECT_ROOT)/flow/picture.tcl)
 	QT_QPA_PLATFORM=offscreen \
 	TECH_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 	CELL_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
@@ -208,8 +225,8 @@ endef
 
 REPORT_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/, route_report.tcl clock_summary.tcl)
 
-$(FLOW_BUILD)/grt_report.txt: $(FLOW_RESULTS)/5_1_grt.odb $(REPORT_SCRIPTS)
+$(FLOW_BUILD)/grt_report.txt: $(FLOW_RESULTS)/5_1_grt.odb $(call content,$(REPORT_SCRIPTS))
 	$(call route_report,5_1_grt,)
 
-$(FLOW_BUILD)/routed_report.txt: $(FLOW_RESULTS)/6_final.def $(REPORT_SCRIPTS)
+$(FLOW_BUILD)/routed_report.txt: $(FLOW_RESULTS)/6_final.def $(call content,$(REPORT_SCRIPTS))
 	$(call route_report,6_final,SPEF_FILE=$(FLOW_RESULTS)/6_final.spef DRC_REPORT=$(FLOW_REPORTS)/5_route_drc.rpt)
