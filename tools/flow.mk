@@ -26,7 +26,7 @@ SYNTH_PLATFORM = $(FLOW_HOME)/platforms/sky130hd
 
 export SYNTH_NETLIST_FILES = $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(SDC) $(PROJECT_ROOT)/tools/synth.tcl
+$(SYNTH_NETLIST): $(call content,$(RTL_FILES) $(SDC) $(PROJECT_ROOT)/tools/synth.tcl)
 	mkdir -p $(SYNTH_DIR)
 	cd $(PROJECT_ROOT) && \
 	SYNTH_TOP=fold_engine \
