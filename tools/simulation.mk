@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------
-# simulation.mk: reset and scan simulations with poppy
+# simulation.mk: reset, scan and pass-through simulations with poppy
 # ----------------------------------------------------------------
 # Included by the Makefile, which sets BUILD, PROJECT_ROOT, RTL_FILES and
 # FLOW_RESULTS.
@@ -58,3 +58,29 @@ scan-shift-fault: $(SHIFT_DIR)/final.v
 	! $(SHIFT_RUN) $(SHIFT_DIR)/fault.v $(SIM_SRAM) $(PROJECT_ROOT)/tests/scan_shift_tb.sv > $(SHIFT_DIR)/fault.log 2>&1
 	grep -q "^SCAN SHIFT FAIL" $(SHIFT_DIR)/fault.log
 	@echo "scan-shift-fault: the tied scan enable breaks its chain, as it must"
+
+# ================================================================
+# Pass-through latency on the final netlist
+# ================================================================
+
+LATENCY_DIR = $(BUILD)/pass_latency
+LATENCY_RUN = $(SIM_CELL_MODELS) -nospecify --top pass_latency_tb
+
+.PHONY: pass-latency pass-latency-fault
+
+pass-latency: $(SHIFT_DIR)/final.v
+	mkdir -p $(LATENCY_DIR)
+	$(LATENCY_RUN) $< $(SIM_SRAM) $(PROJECT_ROOT)/tests/pass_latency_tb.sv > $(LATENCY_DIR)/sim.log 2>&1 || \
+	    { grep -v "Writing\|Reading" $(LATENCY_DIR)/sim.log | tail -20; exit 1; }
+	grep "^pass_latency:\|^PASS LATENCY" $(LATENCY_DIR)/sim.log
+	grep -q "^PASS LATENCY PASS" $(LATENCY_DIR)/sim.log
+
+# The same run on a netlist with one out_data bit fed from the third stage
+# must fail
+pass-latency-fault: $(SHIFT_DIR)/final.v
+	mkdir -p $(LATENCY_DIR)
+	sed -f $(PROJECT_ROOT)/tests/cases/pass_latency_fault.sed $< > $(LATENCY_DIR)/fault.v
+	! cmp -s $< $(LATENCY_DIR)/fault.v
+	! $(LATENCY_RUN) $(LATENCY_DIR)/fault.v $(SIM_SRAM) $(PROJECT_ROOT)/tests/pass_latency_tb.sv > $(LATENCY_DIR)/fault.log 2>&1
+	grep -q "^PASS LATENCY FAIL" $(LATENCY_DIR)/fault.log
+	@echo "pass-latency-fault: the early out_data bit fails the simulation, as it must"
