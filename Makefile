@@ -113,6 +113,79 @@ check-route-fault: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/routed_report.txt
 	@echo "check-route-fault: the claimed DRC violations fail route_drc, as they must"
 
 # ================================================================
+# Project measures on the routed layout
+# ================================================================
+
+.PHONY: check-clock-tree check-clock-tree-fault check-port-budgets check-port-budgets-fault
+
+CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+ROUTED_TIMING = \
+	SLOW_LIB_FILES="$(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(MACRO_VIEWS)/$(SRAM_MASTER).lib" \
+	FAST_LIB_FILES="$(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(MACRO_VIEWS)/$(SRAM_MASTER).lib" \
+	ODB_FILE=$(FLOW_RESULTS)/6_final.odb SDC_FILE=constraints/func.sdc PLATFORM_DIR=$(PLATFORM_DIR)
+
+CLOCK_TREE_CHECK = $(ROUTED_TIMING) SPEF_FILE=$(BUILD)/checks/clock_tree.spef \
+	$(OPENROAD_EXE) -exit -no_init -threads 8 scripts/check_clock_tree.tcl
+
+PORT_BUDGET_CHECK = $(ROUTED_TIMING) SPEF_FILE=$(BUILD)/checks/port_budgets.spef \
+	$(OPENROAD_EXE) -exit -no_init -threads 8 scripts/check_port_budgets.tcl
+
+check-clock-tree: $(FLOW_RESULTS)/6_final.odb
+	mkdir -p $(BUILD)/checks
+	$(CLOCK_TREE_CHECK) > $(BUILD)/checks/clock_tree.log 2>&1 || { grep "^check" $(BUILD)/checks/clock_tree.log; exit 1; }
+	grep "^check" $(BUILD)/checks/clock_tree.log
+
+# The same check with one SRAM's clk0 on the clock port's net must fail on that pin
+check-clock-tree-fault: $(FLOW_RESULTS)/6_final.odb
+	mkdir -p $(BUILD)/checks
+	! FAULT_SCRIPT=tests/cases/clock_tree_fault.tcl $(CLOCK_TREE_CHECK) > $(BUILD)/checks/clock_tree_fault.log 2>&1
+	grep -F "check lane_column[3].u_beam_lane.u_bank_south.u_macro/clk0: FAIL" $(BUILD)/checks/clock_tree_fault.log
+	@echo "check-clock-tree-fault: the SRAM clock pin moved ahead of the tree fails, as it must"
+
+check-port-budgets: $(FLOW_RESULTS)/6_final.odb
+	mkdir -p $(BUILD)/checks
+	$(PORT_BUDGET_CHECK) > $(BUILD)/checks/port_budgets.log 2>&1 || { grep "^check" $(BUILD)/checks/port_budgets.log; exit 1; }
+	grep "^check" $(BUILD)/checks/port_budgets.log
+
+# The same check with an 8.5 ns output delay on out_valid must fail on that port
+check-port-budgets-fault: $(FLOW_RESULTS)/6_final.odb
+	mkdir -p $(BUILD)/checks
+	! FAULT_SCRIPT=tests/cases/port_budget_fault.tcl $(PORT_BUDGET_CHECK) > $(BUILD)/checks/port_budgets_fault.log 2>&1
+	grep "^check port_out: FAIL setup -[0-9.]* ns slow at out_valid," $(BUILD)/checks/port_budgets_fault.log
+	@echo "check-port-budgets-fault: the raised output delay fails port_out, as it must"
+
+# Slew at every pin of the clock trees, a corner and a mode a run, against
+# the limit that the flow sets on clock paths
+CLOCK_SLEW_LIMIT = $(shell sed -n 's/^set_max_transition \([0-9.]*\) -clock_path.*/\1/p' flow/cts_setup.tcl)
+
+CLOCK_SLEW_CHECK = \
+	LIB_FILES="$(CELL_LIBS)/sky130_fd_sc_hd__$(2).lib $(MACRO_VIEWS)/$(SRAM_MASTER).lib" CORNER=$(2) \
+	MODE=$(1) SDC_FILE=constraints/$(1).sdc CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
+	ODB_FILE=$(FLOW_RESULTS)/6_final.odb PLATFORM_DIR=$(PLATFORM_DIR) SPEF_FILE=$(BUILD)/checks/clock_slew_$(1)_$(2).spef \
+	$(OPENROAD_EXE) -exit -no_init -threads 8 scripts/check_clock_slew.tcl
+
+.PHONY: check-clock-slew check-clock-slew-fault
+
+check-clock-slew: $(FLOW_RESULTS)/6_final.odb
+	mkdir -p $(BUILD)/checks
+	status=0; \
+	for mode in func shift; do \
+	    for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	        $(call CLOCK_SLEW_CHECK,$${mode},$${corner}) > $(BUILD)/checks/clock_slew_$${mode}_$${corner}.log 2>&1 || status=1; \
+	        grep "^check\|^over" $(BUILD)/checks/clock_slew_$${mode}_$${corner}.log || status=1; \
+	    done; \
+	done; \
+	exit $$status
+
+# The same check with one leaf driver of clk shrunk to the smallest must fail at the fast corner
+check-clock-slew-fault: $(FLOW_RESULTS)/6_final.odb
+	mkdir -p $(BUILD)/checks
+	! FAULT_SCRIPT=tests/cases/clock_slew_fault.tcl $(call CLOCK_SLEW_CHECK,func,ff_n40C_1v95) > $(BUILD)/checks/clock_slew_fault.log 2>&1
+	grep "^check clock_slew func ff_n40C_1v95: FAIL" $(BUILD)/checks/clock_slew_fault.log
+	@echo "check-clock-slew-fault: the shrunk leaf buffer fails the slew limit, as it must"
+
+# ================================================================
 # Sign-off
 # ================================================================
 
