@@ -4,7 +4,7 @@
 # make ci         the test suite that every landing runs
 # make place      synthesis, floorplan and placement into build/flow
 # make route      clock tree, routing, final DEF and GDS
-# make signoff    the whole sign-off run (outside CI)
+# make signoff    layout, the whole sign-off run and the project's checks (outside CI)
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BUILD        := $(PROJECT_ROOT)/build
@@ -21,7 +21,8 @@ include $(PROJECT_ROOT)/tools/simulation.mk
 .PHONY: ci function bench mutants place route early check-floorplan check-floorplan-fault
 .PHONY: check-route check-route-fault pictures signoff clean
 
-ci: function reset-unknown reset-unknown-fault place early check-floorplan check-floorplan-fault route check-route check-route-fault scan-shift scan-shift-fault equivalence
+ci: function reset-unknown reset-unknown-fault place early check-floorplan check-floorplan-fault route check-route check-route-fault \
+    scan-shift scan-shift-fault pass-latency pass-latency-fault check-clock-tree check-clock-tree-fault equivalence
 	@echo "ci: all steps passed"
 
 # ================================================================
@@ -189,8 +190,21 @@ check-clock-slew-fault: $(FLOW_RESULTS)/6_final.odb
 # Sign-off
 # ================================================================
 
-signoff:
-	signoff run $(CONFIG) -j $(THREADS)
+# The layout rebuilt from this checkout, the whole sign-off run with its
+# record, then the project's own checks and their faults. Every check
+# runs, and the target fails at the end if any of them failed.
+SIGNOFF_CHECKS = reset-unknown reset-unknown-fault check-floorplan check-floorplan-fault \
+	check-route check-route-fault scan-shift scan-shift-fault pass-latency pass-latency-fault \
+	check-clock-tree check-clock-tree-fault check-clock-slew check-clock-slew-fault \
+	check-port-budgets check-port-budgets-fault equivalence
+
+signoff: route
+	status=0; \
+	signoff run $(CONFIG) -j $(THREADS) --record || status=1; \
+	for check in $(SIGNOFF_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff_* $(BUILD)/checks
