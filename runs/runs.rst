@@ -16,8 +16,14 @@ R2   4186071         GDS        +0.482     0    +0.121 ff      3,186 tracks  0  
 SO1  a later layout  sign-off   +0.562     --   +0.123 ff      --            0    --           routing.rst
 R9   48422ad         GDS        +0.446     0    +0.096 ff      7 tracks      0    1.290        routing.rst
 SO2  R9              sign-off   +0.507     --   +0.115 ff      --            0    --           routing.rst
+R10  0348833, trial  GDS        +0.450     0    +0.100 ff      8 tracks      0    1.293        clock_slew.rst
+R11  0348833, trial  GDS        +0.458 B   0    +0.124 ff      2 tracks      0    1.317        clock_slew.rst
+R12  0348833, trial  GDS        +0.589 B   0    +0.129 ff      3 tracks      0    1.300        clock_slew.rst
+R13  0348833, trial  GDS        +0.462 B   0    +0.109 ff      2 tracks      0    1.321        clock_slew.rst
+R14  0348833, trial  GDS        +0.080 B   0    +0.064 ff      2 tracks      0    1.313        clock_slew.rst
 ===  ==============  =========  =========  ===  =============  ============  ===  ===========  ===================
 
-All runs are of 2026-12-25. SO1 and SO2 ran ``signoff run --only slack,electrical,clocks,routing,antenna``: SO1 failed
+R1 to SO2 are of 2026-12-25 and R10 to R14 of 2026-12-26. R10 to R14 tried changes to the clock tree on top of commit
+0348833, which were not kept. B marks setup timed at the revision B port budgets. SO1 and SO2 ran ``signoff run --only slack,electrical,clocks,routing,antenna``: SO1 failed
 ``electrical`` on the slew of the ``test_mode`` net, and SO2 passed all five groups. SO3, a whole sign-off run on R9's
 layout, is recorded in ``signoff_whole.rst``.
