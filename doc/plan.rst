@@ -356,7 +356,7 @@ Cell area (mm\ :sup:`2`)                       Core (mm\ :sup:`2`)   Height (mm)
 1.04                                           8.10                  1.800        2.50:1   887
 =============================================  ====================  ===========  =======  ============
 
-The trial synthesis gave 0.836 mm\ :sup:`2` of cells, so the core is 4,498.8 x 1,716.3 um (7.721 mm\ :sup:`2`) and
+The synthesis of the frozen RTL gives 0.826 mm\ :sup:`2` of cells, so the core is 4,498.8 x 1,716.3 um (7.721 mm\ :sup:`2`) and
 the die 4,519.0 x 1,738.1 um, a ratio of 2.60:1 at 55.0% starting utilization.
 
 Between 0.71 and 1.04 mm\ :sup:`2` of cells the ratio lies between 2.5:1 and 2.7:1. Above 1.04 mm\ :sup:`2` the width
@@ -464,8 +464,10 @@ Between the clocks                             9.09 ns     9.09 ns     Maximum d
 =============================================  ==========  ==========  ==============================================
 
 The SRAM gives read data 0.529 ns after the falling edge at 4.55 ns in its typical view, 0.58 ns with the 10% derate, so
-the ``dout1`` figure is an estimate. Revision A is laid out to the revision B figures with margin, so the change to
-revision B only moves the profile pins and repairs their nets.
+the ``dout1`` figure is an estimate. On revision A's routed layout (run R9) the ``in_`` paths
+meet the revision B input delay with 0.40 ns to spare and the profile nets' estimates meet it at the south edge, but the
+``out_`` paths miss the revision B output delay by 0.078 ns. Revision B therefore repairs the ``out_`` paths as well as
+moving the profile pins.
 
 8 Revision B
 ------------
@@ -518,7 +520,45 @@ runs the lock, design and testbench checks, the early check on the placed design
 routing and the equivalence check of its last netlist against the RTL. A floorplan check in CI holds the placed design to
 the outline, utilization, keep-outs, pin sides, macro orientation, chains and routing layers of section 5.
 
-``make signoff`` rebuilds both revisions from a clean checkout to GDS and runs the sign-off command with the project's
-scripts: a scan shift simulation through each chain, a short four-state simulation in which no control output is unknown
-after reset, and the targets that the command does not measure, such as revision B's count of disturbed cells. Until the
-design passes, each miss stands in ``signoff/pending`` with its figure.
+``make signoff`` rebuilds the layout from a clean checkout to GDS, runs the sign-off command with ``--record``, and then
+the project's scripts, each with a deliberate fault that it must catch. They are listed below.
+
+============================  ===========================================================================================
+Target                        Script and measure
+============================  ===========================================================================================
+Scan                          Shift simulation of the final netlist through every chain
+Reset                         Four-state simulation of the RTL in which no control output is unknown after reset
+Pass-through latency          Simulation of the final netlist: every ``out_`` port equals the input of exactly four edges
+                              before, with random inputs every cycle
+Floorplan and scan            Outline, starting utilization, macros, pin sides and layers, chains (placed DEF)
+Routing                       Router DRC, antennas, unrouted nets, supplies, macros and flow slack (final DEF)
+Clock balance                 Each SRAM ``clk0`` and ``clk1`` within 0.30 ns of the median flop arrival, ss and ff
+Clock slew                    Every pin of the trees within the flow's 0.15 ns clock-path limit, ss and ff, both modes
+Revision B port budgets       ``in_`` at 4.5 ns and ``out_`` at 5.0 ns timed on this layout, and the profile nets'
+                              slack at the south edge estimated from their registers' distance
+Equivalence                   Final netlist against the RTL
+============================  ===========================================================================================
+
+Until the design passes, each miss stands in ``signoff/pending`` with its figure.
+
+10 RTL freeze
+-------------
+
+The RTL is frozen at commit 48422ad, the last change to ``rtl/``. Its figures are listed below. The synthesis figures
+are from ``build/flow/synth`` at that RTL, the outline from the floorplan check, and the placed figures from run R9.
+
+=====================================  =====================================================
+Figure                                 Value
+=====================================  =====================================================
+Synthesized cells                      70,331, of them 22,936 registers
+Synthesized cell area                  0.826 mm\ :sup:`2`, with 3.414 mm\ :sup:`2` of SRAM
+Starting utilization                   54.9%, against 55%
+Core                                   4,498.8 x 1,716.3 um, 7.721 mm\ :sup:`2`
+Die                                    4,519.0 x 1,738.1 um, 7.855 mm\ :sup:`2`
+Outline                                2.60:1, long axis west to east
+Placed and routed cells                111,189, 1.290 mm\ :sup:`2` (run R9)
+=====================================  =====================================================
+
+Later changes to ``rtl/`` need a reason from a report, a review case or a failing test, and are recorded in ``runs/``.
+Revision B changes no RTL.
+
