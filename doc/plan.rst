@@ -475,8 +475,9 @@ moving the profile pins.
 Revision B moves the profile pins to the eastern third of the south edge and tightens the input delay to 4.5 ns and the
 output delay to 5.0 ns. It is a script on the routed database of revision A, proved equivalent to the frozen RTL and signed
 off again. The clock tree is frozen, no flop is added or moved, the SRAMs and all other pins stay where they are, and at
-most 4% of the standard cells may be added, resized or moved. The change touches the 67 profile nets, a few hundred cells
-at most against about 3,200 (4% of 80,000), so the limit leaves a wide margin. The count is reported against its limit.
+most 4% of the standard cells may be added, resized or moved. The change touches the 67 profile nets and the slowest
+``out_`` paths, a few hundred cells at most against about 4,450 (4% of the 111,189 placed cells of run R9), so the limit
+leaves a wide margin. The count is reported against its limit.
 
 9 Verification
 --------------
