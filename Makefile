@@ -198,13 +198,16 @@ SIGNOFF_CHECKS = reset-unknown reset-unknown-fault check-floorplan check-floorpl
 	check-clock-tree check-clock-tree-fault check-clock-slew check-clock-slew-fault \
 	check-port-budgets check-port-budgets-fault equivalence
 
+SIGNOFF_MISSES = $(BUILD)/signoff_misses.txt
+
 signoff: route
-	status=0; \
-	signoff run $(CONFIG) -j $(THREADS) --record || status=1; \
+	rm -f $(SIGNOFF_MISSES)
+	signoff run $(CONFIG) -j $(THREADS) --record || echo "signoff run" >> $(SIGNOFF_MISSES)
 	for check in $(SIGNOFF_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
-	done; \
-	exit $$status
+	    $(MAKE) --no-print-directory $$check || echo "$$check" >> $(SIGNOFF_MISSES); \
+	done
+	@if [ -s $(SIGNOFF_MISSES) ]; then echo "signoff: failed:"; cat $(SIGNOFF_MISSES); exit 1; fi
+	@echo "signoff: the sign-off run and every project check passed"
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff_* $(BUILD)/checks
