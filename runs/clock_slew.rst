@@ -24,8 +24,8 @@ the tree), and routing adds up to 35 ps.
 2 Attempts
 ----------
 
-Five changes were tried on the layout of commit 0348833, each built to GDS and read with the same report. None met the
-limit, and the flow stays as in R9.
+Seven changes were tried on the layout of commit 0348833, each built to GDS and read with the same report. One met the
+limit at a cost that was not taken, and the flow stays as in R9.
 
 =====  ================================================================  ==========  ========  =========  ==========
 Run    Change                                                            Tree slew   Pins over  Setup WNS  Hold (ff)
@@ -38,6 +38,8 @@ R11    Tree builder aimed at 0.10 ns, layout built to the revision B     0.168 n
 R12    Tree nets above the leaves on met3 and met4, revision B budgets   0.176 ns    90         +0.589 B   +0.129
 R13    R12 and at most 200 um between two cells of the tree              0.188 ns    --         +0.462 B   +0.109
 R14    R12 and every tree net over 250 um split after the tree           0.334 ns    --         +0.080 B   +0.064
+R15    Tree built to 0.11 ns on every clock path (cts_setup.tcl)         0.128 ns    0          +0.031     +0.123
+R16    Tree built to 0.12 ns on every clock path                         0.152 ns    --         -0.675     +0.109
 =====  ================================================================  ==========  ========  =========  ==========
 
 Tree slew is the largest at an input of a tree cell, and pins over counts those inputs over 0.15 ns, from the route
@@ -49,9 +51,15 @@ curing the upper nets. R14's splitting added stages on one side of gated branche
 1.7 ns and took 4,991 hold buffers. R11 to R14 also left three or four pins of the ``scan_en`` and ``test_mode`` trees
 over the 0.5 ns slew limit (0.91 ns in R12), which R9 meets, so none of them could be taken.
 
+R15 and R16 start from R9's placement. R15 meets the limit, but the tree grows from 6,012 to 11,764 cells, the clock
+latency from 4.9 to 9.8 ns (more than a period), the cells from 111,189 to 124,967, and setup keeps 31 ps. R16, built
+to a slightly looser aim, missed setup by 0.675 ns and the limit again. A tree of twice the latency and power, with
+setup on a knife edge and no repeatable margin between two close settings, was judged worse than R9's, which passes
+every clock check of sign-off.
+
 3 Result
 --------
 
 The miss stands in ``signoff/pending`` under ``check-clock-slew`` with its figure. Sign-off's own clock checks pass
 on R9's layout (SO2). A tree with a repeater every 250 um or so on the upper levels, balanced as a whole, is the likely
-cure. It is left open.
+cure. It is left open, with R15's setting as the fallback should the limit have to be met as it stands.

@@ -1,39 +1,61 @@
-Whole sign-off run on the routed layout
-=======================================
+Whole sign-off runs on the routed layout
+========================================
 
-1 Run
------
+1 Runs
+------
 
-Run SO3 is ``signoff run`` with every check, on R9's final DEF and GDS, from a copy of ``signoff/fold_engine.toml`` of
-commit a72e62c whose ``[files]`` and SRAM LEF point at R9's build folder (``build/flow_route``), with 6 threads. It was
-started at 22:31 and had not ended when this record was written: DRC was still running. The lines it had
-printed are in ``excerpts/signoff_whole_partial.txt``.
+Two whole runs of ``signoff run`` were made on R9's layout, as listed below.
 
-2 Result so far
+=====  ===========  ==========================================================================  =====================
+Run    Date         Configuration and layout                                                    Verdict
+=====  ===========  ==========================================================================  =====================
+SO3    2026-12-25   A copy of ``signoff/fold_engine.toml`` of commit a72e62c pointed at R9's    Not ended (DRC)
+                    build folder, 6 threads
+SO4    2026-12-26   ``signoff/fold_engine.toml`` as committed, from ``make signoff`` with       SIGNOFF PASS
+                    ``--record``, 8 threads, on ``build/flow`` rebuilt by ``make route`` (its
+                    final DEF is byte for byte R9's)
+=====  ===========  ==========================================================================  =====================
+
+SO3 ended every check but DRC. It failed ``structure`` on the unread byte-offset bits ``cfg_address[1:0]``, which the
+register port never reads because it addresses 32-bit words, and ``mutants`` on a stale pending row. The bits were then
+listed under ``[[allow]]`` with that reason and the row removed. Its DRC had reached about two thirds of the KLayout deck
+after 56 minutes, against a 90-minute time-out, so the configuration now sets ``patience = 3``.
+
+2 Result of SO4
 ---------------
 
-Of the checks that had ended, all passed except ``structure`` and ``mutants``, as listed below.
+SO4 passed every check, in ``func`` and ``shift`` at the three corners. It took 78 minutes, set by DRC (4,665 s with two threads),
+which ran alongside the other checks. The figures below are from its report and stand in ``runs/signoff.csv``.
 
-==================  ========================================================================================
-Check               Result
-==================  ========================================================================================
-structure           Failed: ``cfg_address[0]`` and ``cfg_address[1]`` are unread inputs. The register port
-                    addresses 32-bit words, so the bits are unread by design; commit aee11df lists them under
-                    ``[[allow]]`` with that reason. Not run again since.
-ir                  Passed: 0.61% worst static drop on VDD and on VSS, fed only at the 126 met5 strap ends
-                    (review finding R10); an estimate, because the SRAMs' power is the 8 mW per macro that the
-                    specification assumes
-slack, clocks       Passed: the same layout as SO2
-gatesim             Passed: every run on the synthesized and the final netlist, from three random starts and all ones
-equiv, rtl          Passed, with ``scan_en`` and ``test_mode`` held at 0
-crossings           Passed: seven crossings and the reset schemes, in ``func``
-routing, antenna    Passed
-lvs                 Passed: every pin and port on its net, the SRAMs as the kit's black boxes
-mutants             Failed only on a pending row under which nothing failed any more: the bench caught enough
-                    mutants, and commit bfdaad1 removed the row
-drc                 Not ended at the time of this record
-record              Not run: ``runs/signoff.csv`` has not been written
-==================  ========================================================================================
+==========================================  ==================================================
+Figure                                      Value
+==========================================  ==================================================
+Setup slack, ``func``, ss_100C_1v60         +0.507 ns
+Hold slack, ``func``, ff_n40C_1v95          +0.115 ns
+Setup slack, ``shift``, ss_100C_1v60        +5.960 ns
+Placed cells, cell area                     111,189, 1.290 mm\ :sup:`2`
+Utilization (cells, taps and SRAMs)         61.8%
+Power, workload activity                    268.9 mW (SRAMs 169.3 mW, clock 41.2 mW)
+Static IR drop, worst rail                  0.61% (11.0 mV)
+DRC markers, router violations              0, 0
+Coverage, lines and branches                100%, 100%
+Mutants caught, all and control             90% (27 of 30), 80% (16 of 20)
+==========================================  ==================================================
 
-The design is therefore not signed off. The next whole run is to be made from the configuration as committed, after the
-build folder that ``make route`` writes, and recorded with ``--record``.
+The lines of the run are in ``excerpts/signoff_whole.txt``. The SRAM's timing and power are the kit's typical view and
+the 8 mW per macro that the specification assumes, so slack on SRAM paths, power and IR drop are estimates. DRC ran
+without the kit's density rules (``[decks] density`` is off), and the SRAMs were checked as black boxes.
+
+3 What SO4 does not cover
+-------------------------
+
+The design is not signed off by SO4 alone, because two of the project's own checks, run by the same ``make signoff``
+on the same layout, fail. Both stand in ``signoff/pending``:
+
+- ``check-clock-slew``: 0.177 ns at 123 pins inside the clock trees at ss_100C_1v60, over the flow's 0.15 ns
+  clock-path limit (``clock_slew.rst``).
+- ``check-port-budgets``: the ``out_`` paths miss revision B's 5.0 ns output delay by 0.078 ns on this layout, so
+  revision A is not laid out to the revision B figures as the plan intended.
+
+Seven mutants survived (three of all, four in control). The figures meet the limits, but each survivor is to get a
+better test.

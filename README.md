@@ -9,9 +9,9 @@ the project's own Tcl hooks.
 
 ![Routed layout: two rows of six SRAMs along the north and south edges, the lanes' logic in the channel between them](runs/routed.png)
 
-The design is **not signed off**. It is placed and routed at full size at 9.09 ns with positive slack at both corners.
-A whole sign-off run (SO3) was started on the routed layout and had passed every check that had ended, LVS included, but
-two (structure, and a stale pending row under mutants, both since mended) when this was written; DRC had not ended. See Status.
+The design is **not signed off**. The whole sign-off run SO4 on the routed layout gave SIGNOFF PASS, but two of the
+project's own checks in the same `make signoff` fail: the clock trees' internal slew at the slow corner, and the
+revision B output budget read on this layout. See Status.
 
 ## Targets and results
 
@@ -20,52 +20,60 @@ refer to the records in [runs/](runs/).
 
 | Target (specification) | Required | Measured | Run |
 |---|---|---|---|
-| Sample clock `clk`, setup at ss_100C_1v60, 270 ps uncertainty, 5% OCV | 9.09 ns, slack >= 0 | +0.507 ns | SO2 |
-| Hold at ss_100C_1v60 and ff_n40C_1v95, 50 ps uncertainty | slack >= 0 | +0.491 ns (ss), +0.115 ns (ff) | SO2 |
-| Register-port clock `cfg_clk`, asynchronous | 40 ns | timed in `func`, all paths met | SO2 |
-| Scan shift (`shift` mode) | 40 ns | setup +5.96 ns, hold +0.115 ns | SO2 |
-| Sample input `in_*`, west edge | 3.6 ns input delay | met (within the slack above) | SO2 |
-| Pass-through `out_*`, east edge | 4.1 ns output delay, exactly 4 cycles | met; 4 cycles in every testbench run | SO2, bench |
-| Profile bus `profile_*`, east edge | 4.5 ns in and out | met | SO2 |
-| Register port `cfg_*`, north edge | 20 ns in and out | met | SO2 |
-| Throughput | 1 sample per beam per cycle | 1.0 (lowest lane) | bench workload |
-| Flush of six lanes | at most 1,536 cycles | 1,536 | bench workload |
-| Outline | about 2.5:1, 55% starting utilization | 4519.0 x 1738.1 um die, 2.60:1; 55.0% | R1, floorplan check |
+| Sample clock `clk`, setup at ss_100C_1v60, 270 ps uncertainty, 5% OCV | 9.09 ns, slack >= 0 | +0.507 ns | SO4 |
+| Hold at ss_100C_1v60 and ff_n40C_1v95, 50 ps uncertainty | slack >= 0 | +0.491 ns (ss), +0.115 ns (ff) | SO4 |
+| Register-port clock `cfg_clk`, asynchronous | 40 ns | timed in `func`, all paths met | SO4 |
+| Scan shift (`shift` mode) at 25 MHz | 40 ns | met in `shift` at both corners | SO4 |
+| Sample input `in_*`, west edge | 3.6 ns input delay | met; +0.403 ns even at revision B's 4.5 ns | SO4, check-port-budgets |
+| Pass-through `out_*`, east edge | 4.1 ns output delay | met; -0.078 ns at revision B's 5.0 ns | SO4, check-port-budgets |
+| Pass-through latency | at most 4 cycles pin to pin, fixed | exactly 4 cycles on the routed netlist, 414 cycles of random input | pass-latency |
+| Profile bus `profile_*`, east edge | 4.5 ns in and out | met; estimated +0.152 ns at the south edge of revision B | SO4, check-port-budgets |
+| Register port `cfg_*`, north edge | 20 ns in and out | met | SO4 |
+| Throughput | 1 sample per beam per cycle | 1.0 (lowest lane) | SO4 bench |
+| Flush of six lanes | at most 1,536 cycles | 1,536 | SO4 bench |
+| Outline | about 2.5:1, 55% starting utilization | 4519.0 x 1738.1 um die, 2.60:1; 54.9% | floorplan check |
 | Planned size | about 80,000 cells, `LANES` 3 to 6 | 70,331 synthesized cells at `LANES` = 6 | S1 |
-| Full scan, clock gating | every flop on a chain | 22,936 scan flops on 16 chains, 671 clock gates; a pattern shifts through every chain | R1, floorplan check, scan shift |
-| Signal layers | met1 to met4 | pins on met2 and met3, routing to met4 | SO2 |
-| Router DRC, antennas | none | 0, 0 | SO2 |
-| Equivalence of the layout netlist with the RTL | proved | proved (placed netlist) | E1 |
-| Static IR drop, 8 mW per SRAM, fed at the met5 strap ends | within 3% per rail | 0.61% on VDD and on VSS (estimate: SRAM power as assumed) | SO3 |
-| DRC and LVS of the GDS | clean | LVS clean; DRC not ended | SO3 |
+| Full scan, clock gating | every flop on a chain | 22,936 scan flops on 16 chains, 671 clock gates; a pattern shifts through every chain | floorplan check, scan shift |
+| SRAM clock pins balanced against the flops | within 0.30 ns (plan) | -0.132 to +0.140 ns at ss, -0.073 to +0.041 ns at ff | check-clock-tree |
+| Clock tree slew | 0.15 ns at every tree pin at ss (the flow's limit) | 0.177 ns at 123 tree pins; register, gate and SRAM pins 0.143 ns | check-clock-slew (open) |
+| Signal layers | met1 to met4 | pins on met2 and met3, routing to met4 | SO4 |
+| Router DRC, antennas | none | 0, 0 | R9, SO4 |
+| Equivalence of the layout netlist with the RTL | proved | proved (final netlist) | SO4, CI |
+| Static IR drop, 8 mW per SRAM, fed at the met5 strap ends | within 3% per rail | 0.61% (11.0 mV) on the worst rail (estimate: SRAM power as assumed) | SO4 |
+| DRC and LVS of the GDS | clean | DRC clean (without the density rules), LVS clean | SO4 |
 | Revision B (4.5 ns in, 5.0 ns out, profile on the south edge) | ECO on the routed database | not started | -- |
 
-Runs S1, R1, SO2 and SO3 are recorded in [runs/runs.rst](runs/runs.rst). "bench" is the testbench run through
-`signoff run --only lock,design,bench` on the RTL of this commit; E1 is `make equivalence` on the placed netlist of R1.
-Figures that rest on the SRAM's typical-only Liberty (derated by 10%) are estimates.
+Runs S1, R9 and SO4 are recorded in [runs/runs.rst](runs/runs.rst). `check-*` and
+`pass-latency` are the project's checks of `make signoff`, run on R9's layout.
+"bench" is the testbench run inside the sign-off run. Figures that rest on the SRAM's typical-only Liberty (derated by
+10%) are estimates.
 
 ## Status
 
+The RTL is frozen at commit 48422ad (doc/plan.rst, section 10): 70,331 synthesized cells, a core of 4,498.8 x 1,716.3 um
+(7.721 mm2) and a die of 4,519.0 x 1,738.1 um at 54.9% starting utilization, an outline of 2.60:1.
+
 Closed:
 
-- The specification (doc/interface.rst, doc/plan.rst), the review table with R1 to R10 and three later cases, and the
+- The specification (doc/interface.rst, doc/plan.rst), the review table with R1 to R10 and four later cases, and the
   integration notes.
 - The full RTL at six lanes, the reference model and a self-checking testbench of twelve runs that all pass. Mutants:
   27 of 30 caught over all modules and 16 of 20 in control logic; coverage 100% of lines and branches, with one
   unreachable state arm excluded.
 - Constraints for `func` and `shift`; synthesis, floorplan, scan replacement and stitching, placement, clock tree,
-  routing, fill and GDS at full size, with setup, hold, clocks, electrical, routing and antenna checks of sign-off
-  passing on the routed layout (SO2).
-- Equivalence of the layout netlist with the RTL, the floorplan and scan check, the route check, the four-state reset
-  simulation and the scan shift simulation through all sixteen chains, each with a deliberate fault that it catches, in
-  CI.
+  routing, fill and GDS at full size (R9). A whole sign-off run on it (SO4), recorded in `runs/signoff.csv`.
+- The project's checks, each with a deliberate fault that it catches: floorplan and scan, route, four-state reset
+  simulation, scan shift through all sixteen chains, pass-through latency, clock balance, clock slew and the revision B
+  port budgets. Equivalence of the final netlist with the RTL in CI.
 
-Open (each stands in [signoff/pending](signoff/pending) where sign-off judges it):
+Open (each stands in [signoff/pending](signoff/pending) with its figure):
 
-- The whole sign-off run SO3 had not ended (DRC) when this was written. Its structure failure (the unread byte-offset
-  bits of `cfg_address`) and its stale pending row are mended but not run again, and `runs/signoff.csv` has not been
-  recorded.
-- RTL freeze, revision B and the hand-off views (`make views`) are later work.
+- Seven mutants survive (27 of 30 and 16 of 20 caught, above the limits); each is to get a better test.
+- `check-clock-slew`: 123 pins inside the clock trees reach 0.177 ns at the slow corner, over the flow's own 0.15 ns
+  clock-path limit. Five changes to the tree did not cure it ([runs/clock_slew.rst](runs/clock_slew.rst)).
+- `check-port-budgets`: on revision A's layout the `out_` paths miss revision B's 5.0 ns output delay by 0.078 ns,
+  which revision B's ECO must repair.
+- Revision B and the hand-off views (`make views`) are later work. DRC ran without the kit's density rules.
 
 ## Repository
 
@@ -73,15 +81,15 @@ Open (each stands in [signoff/pending](signoff/pending) where sign-off judges it
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; `fold_engine.sv` is the top |
 | `model/` | Reference model used by the testbench's scoreboard |
-| `tb/` | Self-checking top-level testbench, `tb/pending` lists its known misses |
+| `tb/` | Self-checking top-level testbench |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | Layout flow settings and hooks: floorplan, macros, pins, grid, scan, placement, clock tree, routing |
-| `scripts/` | The project's own checks (floorplan and scan targets) |
+| `scripts/` | The project's own checks of the floorplan, routing, clock trees and port budgets |
+| `tests/` | Simulations of the final netlist and the RTL; `tests/cases/` holds the deliberate faults |
 | `signoff/` | Sign-off configuration, the specification's limits and `signoff/pending` |
 | `doc/` | Plan (`plan.rst`), interface (`interface.rst`), review table, integration notes |
-| `runs/` | Runs table, run records, pictures and sign-off excerpts |
+| `runs/` | Runs table, run records, pictures, sign-off excerpts and `signoff.csv` |
 | `tools/` | Everything specific to the synthesis, layout, simulation and equivalence tools ([tools/README.rst](tools/README.rst)) |
-| `tests/cases/` | Test inputs the project writes itself |
 
 ## Building and testing
 
@@ -91,14 +99,19 @@ The test command is
 
 It runs the testbench, mutants and coverage through sign-off (`--only lock,design,bench,mutants,coverage`), synthesis
 and the layout flow at full size through routing and GDS, `signoff run --early` on the placed design, the floorplan and
-scan check, the route check, a four-state simulation in which no control output may be unknown after reset, and a
-scan shift simulation through every chain of the final netlist, each with a deliberate fault that it must catch, and the
-equivalence proof of the final netlist against the RTL. `.ci/run` checks the tools and calls it. Other targets: `make place`, `make early`,
-`make route`, `make check-floorplan`, `make check-route`, `make reset-unknown`, `make scan-shift`,
-`make equivalence`, `make signoff` (the whole sign-off run, outside CI) and `make pictures`.
+scan check, the route check, a four-state simulation in which no control output may be unknown after reset, the scan
+shift and pass-through latency simulations of the final netlist, the clock balance check, each with a deliberate fault
+that it must catch, and the equivalence proof of the final netlist against the RTL. `.ci/run` checks the tools and calls
+it.
+
+`make signoff` (outside CI, about two hours) rebuilds the layout, runs the whole sign-off with `--record`, and then every
+project check with its fault, and fails if any of them failed. Other targets: `make place`, `make route`, `make early`,
+`make check-floorplan`, `make check-route`, `make check-clock-tree`, `make check-clock-slew`, `make check-port-budgets`,
+`make reset-unknown`, `make scan-shift`, `make pass-latency`, `make equivalence` and `make pictures`. Layout stages are
+redone when the content of their source files changes.
 
 Required tools, installed on the build machine: the `signoff` command (the project's sign-off), OpenROAD and
-OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator, the sky130A PDK (`$PDK_ROOT`) with `sky130_fd_sc_hd` and
+OpenROAD-flow-scripts (`$FLOW_HOME`), KLayout, Verilator, the sky130A PDK (`$PDK_ROOT`) with `sky130_fd_sc_hd` and
 `sky130_sram_macros`, and the synthesis, layout, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst). ImageMagick (Debian package `imagemagick`) reduces the committed picture.
 `build/` may be a link to a folder elsewhere; nothing under it is committed.
