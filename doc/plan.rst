@@ -508,9 +508,10 @@ Registers               Reset values, read-back of staged copies, unmapped addre
 
 The workload run prints ``FIGURE flush_cycles`` (first to last beat of one flush with ``profile_ready`` high, at most
 1,536) and ``FIGURE lane_samples_per_cycle`` (the lowest over the lanes of samples folded per cycle, at least 1.0), and
-its activity gives the power. Two assertions in the RTL run in all tests. No SRAM is written on port 0 at the address
-that port 1 reads at the same edge, and no lane register is written while an apply travels to that lane. The cases R1 to
-R10 and C1 to C3 are those of Fold engine: design review.
+its activity gives the power. One assertion in the RTL runs in all tests: no SRAM is written on port 0 at the address
+that port 1 reads at the same edge. The rule that no lane register is written while an apply travels to that lane has no
+assertion in the frozen RTL, and is covered only through the ports by the apply runs. The cases R1 to R10 and C1 to C4
+are those of Fold engine: design review.
 
 9.2 Sign-off
 ~~~~~~~~~~~~

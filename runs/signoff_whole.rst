@@ -57,5 +57,5 @@ on the same layout, fail. Both stand in ``signoff/pending``:
 - ``check-port-budgets``: the ``out_`` paths miss revision B's 5.0 ns output delay by 0.078 ns on this layout, so
   revision A is not laid out to the revision B figures as the plan intended.
 
-Seven mutants survived (three of all, four in control). The figures meet the limits, but each survivor is to get a
-better test.
+Seven mutants survived (three of all, four in control). The figures meet the limits. None of the seven can be caught
+through the ports as specified (``mutants.rst``).

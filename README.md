@@ -68,7 +68,8 @@ Closed:
 
 Open (each stands in [signoff/pending](signoff/pending) with its figure):
 
-- Seven mutants survive (27 of 30 and 16 of 20 caught, above the limits); each is to get a better test.
+- Seven mutants survive (27 of 30 and 16 of 20 caught, above the limits). None can be caught through the ports as the
+  interface specifies them ([runs/mutants.rst](runs/mutants.rst)), so no test was added.
 - `check-clock-slew`: 123 pins inside the clock trees reach 0.177 ns at the slow corner, over the flow's own 0.15 ns
   clock-path limit. Five changes to the tree did not cure it ([runs/clock_slew.rst](runs/clock_slew.rst)).
 - `check-port-budgets`: on revision A's layout the `out_` paths miss revision B's 5.0 ns output delay by 0.078 ns,
