@@ -23,11 +23,13 @@ R13  0348833, trial  GDS        +0.462 B   0    +0.109 ff      2 tracks      0  
 R14  0348833, trial  GDS        +0.080 B   0    +0.064 ff      2 tracks      0    1.313        clock_slew.rst
 R15  0348833, trial  GDS        +0.031     0    +0.123 ff      23 tracks     0    1.402        clock_slew.rst
 R16  0348833, trial  GDS        -0.675     -1.9 +0.109 ff      15 tracks     0    1.381        clock_slew.rst
+R17  0348833, trial  GDS        +0.155     0    +0.119 ff      1,285 tracks  0    1.315        feed_placement.rst
+R18  0348833, trial  GDS        +0.082     0    +0.118 ff      40 tracks     0    1.321        feed_placement.rst
 SO4  R9 (a5d4905)    sign-off   +0.507     --   +0.115 ff      --            0    1.290        signoff_whole.rst
 ===  ==============  =========  =========  ===  =============  ============  ===  ===========  ===================
 
-R1 to SO2 are of 2026-12-25 and R10 to SO4 of 2026-12-26. R10 to R16 tried changes to the clock tree on top of commit
-0348833, which were not kept. SO4 is the whole sign-off run of ``make signoff`` on R9's layout, rebuilt from commit
+R1 to SO2 are of 2026-12-25 and R10 to SO4 of 2026-12-26. R10 to R16 tried changes to the clock tree and R17 and R18 to
+the feed stages' placement, on top of commit 0348833, and were not kept. SO4 is the whole sign-off run of ``make signoff`` on R9's layout, rebuilt from commit
 a5d4905, and the first to pass. B marks setup timed at the revision B port budgets. SO1 and SO2 ran ``signoff run --only slack,electrical,clocks,routing,antenna``: SO1 failed
 ``electrical`` on the slew of the ``test_mode`` net, and SO2 passed all five groups. SO3, a whole sign-off run on R9's
 layout, is recorded in ``signoff_whole.rst``.

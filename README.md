@@ -73,7 +73,8 @@ Open (each stands in [signoff/pending](signoff/pending) with its figure):
 - `check-clock-slew`: 123 pins inside the clock trees reach 0.177 ns at the slow corner, over the flow's own 0.15 ns
   clock-path limit. Five changes to the tree did not cure it ([runs/clock_slew.rst](runs/clock_slew.rst)).
 - `check-port-budgets`: on revision A's layout the `out_` paths miss revision B's 5.0 ns output delay by 0.078 ns,
-  which revision B's ECO must repair.
+  which revision B's ECO must repair. The feed stages are not placed where the plan puts them; a blocked placement that
+  does so was tried but not taken ([runs/feed_placement.rst](runs/feed_placement.rst)).
 - Revision B and the hand-off views (`make views`) are later work. DRC ran without the kit's density rules.
 
 ## Repository
