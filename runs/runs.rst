@@ -29,7 +29,8 @@ SO4  R9 (a5d4905)    sign-off   +0.507     --   +0.115 ff      --            0  
 ===  ==============  =========  =========  ===  =============  ============  ===  ===========  ===================
 
 R1 to SO2 are of 2026-12-25 and R10 to SO4 of 2026-12-26. R10 to R16 tried changes to the clock tree and R17 and R18 to
-the feed stages' placement, on top of commit 0348833, and were not kept. SO4 is the whole sign-off run of ``make signoff`` on R9's layout, rebuilt from commit
-a5d4905, and the first to pass. B marks setup timed at the revision B port budgets. SO1 and SO2 ran ``signoff run --only slack,electrical,clocks,routing,antenna``: SO1 failed
-``electrical`` on the slew of the ``test_mode`` net, and SO2 passed all five groups. SO3, a whole sign-off run on R9's
-layout, is recorded in ``signoff_whole.rst``.
+the feed stages' placement, on top of commit 0348833, and were not kept. SO4 is the whole sign-off run of ``make
+signoff`` on R9's layout, rebuilt from commit a5d4905, and the first to pass. B marks setup timed at the revision B port
+budgets. SO1 and SO2 ran ``signoff run --only slack,electrical,clocks,routing,antenna``: SO1 failed ``electrical`` on
+the slew of the ``test_mode`` net, and SO2 passed all five groups. SO3, a whole sign-off run on R9's layout, is recorded
+in ``signoff_whole.rst``.
