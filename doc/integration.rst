@@ -150,15 +150,15 @@ shift      1            1              40 ns both           Scan shift at 25 MHz
 =========  ===========  =============  ===================  ====================================================
 
 There are 16 chains, chain *i* from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 hold the ``clk`` domain and shift on
-``clk``, and chain 15 holds the ``cfg_clk`` domain and shifts on ``cfg_clk``. The chains' lengths are to be filled from the
-trial synthesis run, and the netlist view gives their order. With ``test_mode`` high every clock gate is open. In
+``clk``, and chain 15 holds the ``cfg_clk`` domain and shifts on ``cfg_clk``. Chains 0 to 14 hold 1,523 or 1,524 flops each and chain
+15 holds 85, 22,936 in all (run R9), and the netlist view gives their order. With ``test_mode`` high every clock gate is open. In
 functional use the top holds ``scan_en`` and ``test_mode`` at 0.
 
 9 Hand-off views
 ----------------
 
-``make views`` builds the views below for each revision from its routed database. Revision B's come from the database
-that its change script leaves.
+The views below are to be built by ``make views`` for each revision from its routed database. That target is not written
+yet. Revision B's views will come from the database that its change script leaves.
 
 ===========  =====================================================================================  ====================
 View         Contents                                                                               Copies
