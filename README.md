@@ -66,15 +66,16 @@ Closed:
   simulation, scan shift through all sixteen chains, pass-through latency, clock balance, clock slew and the revision B
   port budgets. Equivalence of the final netlist with the RTL in CI.
 
-Open (each stands in [signoff/pending](signoff/pending) with its figure):
+Open (the two failing checks stand in [signoff/pending](signoff/pending) with their figures):
 
-- Seven mutants survive (27 of 30 and 16 of 20 caught, above the limits). None can be caught through the ports as the
-  interface specifies them ([runs/mutants.rst](runs/mutants.rst)), so no test was added.
 - `check-clock-slew`: 123 pins inside the clock trees reach 0.177 ns at the slow corner, over the flow's own 0.15 ns
-  clock-path limit. Five changes to the tree did not cure it ([runs/clock_slew.rst](runs/clock_slew.rst)).
+  clock-path limit. Of seven changes to the tree, only one met the limit, at twice the clock latency and 31 ps of setup
+  margin, and it was not taken ([runs/clock_slew.rst](runs/clock_slew.rst)).
 - `check-port-budgets`: on revision A's layout the `out_` paths miss revision B's 5.0 ns output delay by 0.078 ns,
   which revision B's ECO must repair. The feed stages are not placed where the plan puts them; a blocked placement that
   does so was tried but not taken ([runs/feed_placement.rst](runs/feed_placement.rst)).
+- Seven mutants survive (27 of 30 and 16 of 20 caught, above the limits). None can be caught through the ports as the
+  interface specifies them ([runs/mutants.rst](runs/mutants.rst)), so no test was added.
 - Revision B and the hand-off views (`make views`) are later work. DRC ran without the kit's density rules.
 
 ## Repository
