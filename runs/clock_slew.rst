@@ -24,23 +24,26 @@ the tree), and routing adds up to 35 ps.
 2 Attempts
 ----------
 
-Seven changes were tried on the layout of commit 0348833, each built to GDS and read with the same report. One met the
+Nine changes were tried on the layout of commit 0348833, each built to GDS and read with the same report. One met the
 limit at a cost that was not taken, and the flow stays as in R9.
 
-=====  ================================================================  ==========  ========  =========  ==========
+=====  ================================================================  ==========  =========  =========  ==========
 Run    Change                                                            Tree slew   Pins over  Setup WNS  Hold (ff)
-=====  ================================================================  ==========  ========  =========  ==========
-R9     None                                                              0.177 ns    87         +0.446     +0.096
-R10    Each slow tree net's driver one size up, three passes on the      0.193 ns    32         +0.450     +0.100
+=====  ================================================================  ==========  =========  =========  ==========
+R9     None                                                              0.177 ns    87          +0.446     +0.096
+R10    Each slow tree net's driver one size up, three passes on the      0.193 ns    32          +0.450     +0.100
        global routes (599 cells)
-R11    Tree builder aimed at 0.10 ns, layout built to the revision B     0.168 ns    --         +0.458 B   +0.124
+R11    Tree builder aimed at 0.10 ns, layout built to the revision B     0.168 ns    --          +0.458 B   +0.124
        port budgets
-R12    Tree nets above the leaves on met3 and met4, revision B budgets   0.176 ns    90         +0.589 B   +0.129
-R13    R12 and at most 200 um between two cells of the tree              0.188 ns    --         +0.462 B   +0.109
-R14    R12 and every tree net over 250 um split after the tree           0.334 ns    --         +0.080 B   +0.064
-R15    Tree built to 0.11 ns on every clock path (cts_setup.tcl)         0.128 ns    0          +0.031     +0.123
-R16    Tree built to 0.12 ns on every clock path                         0.152 ns    --         -0.675     +0.109
-=====  ================================================================  ==========  ========  =========  ==========
+R12    Tree nets above the leaves on met3 and met4, revision B budgets   0.176 ns    90          +0.589 B   +0.129
+R13    R12 and at most 200 um between two cells of the tree              0.188 ns    --          +0.462 B   +0.109
+R14    R12 and every tree net over 250 um split after the tree           0.334 ns    --          +0.080 B   +0.064
+R15    Tree built to 0.11 ns on every clock path (cts_setup.tcl)         0.128 ns    0           +0.031     +0.123
+R16    Tree built to 0.12 ns on every clock path                         0.152 ns    --          -0.675     +0.109
+R19    Non-default rule (double spacing) on every tree net above the     0.167 ns    16          +0.457     +0.104
+       leaves
+R20    R19 and R10's upsizing, but not behind a gate or a largest cell   0.220 ns    --          +0.459     +0.104
+=====  ================================================================  ==========  =========  =========  ==========
 
 Tree slew is the largest at an input of a tree cell, and pins over counts those inputs over 0.15 ns, from the route
 report at the slow corner (-- where it was not counted). B marks setup timed at the revision B port budgets.
@@ -57,9 +60,15 @@ to a slightly looser aim, missed setup by 0.675 ns and the limit again. A tree o
 setup on a knife edge and no repeatable margin between two close settings, was judged worse than R9's, which passes
 every clock check of sign-off.
 
+R19 halves the coupling on the upper nets. It cuts the pins over the limit from 87 to 16 at no cost in timing or cells,
+with 158 tracks of global-route overflow against 7, which the router cleared. The 16 lie on six nets, each behind a
+small driver (``inv_2`` to ``clkinv_8``) that could be one size up. R20 upsized 215 drivers on the global routes, but
+the larger inputs slowed the nets above them, up to the clock gates, which have no larger size (0.220 ns).
+
 3 Result
 --------
 
 The miss stands in ``signoff/pending`` under ``check-clock-slew`` with its figure. Sign-off's own clock checks pass
 on R9's layout (SO2). A tree with a repeater every 250 um or so on the upper levels, balanced as a whole, is the likely
-cure. It is left open, with R15's setting as the fallback should the limit have to be met as it stands.
+cure. It is left open. R19's rule, with the six remaining drivers sized by hand and checked net by net, is the likely cure;
+R15's setting is the fallback should the limit have to be met as it stands.

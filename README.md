@@ -69,7 +69,7 @@ Closed:
 Open (the two failing checks stand in [signoff/pending](signoff/pending) with their figures):
 
 - `check-clock-slew`: 123 pins inside the clock trees reach 0.177 ns at the slow corner, over the flow's own 0.15 ns
-  clock-path limit. Of seven changes to the tree, only one met the limit, at twice the clock latency and 31 ps of setup
+  clock-path limit. Of nine changes to the tree, only one met the limit, at twice the clock latency and 31 ps of setup
   margin, and it was not taken ([runs/clock_slew.rst](runs/clock_slew.rst)).
 - `check-port-budgets`: on revision A's layout the `out_` paths miss revision B's 5.0 ns output delay by 0.078 ns,
   which revision B's ECO must repair. The feed stages are not placed where the plan puts them; a blocked placement that
