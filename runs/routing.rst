@@ -39,9 +39,9 @@ SRAM clock pins up to 0.6 ns     Clock buffers (26) in front of each early pin u
 ahead of the registers            of the registers' mean arrival (R9: 4.914 against 4.921 ns)
 Global-route overflow             Layer adjustments set in the global-route hook only, so that placement is not
                                   inflated; overflow fell from 3,186 tracks in an early run to 7 in R9
-Slew of the test nets:            A repair pass on the nets held by case analysis, which the stock repair skips; the
-``test_mode`` at the clock gates' worst fell from 1.20 ns to 0.44 ns
-``SCE`` pins at 1.20 ns
+Slew of the test nets             A repair pass on the nets held by case analysis, which the stock repair skips; the
+(``test_mode`` at the clock       worst fell from 1.20 ns to 0.44 ns
+gates' ``SCE`` pins, 1.20 ns)
 Fill streamed to layers that the  Fill mapped to the kit's fill datatype in a run-time copy of the layer table
 kit's decks do not read
 Pins only on the pin purpose      Pin shapes copied from datatype 16 to 20 in the GDS
