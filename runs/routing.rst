@@ -35,7 +35,7 @@ Seen                              Fix
 ================================  ====================================================================================
 Port budgets timed from an ideal  The stage's own repair is skipped; the constraints are read again on the built tree
 clock after the tree              (``clock_tree_built``) and repair runs in the post-tree hook
-SRAM clock pins up to 0.6 ns     Clock buffers (26) in front of each early pin until it lies within half a buffer's delay
+SRAM clock pins up to 0.6 ns      Clock buffers (26) in front of each early pin until it lies within half a buffer's delay
 ahead of the registers            of the registers' mean arrival (R9: 4.914 against 4.921 ns)
 Global-route overflow             Layer adjustments set in the global-route hook only, so that placement is not
                                   inflated; overflow fell from 3,186 tracks in an early run to 7 in R9
