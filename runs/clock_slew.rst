@@ -65,10 +65,15 @@ with 158 tracks of global-route overflow against 7, which the router cleared. Th
 small driver (``inv_2`` to ``clkinv_8``) that could be one size up. R20 upsized 215 drivers on the global routes, but
 the larger inputs slowed the nets above them, up to the clock gates, which have no larger size (0.220 ns).
 
+A last trial resized cells in place on R19's routed database, with its extracted wires kept and no new routing. Twelve
+drivers one size up, over three passes from the slow nets towards their clock gates (three of the gates among them),
+brought every load of the trees within 0.15 ns at the slow corner. This is an estimate until the cells are legalized
+and their nets rerouted, which needs a scripted ECO stage on the routed database that is not written yet.
+
 3 Result
 --------
 
 The miss stands in ``signoff/pending`` under ``check-clock-slew`` with its figure. Sign-off's own clock checks pass
-on R9's layout (SO2). A tree with a repeater every 250 um or so on the upper levels, balanced as a whole, is the likely
-cure. It is left open. R19's rule, with the six remaining drivers sized by hand and checked net by net, is the likely cure;
-R15's setting is the fallback should the limit have to be met as it stands.
+on R9's layout (SO2, SO4). It is left open. R19's rule followed by that ECO stage is the likely cure, and R15's setting
+the fallback should the limit have to be met as it stands. Revision B freezes the clock tree, so the choice must be made
+on revision A first.
