@@ -157,8 +157,7 @@ check-port-budgets-fault: $(FLOW_RESULTS)/6_final.odb
 	@echo "check-port-budgets-fault: the raised output delay fails port_out, as it must"
 
 # Slew at every pin of the clock trees, a corner and a mode a run, against
-# the limit that the flow sets on clock paths
-CLOCK_SLEW_LIMIT = $(shell sed -n 's/^set_max_transition \([0-9.]*\) -clock_path.*/\1/p' flow/cts_setup.tcl)
+# the limit that the flow sets on clock paths (CLOCK_SLEW_LIMIT, flow.mk)
 
 CLOCK_SLEW_CHECK = \
 	LIB_FILES="$(CELL_LIBS)/sky130_fd_sc_hd__$(2).lib $(MACRO_VIEWS)/$(SRAM_MASTER).lib" CORNER=$(2) \

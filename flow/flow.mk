@@ -4,7 +4,7 @@
 # make -f flow/flow.mk flow-place      (also flow-synth, flow-floorplan,
 #                                      flow-picture, flow-report)
 # make -f flow/flow.mk flow-final      (also flow-cts, flow-grt, flow-grt-report,
-#                                      flow-route, flow-route-picture,
+#                                      flow-route, flow-eco, flow-route-picture,
 #                                      flow-route-report)
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -55,7 +55,7 @@ define write_def
 endef
 
 .PHONY: flow-synth flow-floorplan flow-place flow-picture flow-report
-.PHONY: flow-cts flow-grt flow-grt-report flow-route flow-final flow-route-picture flow-route-report
+.PHONY: flow-cts flow-grt flow-grt-report flow-route flow-eco flow-final flow-route-picture flow-route-report
 
 flow-synth:     $(FLOW_RESULTS)/1_synth.odb
 flow-floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -66,7 +66,8 @@ flow-report:    $(FLOW_BUILD)/placed_report.txt
 flow-cts:           $(FLOW_RESULTS)/4_cts.odb
 flow-grt:           $(FLOW_RESULTS)/5_1_grt.odb
 flow-grt-report:    $(FLOW_BUILD)/grt_report.txt
-flow-route:         $(FLOW_RESULTS)/5_route.odb
+flow-route:         $(FLOW_RESULTS)/5_3_fillcell.odb
+flow-eco:           $(FLOW_RESULTS)/5_route.odb
 flow-final:         $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds
 flow-route-picture: $(FLOW_BUILD)/routed.png
 flow-route-report:  $(FLOW_BUILD)/routed_report.txt
@@ -157,8 +158,33 @@ ROUTE_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/, global_route.tcl global_route
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(call content,$(ROUTE_SCRIPTS))
 	$(ORFS) do-5_1_grt
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell
+
+# ================================================================
+# Clock slew ECO on the routed database
+# ================================================================
+
+# Routing adds slew to the trees' upper nets, which the tree builder
+# sized on its own estimate. The ECO sizes up (or, at the largest size,
+# clones) the driver of every tree net over the clock-path limit at the
+# slow corner, on the extracted wires, and reroutes the nets it touches,
+# in rounds until none is over (runs/clock_slew.rst). It aims 3 ps under
+# the limit (eco_clock_slew.tcl), for the coupling of the metal fill that
+# follows.
+CLOCK_SLEW_LIMIT = $(shell sed -n 's/^set_max_transition \([0-9.]*\) -clock_path.*/\1/p' $(PROJECT_ROOT)/flow/cts_setup.tcl)
+ECO_DRC     = $(FLOW_REPORTS)/5_4_eco_drc.rpt
+ECO_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/, eco_clock_slew.tcl global_route.tcl cts_setup.tcl)
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(call content,$(ECO_SCRIPTS))
+	rm -f $(FLOW_RESULTS)/5_4_eco.odb $(ECO_DRC)
+	mkdir -p $(FLOW_REPORTS)
+	CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) ECO_REPORT=$(FLOW_REPORTS)/5_4_eco.txt \
+	ECO_SPEF=$(FLOW_RESULTS)/5_4_eco_scratch.spef \
+	    $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_clock_slew.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null
+	cp $(FLOW_RESULTS)/5_4_eco.odb $@
+	$(ORFS) do-5_route.sdc
+	grep "^result:" $(FLOW_REPORTS)/5_4_eco.txt
 
 # ================================================================
 # Metal fill, final database and GDS
@@ -229,4 +255,5 @@ $(FLOW_BUILD)/grt_report.txt: $(FLOW_RESULTS)/5_1_grt.odb $(call content,$(REPOR
 	$(call route_report,5_1_grt,)
 
 $(FLOW_BUILD)/routed_report.txt: $(FLOW_RESULTS)/6_final.def $(call content,$(REPORT_SCRIPTS))
-	$(call route_report,6_final,SPEF_FILE=$(FLOW_RESULTS)/6_final.spef DRC_REPORT=$(FLOW_REPORTS)/5_route_drc.rpt)
+	$(call route_report,6_final,SPEF_FILE=$(FLOW_RESULTS)/6_final.spef \
+	    DRC_REPORT="$(FLOW_REPORTS)/5_route_drc.rpt $$(test -e $(ECO_DRC) && echo $(ECO_DRC))")

@@ -156,16 +156,21 @@ close $report
 puts "Report: overflow       $overflow tracks over capacity in $edges gcells (global route)"
 
 # Violations left by the detailed router
+# DRC_REPORT lists the router's reports, of the routing stage and of the
+# clock slew ECO where it routed; their counts are added, so a violation
+# left in both counts twice
 if {[info exists ::env(DRC_REPORT)]} {
     set violations 0
-    set report [open $::env(DRC_REPORT)]
-    foreach line [split [read $report] "\n"] {
-        if {[string match "violation type:*" [string trim $line]]} {
-            incr violations
+    foreach file $::env(DRC_REPORT) {
+        set report [open $file]
+        foreach line [split [read $report] "\n"] {
+            if {[string match "violation type:*" [string trim $line]]} {
+                incr violations
+            }
         }
+        close $report
     }
-    close $report
-    puts "Report: router DRC     $violations violations"
+    puts "Report: router DRC     $violations violations ([llength $::env(DRC_REPORT)] reports)"
 }
 
 check_antennas

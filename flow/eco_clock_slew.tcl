@@ -1,0 +1,416 @@
+# ----------------------------------------------------------------
+# eco_clock_slew.tcl: post-route ECO on the clock trees' slew
+# ----------------------------------------------------------------
+# Reads the routed and filled database (5_3_fillcell.odb), extracts its
+# wires, and sizes up the driver of every clock tree net whose slew at
+# the slow corner is over the flow's clock-path limit, one size a pass,
+# until no pin is over or no driver can grow. The resized cells alone
+# are legalized, their nets rerouted, and the fillers put back. Writes
+# 5_4_eco.odb and a report of every change to ECO_REPORT.
+#
+# Settings come from the environment that the flow exports (RESULTS_DIR,
+# REPORTS_DIR, PLATFORM_DIR, SLOW_LIB_FILES, FILL_CELLS, MIN_ROUTING_LAYER,
+# MAX_ROUTING_LAYER, NUM_CORES) and from CLOCK_SLEW_LIMIT, ECO_REPORT and
+# ECO_SPEF (scratch file). Only the slow corner is loaded, where the limit
+# binds, as in the clock slew check of the routed layout.
+
+foreach lib $::env(SLOW_LIB_FILES) {
+    read_liberty $lib
+}
+read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+read_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_thread_count $::env(NUM_CORES)
+
+# The metal fill that follows the ECO adds coupling to the trees' wires
+# (up to 1 ps on R22's layout, runs/clock_slew.rst), so the ECO aims
+# 3 ps under the limit
+set slew_margin 0.003
+set slew_limit  [expr {$::env(CLOCK_SLEW_LIMIT) - $slew_margin}]
+set max_passes 6
+set max_rounds 6
+set report     [open $::env(ECO_REPORT) w]
+
+proc note {text} {
+    puts $::report $text
+    puts "ECO: $text"
+}
+
+# ================================================================
+# Parasitics of the routed wires
+# ================================================================
+
+# The same extraction as the clock slew check of the routed layout
+proc extract_wires {} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $::env(ECO_SPEF)
+    read_spef $::env(ECO_SPEF)
+    file delete $::env(ECO_SPEF)
+}
+
+extract_wires
+set_propagated_clock [all_clocks]
+
+# ================================================================
+# Pins of the trees
+# ================================================================
+
+# Clock pins of registers, clock gates and SRAMs, then every pin of the
+# buffers and inverters that drive a clock, as the check reads them
+proc tree_pins {} {
+    set pins [all_registers -clock_pins]
+    foreach cell [get_cells -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*" *] {
+        lappend pins {*}[get_pins [get_full_name $cell]/CLK] {*}[get_pins [get_full_name $cell]/GCLK]
+    }
+    foreach cell [get_cells -filter "ref_name =~ sky130_fd_sc_hd__*buf_* || ref_name =~ sky130_fd_sc_hd__*inv_*" *] {
+        set output [get_pins -of_objects $cell -filter "direction == output"]
+        if {![sta::is_clock $output]} {
+            continue
+        }
+        lappend pins {*}[get_pins -of_objects $cell]
+    }
+    return $pins
+}
+
+# Pins over the limit as {slew name} pairs, worst first
+proc pins_over {pins} {
+    set over {}
+    foreach pin $pins {
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew]} {
+            error "no slew at [get_full_name $pin]"
+        }
+        if {$slew > $::slew_limit} {
+            lappend over [list $slew [get_full_name $pin]]
+        }
+    }
+    return [lsort -real -decreasing -index 0 $over]
+}
+
+# The cell that drives a pin's net: the pin's own cell for an output,
+# else the net's driver; empty where a port drives it
+proc driver_of {pin_name} {
+    set pin [get_pins $pin_name]
+    if {[get_property $pin direction] == "output"} {
+        return [get_cells -of_objects $pin]
+    }
+    set net [get_nets -of_objects $pin]
+    set drivers [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+        return {}
+    }
+    return [get_cells -of_objects $drivers]
+}
+
+# The next drive strength of the same cell, or empty at the largest
+proc next_size {master} {
+    if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $master -> family size]} {
+        return {}
+    }
+    set best {}
+    set best_size 0
+    foreach lib_cell [get_lib_cells */${family}_*] {
+        set name [get_name $lib_cell]
+        if {![regexp "^${family}_(\[0-9\]+)\$" $name -> other]} {
+            continue
+        }
+        if {$other > $size && ($best eq {} || $other < $best_size)} {
+            set best      $name
+            set best_size $other
+        }
+    }
+    return $best
+}
+
+# ================================================================
+# Sizing passes
+# ================================================================
+
+# A buffer or inverter already at the largest size may be cloned: the copy
+# takes the same input, and the half of the loads that lies farther along
+# the net's longer side moves to a net of its own, with the clock rule of
+# the old one. The copy is placed amid its loads and legalized with the
+# resized cells.
+set clones 0
+proc clone_driver {name} {
+    set block  [ord::get_db_block]
+    set inst   [$block findInst $name]
+    set master [$inst getMaster]
+    set output {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set output $iterm
+        }
+    }
+    set net [$output getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [list {*}[[$iterm getInst] getLocation] $iterm]
+        }
+    }
+    if {[llength $loads] < 2} {
+        return {}
+    }
+    set box [$net getTermBBox]
+    set axis [expr {[$box getDX] >= [$box getDY] ? 0 : 1}]
+    set loads [lsort -integer -index $axis $loads]
+    set moved [lrange $loads [expr {[llength $loads] / 2}] end]
+
+    incr ::clones
+    set copy_name "eco_clock_slew_$::clones"
+    make_instance $copy_name [get_lib_cells */[$master getName]]
+    set copy [$block findInst $copy_name]
+    make_net "${copy_name}_net"
+    set copy_net [$block findNet "${copy_name}_net"]
+    $copy_net setSigType CLOCK
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $copy_net setNonDefaultRule [$net getNonDefaultRule]
+    }
+    foreach iterm [$inst getITerms] {
+        set mterm [[$iterm getMTerm] getName]
+        if {[$iterm isInputSignal]} {
+            connect_pin [get_nets [[$iterm getNet] getName]] [get_pins $copy_name/$mterm]
+        } elseif {[$iterm isOutputSignal]} {
+            connect_pin [get_nets "${copy_name}_net"] [get_pins $copy_name/$mterm]
+        }
+    }
+    set sx 0
+    set sy 0
+    foreach item $moved {
+        set iterm [lindex $item 2]
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        disconnect_pin [get_nets [$net getName]] $pin
+        connect_pin [get_nets "${copy_name}_net"] $pin
+        incr sx [lindex $item 0]
+        incr sy [lindex $item 1]
+    }
+    $copy setLocation [expr {$sx / [llength $moved]}] [expr {$sy / [llength $moved]}]
+    $copy setPlacementStatus PLACED
+    return $copy_name
+}
+
+# A clone doubles the load on the net above, so it is made only for a
+# buffer or inverter whose net is over the limit itself (not only over
+# the ECO's aim), and whose own driver can still grow
+proc clone_allowed {name slew} {
+    set master [get_property [get_cells $name] ref_name]
+    if {![regexp {__(clk)?(buf|inv)_} $master] || $slew <= $::env(CLOCK_SLEW_LIMIT)} {
+        return 0
+    }
+    set input [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+    set above [driver_of [get_full_name [lindex $input 0]]]
+    return [expr {$above ne {} && [next_size [get_property $above ref_name]] ne {}}]
+}
+
+# Each pass sizes up, by one step, the driver of every tree pin over the
+# limit. A larger cell loads the net above it more, so the passes go on
+# until no pin is over or no driver can grow. Returns the cells resized,
+# with their masters before the round.
+proc size_round {max_passes} {
+    set block   [ord::get_db_block]
+    set resized [dict create]
+    for {set pass 1} {$pass <= $max_passes} {incr pass} {
+        set over [pins_over [tree_pins]]
+        note [format "  pass %d: %d pins over, worst %s" $pass [llength $over] [worst_of $over]]
+        if {![llength $over]} {
+            break
+        }
+        set drivers [dict create]
+        foreach item $over {
+            set cell [driver_of [lindex $item 1]]
+            if {$cell eq {}} {
+                note "    no single driving cell for [lindex $item 1]"
+                continue
+            }
+            set name [get_full_name $cell]
+            if {![dict exists $drivers $name] || [dict get $drivers $name] < [lindex $item 0]} {
+                dict set drivers $name [lindex $item 0]
+            }
+        }
+        set changed 0
+        foreach name [dict keys $drivers] {
+            set cell   [get_cells $name]
+            set master [get_property $cell ref_name]
+            set larger [next_size $master]
+            if {$larger eq {} && [clone_allowed $name [dict get $drivers $name]]} {
+                set copy [clone_driver $name]
+                if {$copy ne {}} {
+                    dict set resized $copy new
+                    note "    $name: $master cloned as $copy"
+                    incr changed
+                    continue
+                }
+            }
+            if {$larger eq {}} {
+                note "    $name: $master has no larger size"
+                continue
+            }
+            # The SRAM clock buffers are dont_touch against repair's
+            # removal; a larger size keeps their place in the tree
+            set inst [$block findInst $name]
+            set held [$inst isDoNotTouch]
+            if {$held} {
+                $inst setDoNotTouch 0
+            }
+            replace_cell $name $larger
+            if {$held} {
+                $inst setDoNotTouch 1
+            }
+            if {![dict exists $resized $name]} {
+                dict set resized $name $master
+            }
+            note "    $name: $master -> $larger"
+            incr changed
+        }
+        if {!$changed} {
+            break
+        }
+    }
+    return $resized
+}
+
+proc worst_of {over} {
+    if {![llength $over]} {
+        return "none"
+    }
+    return [format "%.3f ns at %s" {*}[lindex $over 0]]
+}
+
+proc setup_slack {} {
+    return [format "%.3f ns" [expr {[sta::worst_slack_cmd max] * 1e9}]]
+}
+
+# ================================================================
+# Legalization and routing of the resized cells
+# ================================================================
+
+proc detail_route_args {} {
+    return [list \
+        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+        -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+        -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+        -verbose 1]
+}
+
+# Legalizes the resized cells, reroutes every net on them and on any cell
+# that legalization moved, and repairs antennas that the new wires break.
+# Incremental global routing was started before the round's changes.
+proc route_round {resized} {
+    set block [ord::get_db_block]
+
+    # Legalization may shift a resized cell's neighbours by a few sites;
+    # each cell that moves joins the resized ones. Holding the other cells
+    # LOCKED instead left a grown clock gate overlapping its neighbour.
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            dict set before [$inst getName] [$inst getLocation]
+        }
+    }
+    global_connect
+    detailed_placement
+    check_placement -verbose
+    set touched $resized
+    set moved 0
+    dict for {name location} $before {
+        if {[[$block findInst $name] getLocation] ne $location} {
+            incr moved
+            dict set touched $name moved
+        }
+    }
+
+    set nets [dict create]
+    foreach name [dict keys $touched] {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    foreach net [dict values $nets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    note [format "  legalization moved %d cells; %d nets rerouted" $moved [dict size $nets]]
+    global_route -end_incremental
+
+    detailed_route {*}[detail_route_args]
+    for {set pass 1} {$pass <= 3 && [check_antennas]} {incr pass} {
+        repair_antennas
+        detailed_route {*}[detail_route_args]
+    }
+}
+
+# ================================================================
+# Rounds
+# ================================================================
+
+set block [ord::get_db_block]
+note [format "aim %.3f ns, %d tree pins" $slew_limit [llength [tree_pins]]]
+note "before: [llength [pins_over [tree_pins]]] pins over, setup [setup_slack] at the slow corner"
+
+# Fillers come out once; the routes of each round are read again from
+# their own wires before the next
+remove_fillers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source [file join [file dirname [info script]] global_route.tcl]
+
+set all_resized [dict create]
+for {set round 1} {$round <= $max_rounds} {incr round} {
+    note "round $round:"
+    global_route -start_incremental
+    set resized [size_round $max_passes]
+    if {![dict size $resized]} {
+        global_route -end_incremental
+        break
+    }
+    dict for {name master} $resized {
+        if {![dict exists $all_resized $name]} {
+            dict set all_resized $name $master
+        }
+    }
+    route_round $resized
+    extract_wires
+    set over [pins_over [tree_pins]]
+    note "  routed: [llength $over] pins over, worst [worst_of $over], setup [setup_slack]"
+    if {![llength $over]} {
+        break
+    }
+}
+
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+set unrouted 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+        && [$net getWire] eq "NULL"} {
+        incr unrouted
+    }
+}
+if {$unrouted} {
+    error "ECO: $unrouted nets left unrouted"
+}
+
+set over [pins_over [tree_pins]]
+set over_limit 0
+foreach item $over {
+    if {[lindex $item 0] > $::env(CLOCK_SLEW_LIMIT)} {
+        incr over_limit
+    }
+}
+note [format "result: %d cells resized or added, %d pins over the aim of %.3f ns, %d over the limit of %.3f ns, worst %s, setup %s" \
+    [dict size $all_resized] [llength $over] $slew_limit $over_limit $::env(CLOCK_SLEW_LIMIT) [worst_of $over] [setup_slack]]
+dict for {name master} $all_resized {
+    note "  $name: $master -> [[[$block findInst $name] getMaster] getName]"
+}
+
+close $report
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
