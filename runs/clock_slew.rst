@@ -25,7 +25,7 @@ the tree), and routing adds up to 35 ps.
 ----------
 
 Nine changes were tried on the layout of commit 0348833, each built to GDS and read with the same report. One met the
-limit at a cost that was not taken, and the flow stays as in R9.
+limit at a cost that was not taken; R19's rule, with the ECO stage of section 3, was taken.
 
 =====  ================================================================  ==========  =========  =========  ==========
 Run    Change                                                            Tree slew   Pins over  Setup WNS  Hold (ff)
@@ -67,13 +67,54 @@ the larger inputs slowed the nets above them, up to the clock gates, which have 
 
 A last trial resized cells in place on R19's routed database, with its extracted wires kept and no new routing. Twelve
 drivers one size up, over three passes from the slow nets towards their clock gates (three of the gates among them),
-brought every load of the trees within 0.15 ns at the slow corner. This is an estimate until the cells are legalized
-and their nets rerouted, which needs a scripted ECO stage on the routed database that is not written yet.
+brought every load of the trees within 0.15 ns at the slow corner. That was an estimate until the cells were legalized
+and their nets rerouted, which section 3's ECO stage does.
 
-3 Result
+3 Non-default rule and the ECO stage
+-----------------------------------
+
+The flow now builds the tree with R19's rule (``-apply_ndr full`` in the tree builder's arguments) and, after
+routing and filler placement, runs a scripted ECO on the routed database (``flow/eco_clock_slew.tcl``, stage
+``5_4_eco``). On the extracted wires at ``ss_100C_1v60`` it sizes up, one step a pass, the driver of every tree net
+with a pin over its aim, until none is over or no driver can grow. A buffer or inverter at the largest size may be
+cloned, with half its loads, but only where its net is over the limit itself and its own driver can still grow: a
+clone under a clock gate at ``sdlclkp_4`` doubled that gate's load and took its net to 0.194 ns in a trial. The
+resized cells are legalized, every net on them and on any cell that legalization moved loses its wires, and
+incremental global routing, the detailed router and antenna repair route them again. The wires are then extracted
+again and the next round starts, up to six.
+
+=====  ===============================================================  ==========  =========  =========  ==========
+Run    Change                                                           Tree slew   Pins over  Setup WNS  Hold (ff)
+=====  ===============================================================  ==========  =========  =========  ==========
+R21    R19's rule in the flow (commit e17fc18), no ECO                  0.167 ns    16         +0.457     +0.104
+R22    R21 and the ECO aiming at the limit itself                       0.150 ns    4          +0.457     +0.125
+R23    R21 and the ECO aiming 3 ps under the limit (commit 897fd5b)     0.148 ns    0          +0.457     +0.105
+=====  ===============================================================  ==========  =========  =========  ==========
+
+R21 rebuilt R19's layout exactly (same slack, slew and overflow). In R22 the ECO ended with no pin over 0.150 ns on
+its own wires, but the metal fill of the finishing stage added up to 1 ps of coupling and four pins read 0.1500 to
+0.1504 ns in ``make check-clock-slew``. R23 aims 3 ps under the limit: three rounds resized 16 cells (nine inverters,
+two clock inverters, two buffers and three clock gates one or two steps up) and rerouted their nets; its own last
+measure was 0.147 ns. The ECO report of R23 (``build/flow/reports/.../5_4_eco.txt``) is excerpted in
+``runs/excerpts/eco_clock_slew.txt``.
+
+R23's ``make check-clock-slew``, run on its final database:
+
+::
+
+    check clock_slew func ss_100C_1v60: PASS 36326 pins (6012 tree cells), worst 0.148 ns at clkbuf_leaf_3__001290_/A, 0 over 0.150 ns
+    check clock_slew func ff_n40C_1v95: PASS 36326 pins (6012 tree cells), worst 0.077 ns at clkbuf_leaf_3__000947_/A, 0 over 0.150 ns
+    check clock_slew shift ss_100C_1v60: PASS 36326 pins (6012 tree cells), worst 0.148 ns at clkbuf_leaf_3__001290_/A, 0 over 0.150 ns
+    check clock_slew shift ff_n40C_1v95: PASS 36326 pins (6012 tree cells), worst 0.077 ns at clkbuf_leaf_3__000947_/A, 0 over 0.150 ns
+
+The same layout passed ``make check-route`` (router DRC 0 in both the routing stage's and the ECO's reports, no
+antenna violation, no unrouted net), ``make check-clock-tree`` (SRAM clock pins within -0.119 to +0.128 ns of the
+flops' median at ss), ``make equivalence`` and ``make scan-shift``.
+
+4 Result
 --------
 
-The miss stands in ``signoff/pending`` under ``check-clock-slew`` with its figure. Sign-off's own clock checks pass
-on R9's layout (SO2, SO4). It is left open. R19's rule followed by that ECO stage is the likely cure, and R15's setting
-the fallback should the limit have to be met as it stands. Revision B freezes the clock tree, so the choice must be made
-on revision A first.
+The flow meets its clock-path limit at the slow corner on R23, 2 ps inside it, and the ``check-clock-slew`` row has left
+``signoff/pending``. The margin is small: a later change to the layout can bring pins back over, and the ECO then needs
+another round or a larger aim, which its report shows. The tree's latency and skew are R9's (mean register arrival
+4.88 ns at ss, SRAM clock pins within 0.13 ns of the flops' median). Revision B freezes this tree.

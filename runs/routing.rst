@@ -11,7 +11,7 @@ antenna repair, fill and GDS, to see every class of violation early.
 ------
 
 Runs R2 to R9 (``make route``, build folder ``build/flow_route``, 8 threads) each changed one cause found in the run
-before. The last, R9, reports (excerpt in ``excerpts/routed_report.txt``):
+before. The last of them, R9, reported:
 
 .. code-block:: text
 
@@ -23,6 +23,22 @@ before. The last, R9, reports (excerpt in ``excerpts/routed_report.txt``):
    Report: test nets      26687 pins, slew up to 0.438 ns, 0 over 0.5 ns
    Report: overflow       7 tracks over capacity in 7 gcells (global route)
    Report: router DRC     0 violations
+   Report: antennas       0 nets over the ratio
+
+R21 to R23 then took the clock tree's non-default rule and the clock slew ECO stage into the flow
+(``clock_slew.rst``). R23, the layout of commit 897fd5b, reports (whole report in ``excerpts/routed_report.txt``):
+
+.. code-block:: text
+
+   Report: cells          110943, 1295115 um2 (24119 buffers, 105 antenna diodes)
+   Report: utilization    61.9% (cells, taps and SRAMs over the core)
+   Report: setup WNS      0.457 ns (slow)
+   Report: hold WNS       0.464 ns (slow), 0.105 ns (fast)
+   Report: clock clk registers           22851 pins, arrival 4.726 to 5.026 ns (mean 4.881), slew up to 0.144 ns
+   Report: clock tree cell inputs         6012 pins, slew up to 0.148 ns
+   Report: test nets      26686 pins, slew up to 0.436 ns, 0 over 0.5 ns
+   Report: overflow       158 tracks over capacity in 154 gcells (global route)
+   Report: router DRC     0 violations (2 reports)
    Report: antennas       0 nets over the ratio
 
 3 Causes and fixes
@@ -42,6 +58,8 @@ Global-route overflow             Layer adjustments set in the global-route hook
 Slew of the test nets             A repair pass on the nets held by case analysis, which the stock repair skips; the
 (``test_mode`` at the clock       worst fell from 1.20 ns to 0.44 ns
 gates' ``SCE`` pins, 1.20 ns)
+Clock tree slew over the flow's   Double-spaced rule on the tree's nets above the leaves, then a scripted ECO on the
+0.15 ns at ss (R9: 0.177 ns)      routed database that sizes up their drivers and reroutes them (R23: 0.148 ns)
 Fill streamed to layers that the  Fill mapped to the kit's fill datatype in a run-time copy of the layer table
 kit's decks do not read
 Pins only on the pin purpose      Pin shapes copied from datatype 16 to 20 in the GDS
