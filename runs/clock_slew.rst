@@ -71,7 +71,7 @@ brought every load of the trees within 0.15 ns at the slow corner. That was an e
 and their nets rerouted, which section 3's ECO stage does.
 
 3 Non-default rule and the ECO stage
------------------------------------
+------------------------------------
 
 The flow now builds the tree with R19's rule (``-apply_ndr full`` in the tree builder's arguments) and, after
 routing and filler placement, runs a scripted ECO on the routed database (``flow/eco_clock_slew.tcl``, stage
