@@ -4,6 +4,7 @@
 # make ci         the test suite that every landing runs
 # make place      synthesis, floorplan and placement into build/flow
 # make route      clock tree, routing, final DEF and GDS
+# make views      hand-off views of the routed block into build/views
 # make signoff    layout, the whole sign-off run and the project's checks (outside CI)
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
@@ -22,7 +23,8 @@ include $(PROJECT_ROOT)/tools/simulation.mk
 .PHONY: check-route check-route-fault pictures signoff clean
 
 ci: function reset-unknown reset-unknown-fault place early check-floorplan check-floorplan-fault route check-route check-route-fault \
-    scan-shift scan-shift-fault pass-latency pass-latency-fault check-clock-tree check-clock-tree-fault equivalence
+    scan-shift scan-shift-fault pass-latency pass-latency-fault check-clock-tree check-clock-tree-fault \
+    check-clock-slew check-clock-slew-fault equivalence views check-views-fault
 	@echo "ci: all steps passed"
 
 # ================================================================
@@ -186,6 +188,62 @@ check-clock-slew-fault: $(FLOW_RESULTS)/6_final.odb
 	@echo "check-clock-slew-fault: the shrunk leaf buffer fails the slew limit, as it must"
 
 # ================================================================
+# Hand-off views
+# ================================================================
+
+# GDS, LEF abstract, netlists, and for each corner the extracted
+# parasitics and a Liberty timing model, each corner in a session of its
+# own so that no view takes another corner's delays. The wires are
+# extracted with the kit's rules for the corner (slow: max, typical: nom,
+# fast: min). The models are of the func mode, from its constraints less
+# the driving cell, which a model would count into every arc. The SDC
+# views are the modes' constraints as read on the built tree.
+VIEWS_DIR  = $(BUILD)/views
+RC_RULES   = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+SRAM_LIB   = $(MACRO_VIEWS)/$(SRAM_MASTER).lib
+VIEW_CHECK = python3 scripts/check_views.py
+
+# corner, RC rules; or mode for the SDC views
+view_session = VIEW=$(1) ODB_FILE=$(FLOW_RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS_DIR) \
+	$(OPENROAD_EXE) -exit -no_init -threads $(THREADS) flow/write_views.tcl > $(VIEWS_DIR)/logs/$(2).log 2>&1 || \
+	{ tail -5 $(VIEWS_DIR)/logs/$(2).log; exit 1; }
+view_corner = CORNER=$(1) RC_RULES=$(RC_RULES).$(2).calibre SDC_FILE=$(VIEWS_DIR)/logs/func_model.sdc \
+	LIB_FILES="$(CELL_LIBS)/sky130_fd_sc_hd__$(1).lib $(SRAM_LIB)" $(call view_session,corner,$(1))
+view_sdc = MODE=$(1) SDC_FILE=constraints/$(1).sdc \
+	LIB_FILES="$(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)" $(call view_session,sdc,sdc_$(1))
+
+.PHONY: views check-views-fault
+
+views: $(FLOW_RESULTS)/6_final.odb $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.def
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)/logs
+	cp $(FLOW_BUILD)/final.gds $(VIEWS_DIR)/fold_engine.gds
+	sed '/^set_driving_cell/d' constraints/func.sdc > $(VIEWS_DIR)/logs/func_model.sdc
+	! grep -q "set_driving_cell" $(VIEWS_DIR)/logs/func_model.sdc
+	$(call view_corner,ss_100C_1v60,max)
+	$(call view_corner,tt_025C_1v80,nom)
+	$(call view_corner,ff_n40C_1v95,min)
+	$(call view_sdc,func)
+	$(call view_sdc,shift)
+	LIB_FILES="$(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)" $(call view_session,block,block)
+	$(VIEW_CHECK) $(VIEWS_DIR) $(FLOW_BUILD)/final.def | tee $(VIEWS_DIR)/logs/check_views.log
+	grep -q "^check_views: PASS" $(VIEWS_DIR)/logs/check_views.log
+	cd $(VIEWS_DIR) && sha256sum fold_engine* > SHA256SUMS
+	@echo "views: written to $(VIEWS_DIR)"
+
+# The same check on a LEF that has lost the pin out_valid must fail on it
+check-views-fault:
+	test -s $(VIEWS_DIR)/fold_engine.lef
+	rm -rf $(BUILD)/checks/views_fault
+	mkdir -p $(BUILD)/checks/views_fault
+	ln -s $(VIEWS_DIR)/fold_engine* $(BUILD)/checks/views_fault/
+	rm $(BUILD)/checks/views_fault/fold_engine.lef
+	sed -f tests/cases/views_fault.sed $(VIEWS_DIR)/fold_engine.lef > $(BUILD)/checks/views_fault/fold_engine.lef
+	! $(VIEW_CHECK) $(BUILD)/checks/views_fault $(FLOW_BUILD)/final.def > $(BUILD)/checks/views_fault.log 2>&1
+	grep "^check lef_pins: FAIL" $(BUILD)/checks/views_fault.log
+	@echo "check-views-fault: the LEF without out_valid fails lef_pins, as it must"
+
+# ================================================================
 # Sign-off
 # ================================================================
 
@@ -195,7 +253,7 @@ check-clock-slew-fault: $(FLOW_RESULTS)/6_final.odb
 SIGNOFF_CHECKS = reset-unknown reset-unknown-fault check-floorplan check-floorplan-fault \
 	check-route check-route-fault scan-shift scan-shift-fault pass-latency pass-latency-fault \
 	check-clock-tree check-clock-tree-fault check-clock-slew check-clock-slew-fault \
-	check-port-budgets check-port-budgets-fault equivalence
+	check-port-budgets check-port-budgets-fault equivalence views check-views-fault
 
 SIGNOFF_MISSES = $(BUILD)/signoff_misses.txt
 
@@ -209,4 +267,4 @@ signoff: route
 	@echo "signoff: the sign-off run and every project check passed"
 
 clean:
-	rm -rf $(BUILD)/flow $(BUILD)/signoff_* $(BUILD)/checks
+	rm -rf $(BUILD)/flow $(BUILD)/signoff_* $(BUILD)/checks $(BUILD)/views

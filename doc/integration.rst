@@ -10,9 +10,10 @@ later, so the copies are best placed west to east in the order of the chain. The
 ``clk`` at 110 MHz and ``cfg_clk`` at 25 MHz. Its behaviour at the ports is specified in Fold engine: interface, and its
 structure, floorplan and timing in Fold engine: plan.
 
-The core is 4,498.6 um wide, and the die adds 10 um on every side. The height follows from the synthesized cell area and
-is to be filled from the trial synthesis run (about 1.76 mm for the die at the estimate of 0.88 mm\ :sup:`2` of cells).
-Inside the block signals use met1 to met4, and the LEF obstructs met1 to met4 over the whole block. Met5 holds the block's
+The core is 4,498.8 um wide and 1,716.3 um high (7.721 mm\ :sup:`2`), and the die, 4,519.0 by 1,738.1 um, adds about
+10 um on every side: an outline of 2.60:1 at 54.9% starting utilization, frozen with the RTL (Fold engine: plan,
+section 10).
+Inside the block signals use met1 to met4, and the LEF obstructs li1 to met5 over the whole block. Met5 holds the block's
 supply straps, which are also its supply pins.
 
 2 Ports and edges
@@ -157,15 +158,17 @@ functional use the top holds ``scan_en`` and ``test_mode`` at 0.
 9 Hand-off views
 ----------------
 
-The views below are to be built by ``make views`` for each revision from its routed database. That target is not written
-yet. Revision B's views will come from the database that its change script leaves.
+``make views`` builds the views below into ``build/views`` from the routed database of revision A, and checks that they
+agree (``scripts/check_views.py``: the netlist's 592 port bits are the LEF's signal pins and each Liberty file's pins,
+with the same directions; the LEF's size is the die; each file names its corner and design). ``SHA256SUMS`` lists
+their checksums. Revision B's views will come from the database that its change script leaves.
 
 ===========  =====================================================================================  ====================
 View         Contents                                                                               Copies
 ===========  =====================================================================================  ====================
 GDS          The whole layout, SRAMs included                                                       One a revision
-LEF          Outline, signal pins, met5 supply pins, obstructions on met1 to met4                   One a revision
-Liberty      Timing model in func mode, written with no driving cell at the clock ports             Each revision and
+LEF          Outline, signal pins, met5 supply pins, obstructions over the block from li1 to met5   One a revision
+Liberty      Timing model in func mode, written with no driving cell at the inputs                  Each revision and
                                                                                                     corner
 Netlist      Verilog netlist with scan stitched and the SRAMs as instances                          One a revision
 SPEF         Parasitics, max RC at the slow corner, min RC at the fast, nominal at the typical      Each revision and
@@ -174,6 +177,24 @@ SDC          The block's constraints                                            
                                                                                                     mode
 ===========  =====================================================================================  ====================
 
-The corners are ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. Each Liberty view is written in a session of its own corner,
-and its arcs leave out the clock port's driving cell, so the top adds its own. Arcs that pass through an SRAM rest on the
-SRAM's typical-only model with a 10% derate, so their figures are estimates.
+The corners are ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. Each corner's parasitics and Liberty view are written in a
+session of that corner alone, from wires extracted with the kit's RC rules for the corner (max, nom and min). The
+Liberty arcs leave out the driving cell of the inputs, so the top adds its own. The model leaves out path exceptions
+with ``-through`` or ``-to`` (the scan outputs' cut setup), so it can be tighter there than the block. Arcs that pass
+through an SRAM rest on the SRAM's typical-only model with a 10% derate, so their figures are estimates. The SDC views
+are the modes' constraints as the timer reads them on the built tree: the port delays that the constraints count from
+the clocks' mean arrival are written against the clock pin of a register at that arrival (``-reference_pin``), so they
+hold for this layout only.
+
+===================================  ==============================================================================
+File                                 View
+===================================  ==============================================================================
+``fold_engine.gds``                  GDS
+``fold_engine.lef``                  LEF
+``fold_engine_CORNER.lib``           Liberty
+``fold_engine.v``                    Netlist without fill and tap cells
+``fold_engine.pg.v``                 Netlist with supply connections
+``fold_engine_CORNER.spef``          SPEF
+``fold_engine_func.sdc``,            SDC
+``fold_engine_shift.sdc``
+===================================  ==============================================================================
