@@ -464,10 +464,11 @@ Between the clocks                             9.09 ns     9.09 ns     Maximum d
 =============================================  ==========  ==========  ==============================================
 
 The SRAM gives read data 0.529 ns after the falling edge at 4.55 ns in its typical view, 0.58 ns with the 10% derate, so
-the ``dout1`` figure is an estimate. On revision A's routed layout (run R9) the ``in_`` paths
-meet the revision B input delay with 0.40 ns to spare and the profile nets' estimates meet it at the south edge, but the
-``out_`` paths miss the revision B output delay by 0.078 ns. Revision B therefore repairs the ``out_`` paths as well as
-moving the profile pins.
+the ``dout1`` figure is an estimate. On revision A's routed layout (run R23) the ``in_`` paths meet the revision B input
+delay with 0.40 ns to spare, the ``out_`` paths the revision B output delay with 0.22 ns, and the profile nets' estimates
+their budget at the south edge with 0.05 ns. On run R9's layout the ``out_`` paths missed by 0.078 ns. The flow times
+them at revision A's 4.1 ns and nothing in it holds the revision B margin, so revision B times and repairs the ``out_``
+paths at 5.0 ns as well as moving the profile pins.
 
 8 Revision B
 ------------
@@ -476,7 +477,7 @@ Revision B moves the profile pins to the eastern third of the south edge and tig
 output delay to 5.0 ns. It is a script on the routed database of revision A, proved equivalent to the frozen RTL and signed
 off again. The clock tree is frozen, no flop is added or moved, the SRAMs and all other pins stay where they are, and at
 most 4% of the standard cells may be added, resized or moved. The change touches the 67 profile nets and the slowest
-``out_`` paths, a few hundred cells at most against about 4,450 (4% of the 111,189 placed cells of run R9), so the limit
+``out_`` paths, a few hundred cells at most against about 4,440 (4% of the 110,943 cells of run R23), so the limit
 leaves a wide margin. The count is reported against its limit.
 
 9 Verification
@@ -536,6 +537,8 @@ Floorplan and scan            Outline, starting utilization, macros, pin sides a
 Routing                       Router DRC, antennas, unrouted nets, supplies, macros and flow slack (final DEF)
 Clock balance                 Each SRAM ``clk0`` and ``clk1`` within 0.30 ns of the median flop arrival, ss and ff
 Clock slew                    Every pin of the trees within the flow's 0.15 ns clock-path limit, ss and ff, both modes
+Hand-off views                The netlist's ports against the LEF's and each Liberty file's pins, the LEF's size
+                              against the die, each view's corner and design (``make views``)
 Revision B port budgets       ``in_`` at 4.5 ns and ``out_`` at 5.0 ns timed on this layout, and the profile nets'
                               slack at the south edge estimated from their registers' distance
 Equivalence                   Final netlist against the RTL
@@ -559,6 +562,7 @@ Core                                   4,498.8 x 1,716.3 um, 7.721 mm\ :sup:`2`
 Die                                    4,519.0 x 1,738.1 um, 7.855 mm\ :sup:`2`
 Outline                                2.60:1, long axis west to east
 Placed and routed cells                111,189, 1.290 mm\ :sup:`2` (run R9)
+Routed cells after the clock slew ECO   110,943, 1.295 mm\ :sup:`2` (run R23)
 =====================================  =====================================================
 
 Later changes to ``rtl/`` need a reason from a report, a review case or a failing test, and are recorded in ``runs/``.
