@@ -173,7 +173,7 @@ check-clock-slew: $(FLOW_RESULTS)/6_final.odb
 	mkdir -p $(BUILD)/checks
 	status=0; \
 	for mode in func shift; do \
-	    for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	    for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
 	        $(call CLOCK_SLEW_CHECK,$${mode},$${corner}) > $(BUILD)/checks/clock_slew_$${mode}_$${corner}.log 2>&1 || status=1; \
 	        grep "^check\|^over" $(BUILD)/checks/clock_slew_$${mode}_$${corner}.log || status=1; \
 	    done; \

@@ -536,7 +536,7 @@ Pass-through latency          Simulation of the final netlist: every ``out_`` po
 Floorplan and scan            Outline, starting utilization, macros, pin sides and layers, chains (placed DEF)
 Routing                       Router DRC, antennas, unrouted nets, supplies, macros and flow slack (final DEF)
 Clock balance                 Each SRAM ``clk0`` and ``clk1`` within 0.30 ns of the median flop arrival, ss and ff
-Clock slew                    Every pin of the trees within the flow's 0.15 ns clock-path limit, ss and ff, both modes
+Clock slew                    Every pin of the trees within the flow's 0.15 ns clock-path limit, every corner and mode
 Hand-off views                The netlist's ports against the LEF's and each Liberty file's pins, the LEF's size
                               against the die, each view's corner and design (``make views``)
 Revision B port budgets       ``in_`` at 4.5 ns and ``out_`` at 5.0 ns timed on this layout, and the profile nets'

@@ -8,7 +8,7 @@ The flow holds every pin of the clock trees to 0.15 ns at the slow corner (``set
 ``flow/cts_setup.tcl``), inside sign-off's 150 ps at the registers' clock pins at the typical corner. The clock slew
 check (``make check-clock-slew``) reads the slew at every clock pin of registers, gates and SRAMs and at every pin of
 the trees' buffers and inverters, on the routed layout with parasitics extracted from its wires, at ``ss_100C_1v60`` and
-``ff_n40C_1v95`` in ``func`` and ``shift``. On R9's layout it fails at the slow corner:
+``ff_n40C_1v95`` (and, from R23 on, ``tt_025C_1v80``) in ``func`` and ``shift``. On R9's layout it fails at the slow corner:
 
 ::
 
@@ -98,13 +98,16 @@ two clock inverters, two buffers and three clock gates one or two steps up) and 
 measure was 0.147 ns. The ECO report of R23 (``build/flow/reports/.../5_4_eco.txt``) is excerpted in
 ``runs/excerpts/eco_clock_slew.txt``.
 
-R23's ``make check-clock-slew``, run on its final database:
+R23's ``make check-clock-slew``, run on its final database (the typical corner was added to the check after R23 was
+built, and read on the same database):
 
 ::
 
     check clock_slew func ss_100C_1v60: PASS 36326 pins (6012 tree cells), worst 0.148 ns at clkbuf_leaf_3__001290_/A, 0 over 0.150 ns
+    check clock_slew func tt_025C_1v80: PASS 36326 pins (6012 tree cells), worst 0.099 ns at clkbuf_leaf_3__000947_/A, 0 over 0.150 ns
     check clock_slew func ff_n40C_1v95: PASS 36326 pins (6012 tree cells), worst 0.077 ns at clkbuf_leaf_3__000947_/A, 0 over 0.150 ns
     check clock_slew shift ss_100C_1v60: PASS 36326 pins (6012 tree cells), worst 0.148 ns at clkbuf_leaf_3__001290_/A, 0 over 0.150 ns
+    check clock_slew shift tt_025C_1v80: PASS 36326 pins (6012 tree cells), worst 0.099 ns at clkbuf_leaf_3__000947_/A, 0 over 0.150 ns
     check clock_slew shift ff_n40C_1v95: PASS 36326 pins (6012 tree cells), worst 0.077 ns at clkbuf_leaf_3__000947_/A, 0 over 0.150 ns
 
 The same layout passed ``make check-route`` (router DRC 0 in both the routing stage's and the ECO's reports, no
