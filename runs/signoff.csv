@@ -1,16 +1,16 @@
 name,figure,value
 fold_engine,bench_flush_cycles,1536
 fold_engine,bench_lane_samples_per_cycle,1
-fold_engine,cell_area_um2,1.29045e+06
+fold_engine,cell_area_um2,1.29511e+06
 fold_engine,core_area_um2,7.72138e+06
 fold_engine,die_area_um2,7.85445e+06
 fold_engine,excepted_endpoints,2136
 fold_engine,exceptions,22
-fold_engine,hold_slack_ns,0.114863
+fold_engine,hold_slack_ns,0.12289
 fold_engine,max_delays_ns,49.09
 fold_engine,period_ns,9.09
-fold_engine,power_mw,268.929
-fold_engine,setup_slack_ns,0.507287
+fold_engine,power_mw,269.199
+fold_engine,setup_slack_ns,0.511681
 fold_engine,synth_cells,70319
 fold_engine,timed_endpoints,96638
-fold_engine,wire_length_um,6.81829e+06
+fold_engine,wire_length_um,6.84679e+06

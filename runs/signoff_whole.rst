@@ -4,7 +4,8 @@ Whole sign-off runs on the routed layout
 1 Runs
 ------
 
-Two whole runs of ``signoff run`` were made on R9's layout, as listed below.
+Three whole runs of ``signoff run`` were made, two on R9's layout and one on R23's, and one run of the DRC check
+alone with the density rules, as listed below.
 
 =====  ===========  ==========================================================================  =====================
 Run    Date         Configuration and layout                                                    Verdict
@@ -14,6 +15,10 @@ SO3    2026-12-25   A copy of ``signoff/fold_engine.toml`` of commit a72e62c poi
 SO4    2026-12-26   ``signoff/fold_engine.toml`` as committed, from ``make signoff`` with       SIGNOFF PASS
                     ``--record``, 8 threads, on ``build/flow`` rebuilt by ``make route`` (its
                     final DEF is byte for byte R9's)
+SO5    2026-12-26   ``signoff/fold_engine.toml`` of commit 897fd5b, from ``make signoff`` with   SIGNOFF PASS
+                    ``--record``, 8 threads, on R23 rebuilt from that commit
+SO6    2026-12-26   SO5's configuration with ``[decks] density = true``, ``--only drc``, on     PASS (DRC alone)
+                    SO5's GDS, 2 threads
 =====  ===========  ==========================================================================  =====================
 
 SO3 ended every check but DRC. It failed ``structure`` on the unread byte-offset bits ``cfg_address[1:0]``, which the
@@ -21,41 +26,51 @@ register port never reads because it addresses 32-bit words, and ``mutants`` on 
 listed under ``[[allow]]`` with that reason and the row removed. Its DRC had reached about two thirds of the KLayout deck
 after 56 minutes, against a 90-minute time-out, so the configuration now sets ``patience = 3``.
 
-2 Result of SO4
+2 Result of SO5
 ---------------
 
-SO4 passed every check, in ``func`` and ``shift`` at the three corners. It took 78 minutes, set by DRC (4,665 s with two threads),
-which ran alongside the other checks. The figures below are from its report and stand in ``runs/signoff.csv``.
+SO5 passed every check, in ``func`` and ``shift`` at the three corners, in 47 minutes, set by DRC (2,815 s with two
+threads). The same ``make signoff`` then ran every project check with its deliberate fault, and all passed: reset,
+floorplan, route, scan shift, pass-through latency, clock balance, clock slew at the three corners in both modes, the
+revision B port budgets, and equivalence. The project checks ran from the checkout as it stood when the sign-off run
+ended (commit c6ad8bb), whose changes since 897fd5b touch no input of the layout or of the sign-off run. The figures
+below are from SO5's report and stand in ``runs/signoff.csv``.
 
 ==========================================  ==================================================
 Figure                                      Value
 ==========================================  ==================================================
-Setup slack, ``func``, ss_100C_1v60         +0.507 ns
-Hold slack, ``func``, ff_n40C_1v95          +0.115 ns
-Setup slack, ``shift``, ss_100C_1v60        +5.960 ns
-Placed cells, cell area                     111,189, 1.290 mm\ :sup:`2`
-Utilization (cells, taps and SRAMs)         61.8%
-Power, workload activity                    268.9 mW (SRAMs 169.3 mW, clock 41.2 mW)
+Setup slack, ``func``, ss_100C_1v60         +0.512 ns
+Hold slack, ``func``, ff_n40C_1v95          +0.123 ns (ss +0.516 ns)
+Setup slack, ``shift``, ss_100C_1v60        +6.536 ns
+Clock skew, port-register skew              0.322 ns, 0.141 ns
+Clock-pin slew at the typical corner        86 ps
+Placed cells, cell area                     110,943, 1.295 mm\ :sup:`2`
+Utilization (cells, taps and SRAMs)         61.9%
+Power, workload activity                    269.2 mW (SRAMs 169.3 mW, clock 41.1 mW)
 Static IR drop, worst rail                  0.61% (11.0 mV)
-DRC markers, router violations              0, 0
+DRC markers, LVS                            0, clean
 Coverage, lines and branches                100%, 100%
 Mutants caught, all and control             90% (27 of 30), 80% (16 of 20)
 ==========================================  ==================================================
 
-The lines of the run are in ``excerpts/signoff_whole.txt``. The SRAM's timing and power are the kit's typical view and
-the 8 mW per macro that the specification assumes, so slack on SRAM paths, power and IR drop are estimates. DRC ran
-without the kit's density rules (``[decks] density`` is off), and the SRAMs were checked as black boxes.
+The lines of the run are in ``excerpts/signoff_so5.txt``, written by ``scripts/signoff_excerpt.py`` from its report. The
+SRAM's timing and power are the kit's typical view and the 8 mW per macro that the specification assumes, so slack on
+SRAM paths, power and IR drop are estimates. SO5's DRC ran without the kit's density rules, and the SRAMs were checked as
+black boxes in DRC and LVS. SO6 then ran the DRC check alone with ``[decks] density = true`` on the same GDS and passed
+in 2,518 s (``excerpts/signoff_so6_density.txt``). The kit's density deck only bounds each metal from above over the
+whole die. The configuration now sets ``density = true``, so later whole runs include it.
 
-3 What SO4 does not cover
--------------------------
+3 Result of SO4
+---------------
 
-The design is not signed off by SO4 alone, because two of the project's own checks, run by the same ``make signoff``
-on the same layout, fail. Both stand in ``signoff/pending``:
+SO4, on R9's layout, passed every check of the sign-off run, but two of the project's own checks in the same
+``make signoff`` failed: the clock tree slew at the slow corner (0.177 ns at 123 pins against the flow's 0.15 ns,
+``clock_slew.rst``) and the ``out_`` paths at revision B's 5.0 ns output delay (-0.078 ns). Its figures are in
+``excerpts/signoff_whole.txt``: setup +0.507 ns, hold +0.115 ns at ff_n40C_1v95, 268.9 mW, 0.61% IR drop, DRC 0 (4,665 s),
+LVS clean. R23's tree rule and clock slew ECO cured the first, and on R23 the second reads +0.218 ns.
 
-- ``check-clock-slew``: 0.177 ns at 123 pins inside the clock trees at ss_100C_1v60, over the flow's 0.15 ns
-  clock-path limit (``clock_slew.rst``).
-- ``check-port-budgets``: the ``out_`` paths miss revision B's 5.0 ns output delay by 0.078 ns on this layout, so
-  revision A is not laid out to the revision B figures as the plan intended.
+4 Mutants
+---------
 
-Seven mutants survived (three of all, four in control). The figures meet the limits. None of the seven can be caught
-through the ports as specified (``mutants.rst``).
+Seven mutants survived in SO4 and SO5 alike (three of all, four in control). The figures meet the limits. None of the
+seven can be caught through the ports as specified (``mutants.rst``).

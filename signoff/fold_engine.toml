@@ -14,6 +14,10 @@ synth = "build/flow/synth.v"
 def   = "build/flow/final.def"
 gds   = "build/flow/final.gds"
 
+# The kit's density rules run in DRC too, on the metal fill of the flow
+[decks]
+density = true
+
 # ================================================================
 # Modes
 # ================================================================
