@@ -9,9 +9,8 @@ the project's own Tcl hooks.
 
 ![Routed layout: two rows of six SRAMs along the north and south edges, the lanes' logic in the channel between them](runs/routed.png)
 
-The design is **not signed off**. The whole sign-off run SO4 on the routed layout gave SIGNOFF PASS, but two of the
-project's own checks in the same `make signoff` fail: the clock trees' internal slew at the slow corner, and the
-revision B output budget read on this layout. See Status.
+Revision A is **signed off**: the whole sign-off run SO5 on the routed layout R23 gave SIGNOFF PASS, and every project
+check of the same `make signoff` passed. Revision B is not started. See Status.
 
 ## Targets and results
 
@@ -20,31 +19,32 @@ refer to the records in [runs/](runs/).
 
 | Target (specification) | Required | Measured | Run |
 |---|---|---|---|
-| Sample clock `clk`, setup at ss_100C_1v60, 270 ps uncertainty, 5% OCV | 9.09 ns, slack >= 0 | +0.507 ns | SO4 |
-| Hold at ss_100C_1v60 and ff_n40C_1v95, 50 ps uncertainty | slack >= 0 | +0.491 ns (ss), +0.115 ns (ff) | SO4 |
-| Register-port clock `cfg_clk`, asynchronous | 40 ns | timed in `func`, all paths met | SO4 |
-| Scan shift (`shift` mode) at 25 MHz | 40 ns | met in `shift` at both corners | SO4 |
-| Sample input `in_*`, west edge | 3.6 ns input delay | met; +0.403 ns even at revision B's 4.5 ns | SO4, check-port-budgets |
-| Pass-through `out_*`, east edge | 4.1 ns output delay | met; -0.078 ns at revision B's 5.0 ns | SO4, check-port-budgets |
+| Sample clock `clk`, setup at ss_100C_1v60, 270 ps uncertainty, 5% OCV | 9.09 ns, slack >= 0 | +0.512 ns | SO5 |
+| Hold at ss_100C_1v60 and ff_n40C_1v95, 50 ps uncertainty | slack >= 0 | +0.516 ns (ss), +0.123 ns (ff) | SO5 |
+| Register-port clock `cfg_clk`, asynchronous | 40 ns | timed in `func`, all paths met | SO5 |
+| Scan shift (`shift` mode) at 25 MHz | 40 ns | met in `shift` at every corner, +6.536 ns at ss | SO5 |
+| Sample input `in_*`, west edge | 3.6 ns input delay | met; +0.404 ns even at revision B's 4.5 ns | SO5, check-port-budgets |
+| Pass-through `out_*`, east edge | 4.1 ns output delay | met; +0.218 ns even at revision B's 5.0 ns | SO5, check-port-budgets |
 | Pass-through latency | at most 4 cycles pin to pin, fixed | exactly 4 cycles on the routed netlist, 414 cycles of random input | pass-latency |
-| Profile bus `profile_*`, east edge | 4.5 ns in and out | met; estimated +0.152 ns at the south edge of revision B | SO4, check-port-budgets |
-| Register port `cfg_*`, north edge | 20 ns in and out | met | SO4 |
-| Throughput | 1 sample per beam per cycle | 1.0 (lowest lane) | SO4 bench |
-| Flush of six lanes | at most 1,536 cycles | 1,536 | SO4 bench |
+| Profile bus `profile_*`, east edge | 4.5 ns in and out | met; estimated +0.049 ns at the south edge of revision B | SO5, check-port-budgets |
+| Register port `cfg_*`, north edge | 20 ns in and out | met | SO5 |
+| Throughput | 1 sample per beam per cycle | 1.0 (lowest lane) | SO5 bench |
+| Flush of six lanes | at most 1,536 cycles | 1,536 | SO5 bench |
 | Outline | about 2.5:1, 55% starting utilization | 4519.0 x 1738.1 um die, 2.60:1; 54.9% | floorplan check |
 | Planned size | about 80,000 cells, `LANES` 3 to 6 | 70,331 synthesized cells at `LANES` = 6 | S1 |
 | Full scan, clock gating | every flop on a chain | 22,936 scan flops on 16 chains, 671 clock gates; a pattern shifts through every chain | floorplan check, scan shift |
-| SRAM clock pins balanced against the flops | within 0.30 ns (plan) | -0.132 to +0.140 ns at ss, -0.073 to +0.041 ns at ff | check-clock-tree |
-| Clock tree slew | 0.15 ns at every tree pin at ss (the flow's limit) | 0.177 ns at 123 tree pins; register, gate and SRAM pins 0.143 ns | check-clock-slew (open) |
-| Signal layers | met1 to met4 | pins on met2 and met3, routing to met4 | SO4 |
-| Router DRC, antennas | none | 0, 0 | R9, SO4 |
-| Equivalence of the layout netlist with the RTL | proved | proved (final netlist) | SO4, CI |
-| Static IR drop, 8 mW per SRAM, fed at the met5 strap ends | within 3% per rail | 0.61% (11.0 mV) on the worst rail (estimate: SRAM power as assumed) | SO4 |
-| DRC and LVS of the GDS | clean | DRC clean (without the density rules), LVS clean | SO4 |
+| SRAM clock pins balanced against the flops | within 0.30 ns (plan) | -0.119 to +0.128 ns at ss, -0.065 to +0.038 ns at ff | check-clock-tree |
+| Clock tree slew | 0.15 ns at every tree pin, every corner (the flow's limit) | 0.148 ns at ss after the clock slew ECO | check-clock-slew |
+| Signal layers | met1 to met4 | pins on met2 and met3, routing to met4 | SO5 |
+| Router DRC, antennas | none | 0, 0 | R23, SO5 |
+| Equivalence of the layout netlist with the RTL | proved | proved (final netlist) | SO5, CI |
+| Static IR drop, 8 mW per SRAM, fed at the met5 strap ends | within 3% per rail | 0.61% (11.0 mV) on the worst rail (estimate: SRAM power as assumed) | SO5 |
+| DRC and LVS of the GDS | clean | DRC clean, density rules included; LVS clean | SO5, SO6 |
+| Hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC | built by the Makefile | revision A's, at three corners, agreeing with each other | make views |
 | Revision B (4.5 ns in, 5.0 ns out, profile on the south edge) | ECO on the routed database | not started | -- |
 
-Runs S1, R9 and SO4 are recorded in [runs/runs.rst](runs/runs.rst). `check-*` and
-`pass-latency` are the project's checks of `make signoff`, run on R9's layout.
+Runs S1, R23, SO5 and SO6 are recorded in [runs/runs.rst](runs/runs.rst). `check-*` and
+`pass-latency` are the project's checks of `make signoff`, run on R23's layout.
 "bench" is the testbench run inside the sign-off run. Figures that rest on the SRAM's typical-only Liberty (derated by
 10%) are estimates.
 
@@ -61,22 +61,25 @@ Closed:
   27 of 30 caught over all modules and 16 of 20 in control logic; coverage 100% of lines and branches, with one
   unreachable state arm excluded.
 - Constraints for `func` and `shift`; synthesis, floorplan, scan replacement and stitching, placement, clock tree,
-  routing, fill and GDS at full size (R9). A whole sign-off run on it (SO4), recorded in `runs/signoff.csv`.
+  routing, a clock slew ECO on the routed database, fill and GDS at full size (R23). The whole sign-off run on it (SO5)
+  passes and is recorded in `runs/signoff.csv`; DRC with the kit's density rules passes too (SO6).
 - The project's checks, each with a deliberate fault that it catches: floorplan and scan, route, four-state reset
-  simulation, scan shift through all sixteen chains, pass-through latency, clock balance, clock slew and the revision B
-  port budgets. Equivalence of the final netlist with the RTL in CI.
+  simulation, scan shift through all sixteen chains, pass-through latency, clock balance, clock slew, the revision B
+  port budgets and the hand-off views. Equivalence of the final netlist with the RTL in CI.
+- The hand-off views of revision A (`make views`): GDS, LEF, netlists, and Liberty and SPEF at each corner.
 
-Open (the two failing checks stand in [signoff/pending](signoff/pending) with their figures):
+Open:
 
-- `check-clock-slew`: 123 pins inside the clock trees reach 0.177 ns at the slow corner, over the flow's own 0.15 ns
-  clock-path limit. Of nine changes to the tree, only one met the limit, at twice the clock latency and 31 ps of setup
-  margin, and it was not taken ([runs/clock_slew.rst](runs/clock_slew.rst)).
-- `check-port-budgets`: on revision A's layout the `out_` paths miss revision B's 5.0 ns output delay by 0.078 ns,
-  which revision B's ECO must repair. The feed stages are not placed where the plan puts them; a blocked placement that
-  does so was tried but not taken ([runs/feed_placement.rst](runs/feed_placement.rst)).
+- Revision B, the I/O change on the routed database, is not started. On R23 the `out_` paths meet its 5.0 ns output
+  delay with 0.218 ns, but nothing in the flow holds that margin ([doc/plan.rst](doc/plan.rst), section 7), and the
+  profile nets' estimate at the south edge has 0.049 ns.
+- The clock slew ECO leaves 2 ps of margin at the slow corner (0.148 ns against 0.15 ns). A later change of the layout can
+  bring pins back over; the ECO's report shows it ([runs/clock_slew.rst](runs/clock_slew.rst)).
 - Seven mutants survive (27 of 30 and 16 of 20 caught, above the limits). None can be caught through the ports as the
-  interface specifies them ([runs/mutants.rst](runs/mutants.rst)), so no test was added.
-- Revision B and the hand-off views (`make views`) are later work. DRC ran without the kit's density rules.
+  interface specifies them ([runs/mutants.rst](runs/mutants.rst)), and the bench may not look inside the design, so no
+  test was added.
+- The SRAMs are black boxes in DRC and LVS, and their timing and power rest on the kit's typical view and the assumed
+  8 mW, so SRAM path slack, power and IR drop are estimates.
 
 ## Repository
 
@@ -103,15 +106,17 @@ The test command is
 It runs the testbench, mutants and coverage through sign-off (`--only lock,design,bench,mutants,coverage`), synthesis
 and the layout flow at full size through routing and GDS, `signoff run --early` on the placed design, the floorplan and
 scan check, the route check, a four-state simulation in which no control output may be unknown after reset, the scan
-shift and pass-through latency simulations of the final netlist, the clock balance check, each with a deliberate fault
-that it must catch, and the equivalence proof of the final netlist against the RTL. `.ci/run` checks the tools and calls
+shift and pass-through latency simulations of the final netlist, the clock balance and clock slew checks, the hand-off
+views and their check, each with a deliberate fault that it must catch, and the equivalence proof of the final netlist
+against the RTL. `.ci/run` checks the tools and calls
 it.
 
-`make signoff` (outside CI, about two hours) rebuilds the layout, runs the whole sign-off with `--record`, and then every
-project check with its fault, and fails if any of them failed. Other targets: `make place`, `make route`, `make early`,
-`make check-floorplan`, `make check-route`, `make check-clock-tree`, `make check-clock-slew`, `make check-port-budgets`,
-`make reset-unknown`, `make scan-shift`, `make pass-latency`, `make equivalence` and `make pictures`. Layout stages are
-redone when the content of their source files changes.
+`make signoff` (outside CI, about an hour) rebuilds the layout, runs the whole sign-off with `--record`, and
+then every project check with its fault and the hand-off views, and fails if any of them failed. `make views` writes the
+hand-off views into `build/views` (doc/integration.rst, section 9). Other targets: `make place`, `make route`,
+`make early`, `make check-floorplan`, `make check-route`, `make check-clock-tree`, `make check-clock-slew`,
+`make check-port-budgets`, `make reset-unknown`, `make scan-shift`, `make pass-latency`, `make equivalence` and
+`make pictures`. Layout stages are redone when the content of their source files changes.
 
 Required tools, installed on the build machine: the `signoff` command (the project's sign-off), OpenROAD and
 OpenROAD-flow-scripts (`$FLOW_HOME`), KLayout, Verilator, the sky130A PDK (`$PDK_ROOT`) with `sky130_fd_sc_hd` and
