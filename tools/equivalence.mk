@@ -1,12 +1,13 @@
 # ----------------------------------------------------------------
 # equivalence.mk: eqcheck of the flow's last netlist against the RTL
 # ----------------------------------------------------------------
-# Included by the Makefile, which sets BUILD, FLOW_BUILD, FLOW_RESULTS,
-# RTL_FILES and EQUIV_STAGE (the flow stage whose database is proved).
+# Included by the Makefile, which sets BUILD, CHECK_SUBDIR, LAYOUT_RESULTS
+# (the revision's results), RTL_FILES and EQUIV_STAGE (the flow stage
+# whose database is proved).
 # eqcheck refuses paths through links and inputs in its working folder,
 # so the job runs in the real folder with its inputs one folder below.
 
-EQUIV_DIR   = $(realpath $(BUILD))/equivalence
+EQUIV_DIR   = $(realpath $(BUILD))$(CHECK_SUBDIR)/equivalence
 EQUIV_KIT   = $(PDK_ROOT)/sky130A/libs.ref
 EQUIV_LIBS  = $(EQUIV_KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
               $(EQUIV_KIT)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
@@ -18,10 +19,10 @@ space := $(empty) $(empty)
 
 .PHONY: equivalence
 
-equivalence: $(FLOW_RESULTS)/$(EQUIV_STAGE).odb $(SYNTH_NETLIST)
+equivalence: $(LAYOUT_RESULTS)/$(EQUIV_STAGE).odb $(SYNTH_NETLIST)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
-	ODB_FILE=$(FLOW_RESULTS)/$(EQUIV_STAGE).odb NETLIST_FILE=$(EQUIV_DIR)/in/layout.v \
+	ODB_FILE=$(LAYOUT_RESULTS)/$(EQUIV_STAGE).odb NETLIST_FILE=$(EQUIV_DIR)/in/layout.v \
 	    laypnr -exit -no_init -threads 4 $(PROJECT_ROOT)/flow/write_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1
 	python3 $(PROJECT_ROOT)/scripts/drop_output_port.py scan_out $(EQUIV_DIR)/in/layout.v $(EQUIV_DIR)/in/net.v
 	cd $(PROJECT_ROOT) && gatesyn ref --top fold_engine $(addprefix --lib ,$(EQUIV_LIBS)) \

@@ -1,8 +1,8 @@
 # ----------------------------------------------------------------
 # simulation.mk: reset, scan and pass-through simulations with poppy
 # ----------------------------------------------------------------
-# Included by the Makefile, which sets BUILD, PROJECT_ROOT, RTL_FILES and
-# FLOW_RESULTS.
+# Included by the Makefile, which sets BUILD, CHECK_BUILD, PROJECT_ROOT,
+# RTL_FILES and LAYOUT_RESULTS (the revision's results).
 
 SIM_DIR   = $(BUILD)/reset_unknown
 SIM_CELLS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
@@ -36,12 +36,12 @@ reset-unknown-fault:
 # Scan shift through every chain of the final netlist
 # ================================================================
 
-SHIFT_DIR = $(BUILD)/scan_shift
+SHIFT_DIR = $(CHECK_BUILD)/scan_shift
 SHIFT_RUN = $(SIM_CELL_MODELS) -nospecify --top scan_shift_tb
 
 .PHONY: scan-shift scan-shift-fault
 
-$(SHIFT_DIR)/final.v: $(FLOW_RESULTS)/6_final.odb
+$(SHIFT_DIR)/final.v: $(LAYOUT_RESULTS)/6_final.odb
 	mkdir -p $(SHIFT_DIR)
 	ODB_FILE=$< NETLIST_FILE=$@ laypnr -exit -no_init -threads 4 $(PROJECT_ROOT)/flow/write_netlist.tcl > $(SHIFT_DIR)/netlist.log 2>&1
 
@@ -63,7 +63,7 @@ scan-shift-fault: $(SHIFT_DIR)/final.v
 # Pass-through latency on the final netlist
 # ================================================================
 
-LATENCY_DIR = $(BUILD)/pass_latency
+LATENCY_DIR = $(CHECK_BUILD)/pass_latency
 LATENCY_RUN = $(SIM_CELL_MODELS) -nospecify --top pass_latency_tb
 
 .PHONY: pass-latency pass-latency-fault
