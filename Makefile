@@ -6,14 +6,34 @@
 # make route      clock tree, routing, final DEF and GDS
 # make views      hand-off views of the routed block into build/views
 # make signoff    layout, the whole sign-off run and the project's checks (outside CI)
+# make revb       revision B's layout into build/revb; REVISION=b points the
+#                 checks, views and sign-off at it
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BUILD        := $(PROJECT_ROOT)/build
 THREADS      ?= 8
-CONFIG        = signoff/fold_engine.toml
 PLATFORM_DIR  = $(FLOW_HOME)/platforms/sky130hd
 
+# Revision whose routed layout the checks, views and sign-off read: a, or
+# b (make REVISION=b ...), the port change of eco/revb.mk
+REVISION ?= a
+ifeq ($(REVISION),b)
+CONFIG         = signoff/fold_engine_revb.toml
+CHECK_SUBDIR   = /revb
+LAYOUT_RESULTS = $(REVB_RESULTS)
+LAYOUT_BUILD   = $(REVB_BUILD)
+LAYOUT_TARGET  = revb
+else
+CONFIG         = signoff/fold_engine.toml
+CHECK_SUBDIR   =
+LAYOUT_RESULTS = $(FLOW_RESULTS)
+LAYOUT_BUILD   = $(FLOW_BUILD)
+LAYOUT_TARGET  = route
+endif
+CHECK_BUILD = $(BUILD)$(CHECK_SUBDIR)
+
 include $(PROJECT_ROOT)/flow/flow.mk
+include $(PROJECT_ROOT)/eco/revb.mk
 
 EQUIV_STAGE ?= 6_final
 include $(PROJECT_ROOT)/tools/equivalence.mk
@@ -99,20 +119,20 @@ ROUTE_CHECK = \
 	TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef \
 	CELL_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
 	MACRO_LEF=$(MACRO_VIEWS)/$(SRAM_MASTER).lef \
-	DEF_FILE=$(FLOW_BUILD)/final.def PENDING=signoff/pending \
+	DEF_FILE=$(LAYOUT_BUILD)/final.def PENDING=signoff/pending \
 	openroad -exit -no_init -threads 4 scripts/check_route.tcl
 
-check-route: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/routed_report.txt
-	mkdir -p $(BUILD)/checks
-	ROUTE_REPORT=$(FLOW_BUILD)/routed_report.txt $(ROUTE_CHECK) > $(BUILD)/checks/route.log 2>&1 || { grep "^check" $(BUILD)/checks/route.log; exit 1; }
-	grep "^check" $(BUILD)/checks/route.log
+check-route: $(LAYOUT_BUILD)/final.def $(LAYOUT_BUILD)/routed_report.txt
+	mkdir -p $(CHECK_BUILD)/checks
+	ROUTE_REPORT=$(LAYOUT_BUILD)/routed_report.txt $(ROUTE_CHECK) > $(CHECK_BUILD)/checks/route.log 2>&1 || { grep "^check" $(CHECK_BUILD)/checks/route.log; exit 1; }
+	grep "^check" $(CHECK_BUILD)/checks/route.log
 
 # The same check on a report that claims router DRC violations must fail on them
-check-route-fault: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/routed_report.txt
-	mkdir -p $(BUILD)/checks
-	sed -f tests/cases/route_fault.sed $(FLOW_BUILD)/routed_report.txt > $(BUILD)/checks/route_fault.txt
-	! ROUTE_REPORT=$(BUILD)/checks/route_fault.txt $(ROUTE_CHECK) > $(BUILD)/checks/route_fault.log 2>&1
-	grep -q "^check route_drc: FAIL" $(BUILD)/checks/route_fault.log
+check-route-fault: $(LAYOUT_BUILD)/final.def $(LAYOUT_BUILD)/routed_report.txt
+	mkdir -p $(CHECK_BUILD)/checks
+	sed -f tests/cases/route_fault.sed $(LAYOUT_BUILD)/routed_report.txt > $(CHECK_BUILD)/checks/route_fault.txt
+	! ROUTE_REPORT=$(CHECK_BUILD)/checks/route_fault.txt $(ROUTE_CHECK) > $(CHECK_BUILD)/checks/route_fault.log 2>&1
+	grep -q "^check route_drc: FAIL" $(CHECK_BUILD)/checks/route_fault.log
 	@echo "check-route-fault: the claimed DRC violations fail route_drc, as they must"
 
 # ================================================================
@@ -126,36 +146,36 @@ CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 ROUTED_TIMING = \
 	SLOW_LIB_FILES="$(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(MACRO_VIEWS)/$(SRAM_MASTER).lib" \
 	FAST_LIB_FILES="$(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(MACRO_VIEWS)/$(SRAM_MASTER).lib" \
-	ODB_FILE=$(FLOW_RESULTS)/6_final.odb SDC_FILE=constraints/func.sdc PLATFORM_DIR=$(PLATFORM_DIR)
+	ODB_FILE=$(LAYOUT_RESULTS)/6_final.odb SDC_FILE=constraints/func.sdc PLATFORM_DIR=$(PLATFORM_DIR)
 
-CLOCK_TREE_CHECK = $(ROUTED_TIMING) SPEF_FILE=$(BUILD)/checks/clock_tree.spef \
+CLOCK_TREE_CHECK = $(ROUTED_TIMING) SPEF_FILE=$(CHECK_BUILD)/checks/clock_tree.spef \
 	$(OPENROAD_EXE) -exit -no_init -threads 8 scripts/check_clock_tree.tcl
 
-PORT_BUDGET_CHECK = $(ROUTED_TIMING) SPEF_FILE=$(BUILD)/checks/port_budgets.spef \
+PORT_BUDGET_CHECK = $(ROUTED_TIMING) SPEF_FILE=$(CHECK_BUILD)/checks/port_budgets.spef \
 	$(OPENROAD_EXE) -exit -no_init -threads 8 scripts/check_port_budgets.tcl
 
-check-clock-tree: $(FLOW_RESULTS)/6_final.odb
-	mkdir -p $(BUILD)/checks
-	$(CLOCK_TREE_CHECK) > $(BUILD)/checks/clock_tree.log 2>&1 || { grep "^check" $(BUILD)/checks/clock_tree.log; exit 1; }
-	grep "^check" $(BUILD)/checks/clock_tree.log
+check-clock-tree: $(LAYOUT_RESULTS)/6_final.odb
+	mkdir -p $(CHECK_BUILD)/checks
+	$(CLOCK_TREE_CHECK) > $(CHECK_BUILD)/checks/clock_tree.log 2>&1 || { grep "^check" $(CHECK_BUILD)/checks/clock_tree.log; exit 1; }
+	grep "^check" $(CHECK_BUILD)/checks/clock_tree.log
 
 # The same check with one SRAM's clk0 on the clock port's net must fail on that pin
-check-clock-tree-fault: $(FLOW_RESULTS)/6_final.odb
-	mkdir -p $(BUILD)/checks
-	! FAULT_SCRIPT=tests/cases/clock_tree_fault.tcl $(CLOCK_TREE_CHECK) > $(BUILD)/checks/clock_tree_fault.log 2>&1
-	grep -F "check lane_column[3].u_beam_lane.u_bank_south.u_macro/clk0: FAIL" $(BUILD)/checks/clock_tree_fault.log
+check-clock-tree-fault: $(LAYOUT_RESULTS)/6_final.odb
+	mkdir -p $(CHECK_BUILD)/checks
+	! FAULT_SCRIPT=tests/cases/clock_tree_fault.tcl $(CLOCK_TREE_CHECK) > $(CHECK_BUILD)/checks/clock_tree_fault.log 2>&1
+	grep -F "check lane_column[3].u_beam_lane.u_bank_south.u_macro/clk0: FAIL" $(CHECK_BUILD)/checks/clock_tree_fault.log
 	@echo "check-clock-tree-fault: the SRAM clock pin moved ahead of the tree fails, as it must"
 
-check-port-budgets: $(FLOW_RESULTS)/6_final.odb
-	mkdir -p $(BUILD)/checks
-	$(PORT_BUDGET_CHECK) > $(BUILD)/checks/port_budgets.log 2>&1 || { grep "^check" $(BUILD)/checks/port_budgets.log; exit 1; }
-	grep "^check" $(BUILD)/checks/port_budgets.log
+check-port-budgets: $(LAYOUT_RESULTS)/6_final.odb
+	mkdir -p $(CHECK_BUILD)/checks
+	$(PORT_BUDGET_CHECK) > $(CHECK_BUILD)/checks/port_budgets.log 2>&1 || { grep "^check" $(CHECK_BUILD)/checks/port_budgets.log; exit 1; }
+	grep "^check" $(CHECK_BUILD)/checks/port_budgets.log
 
 # The same check with an 8.5 ns output delay on out_valid must fail on that port
-check-port-budgets-fault: $(FLOW_RESULTS)/6_final.odb
-	mkdir -p $(BUILD)/checks
-	! FAULT_SCRIPT=tests/cases/port_budget_fault.tcl $(PORT_BUDGET_CHECK) > $(BUILD)/checks/port_budgets_fault.log 2>&1
-	grep "^check port_out: FAIL setup -[0-9.]* ns slow at out_valid," $(BUILD)/checks/port_budgets_fault.log
+check-port-budgets-fault: $(LAYOUT_RESULTS)/6_final.odb
+	mkdir -p $(CHECK_BUILD)/checks
+	! FAULT_SCRIPT=tests/cases/port_budget_fault.tcl $(PORT_BUDGET_CHECK) > $(CHECK_BUILD)/checks/port_budgets_fault.log 2>&1
+	grep "^check port_out: FAIL setup -[0-9.]* ns slow at out_valid," $(CHECK_BUILD)/checks/port_budgets_fault.log
 	@echo "check-port-budgets-fault: the raised output delay fails port_out, as it must"
 
 # Slew at every pin of the clock trees, a corner and a mode a run, against
@@ -164,27 +184,27 @@ check-port-budgets-fault: $(FLOW_RESULTS)/6_final.odb
 CLOCK_SLEW_CHECK = \
 	LIB_FILES="$(CELL_LIBS)/sky130_fd_sc_hd__$(2).lib $(MACRO_VIEWS)/$(SRAM_MASTER).lib" CORNER=$(2) \
 	MODE=$(1) SDC_FILE=constraints/$(1).sdc CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
-	ODB_FILE=$(FLOW_RESULTS)/6_final.odb PLATFORM_DIR=$(PLATFORM_DIR) SPEF_FILE=$(BUILD)/checks/clock_slew_$(1)_$(2).spef \
+	ODB_FILE=$(LAYOUT_RESULTS)/6_final.odb PLATFORM_DIR=$(PLATFORM_DIR) SPEF_FILE=$(CHECK_BUILD)/checks/clock_slew_$(1)_$(2).spef \
 	$(OPENROAD_EXE) -exit -no_init -threads 8 scripts/check_clock_slew.tcl
 
 .PHONY: check-clock-slew check-clock-slew-fault
 
-check-clock-slew: $(FLOW_RESULTS)/6_final.odb
-	mkdir -p $(BUILD)/checks
+check-clock-slew: $(LAYOUT_RESULTS)/6_final.odb
+	mkdir -p $(CHECK_BUILD)/checks
 	status=0; \
 	for mode in func shift; do \
 	    for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
-	        $(call CLOCK_SLEW_CHECK,$${mode},$${corner}) > $(BUILD)/checks/clock_slew_$${mode}_$${corner}.log 2>&1 || status=1; \
-	        grep "^check\|^over" $(BUILD)/checks/clock_slew_$${mode}_$${corner}.log || status=1; \
+	        $(call CLOCK_SLEW_CHECK,$${mode},$${corner}) > $(CHECK_BUILD)/checks/clock_slew_$${mode}_$${corner}.log 2>&1 || status=1; \
+	        grep "^check\|^over" $(CHECK_BUILD)/checks/clock_slew_$${mode}_$${corner}.log || status=1; \
 	    done; \
 	done; \
 	exit $$status
 
 # The same check with one leaf driver of clk shrunk to the smallest must fail at the fast corner
-check-clock-slew-fault: $(FLOW_RESULTS)/6_final.odb
-	mkdir -p $(BUILD)/checks
-	! FAULT_SCRIPT=tests/cases/clock_slew_fault.tcl $(call CLOCK_SLEW_CHECK,func,ff_n40C_1v95) > $(BUILD)/checks/clock_slew_fault.log 2>&1
-	grep "^check clock_slew func ff_n40C_1v95: FAIL" $(BUILD)/checks/clock_slew_fault.log
+check-clock-slew-fault: $(LAYOUT_RESULTS)/6_final.odb
+	mkdir -p $(CHECK_BUILD)/checks
+	! FAULT_SCRIPT=tests/cases/clock_slew_fault.tcl $(call CLOCK_SLEW_CHECK,func,ff_n40C_1v95) > $(CHECK_BUILD)/checks/clock_slew_fault.log 2>&1
+	grep "^check clock_slew func ff_n40C_1v95: FAIL" $(CHECK_BUILD)/checks/clock_slew_fault.log
 	@echo "check-clock-slew-fault: the shrunk leaf buffer fails the slew limit, as it must"
 
 # ================================================================
@@ -198,13 +218,13 @@ check-clock-slew-fault: $(FLOW_RESULTS)/6_final.odb
 # fast: min). The models are of the func mode, from its constraints less
 # the driving cell, which a model would count into every arc. The SDC
 # views are the modes' constraints as read on the built tree.
-VIEWS_DIR  = $(BUILD)/views
+VIEWS_DIR  = $(CHECK_BUILD)/views
 RC_RULES   = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 SRAM_LIB   = $(MACRO_VIEWS)/$(SRAM_MASTER).lib
 VIEW_CHECK = python3 scripts/check_views.py
 
 # corner, RC rules; or mode for the SDC views
-view_session = VIEW=$(1) ODB_FILE=$(FLOW_RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS_DIR) \
+view_session = VIEW=$(1) ODB_FILE=$(LAYOUT_RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS_DIR) \
 	$(OPENROAD_EXE) -exit -no_init -threads $(THREADS) flow/write_views.tcl > $(VIEWS_DIR)/logs/$(2).log 2>&1 || \
 	{ tail -5 $(VIEWS_DIR)/logs/$(2).log; exit 1; }
 view_corner = CORNER=$(1) RC_RULES=$(RC_RULES).$(2).calibre SDC_FILE=$(VIEWS_DIR)/logs/func_model.sdc \
@@ -214,10 +234,10 @@ view_sdc = MODE=$(1) SDC_FILE=constraints/$(1).sdc \
 
 .PHONY: views check-views-fault
 
-views: $(FLOW_RESULTS)/6_final.odb $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.def
+views: $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_BUILD)/final.gds $(LAYOUT_BUILD)/final.def
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)/logs
-	cp $(FLOW_BUILD)/final.gds $(VIEWS_DIR)/fold_engine.gds
+	cp $(LAYOUT_BUILD)/final.gds $(VIEWS_DIR)/fold_engine.gds
 	sed '/^set_driving_cell/d' constraints/func.sdc > $(VIEWS_DIR)/logs/func_model.sdc
 	! grep -q "set_driving_cell" $(VIEWS_DIR)/logs/func_model.sdc
 	$(call view_corner,ss_100C_1v60,max)
@@ -226,7 +246,7 @@ views: $(FLOW_RESULTS)/6_final.odb $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.d
 	$(call view_sdc,func)
 	$(call view_sdc,shift)
 	LIB_FILES="$(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)" $(call view_session,block,block)
-	$(VIEW_CHECK) $(VIEWS_DIR) $(FLOW_BUILD)/final.def | tee $(VIEWS_DIR)/logs/check_views.log
+	$(VIEW_CHECK) $(VIEWS_DIR) $(LAYOUT_BUILD)/final.def | tee $(VIEWS_DIR)/logs/check_views.log
 	grep -q "^check_views: PASS" $(VIEWS_DIR)/logs/check_views.log
 	cd $(VIEWS_DIR) && sha256sum fold_engine* > SHA256SUMS
 	@echo "views: written to $(VIEWS_DIR)"
@@ -234,13 +254,13 @@ views: $(FLOW_RESULTS)/6_final.odb $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.d
 # The same check on a LEF that has lost the pin out_valid must fail on it
 check-views-fault:
 	test -s $(VIEWS_DIR)/fold_engine.lef
-	rm -rf $(BUILD)/checks/views_fault
-	mkdir -p $(BUILD)/checks/views_fault
-	ln -s $(VIEWS_DIR)/fold_engine* $(BUILD)/checks/views_fault/
-	rm $(BUILD)/checks/views_fault/fold_engine.lef
-	sed -f tests/cases/views_fault.sed $(VIEWS_DIR)/fold_engine.lef > $(BUILD)/checks/views_fault/fold_engine.lef
-	! $(VIEW_CHECK) $(BUILD)/checks/views_fault $(FLOW_BUILD)/final.def > $(BUILD)/checks/views_fault.log 2>&1
-	grep "^check lef_pins: FAIL" $(BUILD)/checks/views_fault.log
+	rm -rf $(CHECK_BUILD)/checks/views_fault
+	mkdir -p $(CHECK_BUILD)/checks/views_fault
+	ln -s $(VIEWS_DIR)/fold_engine* $(CHECK_BUILD)/checks/views_fault/
+	rm $(CHECK_BUILD)/checks/views_fault/fold_engine.lef
+	sed -f tests/cases/views_fault.sed $(VIEWS_DIR)/fold_engine.lef > $(CHECK_BUILD)/checks/views_fault/fold_engine.lef
+	! $(VIEW_CHECK) $(CHECK_BUILD)/checks/views_fault $(LAYOUT_BUILD)/final.def > $(CHECK_BUILD)/checks/views_fault.log 2>&1
+	grep "^check lef_pins: FAIL" $(CHECK_BUILD)/checks/views_fault.log
 	@echo "check-views-fault: the LEF without out_valid fails lef_pins, as it must"
 
 # ================================================================
@@ -250,21 +270,26 @@ check-views-fault:
 # The layout rebuilt from this checkout, the whole sign-off run with its
 # record, then the project's own checks and their faults. Every check
 # runs, and the target fails at the end if any of them failed.
-SIGNOFF_CHECKS = reset-unknown reset-unknown-fault check-floorplan check-floorplan-fault \
-	check-route check-route-fault scan-shift scan-shift-fault pass-latency pass-latency-fault \
-	check-clock-tree check-clock-tree-fault check-clock-slew check-clock-slew-fault \
-	check-port-budgets check-port-budgets-fault equivalence views check-views-fault
+# Revision B keeps revision A's RTL, floorplan and placement, and is
+# timed at its own port budgets by the sign-off run itself.
+SIGNOFF_CHECKS = check-route check-route-fault scan-shift scan-shift-fault pass-latency pass-latency-fault \
+	check-clock-tree check-clock-tree-fault check-clock-slew check-clock-slew-fault equivalence views check-views-fault
+ifneq ($(REVISION),b)
+SIGNOFF_CHECKS += reset-unknown reset-unknown-fault check-floorplan check-floorplan-fault \
+	check-port-budgets check-port-budgets-fault
+endif
 
-SIGNOFF_MISSES = $(BUILD)/signoff_misses.txt
+SIGNOFF_MISSES = $(CHECK_BUILD)/signoff_misses.txt
 
-signoff: route
+signoff: $(LAYOUT_TARGET)
 	rm -f $(SIGNOFF_MISSES)
+	mkdir -p $(CHECK_BUILD)
 	signoff run $(CONFIG) -j $(THREADS) --record || echo "signoff run" >> $(SIGNOFF_MISSES)
 	for check in $(SIGNOFF_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || echo "$$check" >> $(SIGNOFF_MISSES); \
+	    $(MAKE) --no-print-directory REVISION=$(REVISION) $$check || echo "$$check" >> $(SIGNOFF_MISSES); \
 	done
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "signoff: failed:"; cat $(SIGNOFF_MISSES); exit 1; fi
 	@echo "signoff: the sign-off run and every project check passed"
 
 clean:
-	rm -rf $(BUILD)/flow $(BUILD)/signoff_* $(BUILD)/checks $(BUILD)/views
+	rm -rf $(BUILD)/flow $(BUILD)/signoff_* $(BUILD)/checks $(BUILD)/views $(BUILD)/revb

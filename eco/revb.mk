@@ -1,0 +1,74 @@
+# ----------------------------------------------------------------
+# revb.mk: revision B on revision A's routed database
+# ----------------------------------------------------------------
+
+# Revision B moves the profile pins to the south edge and tightens the
+# sample bus budgets. eco/revb.tcl changes revision A's routed database
+# (5_route.odb of build/flow) and leaves it as the routed database of the
+# flow variant revb, which the flow's own stages fill and stream.
+
+REVB_RESULTS = $(FLOW_BUILD)/results/sky130hd/fold_engine/revb
+REVB_REPORTS = $(FLOW_BUILD)/reports/sky130hd/fold_engine/revb
+REVB_LOGS    = $(FLOW_BUILD)/logs/sky130hd/fold_engine/revb
+REVB_BUILD   = $(BUILD)/revb
+REVB_ORFS    = $(ORFS) FLOW_VARIANT=revb
+REVB_SCRIPTS = $(PROJECT_ROOT)/eco/revb.tcl $(PROJECT_ROOT)/flow/global_route.tcl \
+               $(PROJECT_ROOT)/constraints/func.sdc $(PROJECT_ROOT)/constraints/revb_ports.sdc
+
+.PHONY: revb
+
+revb: $(REVB_BUILD)/final.def $(REVB_BUILD)/final.gds $(REVB_BUILD)/start.def
+
+$(REVB_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb $(call content,$(REVB_SCRIPTS))
+	rm -f $@
+	mkdir -p $(REVB_RESULTS) $(REVB_REPORTS) $(REVB_LOGS)
+	BASE_ODB=$(FLOW_RESULTS)/5_route.odb \
+	SDC_FILE=$(PROJECT_ROOT)/constraints/func.sdc REVB_SDC=$(PROJECT_ROOT)/constraints/revb_ports.sdc \
+	REVB_ODB=$@ REVB_SDC_OUT=$(REVB_RESULTS)/5_route.sdc \
+	ECO_REPORT=$(REVB_REPORTS)/5_5_revb.txt ECO_DRC=$(REVB_REPORTS)/5_5_revb_drc.rpt \
+	ECO_SPEF=$(REVB_RESULTS)/5_5_revb_scratch.spef \
+	    $(REVB_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/revb.tcl RUN_LOG_NAME_STEM=5_5_revb > /dev/null
+	test -s $@
+	grep "^cells:\|^result:" $(REVB_REPORTS)/5_5_revb.txt
+
+$(REVB_RESULTS)/6_final.def: $(REVB_RESULTS)/5_route.odb
+	$(REVB_ORFS) do-finish
+
+$(REVB_RESULTS)/6_final.gds: $(REVB_RESULTS)/6_final.def $(KLAYOUT_TECH) $(call content,$(PROJECT_ROOT)/flow/gds_pins.py)
+	$(REVB_ORFS) KLAYOUT_TECH_FILE=$(KLAYOUT_TECH) do-gds
+	klayout -zz -rd gds_file=$@ -r $(PROJECT_ROOT)/flow/gds_pins.py > $(REVB_LOGS)/6_gds_pins.log 2>&1
+	grep "^GDS pins:" $(REVB_LOGS)/6_gds_pins.log
+
+$(REVB_BUILD)/final.def: $(REVB_RESULTS)/6_final.def
+	mkdir -p $(@D)
+	cp $< $@
+
+$(REVB_BUILD)/final.gds: $(REVB_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+# Revision A's final layout, against which sign-off holds revision B
+$(REVB_BUILD)/start.def: $(FLOW_BUILD)/final.def
+	mkdir -p $(@D)
+	cp $< $@
+
+# ================================================================
+# Route report
+# ================================================================
+
+# Revision B is timed with its own constraints as the change script wrote
+# them. Its global-route overflow is revision A's, and its router reports
+# are revision A's two and the change's own.
+$(REVB_BUILD)/routed_report.txt: $(REVB_RESULTS)/6_final.def $(call content,$(REPORT_SCRIPTS))
+	mkdir -p $(@D)
+	cd $(REVB_RESULTS) && \
+	SLOW_LIB_FILES="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(MACRO_VIEWS)/$(SRAM_MASTER).lib" \
+	FAST_LIB_FILES="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(MACRO_VIEWS)/$(SRAM_MASTER).lib" \
+	ODB_FILE=$(REVB_RESULTS)/6_final.odb SDC_FILE=$(REVB_RESULTS)/5_route.sdc SPEF_FILE=$(REVB_RESULTS)/6_final.spef \
+	CONGESTION_REPORT=$(FLOW_REPORTS)/congestion_post_slew_repair.rpt \
+	DRC_REPORT="$(FLOW_REPORTS)/5_route_drc.rpt $$(test -e $(ECO_DRC) && echo $(ECO_DRC)) $(REVB_REPORTS)/5_5_revb_drc.rpt" \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
+	    $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) $(PROJECT_ROOT)/flow/route_report.tcl \
+	    > $@.log 2>&1
+	grep -h "^Report:" $@.log > $@
+	cat $@

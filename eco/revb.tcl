@@ -1,0 +1,325 @@
+# ----------------------------------------------------------------
+# revb.tcl: revision B port change on the routed database
+# ----------------------------------------------------------------
+# Settings from the environment: BASE_ODB (revision A's routed database),
+# SLOW_LIB_FILES, FAST_LIB_FILES, SDC_FILE, REVB_SDC, PLATFORM_DIR,
+# SRAM_MASTER, FILL_CELLS, MIN_ROUTING_LAYER, MAX_ROUTING_LAYER,
+# DONT_USE_CELLS, NUM_CORES, and the outputs REVB_ODB, REVB_SDC_OUT,
+# ECO_REPORT and ECO_SPEF (scratch).
+
+set report [open $::env(ECO_REPORT) w]
+
+proc note {text} {
+    puts $::report $text
+    puts "ECO: $text"
+}
+
+proc microns {value} {
+    return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# ================================================================
+# Database, libraries and constraints
+# ================================================================
+
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+}
+read_db $::env(BASE_ODB)
+set_thread_count $::env(NUM_CORES)
+source $::env(PLATFORM_DIR)/setRC.tcl
+foreach pattern $::env(DONT_USE_CELLS) {
+    set_dont_use [get_lib_cells */$pattern]
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+read_sdc $::env(REVB_SDC)
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+
+# ================================================================
+# Frozen cells
+# ================================================================
+
+# The clock trees, every register and clock gate, and the SRAMs stay as
+# they are: dont_touch keeps repair off them and their clock nets.
+set frozen     0
+set held_insts {}
+set held_nets  {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        continue
+    }
+    set is_clock 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} {
+            set is_clock 1
+        }
+    }
+    if {$is_clock || [$master isSequential]} {
+        if {![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend held_insts $inst
+        }
+        incr frozen
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
+                $net setDoNotTouch 1
+                lappend held_nets $net
+            }
+        }
+    }
+}
+note "frozen: $frozen clock tree cells, registers and clock gates"
+
+# Every start cell's master and place, to count what the change disturbs
+# Fill cells carry no logic and are placed again at the end, so they are
+# left out of the count
+set start [dict create]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {__fill_} $master]} {
+        dict set start [$inst getName] [list $master [$inst getLocation]]
+    }
+}
+
+# ================================================================
+# Parasitics of the routed wires
+# ================================================================
+
+proc extract_wires {} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $::env(ECO_SPEF)
+    read_spef $::env(ECO_SPEF)
+    file delete $::env(ECO_SPEF)
+}
+
+# Worst setup slack of the paths from or to the ports
+proc slack_of {pattern} {
+    set worst 1e9
+    set inputs  [get_ports -quiet -filter "direction == input" $pattern]
+    set outputs [get_ports -quiet -filter "direction == output" $pattern]
+    set paths {}
+    if {[llength $inputs]} {
+        lappend paths {*}[find_timing_paths -from $inputs -path_delay max -group_path_count 1000]
+    }
+    if {[llength $outputs]} {
+        lappend paths {*}[find_timing_paths -to $outputs -path_delay max -group_path_count 1000]
+    }
+    foreach path $paths {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return [format "%.3f ns" $worst]
+}
+
+extract_wires
+note "start: in_ [slack_of in_*], out_ [slack_of out_*], profile [slack_of profile_*] at the revision B budgets"
+
+# ================================================================
+# Profile pins to the south edge
+# ================================================================
+
+# Half the bus leaves by the last gap between the south SRAMs and half by
+# the east corridor, in bit order from west to east. Pins are on met2, as
+# on the other horizontal edges.
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(SRAM_MASTER) && [$inst getOrient] eq "R0"} {
+        lappend srams [list [microns [[$inst getBBox] xMin]] [microns [[$inst getBBox] xMax]]]
+    }
+}
+set srams     [lsort -real -index 0 $srams]
+set gap_lx    [lindex $srams end-1 1]
+set gap_ux    [lindex $srams end 0]
+set corner_lx [lindex $srams end 1]
+set corner_ux [microns [[$block getCoreArea] xMax]]
+set die_ly    [microns [[$block getDieArea] yMin]]
+
+set profile_pins {}
+foreach port [get_ports {profile_valid profile_ready profile_last profile_data*}] {
+    lappend profile_pins [get_full_name $port]
+}
+set profile_pins [lsort -dictionary $profile_pins]
+set half [expr {[llength $profile_pins] / 2}]
+
+proc place_span {names from to} {
+    set step [expr {($to - $from) / double([llength $names])}]
+    set index 0
+    foreach name $names {
+        set x [expr {$from + ($index + 0.5) * $step}]
+        place_pin -pin_name $name -layer met2 -location [list $x $::die_ly] -force_to_die_boundary
+        incr index
+    }
+}
+
+remove_fillers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source [file join [file dirname [info script]] .. flow global_route.tcl]
+global_route -start_incremental
+
+place_span [lrange $profile_pins 0 [expr {$half - 1}]] [expr {$gap_lx + 5.0}] [expr {$gap_ux - 5.0}]
+place_span [lrange $profile_pins $half end] [expr {$corner_lx + 5.0}] [expr {$corner_ux - 2.0}]
+note [format "profile pins: %d in the gap at %.1f to %.1f um, %d in the corridor at %.1f to %.1f um" \
+    $half $gap_lx $gap_ux [expr {[llength $profile_pins] - $half}] $corner_lx $corner_ux]
+
+set moved_nets {}
+foreach name $profile_pins {
+    set net [[$block findBTerm $name] getNet]
+    lappend moved_nets $net
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental
+estimate_parasitics -global_routing
+note "pins moved: in_ [slack_of in_*], out_ [slack_of out_*], profile [slack_of profile_*]"
+
+# ================================================================
+# Repair of the moved and revised ports
+# ================================================================
+
+# Slew and capacitance keep 20% in hand for the detailed routes, as in the
+# flow. Repair changes the cells of failing paths alone (-few_cells), and
+# hold repair pads no endpoint that meets hold (a margin just under zero),
+# so that the change stays small.
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.25 -few_cells
+repair_timing -hold -hold_margin -0.001
+note "repaired: in_ [slack_of in_*], out_ [slack_of out_*], profile [slack_of profile_*]"
+
+# New and resized cells are legalized; frozen cells never move
+set held {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ================================================================
+# Disturbed cells
+# ================================================================
+
+# A resized cell that legalization also moved counts once, as resized
+set added   {}
+set resized {}
+set moved   {}
+set moved_frozen {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {__fill_} [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {![dict exists $start $name]} {
+        lappend added $name
+        continue
+    }
+    lassign [dict get $start $name] master location
+    if {[$inst getLocation] ne $location && [$inst isDoNotTouch]} {
+        lappend moved_frozen $name
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+        lappend resized $name
+    } elseif {[$inst getLocation] ne $location} {
+        lappend moved $name
+    }
+}
+if {[llength $moved_frozen]} {
+    error "ECO: frozen cells moved: [lrange $moved_frozen 0 9]"
+}
+set removed 0
+dict for {name value} $start {
+    if {[$block findInst $name] eq "NULL"} {
+        incr removed
+    }
+}
+
+# Nets of every changed cell are routed again
+set nets [dict create]
+foreach net $moved_nets {
+    dict set nets [$net getName] $net
+}
+foreach name [concat $added $resized $moved] {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set nets [$net getName] $net
+        }
+    }
+}
+foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental
+
+set route_args [list \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -output_drc $::env(ECO_DRC) \
+    -verbose 1]
+detailed_route {*}$route_args
+for {set pass 1} {$pass <= 3 && [check_antennas]} {incr pass} {
+    repair_antennas
+    detailed_route {*}$route_args
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+set unrouted 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+        && [$net getWire] eq "NULL"} {
+        incr unrouted
+    }
+}
+if {$unrouted} {
+    error "ECO: $unrouted nets left unrouted"
+}
+
+extract_wires
+set start_cells [dict size $start]
+set disturbed [expr {[llength $added] + [llength $resized] + [llength $moved] + $removed}]
+note [format "cells: %d added, %d resized, %d moved, %d removed; %d disturbed against %d start cells (%.2f%%, limit 4%%)" \
+    [llength $added] [llength $resized] [llength $moved] $removed $disturbed $start_cells [expr {100.0 * $disturbed / $start_cells}]]
+note "nets rerouted: [dict size $nets]"
+note "result: in_ [slack_of in_*], out_ [slack_of out_*], profile [slack_of profile_*]"
+note [format "worst setup %.3f ns (slow), worst hold %.3f ns" \
+    [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
+foreach name [concat $added $resized $moved] {
+    set inst [$block findInst $name]
+    note "  $name [[$inst getMaster] getName]"
+}
+
+# The database leaves with revision A's dont_touch marks alone
+foreach inst $held_insts {
+    $inst setDoNotTouch 0
+}
+foreach net [lsort -unique $held_nets] {
+    $net setDoNotTouch 0
+}
+
+close $report
+write_db $::env(REVB_ODB)
+write_sdc $::env(REVB_SDC_OUT)
