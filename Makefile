@@ -40,7 +40,7 @@ include $(PROJECT_ROOT)/tools/equivalence.mk
 include $(PROJECT_ROOT)/tools/simulation.mk
 
 .PHONY: ci function bench mutants place route early check-floorplan check-floorplan-fault
-.PHONY: check-route check-route-fault pictures signoff clean
+.PHONY: check-route check-route-fault pictures pictures-revb signoff clean
 
 ci: function reset-unknown reset-unknown-fault place early check-floorplan check-floorplan-fault route check-route check-route-fault \
     scan-shift scan-shift-fault pass-latency pass-latency-fault check-clock-tree check-clock-tree-fault \
@@ -84,6 +84,10 @@ pictures: $(FLOW_BUILD)/placed.def $(FLOW_BUILD)/final.def
 	convert $(FLOW_BUILD)/placed_large.png -resize 1000x -colors 64 runs/placed.png
 	DEF_FILE=$(FLOW_BUILD)/final.def IMAGE_FILE=$(FLOW_BUILD)/routed_large.png $(PICTURE) >> $(FLOW_BUILD)/picture_large.log 2>&1
 	convert $(FLOW_BUILD)/routed_large.png -resize 1000x -colors 64 runs/routed.png
+
+pictures-revb: $(REVB_BUILD)/final.def
+	DEF_FILE=$< IMAGE_FILE=$(REVB_BUILD)/routed_large.png $(PICTURE) > $(REVB_BUILD)/picture_large.log 2>&1
+	convert $(REVB_BUILD)/routed_large.png -resize 1000x -colors 64 runs/routed_revb.png
 
 # ================================================================
 # Floorplan and scan targets

@@ -38,8 +38,10 @@ Test           ``scan_en``, ``test_mode``, ``scan_in[15:0]``,                  3
                ``scan_out[15:0]``
 =============  ==============================================================  ====  ==================================
 
-The revision B profile pins lie in the eastern third of the south edge, near the last gap of the south SRAM row and the
-east corridor, through which their nets reach the profile registers. All other pins are the same in both revisions.
+The revision B profile pins lie in the eastern third of the south edge, 33 across the last gap of the south SRAM row
+(x from 3,721.2 to 3,769.9 um) and 34 across the east corridor (x from 4,464.5 to 4,506.4 um), in bit order from west to
+east: ``profile_data[0]`` to ``profile_data[63]``, then ``profile_last``, ``profile_ready`` and ``profile_valid``. Their nets
+reach the profile registers through the gap and the corridor. All other pins are the same in both revisions.
 
 3 Clocks and port budgets
 -------------------------
@@ -161,7 +163,8 @@ functional use the top holds ``scan_en`` and ``test_mode`` at 0.
 ``make views`` builds the views below into ``build/views`` from the routed database of revision A, and checks that they
 agree (``scripts/check_views.py``: the netlist's 592 port bits are the LEF's signal pins and each Liberty file's pins,
 with the same directions; the LEF's size is the die; each file names its corner and design). ``SHA256SUMS`` lists
-their checksums. Revision B's views will come from the database that its change script leaves.
+their checksums. ``make views REVISION=b`` builds revision B's views in the same way into ``build/revb/views``, from the
+database that its change script leaves.
 
 ===========  =====================================================================================  ====================
 View         Contents                                                                               Copies

@@ -480,6 +480,17 @@ most 4% of the standard cells may be added, resized or moved. The change touches
 ``out_`` paths, a few hundred cells at most against about 4,440 (4% of the 110,943 cells of run R23), so the limit
 leaves a wide margin. The count is reported against its limit.
 
+The change is ``eco/revb.tcl``, run by ``make revb`` on revision A's routed database before metal fill. It holds every
+register, clock gate and clock tree cell and every clock net with dont_touch, places 33 profile pins across the last gap
+of the south SRAM row and 34 across the east corridor, on met2, and removes their wires. With the revision B budgets read
+after the constraints (``constraints/revb_ports.sdc``), it repairs slew and capacitance with 20% in hand, setup with
+0.25 ns of margin on failing paths alone, and hold without padding endpoints that meet. New and resized cells are
+legalized with the frozen cells locked, and the nets of every changed cell are routed again. The flow's finishing stages
+then fill and stream the layout. Sign-off uses ``signoff/fold_engine_revb.toml``, which includes the same limits, times
+the sample bus at the revision B budgets in both modes, and holds logic, clock trees, pins, pin order and outline to
+revision A's final layout in its ``[frozen]`` table. Placement is not held there, since moved cells are allowed within
+the 4%, and the script counts them instead.
+
 9 Verification
 --------------
 
