@@ -199,19 +199,159 @@ repair_timing -setup -setup_margin 0.25 -few_cells
 repair_timing -hold -hold_margin -0.001
 note "repaired: in_ [slack_of in_*], out_ [slack_of out_*], profile [slack_of profile_*]"
 
-# New and resized cells are legalized; frozen cells never move
-set held {}
-foreach inst [$block getInsts] {
-    if {[$inst isDoNotTouch] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
+# ================================================================
+# Legalization and routing
+# ================================================================
+
+set route_args [list \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -output_drc $::env(ECO_DRC) \
+    -verbose 1]
+
+# Legalizes the changed cells with the frozen ones locked, routes again
+# every net of a changed or moved cell and the nets given, and repairs
+# antennas. Incremental global routing was started before the changes.
+# Returns the nets routed again.
+proc legalize_and_route {changed extra_nets} {
+    set block [ord::get_db_block]
+    set before [dict create]
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} {
+            continue
+        }
+        dict set before [$inst getName] [$inst getLocation]
+        if {[$inst isDoNotTouch]} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
     }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    dict for {name location} $before {
+        if {[[$block findInst $name] getLocation] ne $location} {
+            lappend changed $name
+        }
+    }
+
+    set nets [dict create]
+    foreach net $extra_nets {
+        dict set nets [$net getName] $net
+    }
+    foreach name [lsort -unique $changed] {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    foreach net [dict values $nets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+
+    detailed_route {*}$::route_args
+    for {set pass 1} {$pass <= 3 && [check_antennas]} {incr pass} {
+        repair_antennas
+        detailed_route {*}$::route_args
+    }
+    return [dict values $nets]
 }
-detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
+
+# Cells added or resized since the start
+proc changed_cells {} {
+    set changed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[regexp {__fill_} [[$inst getMaster] getName]]} {
+            continue
+        }
+        if {![dict exists $::start $name] || [lindex [dict get $::start $name] 0] ne [[$inst getMaster] getName]} {
+            lappend changed $name
+        }
+    }
+    return $changed
 }
-check_placement -verbose
+
+set eco_nets [legalize_and_route [changed_cells] $moved_nets]
+
+# ================================================================
+# Slew on the routed nets
+# ================================================================
+
+# Repair sized the new nets on global routes. On the extracted wires each
+# net that the change routed keeps within 85% of the 0.5 ns slew limit,
+# for the sign-off extraction, which reads about 10% higher; the driver of
+# a net over that grows one size a round.
+set slew_aim 0.425
+
+proc next_size {master} {
+    if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $master -> family size]} {
+        return {}
+    }
+    set best {}
+    set best_size 0
+    foreach lib_cell [get_lib_cells */${family}_*] {
+        if {![regexp "^${family}_(\[0-9\]+)\$" [get_name $lib_cell] -> other]} {
+            continue
+        }
+        if {$other > $size && ($best eq {} || $other < $best_size)} {
+            set best      [get_name $lib_cell]
+            set best_size $other
+        }
+    }
+    return $best
+}
+
+for {set round 1} {$round <= 4} {incr round} {
+    extract_wires
+    set drivers [dict create]
+    set worst 0.0
+    foreach net $eco_nets {
+        foreach iterm [$net getITerms] {
+            set pin  [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set slew [get_property $pin slew_max]
+            set worst [expr {max($worst, $slew)}]
+            if {$slew > $slew_aim} {
+                foreach driver [$net getITerms] {
+                    if {[$driver isOutputSignal]} {
+                        dict set drivers [[$driver getInst] getName] 1
+                    }
+                }
+            }
+        }
+    }
+    note [format "slew round %d: worst %.3f ns on the routed nets, %d drivers over %.3f ns" \
+        $round $worst [dict size $drivers] $slew_aim]
+    set changed {}
+    global_route -start_incremental
+    foreach name [dict keys $drivers] {
+        set inst   [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        set larger [next_size $master]
+        if {[$inst isDoNotTouch] || $larger eq {}} {
+            note "  $name: $master stays"
+            continue
+        }
+        replace_cell $name $larger
+        note "  $name: $master -> $larger"
+        lappend changed $name
+    }
+    if {![llength $changed]} {
+        global_route -end_incremental
+        break
+    }
+    lappend eco_nets {*}[legalize_and_route $changed {}]
+    set eco_nets [lsort -unique $eco_nets]
+}
 
 # ================================================================
 # Disturbed cells
@@ -251,38 +391,6 @@ dict for {name value} $start {
     }
 }
 
-# Nets of every changed cell are routed again
-set nets [dict create]
-foreach net $moved_nets {
-    dict set nets [$net getName] $net
-}
-foreach name [concat $added $resized $moved] {
-    foreach iterm [[$block findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set nets [$net getName] $net
-        }
-    }
-}
-foreach net [dict values $nets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-global_route -end_incremental
-
-set route_args [list \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -output_drc $::env(ECO_DRC) \
-    -verbose 1]
-detailed_route {*}$route_args
-for {set pass 1} {$pass <= 3 && [check_antennas]} {incr pass} {
-    repair_antennas
-    detailed_route {*}$route_args
-}
-
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
@@ -303,7 +411,7 @@ set start_cells [dict size $start]
 set disturbed [expr {[llength $added] + [llength $resized] + [llength $moved] + $removed}]
 note [format "cells: %d added, %d resized, %d moved, %d removed; %d disturbed against %d start cells (%.2f%%, limit 4%%)" \
     [llength $added] [llength $resized] [llength $moved] $removed $disturbed $start_cells [expr {100.0 * $disturbed / $start_cells}]]
-note "nets rerouted: [dict size $nets]"
+note "nets rerouted: [llength $eco_nets]"
 note "result: in_ [slack_of in_*], out_ [slack_of out_*], profile [slack_of profile_*]"
 note [format "worst setup %.3f ns (slow), worst hold %.3f ns" \
     [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
