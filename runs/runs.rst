@@ -33,13 +33,23 @@ R22  e17fc18, trial  GDS        +0.457     0      +0.125 ff      158 tracks    0
 R23  897fd5b         GDS        +0.457     0      +0.105 ff      158 tracks    0    1.295        clock_slew.rst
 SO5  R23 (897fd5b)   sign-off   +0.512     --     +0.123 ff      --            0    1.295        signoff_whole.rst
 SO6  R23 (897fd5b)   DRC        --         --     --             --            0    --           signoff_whole.rst
+B1   R23, trial      GDS        +0.376 B   0      +0.126 ff      --            0    --           revb.rst
+B2   R23, trial      GDS        +0.024 B   0      +0.125 ff      --            0    --           revb.rst
+B3   R23, trial      GDS        +0.122 B   0      +0.125 ff      --            0    --           revb.rst
+SO7  B3              sign-off   --         --     --             --            --   --           revb.rst
+B4   ddc4289         GDS        +0.121 B   0      +0.125 ff      --            0    1.296        revb.rst
+SO8  B4              sign-off   --         --     --             --            --   --           revb.rst
+B5   560efb2         GDS        +0.121 B   0      +0.125 ff      --            0    1.296        revb.rst
+SO9  B5 (560efb2)    sign-off   +0.118 B   --     +0.123 ff      --            0    1.296        signoff_whole.rst
 ===  ==============  =========  =========  =====  =============  ============  ===  ===========  ===================
 
 R1 to SO2 are of 2026-12-25 and R10 to SO6 of 2026-12-26. R10 to R16, R19 and R20 tried changes to the clock tree and R17 and R18 to
 the feed stages' placement, on top of commit 0348833, and were not kept as such. SO4 is the whole sign-off run of ``make
 signoff`` on R9's layout, rebuilt from commit a5d4905, and the first to pass. R21 took R19's rule into the flow,
 and R22 (a trial) and R23 the clock slew ECO stage after routing. SO5 is the whole sign-off run of ``make signoff`` on R23,
-whose project checks all passed too, and SO6 its DRC again with the density rules. B marks setup timed at the revision B port
+whose project checks all passed too, and SO6 its DRC again with the density rules. B1 to B5 are revision B's change on
+R23's routed database, with slack from the change script's own extraction, and SO7 to SO9 its sign-off runs (SO7 a
+partial one). B marks setup timed at the revision B port
 budgets. SO1 and SO2 ran ``signoff run --only slack,electrical,clocks,routing,antenna``: SO1 failed ``electrical`` on
 the slew of the ``test_mode`` net, and SO2 passed all five groups. SO3, a whole sign-off run on R9's layout, is recorded
 in ``signoff_whole.rst``.

@@ -14,3 +14,18 @@ fold_engine,setup_slack_ns,0.511681
 fold_engine,synth_cells,70319
 fold_engine,timed_endpoints,96638
 fold_engine,wire_length_um,6.84679e+06
+fold_engine_revb,bench_flush_cycles,1536
+fold_engine_revb,bench_lane_samples_per_cycle,1
+fold_engine_revb,cell_area_um2,1.29609e+06
+fold_engine_revb,core_area_um2,7.72138e+06
+fold_engine_revb,die_area_um2,7.85445e+06
+fold_engine_revb,excepted_endpoints,2136
+fold_engine_revb,exceptions,22
+fold_engine_revb,hold_slack_ns,0.122725
+fold_engine_revb,max_delays_ns,49.09
+fold_engine_revb,period_ns,9.09
+fold_engine_revb,power_mw,269.233
+fold_engine_revb,setup_slack_ns,0.118421
+fold_engine_revb,synth_cells,70319
+fold_engine_revb,timed_endpoints,96638
+fold_engine_revb,wire_length_um,6.90708e+06

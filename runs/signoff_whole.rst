@@ -4,8 +4,8 @@ Whole sign-off runs on the routed layout
 1 Runs
 ------
 
-Three whole runs of ``signoff run`` were made, two on R9's layout and one on R23's, and one run of the DRC check
-alone with the density rules, as listed below.
+Five whole runs of ``signoff run`` were made, two on R9's layout, one on R23's and two on revision B's, and one run of the
+DRC check alone with the density rules, as listed below.
 
 =====  ===========  ==========================================================================  =====================
 Run    Date         Configuration and layout                                                    Verdict
@@ -19,6 +19,10 @@ SO5    2026-12-26   ``signoff/fold_engine.toml`` of commit 897fd5b, from ``make 
                     ``--record``, 8 threads, on R23 rebuilt from that commit
 SO6    2026-12-26   SO5's configuration with ``[decks] density = true``, ``--only drc``, on     PASS (DRC alone)
                     SO5's GDS, 2 threads
+SO8    2026-12-26   ``signoff/fold_engine_revb.toml``, from ``make signoff REVISION=b``, on     Stopped in DRC
+                    revision B's run B4                                                         (electrical failed)
+SO9    2026-12-26   ``signoff/fold_engine_revb.toml`` of commit 560efb2, from ``make signoff     SIGNOFF PASS
+                    REVISION=b`` with ``--record``, 8 threads, on revision B's run B5
 =====  ===========  ==========================================================================  =====================
 
 SO3 ended every check but DRC. It failed ``structure`` on the unread byte-offset bits ``cfg_address[1:0]``, which the
@@ -60,7 +64,35 @@ black boxes in DRC and LVS. SO6 then ran the DRC check alone with ``[decks] dens
 in 2,518 s (``excerpts/signoff_so6_density.txt``). The kit's density deck only bounds each metal from above over the
 whole die. The configuration now sets ``density = true``, so later whole runs include it.
 
-3 Result of SO4
+3 Result of SO9, revision B
+---------------------------
+
+SO9 passed every check of revision B's configuration, ``frozen`` and DRC with the density rules included, in 43
+minutes, and the same ``make signoff REVISION=b`` ran every project check that applies to revision B with its fault,
+and all passed: route, scan shift, pass-through latency, clock balance, clock slew at the three corners in both modes,
+equivalence, and the hand-off views. The figures below are from its report; ``runs/signoff.csv`` holds them under
+``fold_engine_revb``.
+
+==========================================  ==================================================
+Figure                                      Value
+==========================================  ==================================================
+Setup slack, ``func``, ss_100C_1v60         +0.118 ns, at the revision B budgets
+Hold slack, ``func``, ff_n40C_1v95          +0.123 ns (ss +0.516 ns)
+Setup slack, ``shift``, ss_100C_1v60        +6.536 ns
+Cells added, resized, moved, removed        105, 70, 8, 0 (183 of 110,943 placed cells, 0.16%; limit 4%)
+Nets routed again                           323
+Frozen logic, clock trees, pins, outline    0 changes outside the 67 profile pins and ``out_data[0]``'s order
+Placed cells, cell area                     111,049, 1.296 mm\ :sup:`2`
+Power, workload activity                    269.2 mW
+Static IR drop, worst rail                  0.61% (11.0 mV)
+DRC markers (density included), LVS         0, clean
+Coverage, lines and branches                100%, 100%
+Mutants caught, all and control             90% (27 of 30), 80% (16 of 20)
+==========================================  ==================================================
+
+The lines of the run are in ``excerpts/signoff_so9_revb.txt``. The change and its runs are recorded in ``revb.rst``.
+
+4 Result of SO4
 ---------------
 
 SO4, on R9's layout, passed every check of the sign-off run, but two of the project's own checks in the same
@@ -69,8 +101,8 @@ SO4, on R9's layout, passed every check of the sign-off run, but two of the proj
 ``excerpts/signoff_whole.txt``: setup +0.507 ns, hold +0.115 ns at ff_n40C_1v95, 268.9 mW, 0.61% IR drop, DRC 0 (4,665 s),
 LVS clean. R23's tree rule and clock slew ECO cured the first, and on R23 the second reads +0.218 ns.
 
-4 Mutants
+5 Mutants
 ---------
 
-Seven mutants survived in SO4 and SO5 alike (three of all, four in control). The figures meet the limits. None of the
+Seven mutants survived in SO4, SO5 and SO9 alike (three of all, four in control). The figures meet the limits. None of the
 seven can be caught through the ports as specified (``mutants.rst``).

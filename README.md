@@ -9,8 +9,10 @@ the project's own Tcl hooks.
 
 ![Routed layout: two rows of six SRAMs along the north and south edges, the lanes' logic in the channel between them](runs/routed.png)
 
-Revision A is **signed off**: the whole sign-off run SO5 on the routed layout R23 gave SIGNOFF PASS, and every project
-check of the same `make signoff` passed. Revision B is not started. See Status.
+Both revisions are **signed off**. Revision A: the whole sign-off run SO5 on the routed layout R23 gave SIGNOFF PASS,
+and every project check of the same `make signoff` passed. Revision B, the port change made by a script on revision
+A's routed database, did the same in SO9 (`make signoff REVISION=b`), with 183 cells disturbed against a limit of 4%
+([its layout](runs/routed_revb.png)). See Status.
 
 ## Targets and results
 
@@ -41,10 +43,14 @@ refer to the records in [runs/](runs/).
 | Static IR drop, 8 mW per SRAM, fed at the met5 strap ends | within 3% per rail | 0.61% (11.0 mV) on the worst rail (estimate: SRAM power as assumed) | SO5 |
 | DRC and LVS of the GDS | clean | DRC clean, density rules included; LVS clean | SO5, SO6 |
 | Hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC | built by the Makefile | revision A's, at three corners, agreeing with each other | make views |
-| Revision B (4.5 ns in, 5.0 ns out, profile on the south edge) | ECO on the routed database | not started | -- |
+| Revision B: `in_` at 4.5 ns, `out_` at 5.0 ns | slack >= 0 | +0.118 ns at ss (on `out_`) | SO9 |
+| Revision B: profile bus on the eastern third of the south edge | 67 pins moved, no other pin | 33 pins at the last south gap, 34 at the east corridor; 0 other pin changes | SO9 frozen |
+| Revision B: clock tree, flops, SRAMs and other pins frozen | no change | 0 changes to logic beyond buffers and sizes, clock trees, pins and outline | SO9 frozen |
+| Revision B: disturbed standard cells | at most 4% | 105 added, 70 resized, 8 moved: 183 of 110,943 (0.16%) | SO9 frozen |
+| Revision B: equivalence with the frozen RTL | proved | proved (final netlist) | SO9 |
 
-Runs S1, R23, SO5 and SO6 are recorded in [runs/runs.rst](runs/runs.rst). `check-*` and
-`pass-latency` are the project's checks of `make signoff`, run on R23's layout.
+Runs S1, R23, SO5, SO6, B5 and SO9 are recorded in [runs/runs.rst](runs/runs.rst). `check-*` and `pass-latency` are
+the project's checks of `make signoff`, run on R23's layout (and on B5's for revision B).
 "bench" is the testbench run inside the sign-off run. Figures that rest on the SRAM's typical-only Liberty (derated by
 10%) are estimates.
 
@@ -66,13 +72,16 @@ Closed:
 - The project's checks, each with a deliberate fault that it catches: floorplan and scan, route, four-state reset
   simulation, scan shift through all sixteen chains, pass-through latency, clock balance, clock slew, the revision B
   port budgets and the hand-off views. Equivalence of the final netlist with the RTL in CI.
-- The hand-off views of revision A (`make views`): GDS, LEF, netlists, and Liberty and SPEF at each corner.
+- Revision B ([runs/revb.rst](runs/revb.rst)): `eco/revb.tcl` on revision A's routed database moves the profile pins,
+  repairs the changed nets with the clock trees and flops frozen, and routes them again; `make revb` builds it, and
+  `make signoff REVISION=b` signs it off with `signoff/fold_engine_revb.toml` and its `[frozen]` table (SO9).
+- The hand-off views (`make views`, and `make views REVISION=b`): GDS, LEF, netlists, SDC, and Liberty and SPEF at each
+  corner.
 
 Open:
 
-- Revision B, the I/O change on the routed database, is not started. On R23 the `out_` paths meet its 5.0 ns output
-  delay with 0.218 ns, but nothing in the flow holds that margin ([doc/plan.rst](doc/plan.rst), section 7), and the
-  profile nets' estimate at the south edge has 0.049 ns.
+- Revision B's `out_` paths keep 0.118 ns at the slow corner. The change did not touch them, since revision A met the
+  5.0 ns output delay already; nothing in revision A's flow holds that margin ([doc/plan.rst](doc/plan.rst), section 7).
 - The clock slew ECO leaves 2 ps of margin at the slow corner (0.148 ns against 0.15 ns). A later change of the layout can
   bring pins back over; the ECO's report shows it ([runs/clock_slew.rst](runs/clock_slew.rst)).
 - Seven mutants survive (27 of 30 and 16 of 20 caught, above the limits). None can be caught through the ports as the
@@ -80,6 +89,8 @@ Open:
   test was added.
 - The SRAMs are black boxes in DRC and LVS, and their timing and power rest on the kit's typical view and the assumed
   8 mW, so SRAM path slack, power and IR drop are estimates.
+- No limits file of revision B is locked. Its configuration includes the specification's limits of revision A and adds
+  revision B's sample bus budgets, which are tighter.
 
 ## Repository
 
@@ -89,6 +100,7 @@ Open:
 | `model/` | Reference model used by the testbench's scoreboard |
 | `tb/` | Self-checking top-level testbench |
 | `constraints/` | SDC for the modes `func` and `shift` |
+| `eco/` | Revision B: the change script on revision A's routed database and its make rules |
 | `flow/` | Layout flow settings and hooks: floorplan, macros, pins, grid, scan, placement, clock tree, routing |
 | `scripts/` | The project's own checks of the floorplan, routing, clock trees and port budgets |
 | `tests/` | Simulations of the final netlist and the RTL; `tests/cases/` holds the deliberate faults |
@@ -112,7 +124,9 @@ against the RTL. `.ci/run` checks the tools and calls
 it.
 
 `make signoff` (outside CI, about an hour) rebuilds the layout, runs the whole sign-off with `--record`, and
-then every project check with its fault and the hand-off views, and fails if any of them failed. `make views` writes the
+then every project check with its fault and the hand-off views, and fails if any of them failed. `make revb` builds
+revision B on revision A's routed database, and `REVISION=b` points `make signoff`, `make views` and the layout checks at
+it. `make views` writes the
 hand-off views into `build/views` (doc/integration.rst, section 9). Other targets: `make place`, `make route`,
 `make early`, `make check-floorplan`, `make check-route`, `make check-clock-tree`, `make check-clock-slew`,
 `make check-port-budgets`, `make reset-unknown`, `make scan-shift`, `make pass-latency`, `make equivalence` and
