@@ -39,13 +39,18 @@ EQUIV_STAGE ?= 6_final
 include $(PROJECT_ROOT)/tools/equivalence.mk
 include $(PROJECT_ROOT)/tools/simulation.mk
 
-.PHONY: ci function bench mutants place route early check-floorplan check-floorplan-fault
+.PHONY: ci ci-revb function bench mutants place route early check-floorplan check-floorplan-fault
 .PHONY: check-route check-route-fault pictures pictures-revb signoff clean
 
 ci: function reset-unknown reset-unknown-fault place early check-floorplan check-floorplan-fault route check-route check-route-fault \
     scan-shift scan-shift-fault pass-latency pass-latency-fault check-clock-tree check-clock-tree-fault \
-    check-clock-slew check-clock-slew-fault equivalence views check-views-fault
+    check-clock-slew check-clock-slew-fault equivalence views check-views-fault ci-revb
 	@echo "ci: all steps passed"
+
+# Revision B's change on the routed database, its route check and its
+# equivalence with the RTL
+ci-revb: route
+	$(MAKE) --no-print-directory REVISION=b revb check-route equivalence
 
 # ================================================================
 # Function: bench on the RTL

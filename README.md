@@ -119,8 +119,8 @@ It runs the testbench, mutants and coverage through sign-off (`--only lock,desig
 and the layout flow at full size through routing and GDS, `signoff run --early` on the placed design, the floorplan and
 scan check, the route check, a four-state simulation in which no control output may be unknown after reset, the scan
 shift and pass-through latency simulations of the final netlist, the clock balance and clock slew checks, the hand-off
-views and their check, each with a deliberate fault that it must catch, and the equivalence proof of the final netlist
-against the RTL. `.ci/run` checks the tools and calls
+views and their check, each with a deliberate fault that it must catch, the equivalence proof of the final netlist
+against the RTL, and revision B's change with its route check and equivalence proof. `.ci/run` checks the tools and calls
 it.
 
 `make signoff` (outside CI, about an hour) rebuilds the layout, runs the whole sign-off with `--record`, and
