@@ -529,9 +529,11 @@ are those of Fold engine: design review.
 ~~~~~~~~~~~~
 
 Revision A is signed off with ``signoff/fold_engine.toml``, which includes the locked limits, and revision B with
-``signoff/fold_engine_revb.toml``, with separate limits, a ``[frozen]`` table and separate targets. On each landing, CI
+``signoff/fold_engine_revb.toml``, which includes the same limits and adds its own port budgets and a ``[frozen]``
+table (section 8). On each landing, CI
 runs the lock, design and testbench checks, the early check on the placed design, the flow at full size through detailed
-routing and the equivalence check of its last netlist against the RTL. A floorplan check in CI holds the placed design to
+routing and the equivalence check of its last netlist against the RTL, and then revision B's change, its route check and
+its equivalence check. A floorplan check in CI holds the placed design to
 the outline, utilization, keep-outs, pin sides, macro orientation, chains and routing layers of section 5.
 
 ``make signoff`` rebuilds the layout from a clean checkout to GDS, runs the sign-off command with ``--record``, and then
