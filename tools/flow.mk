@@ -52,3 +52,12 @@ $(SYNTH_NETLIST): $(call content,$(RTL_FILES) $(SDC) $(PROJECT_ROOT)/tools/synth
 # non-default rule (double spacing), which halves their coupling and with
 # it most of the slew that routing adds there (runs/clock_slew.rst, R19).
 export CTS_ARGS = -max_slew 0.13 -max_skew 0.3 -apply_ndr full
+
+# ================================================================
+# Revision B change
+# ================================================================
+
+# Before detailed routing laypnr's setup repair resizes cells on every
+# path, met or not, unless told to keep to failing paths; the revision B
+# change keeps to them (eco/revb.tcl).
+export ECO_REPAIR_TIMING_ARGS = -few_cells
