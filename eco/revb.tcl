@@ -4,7 +4,7 @@
 # Settings from the environment: BASE_ODB (revision A's routed database),
 # SLOW_LIB_FILES, FAST_LIB_FILES, SDC_FILE, REVB_SDC, PLATFORM_DIR,
 # SRAM_MASTER, FILL_CELLS, MIN_ROUTING_LAYER, MAX_ROUTING_LAYER,
-# DONT_USE_CELLS, NUM_CORES, and the outputs REVB_ODB, REVB_SDC_OUT,
+# DONT_USE_CELLS, ECO_REPAIR_TIMING_ARGS, NUM_CORES, and the outputs REVB_ODB, REVB_SDC_OUT,
 # ECO_REPORT and ECO_SPEF (scratch).
 
 set report [open $::env(ECO_REPORT) w]
@@ -190,12 +190,13 @@ note "pins moved: in_ [slack_of in_*], out_ [slack_of out_*], profile [slack_of 
 # ================================================================
 
 # Slew and capacitance keep 20% in hand for the detailed routes, as in the
-# flow. Repair changes the cells of failing paths alone (-few_cells), and
-# hold repair pads no endpoint that meets hold (a margin just under zero),
-# so that the change stays small.
+# flow. Setup repair takes the router's own arguments for changing the
+# cells of failing paths alone (ECO_REPAIR_TIMING_ARGS), and hold repair
+# pads no endpoint that meets hold (a margin just under zero), so that the
+# change stays small.
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.25 -few_cells
+repair_timing -setup -setup_margin 0.25 {*}$::env(ECO_REPAIR_TIMING_ARGS)
 repair_timing -hold -hold_margin -0.001
 note "repaired: in_ [slack_of in_*], out_ [slack_of out_*], profile [slack_of profile_*]"
 
