@@ -6,42 +6,43 @@ changed the design or the flow. Slack is at ``ss_100C_1v60`` unless marked (ff: 
 estimated wires and ideal clocks, routed figures extracted parasitics and the built tree. Cell area is standard cells
 without fill, on a 7.72 mm\ :sup:`2` core.
 
-===  ==============  =========  =========  =====  =============  ============  ===  ===========  ===================
-Run  Source          Stage      WNS (ns)   TNS    Hold WNS (ns)  Overflow      DRC  Cells (mm2)  Record
-===  ==============  =========  =========  =====  =============  ============  ===  ===========  ===================
-P0   before 4186071  placement  +0.324     0      +0.225         0% over 100%  --   1.185        placement.rst
-S1   4186071         synthesis  +0.11 est  --     --             --            --   0.836        trial_synthesis.rst
-R1   4186071         placement  +0.347     0      +0.314         0% over 100%  --   1.181        placement.rst
-R2   4186071         GDS        +0.482     0      +0.121 ff      3,186 tracks  0    1.265        routing.rst
-SO1  a later layout  sign-off   +0.562     --     +0.123 ff      --            0    --           routing.rst
-R9   48422ad         GDS        +0.446     0      +0.096 ff      7 tracks      0    1.290        routing.rst
-SO2  R9              sign-off   +0.507     --     +0.115 ff      --            0    --           routing.rst
-R10  0348833, trial  GDS        +0.450     0      +0.100 ff      8 tracks      0    1.293        clock_slew.rst
-R11  0348833, trial  GDS        +0.458 B   0      +0.124 ff      2 tracks      0    1.317        clock_slew.rst
-R12  0348833, trial  GDS        +0.589 B   0      +0.129 ff      3 tracks      0    1.300        clock_slew.rst
-R13  0348833, trial  GDS        +0.462 B   0      +0.109 ff      2 tracks      0    1.321        clock_slew.rst
-R14  0348833, trial  GDS        +0.080 B   0      +0.064 ff      2 tracks      0    1.313        clock_slew.rst
-R15  0348833, trial  GDS        +0.031     0      +0.123 ff      23 tracks     0    1.402        clock_slew.rst
-R16  0348833, trial  GDS        -0.675     -1.9   +0.109 ff      15 tracks     0    1.381        clock_slew.rst
-R17  0348833, trial  GDS        +0.155     0      +0.119 ff      1,285 tracks  0    1.315        feed_placement.rst
-R18  0348833, trial  GDS        +0.082     0      +0.118 ff      40 tracks     0    1.321        feed_placement.rst
-R19  0348833, trial  GDS        +0.457     0      +0.104 ff      158 tracks    0    1.295        clock_slew.rst
-R20  0348833, trial  GDS        +0.459     0      +0.104 ff      131 tracks    0    1.296        clock_slew.rst
-SO4  R9 (a5d4905)    sign-off   +0.507     --     +0.115 ff      --            0    1.290        signoff_whole.rst
-R21  e17fc18         GDS        +0.457     0      +0.104 ff      158 tracks    0    1.295        clock_slew.rst
-R22  e17fc18, trial  GDS        +0.457     0      +0.125 ff      158 tracks    0    1.295        clock_slew.rst
-R23  897fd5b         GDS        +0.457     0      +0.105 ff      158 tracks    0    1.295        clock_slew.rst
-SO5  R23 (897fd5b)   sign-off   +0.512     --     +0.123 ff      --            0    1.295        signoff_whole.rst
-SO6  R23 (897fd5b)   DRC        --         --     --             --            0    --           signoff_whole.rst
-B1   R23, trial      GDS        +0.376 B   0      +0.126 ff      --            0    --           revb.rst
-B2   R23, trial      GDS        +0.024 B   0      +0.125 ff      --            0    --           revb.rst
-B3   R23, trial      GDS        +0.122 B   0      +0.125 ff      --            0    --           revb.rst
-SO7  B3              sign-off   --         --     --             --            --   --           revb.rst
-B4   ddc4289         GDS        +0.121 B   0      +0.125 ff      --            0    1.296        revb.rst
-SO8  B4              sign-off   --         --     --             --            --   --           revb.rst
-B5   560efb2         GDS        +0.121 B   0      +0.125 ff      --            0    1.296        revb.rst
-SO9  B5 (560efb2)    sign-off   +0.118 B   --     +0.123 ff      --            0    1.296        signoff_whole.rst
-===  ==============  =========  =========  =====  =============  ============  ===  ===========  ===================
+====  ==============  =========  =========  =====  =============  ============  ===  ===========  ===================
+Run   Source          Stage      WNS (ns)   TNS    Hold WNS (ns)  Overflow      DRC  Cells (mm2)  Record
+====  ==============  =========  =========  =====  =============  ============  ===  ===========  ===================
+P0    before 4186071  placement  +0.324     0      +0.225         0% over 100%  --   1.185        placement.rst
+S1    4186071         synthesis  +0.11 est  --     --             --            --   0.836        trial_synthesis.rst
+R1    4186071         placement  +0.347     0      +0.314         0% over 100%  --   1.181        placement.rst
+R2    4186071         GDS        +0.482     0      +0.121 ff      3,186 tracks  0    1.265        routing.rst
+SO1   a later layout  sign-off   +0.562     --     +0.123 ff      --            0    --           routing.rst
+R9    48422ad         GDS        +0.446     0      +0.096 ff      7 tracks      0    1.290        routing.rst
+SO2   R9              sign-off   +0.507     --     +0.115 ff      --            0    --           routing.rst
+R10   0348833, trial  GDS        +0.450     0      +0.100 ff      8 tracks      0    1.293        clock_slew.rst
+R11   0348833, trial  GDS        +0.458 B   0      +0.124 ff      2 tracks      0    1.317        clock_slew.rst
+R12   0348833, trial  GDS        +0.589 B   0      +0.129 ff      3 tracks      0    1.300        clock_slew.rst
+R13   0348833, trial  GDS        +0.462 B   0      +0.109 ff      2 tracks      0    1.321        clock_slew.rst
+R14   0348833, trial  GDS        +0.080 B   0      +0.064 ff      2 tracks      0    1.313        clock_slew.rst
+R15   0348833, trial  GDS        +0.031     0      +0.123 ff      23 tracks     0    1.402        clock_slew.rst
+R16   0348833, trial  GDS        -0.675     -1.9   +0.109 ff      15 tracks     0    1.381        clock_slew.rst
+R17   0348833, trial  GDS        +0.155     0      +0.119 ff      1,285 tracks  0    1.315        feed_placement.rst
+R18   0348833, trial  GDS        +0.082     0      +0.118 ff      40 tracks     0    1.321        feed_placement.rst
+R19   0348833, trial  GDS        +0.457     0      +0.104 ff      158 tracks    0    1.295        clock_slew.rst
+R20   0348833, trial  GDS        +0.459     0      +0.104 ff      131 tracks    0    1.296        clock_slew.rst
+SO4   R9 (a5d4905)    sign-off   +0.507     --     +0.115 ff      --            0    1.290        signoff_whole.rst
+R21   e17fc18         GDS        +0.457     0      +0.104 ff      158 tracks    0    1.295        clock_slew.rst
+R22   e17fc18, trial  GDS        +0.457     0      +0.125 ff      158 tracks    0    1.295        clock_slew.rst
+R23   897fd5b         GDS        +0.457     0      +0.105 ff      158 tracks    0    1.295        clock_slew.rst
+SO5   R23 (897fd5b)   sign-off   +0.512     --     +0.123 ff      --            0    1.295        signoff_whole.rst
+SO6   R23 (897fd5b)   DRC        --         --     --             --            0    --           signoff_whole.rst
+B1    R23, trial      GDS        +0.376 B   0      +0.126 ff      --            0    --           revb.rst
+B2    R23, trial      GDS        +0.024 B   0      +0.125 ff      --            0    --           revb.rst
+B3    R23, trial      GDS        +0.122 B   0      +0.125 ff      --            0    --           revb.rst
+SO7   B3              sign-off   --         --     --             --            --   --           revb.rst
+B4    ddc4289         GDS        +0.121 B   0      +0.125 ff      --            0    1.296        revb.rst
+SO8   B4              sign-off   --         --     --             --            --   --           revb.rst
+B5    560efb2         GDS        +0.121 B   0      +0.125 ff      --            0    1.296        revb.rst
+SO9   B5 (560efb2)    sign-off   +0.118 B   --     +0.123 ff      --            0    1.296        signoff_whole.rst
+SO10  R23 (074ea47)   release    +0.512     --     +0.123 ff      --            0    1.295        signoff_whole.rst
+====  ==============  =========  =========  =====  =============  ============  ===  ===========  ===================
 
 R1 to SO2 are of 2026-12-25 and R10 to SO6 of 2026-12-26. R10 to R16, R19 and R20 tried changes to the clock tree and R17 and R18 to
 the feed stages' placement, on top of commit 0348833, and were not kept as such. SO4 is the whole sign-off run of ``make
@@ -49,7 +50,7 @@ signoff`` on R9's layout, rebuilt from commit a5d4905, and the first to pass. R2
 and R22 (a trial) and R23 the clock slew ECO stage after routing. SO5 is the whole sign-off run of ``make signoff`` on R23,
 whose project checks all passed too, and SO6 its DRC again with the density rules. B1 to B5 are revision B's change on
 R23's routed database, with slack from the change script's own extraction, and SO7 to SO9 its sign-off runs (SO7 a
-partial one). B marks setup timed at the revision B port
+partial one). SO10 ran revision A's sign-off again with the release bars. B marks setup timed at the revision B port
 budgets. SO1 and SO2 ran ``signoff run --only slack,electrical,clocks,routing,antenna``: SO1 failed ``electrical`` on
 the slew of the ``test_mode`` net, and SO2 passed all five groups. SO3, a whole sign-off run on R9's layout, is recorded
 in ``signoff_whole.rst``.

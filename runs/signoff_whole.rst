@@ -4,7 +4,7 @@ Whole sign-off runs on the routed layout
 1 Runs
 ------
 
-Five whole runs of ``signoff run`` were made, two on R9's layout, one on R23's and two on revision B's, and one run of the
+Six whole runs of ``signoff run`` were made, two on R9's layout, two on R23's and two on revision B's, and one run of the
 DRC check alone with the density rules, as listed below.
 
 =====  ===========  ==========================================================================  =====================
@@ -23,6 +23,8 @@ SO8    2026-12-26   ``signoff/fold_engine_revb.toml``, from ``make signoff REVIS
                     revision B's run B4                                                         (electrical failed)
 SO9    2026-12-26   ``signoff/fold_engine_revb.toml`` of commit 560efb2, from ``make signoff     SIGNOFF PASS
                     REVISION=b`` with ``--record``, 8 threads, on revision B's run B5
+SO10   2026-12-26   ``signoff/fold_engine.toml`` of commit 074ea47 with ``--release``, 8        SIGNOFF PASS
+                    threads, on R23 rebuilt from that commit
 =====  ===========  ==========================================================================  =====================
 
 SO3 ended every check but DRC. It failed ``structure`` on the unread byte-offset bits ``cfg_address[1:0]``, which the
@@ -92,7 +94,15 @@ Mutants caught, all and control             90% (27 of 30), 80% (16 of 20)
 
 The lines of the run are in ``excerpts/signoff_so9_revb.txt``. The change and its runs are recorded in ``revb.rst``.
 
-4 Result of SO4
+4 Result of SO10, revision A with the release bars
+--------------------------------------------------
+
+SO10 ran the same configuration as SO5, density rules included, with ``--release``, on R23 as rebuilt at commit 074ea47,
+and passed every check in 43 minutes. Its ``record`` check found all 17 main figures within 2% of those that SO5 wrote
+to ``runs/signoff.csv``, so the layout is SO5's. Revision B was not run with ``--release``. The lines of the run are in
+``excerpts/signoff_so10_release_a.txt``.
+
+5 Result of SO4
 ---------------
 
 SO4, on R9's layout, passed every check of the sign-off run, but two of the project's own checks in the same
@@ -101,8 +111,8 @@ SO4, on R9's layout, passed every check of the sign-off run, but two of the proj
 ``excerpts/signoff_whole.txt``: setup +0.507 ns, hold +0.115 ns at ff_n40C_1v95, 268.9 mW, 0.61% IR drop, DRC 0 (4,665 s),
 LVS clean. R23's tree rule and clock slew ECO cured the first, and on R23 the second reads +0.218 ns.
 
-5 Mutants
+6 Mutants
 ---------
 
-Seven mutants survived in SO4, SO5 and SO9 alike (three of all, four in control). The figures meet the limits. None of the
+Seven mutants survived in SO4, SO5, SO9 and SO10 alike (three of all, four in control). The figures meet the limits. None of the
 seven can be caught through the ports as specified (``mutants.rst``).

@@ -10,7 +10,7 @@ the project's own Tcl hooks.
 ![Routed layout: two rows of six SRAMs along the north and south edges, the lanes' logic in the channel between them](runs/routed.png)
 
 Both revisions are **signed off**. Revision A: the whole sign-off run SO5 on the routed layout R23 gave SIGNOFF PASS,
-and every project check of the same `make signoff` passed. Revision B, the port change made by a script on revision
+and every project check of the same `make signoff` passed; it also passes with the release bars (SO10). Revision B, the port change made by a script on revision
 A's routed database, did the same in SO9 (`make signoff REVISION=b`), with 183 cells disturbed against a limit of 4%
 ([its layout](runs/routed_revb.png)). See Status.
 
@@ -89,6 +89,7 @@ Open:
   test was added.
 - The SRAMs are black boxes in DRC and LVS, and their timing and power rest on the kit's typical view and the assumed
   8 mW, so SRAM path slack, power and IR drop are estimates.
+- Release 1.0 is not made. Revision A passes `signoff run --release` (SO10); revision B has not been run with it.
 - No limits file of revision B is locked. Its configuration includes the specification's limits of revision A and adds
   revision B's sample bus budgets, which are tighter.
 
