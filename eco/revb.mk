@@ -12,7 +12,7 @@ REVB_REPORTS = $(FLOW_BUILD)/reports/sky130hd/fold_engine/revb
 REVB_LOGS    = $(FLOW_BUILD)/logs/sky130hd/fold_engine/revb
 REVB_BUILD   = $(BUILD)/revb
 REVB_ORFS    = $(ORFS) FLOW_VARIANT=revb
-REVB_SCRIPTS = $(PROJECT_ROOT)/eco/revb.tcl $(PROJECT_ROOT)/flow/global_route.tcl \
+REVB_SCRIPTS = $(PROJECT_ROOT)/eco/revb.tcl $(PROJECT_ROOT)/flow/eco_common.tcl $(PROJECT_ROOT)/flow/global_route.tcl \
                $(PROJECT_ROOT)/constraints/func.sdc $(PROJECT_ROOT)/constraints/revb_ports.sdc
 
 .PHONY: revb
@@ -60,15 +60,5 @@ $(REVB_BUILD)/start.def: $(FLOW_BUILD)/final.def
 # them. Its global-route overflow is revision A's, and its router reports
 # are revision A's two and the change's own.
 $(REVB_BUILD)/routed_report.txt: $(REVB_RESULTS)/6_final.def $(call content,$(REPORT_SCRIPTS))
-	mkdir -p $(@D)
-	cd $(REVB_RESULTS) && \
-	SLOW_LIB_FILES="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(MACRO_VIEWS)/$(SRAM_MASTER).lib" \
-	FAST_LIB_FILES="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(MACRO_VIEWS)/$(SRAM_MASTER).lib" \
-	ODB_FILE=$(REVB_RESULTS)/6_final.odb SDC_FILE=$(REVB_RESULTS)/5_route.sdc SPEF_FILE=$(REVB_RESULTS)/6_final.spef \
-	CONGESTION_REPORT=$(FLOW_REPORTS)/congestion_post_slew_repair.rpt \
-	DRC_REPORT="$(FLOW_REPORTS)/5_route_drc.rpt $$(test -e $(ECO_DRC) && echo $(ECO_DRC)) $(REVB_REPORTS)/5_5_revb_drc.rpt" \
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
-	    $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) $(PROJECT_ROOT)/flow/route_report.tcl \
-	    > $@.log 2>&1
-	grep -h "^Report:" $@.log > $@
-	cat $@
+	$(call route_report,6_final,SPEF_FILE=$(REVB_RESULTS)/6_final.spef \
+	    DRC_REPORT="$(FLOW_REPORTS)/5_route_drc.rpt $$(test -e $(ECO_DRC) && echo $(ECO_DRC)) $(REVB_REPORTS)/5_5_revb_drc.rpt",$(REVB_RESULTS),$(REVB_RESULTS)/5_route.sdc)

@@ -96,13 +96,7 @@ foreach inst [$block getInsts] {
 # Parasitics of the routed wires
 # ================================================================
 
-proc extract_wires {} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $::env(ECO_SPEF)
-    read_spef $::env(ECO_SPEF)
-    file delete $::env(ECO_SPEF)
-}
+source [file join [file dirname [info script]] .. flow eco_common.tcl]
 
 # Worst setup slack of the paths from or to the ports
 proc slack_of {pattern} {
@@ -204,12 +198,6 @@ note "repaired: in_ [slack_of in_*], out_ [slack_of out_*], profile [slack_of pr
 # Legalization and routing
 # ================================================================
 
-set route_args [list \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -output_drc $::env(ECO_DRC) \
-    -verbose 1]
-
 # Legalizes the changed cells with the frozen ones locked, routes again
 # every net of a changed or moved cell and the nets given, and repairs
 # antennas. Incremental global routing was started before the changes.
@@ -259,11 +247,7 @@ proc legalize_and_route {changed extra_nets} {
     }
     global_route -end_incremental
 
-    detailed_route {*}$::route_args
-    for {set pass 1} {$pass <= 3 && [check_antennas]} {incr pass} {
-        repair_antennas
-        detailed_route {*}$::route_args
-    }
+    route_changed_nets $::env(ECO_DRC)
     return [dict values $nets]
 }
 
@@ -293,24 +277,6 @@ set eco_nets [legalize_and_route [changed_cells] $moved_nets]
 # for the sign-off extraction, which reads about 10% higher; the driver of
 # a net over that grows one size a round.
 set slew_aim 0.425
-
-proc next_size {master} {
-    if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $master -> family size]} {
-        return {}
-    }
-    set best {}
-    set best_size 0
-    foreach lib_cell [get_lib_cells */${family}_*] {
-        if {![regexp "^${family}_(\[0-9\]+)\$" [get_name $lib_cell] -> other]} {
-            continue
-        }
-        if {$other > $size && ($best eq {} || $other < $best_size)} {
-            set best      [get_name $lib_cell]
-            set best_size $other
-        }
-    }
-    return $best
-}
 
 for {set round 1} {$round <= 4} {incr round} {
     extract_wires
@@ -392,20 +358,7 @@ dict for {name value} $start {
     }
 }
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-set unrouted 0
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
-        && [$net getWire] eq "NULL"} {
-        incr unrouted
-    }
-}
-if {$unrouted} {
-    error "ECO: $unrouted nets left unrouted"
-}
+finish_changes
 
 extract_wires
 set start_cells [dict size $start]

@@ -41,14 +41,7 @@ proc note {text} {
 # ================================================================
 
 # The same extraction as the clock slew check of the routed layout
-proc extract_wires {} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $::env(ECO_SPEF)
-    read_spef $::env(ECO_SPEF)
-    file delete $::env(ECO_SPEF)
-}
-
+source [file join [file dirname [info script]] eco_common.tcl]
 extract_wires
 set_propagated_clock [all_clocks]
 
@@ -101,26 +94,6 @@ proc driver_of {pin_name} {
         return {}
     }
     return [get_cells -of_objects $drivers]
-}
-
-# The next drive strength of the same cell, or empty at the largest
-proc next_size {master} {
-    if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $master -> family size]} {
-        return {}
-    }
-    set best {}
-    set best_size 0
-    foreach lib_cell [get_lib_cells */${family}_*] {
-        set name [get_name $lib_cell]
-        if {![regexp "^${family}_(\[0-9\]+)\$" $name -> other]} {
-            continue
-        }
-        if {$other > $size && ($best eq {} || $other < $best_size)} {
-            set best      $name
-            set best_size $other
-        }
-    }
-    return $best
 }
 
 # ================================================================
@@ -286,14 +259,6 @@ proc setup_slack {} {
 # Legalization and routing of the resized cells
 # ================================================================
 
-proc detail_route_args {} {
-    return [list \
-        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-        -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-        -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-        -verbose 1]
-}
-
 # Legalizes the resized cells, reroutes every net on them and on any cell
 # that legalization moved, and repairs antennas that the new wires break.
 # Incremental global routing was started before the round's changes.
@@ -339,11 +304,7 @@ proc route_round {resized} {
     note [format "  legalization moved %d cells; %d nets rerouted" $moved [dict size $nets]]
     global_route -end_incremental
 
-    detailed_route {*}[detail_route_args]
-    for {set pass 1} {$pass <= 3 && [check_antennas]} {incr pass} {
-        repair_antennas
-        detailed_route {*}[detail_route_args]
-    }
+    route_changed_nets $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 }
 
 # ================================================================
@@ -384,20 +345,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
 }
 
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-set unrouted 0
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
-        && [$net getWire] eq "NULL"} {
-        incr unrouted
-    }
-}
-if {$unrouted} {
-    error "ECO: $unrouted nets left unrouted"
-}
+finish_changes
 
 set over [pins_over [tree_pins]]
 set over_limit 0

@@ -174,7 +174,7 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb
 # follows.
 CLOCK_SLEW_LIMIT = $(shell sed -n 's/^set_max_transition \([0-9.]*\) -clock_path.*/\1/p' $(PROJECT_ROOT)/flow/cts_setup.tcl)
 ECO_DRC     = $(FLOW_REPORTS)/5_4_eco_drc.rpt
-ECO_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/, eco_clock_slew.tcl global_route.tcl cts_setup.tcl)
+ECO_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/, eco_clock_slew.tcl eco_common.tcl global_route.tcl cts_setup.tcl)
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(call content,$(ECO_SCRIPTS))
 	rm -f $(FLOW_RESULTS)/5_4_eco.odb $(ECO_DRC)
@@ -235,12 +235,13 @@ $(FLOW_BUILD)/routed.png: $(FLOW_BUILD)/final.def $(call content,$(PROJECT_ROOT)
 
 FLOW_REPORTS = $(FLOW_BUILD)/reports/sky130hd/fold_engine/base
 
-# Stage database, then extra variables for route_report.tcl
+# Stage database, extra variables for route_report.tcl, and optionally
+# the results folder and the constraints, for another flow variant
 define route_report
-	cd $(FLOW_RESULTS) && \
+	mkdir -p $(@D) && cd $(or $(3),$(FLOW_RESULTS)) && \
 	SLOW_LIB_FILES="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(MACRO_VIEWS)/$(SRAM_MASTER).lib" \
 	FAST_LIB_FILES="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(MACRO_VIEWS)/$(SRAM_MASTER).lib" \
-	ODB_FILE=$(FLOW_RESULTS)/$(1).odb SDC_FILE=$(SDC) $(2) \
+	ODB_FILE=$(or $(3),$(FLOW_RESULTS))/$(1).odb SDC_FILE=$(or $(4),$(SDC)) $(2) \
 	CONGESTION_REPORT=$(FLOW_REPORTS)/congestion_post_slew_repair.rpt \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
 	    $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) $(PROJECT_ROOT)/flow/route_report.tcl \

@@ -1,0 +1,80 @@
+# ----------------------------------------------------------------
+# eco_common.tcl: procedures of the changes on routed databases
+# ----------------------------------------------------------------
+# Sourced by flow/eco_clock_slew.tcl and eco/revb.tcl. Settings come from
+# the environment: PLATFORM_DIR, ECO_SPEF (scratch), MIN_ROUTING_LAYER,
+# MAX_ROUTING_LAYER and FILL_CELLS.
+
+# ================================================================
+# Parasitics of the routed wires
+# ================================================================
+
+proc extract_wires {} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $::env(ECO_SPEF)
+    read_spef $::env(ECO_SPEF)
+    file delete $::env(ECO_SPEF)
+}
+
+# ================================================================
+# Sizes
+# ================================================================
+
+# The next drive strength of the same cell, or empty at the largest
+proc next_size {master} {
+    if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $master -> family size]} {
+        return {}
+    }
+    set best {}
+    set best_size 0
+    foreach lib_cell [get_lib_cells */${family}_*] {
+        set name [get_name $lib_cell]
+        if {![regexp "^${family}_(\[0-9\]+)\$" $name -> other]} {
+            continue
+        }
+        if {$other > $size && ($best eq {} || $other < $best_size)} {
+            set best      $name
+            set best_size $other
+        }
+    }
+    return $best
+}
+
+# ================================================================
+# Routing and finishing
+# ================================================================
+
+# Routes every net without wires along its global route, then repairs
+# antennas that the new wires break, routing again each time
+proc route_changed_nets {drc_report} {
+    set route_args [list \
+        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+        -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+        -output_drc $drc_report \
+        -verbose 1]
+    detailed_route {*}$route_args
+    for {set pass 1} {$pass <= 3 && [check_antennas]} {incr pass} {
+        repair_antennas
+        detailed_route {*}$route_args
+    }
+}
+
+# Puts the fillers back, joins the supplies, and fails on any signal net
+# left without wires
+proc finish_changes {} {
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+
+    set unrouted 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+            && [$net getWire] eq "NULL"} {
+            incr unrouted
+        }
+    }
+    if {$unrouted} {
+        error "ECO: $unrouted nets left unrouted"
+    }
+}
