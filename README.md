@@ -17,7 +17,9 @@ A's routed database, did the same in SO9 (`make signoff REVISION=b`), with 183 c
 ## Targets and results
 
 The table gives each target of the specification against the latest measured figure and the run that made it. Run names
-refer to the records in [runs/](runs/).
+refer to the records in [runs/](runs/). Revision A's figures come from SO5 and its project checks, built from commit
+897fd5b (R23); revision B's from SO9 and its checks, built from commit 560efb2 (B5). Later commits rebuild both
+final DEFs byte for byte.
 
 | Target (specification) | Required | Measured | Run |
 |---|---|---|---|
