@@ -80,3 +80,8 @@ max = 1536
 [[goal]]
 figure = "bench_lane_samples_per_cycle"
 min = 1.0
+
+# Outline at RTL freeze: 55% starting utilization, 4519.04 x 1738.08 um
+[[goal]]
+figure = "die_area_um2"
+max = 7855000
