@@ -104,6 +104,9 @@ FLOORPLAN_CHECK = \
 	MACRO_LEF=$(MACRO_VIEWS)/$(SRAM_MASTER).lef \
 	SYNTH_AREA=$$(python3 scripts/synth_area.py $(SYNTH_NETLIST) $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef) \
 	START_UTILIZATION=$$(sed -n 's/^export START_UTILIZATION *= *//p' flow/config.mk) \
+	UTILIZATION_BAND="$$(sed -n 's/^export UTILIZATION_BAND *= *//p' flow/config.mk)" \
+	DIE_AREA="$$(sed -n 's/^export DIE_AREA *= *//p' flow/config.mk)" \
+	CORE_AREA="$$(sed -n 's/^export CORE_AREA *= *//p' flow/config.mk)" \
 	MAX_ROUTING_LAYER=$$(sed -n 's/^export MAX_ROUTING_LAYER *= *//p' flow/config.mk) \
 	openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
 
@@ -112,13 +115,15 @@ check-floorplan: $(FLOW_BUILD)/placed.def
 	DEF_FILE=$< $(FLOORPLAN_CHECK) > $(BUILD)/checks/floorplan.log 2>&1 || { grep "^check" $(BUILD)/checks/floorplan.log; exit 1; }
 	grep "^check" $(BUILD)/checks/floorplan.log
 
-# The same check on a copy with one SRAM turned over must fail on it
+# The same check on a copy with one SRAM turned over and a wider die
+# must fail on both
 check-floorplan-fault: $(FLOW_BUILD)/placed.def
 	mkdir -p $(BUILD)/checks
 	sed -f tests/cases/floorplan_fault.sed $< > $(BUILD)/checks/floorplan_fault.def
 	! DEF_FILE=$(BUILD)/checks/floorplan_fault.def $(FLOORPLAN_CHECK) > $(BUILD)/checks/floorplan_fault.log 2>&1
 	grep -q "^check macro_orientation: FAIL" $(BUILD)/checks/floorplan_fault.log
-	@echo "check-floorplan-fault: the turned SRAM fails macro_orientation, as it must"
+	grep -q "^check outline_frozen: FAIL" $(BUILD)/checks/floorplan_fault.log
+	@echo "check-floorplan-fault: the turned SRAM fails macro_orientation and the wider die outline_frozen, as they must"
 
 # ================================================================
 # Routed design

@@ -359,9 +359,17 @@ Cell area (mm\ :sup:`2`)                       Core (mm\ :sup:`2`)   Height (mm)
 The synthesis of the frozen RTL gives 0.826 mm\ :sup:`2` of cells, so the core is 4,498.8 x 1,716.3 um (7.721 mm\ :sup:`2`) and
 the die 4,519.0 x 1,738.1 um, a ratio of 2.60:1 at 55.0% starting utilization.
 
-Between 0.71 and 1.04 mm\ :sup:`2` of cells the ratio lies between 2.5:1 and 2.7:1. Above 1.04 mm\ :sup:`2` the width
-grows to hold 2.5:1, and the extra goes into the gaps and the east corridor. Below 0.71 mm\ :sup:`2` the height is held at
-the width over 2.7 and the starting utilization comes out under 55%. The die adds 10 um round the core for the pins.
+The die adds 10.12 um (22 sites) west and east and 10.88 um (4 rows) south and north round the core for the pins.
+
+The outline was frozen with the RTL (section 10). The flow's settings now give the die and core as fixed rectangles
+(``DIE_AREA`` 0 0 4519.04 1738.08, ``CORE_AREA`` 10.12 10.88 4508.92 1727.20), and the floorplan reports the starting
+utilization that results instead of deriving the height again. A later change of the netlist therefore moves the
+utilization and leaves the outline where chip integration placed it. The floorplan check holds the starting utilization
+between 52% and 58%, and the die and core to the frozen rectangles to the database unit. In run R23 the tree, scan and repairs
+took the utilization from 54.9% to 61.0%, so above 58% the final figure would pass 64%, which this floorplan has never
+been routed at. Below 52% the outline would be larger than the netlist needs. The specification's limits hold the die area
+to 7,855,000 um\ :sup:`2` at most, and the frozen die is 7,854,453 um\ :sup:`2`. A netlist outside the band needs a new
+outline, which is a change of the frozen interface.
 
 5.2 Rows, strips and gaps
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -570,7 +578,7 @@ Figure                                 Value
 =====================================  =====================================================
 Synthesized cells                      70,331, of them 22,936 registers
 Synthesized cell area                  0.826 mm\ :sup:`2`, with 3.414 mm\ :sup:`2` of SRAM
-Starting utilization                   54.9%, against 55%
+Starting utilization                   54.9%, against 55% (held between 52% and 58%)
 Core                                   4,498.8 x 1,716.3 um, 7.721 mm\ :sup:`2`
 Die                                    4,519.0 x 1,738.1 um, 7.855 mm\ :sup:`2`
 Outline                                2.60:1, long axis west to east

@@ -40,9 +40,15 @@ export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIO
 # Floorplan
 # ================================================================
 
-# Outline from the cell area (floorplan.tcl): two rows of six SRAMs set
-# the width, the utilization the height
+# Outline frozen with the RTL (plan, section 10). It was derived from the
+# synthesized cell area at a starting utilization of 0.55 (floorplan.tcl),
+# and the floorplan now reports the utilization that this outline gives.
+# Outside the band the outline no longer suits the netlist: above it the
+# tree and repairs would take the final utilization past what routed clean.
+export DIE_AREA          = 0 0 4519.04 1738.08
+export CORE_AREA         = 10.12 10.88 4508.92 1727.20
 export START_UTILIZATION = 0.55
+export UTILIZATION_BAND  = 0.52 0.58
 export WEST_CLEARANCE    = 50
 export EAST_CORRIDOR     = 50
 export SRAM_GAP          = 60

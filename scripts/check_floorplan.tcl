@@ -3,7 +3,8 @@
 # ----------------------------------------------------------------
 # Reads a placed DEF in openroad. Settings come from the environment:
 # TECH_LEF, CELL_LEF, MACRO_LEF, DEF_FILE, SYNTH_AREA (um2 of the
-# synthesized cells), START_UTILIZATION, MAX_ROUTING_LAYER. Every check
+# synthesized cells), START_UTILIZATION, UTILIZATION_BAND, DIE_AREA,
+# CORE_AREA, MAX_ROUTING_LAYER. Every check
 # prints one line; any failure ends the session with exit 1.
 
 read_lef $::env(TECH_LEF)
@@ -53,10 +54,26 @@ foreach inst [$block getInsts] {
 
 set core_area   [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {($::env(SYNTH_AREA) + $sram_area) / $core_area}]
-set target      $::env(START_UTILIZATION)
-verdict start_utilization [expr {abs($utilization - $target) <= 0.01}] \
-    [format "synthesized cells %.0f um2 and SRAMs %.0f um2 over a %.3f mm2 core: %.3f (target %.2f)" \
-    $::env(SYNTH_AREA) $sram_area [expr {$core_area / 1e6}] $utilization $target]
+lassign $::env(UTILIZATION_BAND) band_low band_high
+verdict start_utilization [expr {$utilization >= $band_low && $utilization <= $band_high}] \
+    [format "synthesized cells %.0f um2 and SRAMs %.0f um2 over a %.3f mm2 core: %.3f (%.2f to %.2f, frozen at %.2f)" \
+    $::env(SYNTH_AREA) $sram_area [expr {$core_area / 1e6}] $utilization $band_low $band_high $::env(START_UTILIZATION)]
+
+# Die and core exactly as frozen with the RTL
+set outline_faults {}
+foreach {name box setting} [list die $die $::env(DIE_AREA) core $core $::env(CORE_AREA)] {
+    set drawn [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set frozen {}
+    foreach value $setting {
+        lappend frozen [expr {round($value * [$block getDbUnitsPerMicron])}]
+    }
+    if {$drawn ne $frozen} {
+        lappend outline_faults "$name $drawn (frozen $frozen)"
+    }
+}
+verdict outline_frozen [expr {[llength $outline_faults] == 0}] \
+    [format "die %.2f x %.2f um, %.0f um2; faults: %s" [microns [$die dx]] [microns [$die dy]] \
+    [expr {[microns [$die dx]] * [microns [$die dy]]}] $outline_faults]
 
 # ================================================================
 # Macros: rows, orientation, gaps
