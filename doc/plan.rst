@@ -530,7 +530,9 @@ The workload run prints ``FIGURE flush_cycles`` (first to last beat of one flush
 1,536) and ``FIGURE lane_samples_per_cycle`` (the lowest over the lanes of samples folded per cycle, at least 1.0), and
 its activity gives the power. One assertion in the RTL runs in all tests: no SRAM is written on port 0 at the address
 that port 1 reads at the same edge. The rule that no lane register is written while an apply travels to that lane has no
-assertion in the frozen RTL, and is covered only through the ports by the apply runs. The cases R1 to R10 and C1 to C4
+assertion, in the RTL or in the testbench, and is checked by the testbench alone, through the ports, in the apply runs.
+A write in the one cycle in which an apply stands at S1 is taken at that apply whether or not the hold sees it, so the
+ports cannot show a hold that ignores the apply there (mutant 94 of the sign-off run survives for this reason). The cases R1 to R10 and C1 to C4
 are those of Fold engine: design review.
 
 9.2 Sign-off

@@ -42,7 +42,9 @@ Mutant    Fault                                            Why no port test catc
 --------
 
 No test was added and nothing was changed. Mutants 2 and 94 would be caught only if the interface fixed the cycle in
-which a register access completes, which is a change of the specification, not of the testbench. Mutant 94 would also
-be caught by an assertion that no lane register is written while an apply travels to that lane, which the plan had
-counted on but the frozen RTL does not contain (doc/plan.rst, section 9.1). The sign-off command's own proof did not
-settle these survivors within its time, so the reasons above rest on reading the RTL and on the traces, not on a proof.
+which a register access completes, which is a change of the specification, not of the testbench. Mutant 94 would
+also be caught by an assertion inside the RTL that no lane register is written while an apply travels to that lane.
+The frozen RTL has no such assertion and none is added, because Fold engine: plan, section 9.1, checks this rule by the
+testbench's apply runs through the ports alone. Mutant 94 shows the one cycle that those runs cannot tell apart. The
+sign-off command's own proof did not settle these survivors within its time, so the reasons above rest on reading the
+RTL and on the traces, not on a proof.
