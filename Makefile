@@ -8,6 +8,8 @@
 # make signoff    layout, the whole sign-off run and the project's checks (outside CI)
 # make revb       revision B's layout into build/revb; REVISION=b points the
 #                 checks, views and sign-off at it
+# make release    both revisions' recorded sign-off and checks, then the
+#                 release runs (outside CI)
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BUILD        := $(PROJECT_ROOT)/build
@@ -40,7 +42,7 @@ include $(PROJECT_ROOT)/tools/equivalence.mk
 include $(PROJECT_ROOT)/tools/simulation.mk
 
 .PHONY: ci ci-revb function bench mutants place route early check-floorplan check-floorplan-fault
-.PHONY: check-route check-route-fault pictures pictures-revb signoff clean
+.PHONY: check-route check-route-fault pictures pictures-revb signoff release clean
 
 ci: function reset-unknown reset-unknown-fault place early check-floorplan check-floorplan-fault route check-route check-route-fault \
     scan-shift scan-shift-fault pass-latency pass-latency-fault check-clock-tree check-clock-tree-fault \
@@ -305,5 +307,24 @@ signoff: $(LAYOUT_TARGET)
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "signoff: failed:"; cat $(SIGNOFF_MISSES); exit 1; fi
 	@echo "signoff: the sign-off run and every project check passed"
 
+# Release: each revision's recorded sign-off with the project's checks,
+# then a second whole run with the release bars, which compares its
+# figures with the record just written. Sign-off runs one at a time.
+RELEASE_BUILD  = $(BUILD)/signoff_release
+RELEASE_MISSES = $(RELEASE_BUILD)/misses.txt
+
+release:
+	rm -rf $(RELEASE_BUILD)
+	mkdir -p $(RELEASE_BUILD)
+	$(MAKE) --no-print-directory signoff || echo "make signoff" >> $(RELEASE_MISSES)
+	signoff run signoff/fold_engine.toml --release -j $(THREADS) --out $(RELEASE_BUILD)/fold_engine \
+	    > $(RELEASE_BUILD)/fold_engine.log 2>&1 || echo "signoff run --release (revision A)" >> $(RELEASE_MISSES)
+	$(MAKE) --no-print-directory REVISION=b signoff || echo "make signoff REVISION=b" >> $(RELEASE_MISSES)
+	signoff run signoff/fold_engine_revb.toml --release -j $(THREADS) --out $(RELEASE_BUILD)/fold_engine_revb \
+	    > $(RELEASE_BUILD)/fold_engine_revb.log 2>&1 || echo "signoff run --release (revision B)" >> $(RELEASE_MISSES)
+	tail -n 1 $(RELEASE_BUILD)/fold_engine.log $(RELEASE_BUILD)/fold_engine_revb.log
+	@if [ -s $(RELEASE_MISSES) ]; then echo "release: failed:"; cat $(RELEASE_MISSES); exit 1; fi
+	@echo "release: both revisions passed the recorded and the release runs and every project check"
+
 clean:
-	rm -rf $(BUILD)/flow $(BUILD)/signoff_* $(BUILD)/checks $(BUILD)/views $(BUILD)/revb
+	rm -rf $(BUILD)/flow $(BUILD)/signoff_* $(BUILD)/signoff $(BUILD)/checks $(BUILD)/views $(BUILD)/revb
