@@ -114,3 +114,20 @@ C4    A spectrum marker or an apply is two to     Medium    The specification no
       the reset
 ====  ==========================================  ========  ====================================  ============================
 
+3 Cases after sign-off
+----------------------
+
+A review of the signed-off layouts, by reading the scripts, records and sign-off reports, found the case below. It
+changed the flow's floorplan and its check, and left the layout as it was.
+
+====  ==========================================  ========  ====================================  ============================
+Case  Failing case                                Severity  Fix, or reason for none               Covered by
+====  ==========================================  ========  ====================================  ============================
+C5    The floorplan derived the core height from  Medium    The die and core are fixed in the     The floorplan check in CI
+      the synthesized cell area on every build.             flow's settings as frozen. The        (``outline_frozen`` and
+      A functional change after release, or new             floorplan reports the starting        ``start_utilization``), and
+      synthesis settings, would have moved the              utilization that results, and the     its fault case with a die
+      outline that chip integration places, with            check holds it between 52% and 58%    0.96 um wider. Run R23's
+      no warning                                            and the die and core to the frozen    final DEF was rebuilt byte
+                                                            rectangles (plan 5.1)                 for byte
+====  ==========================================  ========  ====================================  ============================

@@ -499,6 +499,10 @@ the sample bus at the revision B budgets in both modes, and holds logic, clock t
 revision A's final layout in its ``[frozen]`` table. Placement is not held there, since moved cells are allowed within
 the 4%, and the script counts them instead.
 
+The revision B budgets are the change's own targets, so they stand in revision B's configuration and not among the
+specification's limits. The limits that the configuration includes carry what both revisions share, and a bar can only be
+tightened on top of them.
+
 9 Verification
 --------------
 
