@@ -40,6 +40,7 @@ include $(PROJECT_ROOT)/eco/revb.mk
 EQUIV_STAGE ?= 6_final
 include $(PROJECT_ROOT)/tools/equivalence.mk
 include $(PROJECT_ROOT)/tools/simulation.mk
+include $(PROJECT_ROOT)/scripts/congestion.mk
 
 .PHONY: ci ci-revb function bench mutants place route early check-floorplan check-floorplan-fault
 .PHONY: check-route check-route-fault pictures pictures-revb signoff release clean
