@@ -41,6 +41,7 @@ EQUIV_STAGE ?= 6_final
 include $(PROJECT_ROOT)/tools/equivalence.mk
 include $(PROJECT_ROOT)/tools/simulation.mk
 include $(PROJECT_ROOT)/scripts/congestion.mk
+include $(PROJECT_ROOT)/scripts/reports.mk
 
 .PHONY: ci ci-revb function bench mutants place route early check-floorplan check-floorplan-fault
 .PHONY: check-route check-route-fault pictures pictures-revb signoff release clean

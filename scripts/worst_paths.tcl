@@ -1,0 +1,49 @@
+# ----------------------------------------------------------------
+# worst_paths.tcl: full timing paths to chosen endpoints, routed
+# ----------------------------------------------------------------
+# Settings come from the environment: LEF_FILES, LIB_FILES (one corner),
+# DEF_FILE, SDC_FILE and SPEF_FILE of a sign-off run, and ENDPOINT_FILE,
+# with one "max|min <tab> endpoint <tab> 1 if a port" a line.
+
+foreach lef $::env(LEF_FILES) {
+    read_lef $lef
+}
+foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+}
+read_def $::env(DEF_FILE)
+
+# The sign-off run writes its effective constraints in fF, with no unit
+# line, so the loads would read as pF without this
+set_cmd_units -time ns -capacitance fF
+read_sdc $::env(SDC_FILE)
+
+# Analysis settings of the sign-off run
+set_operating_conditions -analysis_type on_chip_variation
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+
+read_spef $::env(SPEF_FILE)
+
+# ================================================================
+# Paths
+# ================================================================
+
+set requests [open $::env(ENDPOINT_FILE)]
+foreach line [split [string trim [read $requests]] "\n"] {
+    lassign [split $line "\t"] delay endpoint port
+    if {$port} {
+        set pins [get_ports -quiet $endpoint]
+    } else {
+        set pins [get_pins -quiet $endpoint]
+    }
+    if {[llength $pins] != 1} {
+        puts "path unknown $delay $endpoint"
+        continue
+    }
+    puts "path begin $delay $endpoint"
+    report_checks -path_delay $delay -to $pins -format full_clock_expanded -fields {slew cap fanout} -digits 4
+    puts "path end"
+}
+close $requests
+puts "paths: done"
