@@ -72,8 +72,12 @@ SO9, the whole run of ``make signoff REVISION=b`` on B5, gave SIGNOFF PASS, and 
 passed (``signoff_whole.rst``). Its ``frozen`` check counts 105 cells added, 70 resized, 8 moved and none removed, 183
 against the 110,943 placed cells of revision A (0.16%, limit 4%), and finds no change of logic beyond buffers and sizes,
 of the clock trees, of the outline, or of any pin but the profile pins. Setup slack at the revision B budgets is
-+0.118 ns at ss_100C_1v60, on the ``out_`` paths, and hold +0.123 ns at ff_n40C_1v95. The change script's own count
++0.118 ns at ss_100C_1v60, on the path from ``profile_ready`` to ``u_profile_output.credit_return``, and hold +0.123 ns
+at ff_n40C_1v95. The change script's own count
 (176) leaves out moves of cells that it also resized, which sign-off counts in both columns.
 
-The ``out_`` paths keep the least margin. The change did not touch them, because revision A's layout met the 5.0 ns
-output delay already, and sign-off reads them 0.118 ns inside it.
+The ``profile_ready`` input keeps the least margin. Its pin now lies in the east corridor on the south edge, and after
+its 4.5 ns input delay the path takes 3.4 ns of buffers and logic to the credit register (``excerpts/worst_paths_b.txt``,
+written by ``make worst-paths REVISION=b`` from SO9's reports). The ``in_`` and ``out_`` paths keep +0.357 ns and
++0.360 ns at their revision B budgets. An earlier version of this record put the +0.118 ns on the ``out_`` paths. The
+figure is SO9's, but its endpoint was not read from the report then.

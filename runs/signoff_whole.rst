@@ -78,7 +78,7 @@ equivalence, and the hand-off views. The figures below are from its report; ``ru
 ==========================================  ==================================================
 Figure                                      Value
 ==========================================  ==================================================
-Setup slack, ``func``, ss_100C_1v60         +0.118 ns, at the revision B budgets
+Setup slack, ``func``, ss_100C_1v60         +0.118 ns at the revision B budgets (``profile_ready``)
 Hold slack, ``func``, ff_n40C_1v95          +0.123 ns (ss +0.516 ns)
 Setup slack, ``shift``, ss_100C_1v60        +6.536 ns
 Cells added, resized, moved, removed        105, 70, 8, 0 (183 of 110,943 placed cells, 0.16%; limit 4%)
@@ -116,3 +116,38 @@ LVS clean. R23's tree rule and clock slew ECO cured the first, and on R23 the se
 
 Seven mutants survived in SO4, SO5, SO9 and SO10 alike (three of all, four in control). The figures meet the limits. None of the
 seven can be caught through the ports as specified (``mutants.rst``).
+
+7 Worst paths
+-------------
+
+``make worst-paths`` takes the worst setup path of each kind of endpoint at ss_100C_1v60 in ``func``, and the worst hold
+paths at ff_n40C_1v95, from a sign-off run's reports, times each again on the routed DEF with that run's parasitics and
+constraints, and fails unless every slack agrees with the run's within 1 ps. ``excerpts/worst_paths_a.txt`` is written
+from SO10's reports on R23 and ``excerpts/worst_paths_b.txt`` from SO9's on B5. The worst kinds are listed below.
+
+=============================================  =================  =================
+Kind of endpoint                               Revision A (SO10)  Revision B (SO9)
+=============================================  =================  =================
+Detector squares                               +0.512 ns          +0.512 ns
+Predictor frequency                            +0.517 ns          +0.517 ns
+``profile_ready`` to the profile output        +0.558 ns          +0.118 ns
+Aligner                                        +0.588 ns          +0.588 ns
+SRAM write port                                +0.716 ns          +0.716 ns
+``in_`` ports, at revision A's / B's budget    +1.257 ns          +0.357 ns
+``out_`` ports, at revision A's / B's budget   +1.281 ns          +0.360 ns
+Crossings, ``cfg_clk`` to ``clk``              +6.536 ns          +6.536 ns
+Hold, worst at ff_n40C_1v95                    +0.123 ns          +0.123 ns
+=============================================  =================  =================
+
+The clock period is limited by the lanes' arithmetic. The detector's square is a ripple chain of six ``fa_1`` carry
+cells at 0.89 to 1.01 ns each, 5.6 ns of a 7.7 ns data path, and the predictor's 72-bit frequency update and the
+aligner's product (six ``fa_2`` cells) are within 0.08 ns of it. On each of these the launching register's clock arrives
+about 0.49 ns after the capturing one's, behind different clock gates, and the reconvergence credit returns only 0.32 to
+0.44 ns of that. For more margin the next steps would be a faster adder for these sums in synthesis (``fa_2`` is about
+0.2 ns a stage faster, a carry-lookahead sum faster still) and a tighter balance of the gated branches that feed them.
+In revision B the ``profile_ready`` input limits instead, at +0.118 ns: its 4.5 ns input delay leaves 3.4 ns for the
+route from the east corridor on the south edge to the credit register.
+
+The project's port budget check (``check-port-budgets``) times with the layout tool's own timer, which read one ``out_``
+path of R23 0.34 ns slower than the sign-off's timer in a trial of the worst-path script. Its +0.218 ns on ``out_`` at revision B's budget is
+therefore the more cautious figure, and SO9 reads +0.360 ns on the same paths of B5.
