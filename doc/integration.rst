@@ -10,9 +10,10 @@ later, so the copies are best placed west to east in the order of the chain. The
 ``clk`` at 110 MHz and ``cfg_clk`` at 25 MHz. Its behaviour at the ports is specified in Fold engine: interface, and its
 structure, floorplan and timing in Fold engine: plan.
 
-The core is 4,498.8 um wide and 1,716.3 um high (7.721 mm\ :sup:`2`), and the die, 4,519.0 by 1,738.1 um, adds about
-10 um on every side: an outline of 2.60:1 at 54.9% starting utilization, frozen with the RTL (Fold engine: plan,
-section 10).
+The core is 4,498.8 um wide and 1,716.3 um high (7.721 mm\ :sup:`2`), and the die, 4,519.04 by 1,738.08 um
+(7,854,453 um\ :sup:`2`), adds about 10 um on every side: an outline of 2.60:1 at 54.9% starting utilization, frozen with
+the RTL (Fold engine: plan, sections 5.1 and 10). The flow's settings fix the die and the core, so a later netlist
+changes the utilization and never the outline.
 Inside the block signals use met1 to met4, and the LEF obstructs li1 to met5 over the whole block. Met5 holds the block's
 supply straps, which are also its supply pins.
 
@@ -71,10 +72,53 @@ Ports                                       Clock        Revision A             
 ``rst_n``, ``cfg_rst_n``                    own clock    one period, no hold     one period, no hold
 ==========================================  ===========  ======================  ======================
 
-Between two engines of the chain, revision B leaves the top 0.68 ns for the wire from one engine's ``out_`` pins to the
-next engine's ``in_`` pins, less the clock skew between the two engines. The outputs settle 3.82 ns after the clock
-(9.09 ns less 0.27 ns less 5.0 ns), and the inputs are needed by 4.5 ns. Revision A's figures leave no time for that
-connection (4.72 ns against 3.6 ns), although revision A is laid out to meet the revision B figures.
+The block's clock insertion, from the ``clk`` and ``cfg_clk`` pins to its registers, is given below for each corner in
+``func``, from SO10's reports on revision A (``make clock-insertion``, ``runs/excerpts/clock_insertion_a.txt``).
+Revision B's tree is revision A's, and SO9 gives the same figures. The reference latency is that of the register whose
+clock pin the constraints use as the reference of the port delays, and the Liberty views carry it as the clock latency
+of every port arc.
+
+================  ===========  ======  =============  ========  ========  =================
+Corner            Clock        Sinks   Insertion min  Median    Max       Reference latency
+================  ===========  ======  =============  ========  ========  =================
+``ss_100C_1v60``  ``clk``      22,851  4.725 ns       4.884 ns  5.047 ns  4.881 ns
+``ss_100C_1v60``  ``cfg_clk``  85      1.487 ns       1.494 ns  1.559 ns  1.511 ns
+``tt_025C_1v80``  ``clk``      22,851  2.669 ns       2.762 ns  2.846 ns  2.760 ns
+``tt_025C_1v80``  ``cfg_clk``  85      0.830 ns       0.836 ns  0.875 ns  0.842 ns
+``ff_n40C_1v95``  ``clk``      22,851  1.824 ns       1.890 ns  1.955 ns  1.889 ns
+``ff_n40C_1v95``  ``cfg_clk``  85      0.564 ns       0.569 ns  0.596 ns  0.579 ns
+================  ===========  ======  =============  ========  ========  =================
+
+The port registers lie close to the reference, as the next table shows for the slow and fast corners. The registers of a
+group are those at the end (inputs) or the start (outputs) of the port's paths in the sign-off reports.
+
+================  ====================  ===========  =========  =================  ===================
+Corner            Port registers        Clock        Registers  Latency            Against reference
+================  ====================  ===========  =========  =================  ===================
+``ss_100C_1v60``  ``in_`` capture       ``clk``      203        4.772 to 4.916 ns  -0.109 to +0.035 ns
+``ss_100C_1v60``  ``out_`` launch       ``clk``      202        4.804 to 4.932 ns  -0.077 to +0.051 ns
+``ss_100C_1v60``  ``profile_`` capture  ``clk``      11         4.740 to 4.899 ns  -0.141 to +0.019 ns
+``ss_100C_1v60``  ``profile_`` launch   ``clk``      66         4.761 to 4.852 ns  -0.120 to -0.028 ns
+``ss_100C_1v60``  ``cfg_`` capture      ``cfg_clk``  51         1.487 to 1.516 ns  -0.024 to +0.006 ns
+``ss_100C_1v60``  ``cfg_`` launch       ``cfg_clk``  33         1.511 to 1.559 ns  +0.000 to +0.048 ns
+``ff_n40C_1v95``  ``in_`` capture       ``clk``      203        1.828 to 1.903 ns  -0.061 to +0.014 ns
+``ff_n40C_1v95``  ``out_`` launch       ``clk``      202        1.854 to 1.914 ns  -0.035 to +0.025 ns
+``ff_n40C_1v95``  ``profile_`` capture  ``clk``      11         1.846 to 1.908 ns  -0.043 to +0.019 ns
+``ff_n40C_1v95``  ``profile_`` launch   ``clk``      66         1.860 to 1.900 ns  -0.029 to +0.011 ns
+``ff_n40C_1v95``  ``cfg_`` capture      ``cfg_clk``  51         0.564 to 0.580 ns  -0.015 to +0.001 ns
+``ff_n40C_1v95``  ``cfg_`` launch       ``cfg_clk``  33         0.579 to 0.596 ns  +0.000 to +0.017 ns
+================  ====================  ===========  =========  =================  ===================
+
+The spread at the port registers lies inside the block's own slacks, so the top sees each engine as a block whose port
+timing starts and ends at the reference latency. Between two engines of the chain, revision B leaves the top 0.68 ns at
+the slow corner for the wire from one engine's ``out_`` pins to the next engine's ``in_`` pins. The outputs settle
+3.82 ns after the first engine's reference arrival (9.09 ns less 0.27 ns less 5.0 ns), and the inputs are needed 4.5 ns
+after the second engine's. The top must therefore balance its ``clk`` feed to the four engines' ``clk`` pins, so that
+the difference in arrival between neighbouring engines plus the wire delay stays within 0.68 ns for setup. For hold,
+both budgets have a minimum delay of zero, so a later arrival at the second engine than at the first must stay under
+the wire delay plus the block's hold margins at the fast corner (``out_`` +0.36 ns, ``in_`` +0.14 ns in SO9). Revision
+A's budgets leave no time for that connection (4.72 ns against 3.6 ns), although revision A is laid out to meet the
+revision B figures.
 
 4 Supply
 --------
@@ -160,17 +204,18 @@ functional use the top holds ``scan_en`` and ``test_mode`` at 0.
 9 Hand-off views
 ----------------
 
-``make views`` builds the views below into ``build/views`` from the routed database of revision A, and checks that they
-agree (``scripts/check_views.py``: the netlist's 592 port bits are the LEF's signal pins and each Liberty file's pins,
-with the same directions; the LEF's size is the die; each file names its corner and design). ``SHA256SUMS`` lists
-their checksums. ``make views REVISION=b`` builds revision B's views in the same way into ``build/revb/views``, from the
-database that its change script leaves.
+Each revision is handed to the top as the set of views below, built from its own routed database. Revision A's come from
+the flow's final database, revision B's from the database that its change script leaves. The views agree with each
+other and with the layout, as ``scripts/check_views.py`` checks: the netlist's 592 port bits are the LEF's signal pins
+and each Liberty file's pins, with the same directions, the LEF's size is the die, and each file names its corner and
+design.
 
 ===========  =====================================================================================  ====================
 View         Contents                                                                               Copies
 ===========  =====================================================================================  ====================
 GDS          The whole layout, SRAMs included                                                       One a revision
-LEF          Outline, signal pins, met5 supply pins, obstructions over the block from li1 to met5   One a revision
+LEF          Outline, signal pins with their placement, met5 supply pins, obstructions over the     One a revision
+             block from li1 to met5
 Liberty      Timing model in func mode, written with no driving cell at the inputs                  Each revision and
                                                                                                     corner
 Netlist      Verilog netlist with scan stitched and the SRAMs as instances                          One a revision
@@ -180,14 +225,7 @@ SDC          The block's constraints                                            
                                                                                                     mode
 ===========  =====================================================================================  ====================
 
-The corners are ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. Each corner's parasitics and Liberty view are written in a
-session of that corner alone, from wires extracted with the kit's RC rules for the corner (max, nom and min). The
-Liberty arcs leave out the driving cell of the inputs, so the top adds its own. The model leaves out path exceptions
-with ``-through`` or ``-to`` (the scan outputs' cut setup), so it can be tighter there than the block. Arcs that pass
-through an SRAM rest on the SRAM's typical-only model with a 10% derate, so their figures are estimates. The SDC views
-are the modes' constraints as the timer reads them on the built tree: the port delays that the constraints count from
-the clocks' mean arrival are written against the clock pin of a register at that arrival (``-reference_pin``), so they
-hold for this layout only.
+The files are named as below, in ``build/views`` for revision A and ``build/revb/views`` for revision B.
 
 ===================================  ==============================================================================
 File                                 View
@@ -201,3 +239,46 @@ File                                 View
 ``fold_engine_func.sdc``,            SDC
 ``fold_engine_shift.sdc``
 ===================================  ==============================================================================
+
+9.1 Rebuilding and checksums
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views`` builds revision A's views from a clean checkout, running the layout flow first where its results are
+missing, and ``make views REVISION=b`` builds revision B's after ``make revb``. Each folder holds a ``SHA256SUMS`` file
+of its views, and the release record in ``runs/`` lists both files as they came from the release rebuild. The layout
+databases, DEFs and netlists rebuild byte for byte from one commit. Files that carry the time of writing may differ in
+those bytes alone.
+
+The corners are ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. Each corner's parasitics and Liberty view are written in a
+session of that corner alone, from wires extracted with the kit's RC rules for the corner (max, nom and min). The
+Liberty arcs leave out the driving cell of the inputs, so the top adds its own. The model leaves out path exceptions
+with ``-through`` or ``-to`` (the scan outputs' cut setup), so it can be tighter there than the block. Arcs that pass
+through an SRAM rest on the SRAM's typical-only model with a 10% derate, so their figures are estimates. The SDC views
+are the modes' constraints as the timer reads them on the built tree: the port delays that the constraints count from
+the clocks' mean arrival are written against the clock pin of a register at that arrival (``-reference_pin``), so they
+hold for this layout only.
+
+9.2 Assumptions of the views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The views hold only where the top meets the assumptions below, each given in full in the section named.
+
+==========================  ==========================================================================================
+Assumption                  Value
+==========================  ==========================================================================================
+Input drivers               ``sky130_fd_sc_hd__buf_4`` on every input (section 3)
+Output loads                20 fF on every output (section 3)
+Clock insertion             4.88 ns at ss, 2.76 ns at tt, 1.89 ns at ff for ``clk``, with the port registers within
+                            -0.14 to +0.05 ns of it (section 3)
+Engine to engine            At revision B's budgets, 0.68 ns at ss for the wire and the clock arrival difference
+                            from one engine's ``out_`` pins to the next engine's ``in_`` pins (section 3)
+Supply feed                 The met5 straps fed at their west and east ends only, at the LEF's widths and
+                            positions, with no other met5 over the block (section 4)
+IR drop                     3% per rail is the block's share, counted from the strap ends; its estimate is under 1%
+                            (section 4)
+Scan chains                 16 chains, 0 to 14 of 1,523 or 1,524 flops on ``clk`` and chain 15 of 85 on
+                            ``cfg_clk``, in the order of the netlist view (section 8)
+Reset lengths               At least 4 cycles of ``cfg_clk`` and 16 cycles of ``clk``, with both clocks running
+                            (section 5)
+Test ports in use           ``scan_en`` and ``test_mode`` held at 0 (section 8)
+==========================  ==========================================================================================
