@@ -21,12 +21,16 @@ PLATFORM_DIR  = $(FLOW_HOME)/platforms/sky130hd
 REVISION ?= a
 ifeq ($(REVISION),b)
 CONFIG         = signoff/fold_engine_revb.toml
+PORT_SDC       = constraints/revb_ports.sdc
+SAMPLE_BUDGETS = 4.5 5.0
 CHECK_SUBDIR   = /revb
 LAYOUT_RESULTS = $(REVB_RESULTS)
 LAYOUT_BUILD   = $(REVB_BUILD)
 LAYOUT_TARGET  = revb
 else
 CONFIG         = signoff/fold_engine.toml
+PORT_SDC       =
+SAMPLE_BUDGETS = 3.6 4.1
 CHECK_SUBDIR   =
 LAYOUT_RESULTS = $(FLOW_RESULTS)
 LAYOUT_BUILD   = $(FLOW_BUILD)
@@ -235,11 +239,12 @@ check-clock-slew-fault: $(LAYOUT_RESULTS)/6_final.odb
 # extracted with the kit's rules for the corner (slow: max, typical: nom,
 # fast: min). The models are of the func mode, from its constraints less
 # the driving cell, which a model would count into every arc. The SDC
-# views are the modes' constraints as read on the built tree.
+# views are the modes' constraints as read on the built tree, with the
+# revision's own sample bus budgets.
 VIEWS_DIR  = $(CHECK_BUILD)/views
 RC_RULES   = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 SRAM_LIB   = $(MACRO_VIEWS)/$(SRAM_MASTER).lib
-VIEW_CHECK = python3 scripts/check_views.py
+VIEW_CHECK = python3 scripts/check_views.py --sample-budgets $(SAMPLE_BUDGETS)
 
 # corner, RC rules; or mode for the SDC views
 view_session = VIEW=$(1) ODB_FILE=$(LAYOUT_RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS_DIR) \
@@ -247,7 +252,7 @@ view_session = VIEW=$(1) ODB_FILE=$(LAYOUT_RESULTS)/6_final.odb VIEWS_DIR=$(VIEW
 	{ tail -5 $(VIEWS_DIR)/logs/$(2).log; exit 1; }
 view_corner = CORNER=$(1) RC_RULES=$(RC_RULES).$(2).calibre SDC_FILE=$(VIEWS_DIR)/logs/func_model.sdc \
 	LIB_FILES="$(CELL_LIBS)/sky130_fd_sc_hd__$(1).lib $(SRAM_LIB)" $(call view_session,corner,$(1))
-view_sdc = MODE=$(1) SDC_FILE=constraints/$(1).sdc \
+view_sdc = MODE=$(1) SDC_FILE="constraints/$(1).sdc $(PORT_SDC)" \
 	LIB_FILES="$(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)" $(call view_session,sdc,sdc_$(1))
 
 .PHONY: views check-views-fault

@@ -42,7 +42,9 @@ switch $view {
     }
     sdc {
         set ::clock_tree_built 1
-        read_sdc $::env(SDC_FILE)
+        foreach file $::env(SDC_FILE) {
+            read_sdc $file
+        }
         write_sdc $outdir/${top}_$::env(MODE).sdc
     }
     block {

@@ -2,14 +2,15 @@
 # ----------------------------------------------------------------
 # check_views.py: the hand-off views agree with each other
 # ----------------------------------------------------------------
-# Usage: check_views.py VIEWS_DIR DEF_FILE
+# Usage: check_views.py --sample-budgets IN OUT VIEWS_DIR DEF_FILE
 #
 # Reads the views that `make views` writes and checks that each exists and
 # that they describe the same block: the netlist's ports (bit by bit) are
 # the LEF's signal pins and each corner's Liberty pins, with the same
 # directions; the LEF's size is the DEF's die; each Liberty file names its
 # corner, counts time in ns and has the one cell fold_engine; each SPEF is
-# of fold_engine with nets in it; each SDC creates both clocks. Prints one
+# of fold_engine with nets in it; each SDC creates both clocks and gives
+# every in_ and out_ port the revision's input and output delay. Prints one
 # line per check and "check_views: PASS" or "check_views: FAIL".
 
 import re
@@ -107,9 +108,11 @@ def def_die(path):
 
 
 def main():
-    if len(sys.argv) != 3:
-        print("usage: check_views.py VIEWS_DIR DEF_FILE")
+    if len(sys.argv) != 6 or sys.argv[1] != "--sample-budgets":
+        print("usage: check_views.py --sample-budgets IN OUT VIEWS_DIR DEF_FILE")
         return 2
+    budgets = {"set_input_delay": (float(sys.argv[2]), "in_"), "set_output_delay": (float(sys.argv[3]), "out_")}
+    del sys.argv[1:4]
     views = Path(sys.argv[1])
     expected = [f"{TOP}.gds", f"{TOP}.lef", f"{TOP}.v", f"{TOP}.pg.v"]
     expected += [f"{TOP}_{corner}.{ext}" for corner in CORNERS for ext in ("lib", "spef")]
@@ -163,6 +166,14 @@ def main():
         clocks = re.findall(r"create_clock\s+-name\s+(\w+)", text)
         ok = sorted(clocks) == ["cfg_clk", "clk"]
         verdict(f"sdc_{mode}", ok, f"clocks {' '.join(clocks) or 'none'}")
+
+        for command, (budget, prefix) in budgets.items():
+            delays = re.findall(command + r"\s+([-0-9.]+)\s+.*-max.*\[get_ports \{(" + prefix + r"[^}]*)\}\]", text)
+            wrong = sorted(port for value, port in delays if abs(float(value) - budget) > 1e-6)
+            ports = {port for _, port in delays}
+            ok = len(ports) >= 200 and not wrong
+            verdict(f"sdc_{mode}_{prefix}", ok, f"{len(ports)} {prefix} ports with a -max delay, "
+                    f"{len(wrong)} not at {budget} ns" + (f": {' '.join(wrong[:4])}" if wrong else ""))
 
     passed = all(results)
     print(f"check_views: {'PASS' if passed else 'FAIL'}")
