@@ -296,7 +296,8 @@ check-views-fault:
 # Revision B keeps revision A's RTL, floorplan and placement, and is
 # timed at its own port budgets by the sign-off run itself.
 SIGNOFF_CHECKS = check-route check-route-fault scan-shift scan-shift-fault pass-latency pass-latency-fault \
-	check-clock-tree check-clock-tree-fault check-clock-slew check-clock-slew-fault equivalence views check-views-fault
+	check-clock-tree check-clock-tree-fault check-clock-slew check-clock-slew-fault equivalence views check-views-fault \
+	worst-paths worst-paths-fault clock-insertion clock-insertion-fault
 ifneq ($(REVISION),b)
 SIGNOFF_CHECKS += reset-unknown reset-unknown-fault check-floorplan check-floorplan-fault \
 	check-port-budgets check-port-budgets-fault
@@ -330,6 +331,8 @@ release:
 	signoff run signoff/fold_engine_revb.toml --release -j $(THREADS) --out $(RELEASE_BUILD)/fold_engine_revb \
 	    > $(RELEASE_BUILD)/fold_engine_revb.log 2>&1 || echo "signoff run --release (revision B)" >> $(RELEASE_MISSES)
 	tail -n 1 $(RELEASE_BUILD)/fold_engine.log $(RELEASE_BUILD)/fold_engine_revb.log
+	python3 scripts/release_figures.py $(BUILD) "Release figures of commit $$(git rev-parse --short HEAD)" \
+	    > $(RELEASE_BUILD)/release_figures.txt || echo "release figures" >> $(RELEASE_MISSES)
 	@if [ -s $(RELEASE_MISSES) ]; then echo "release: failed:"; cat $(RELEASE_MISSES); exit 1; fi
 	@echo "release: both revisions passed the recorded and the release runs and every project check"
 
