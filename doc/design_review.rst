@@ -117,8 +117,9 @@ C4    A spectrum marker or an apply is two to     Medium    The specification no
 3 Cases after sign-off
 ----------------------
 
-A review of the signed-off layouts, by reading the scripts, records and sign-off reports, found the case below. It
-changed the flow's floorplan and its check, and left the layout as it was.
+A review of the signed-off layouts, by reading the scripts, records and sign-off reports, found the first case below,
+and the second was found while the release figures were gathered, when revision A's and revision B's SDC views had the
+same checksum. Both changed a check and left the layout as it was.
 
 ====  ==========================================  ========  ====================================  ============================
 Case  Failing case                                Severity  Fix, or reason for none               Covered by
@@ -130,4 +131,10 @@ C5    The floorplan derived the core height from  Medium    The die and core are
       outline that chip integration places, with            check holds it between 52% and 58%    0.96 um wider. Run R23's
       no warning                                            and the die and core to the frozen    final DEF was rebuilt byte
                                                             rectangles (plan 5.1)                 for byte
+C6    Revision B's SDC views were written from    High      The SDC views read the revision's     ``check_views.py`` in ``make
+      the mode files alone, so they gave the                port constraints after the mode's,    views`` and ``make
+      top revision A's 3.6 ns and 4.1 ns on the             and the views check fails unless      signoff``: every ``in_`` and
+      sample bus. A top that budgets against                every ``in_`` and ``out_`` port has   ``out_`` port's -max delay at
+      them finds no time for the wire between               the revision's -max delay             the revision's budget. The
+      engines, where revision B leaves 0.68 ns              (integration notes 9)                 old views of SO9 fail it
 ====  ==========================================  ========  ====================================  ============================
