@@ -42,15 +42,23 @@ SO8   B4              sign-off   --         --     --             --            
 B5    560efb2         GDS        +0.121 B   0      +0.125 ff      --            0    1.296        revb.rst
 SO9   B5 (560efb2)    sign-off   +0.118 B   --     +0.123 ff      --            0    1.296        signoff_whole.rst
 SO10  R23 (074ea47)   release    +0.512     --     +0.123 ff      --            0    1.295        signoff_whole.rst
+R24   8afde6a         GDS        +0.457     0      +0.105 ff      158 tracks    0    1.295        release_1.0.rst
+SO11  R24 (8afde6a)   sign-off   +0.512     --     +0.123 ff      --            0    1.295        release_1.0.rst
+SO12  R24 (8afde6a)   release    +0.512     --     +0.123 ff      --            0    1.295        release_1.0.rst
+B6    8afde6a         GDS        +0.121 B   0      +0.125 ff      --            0    1.296        release_1.0.rst
+SO13  B6 (8afde6a)    sign-off   +0.118 B   --     +0.123 ff      --            0    1.296        release_1.0.rst
+SO14  B6 (8afde6a)    release    +0.118 B   --     +0.123 ff      --            0    1.296        release_1.0.rst
 ====  ==============  =========  =========  =====  =============  ============  ===  ===========  ===================
 
-R1 to SO2 are of 2026-12-25 and R10 to SO6 of 2026-12-26. R10 to R16, R19 and R20 tried changes to the clock tree and R17 and R18 to
+R1 to SO2 are of 2026-12-25 and R10 to SO14 of 2026-12-26. R10 to R16, R19 and R20 tried changes to the clock tree and R17 and R18 to
 the feed stages' placement, on top of commit 0348833, and were not kept as such. SO4 is the whole sign-off run of ``make
 signoff`` on R9's layout, rebuilt from commit a5d4905, and the first to pass. R21 took R19's rule into the flow,
 and R22 (a trial) and R23 the clock slew ECO stage after routing. SO5 is the whole sign-off run of ``make signoff`` on R23,
 whose project checks all passed too, and SO6 its DRC again with the density rules. B1 to B5 are revision B's change on
 R23's routed database, with slack from the change script's own extraction, and SO7 to SO9 its sign-off runs (SO7 a
-partial one). SO10 ran revision A's sign-off again with the release bars. B marks setup timed at the revision B port
+partial one). SO10 ran revision A's sign-off again with the release bars. R24 to SO14 are release 1.0, built by ``make release``
+from a clean checkout of commit 8afde6a: R24 and B6 rebuild R23 and B5 byte for byte, SO11 and SO13 are the recorded
+runs of ``make signoff`` for each revision, and SO12 and SO14 the runs with the release bars. B marks setup timed at the revision B port
 budgets. SO1 and SO2 ran ``signoff run --only slack,electrical,clocks,routing,antenna``: SO1 failed ``electrical`` on
 the slew of the ``test_mode`` net, and SO2 passed all five groups. SO3, a whole sign-off run on R9's layout, is recorded
 in ``signoff_whole.rst``.

@@ -151,3 +151,11 @@ route from the east corridor on the south edge to the credit register.
 The project's port budget check (``check-port-budgets``) times with the layout tool's own timer, which read one ``out_``
 path of R23 0.34 ns slower than the sign-off's timer in a trial of the worst-path script. Its +0.218 ns on ``out_`` at revision B's budget is
 therefore the more cautious figure, and SO9 reads +0.360 ns on the same paths of B5.
+
+8 Release 1.0
+-------------
+
+SO11 to SO14 signed off both revisions again for release 1.0, from a clean checkout of commit 8afde6a, with the layouts
+of R23 and B5 rebuilt byte for byte. They are recorded in ``release_1.0.rst``, and their lines in
+``excerpts/signoff_so11_a.txt``, ``signoff_so12_release_a.txt``, ``signoff_so13_b.txt`` and
+``signoff_so14_release_b.txt``.
