@@ -245,9 +245,9 @@ File                                 View
 
 ``make views`` builds revision A's views from a clean checkout, running the layout flow first where its results are
 missing, and ``make views REVISION=b`` builds revision B's after ``make revb``. Each folder holds a ``SHA256SUMS`` file
-of its views, and the release record in ``runs/`` lists both files as they came from the release rebuild. The layout
-databases, DEFs and netlists rebuild byte for byte from one commit. Files that carry the time of writing may differ in
-those bytes alone.
+of its views, and the release record in ``runs/`` lists both files as they came from the release rebuild. Rebuilt from
+one commit, every view comes out byte for byte the same except the GDS, whose library and structure headers carry the
+time of writing (release 1.0, section 3 of its record).
 
 The corners are ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. Each corner's parasitics and Liberty view are written in a
 session of that corner alone, from wires extracted with the kit's RC rules for the corner (max, nom and min). The
