@@ -106,7 +106,7 @@ crossing, so each would clear if those nets took one default track. The rule net
 against 20 on met1), and push the other horizontal wires down to met1, where the overflow is counted.
 
 Detailed routing is safe on them for three reasons. Every edge is over the adjusted capacity only, and the global router
-reports that all of them still have free tracks (GRT-9010), since the flow holds back 30% of met1, 20% of met2 and 10% of
+reports that all of them still have free tracks, since the flow holds back 30% of met1, 20% of met2 and 10% of
 met3 for the detailed router. The detailed router converged in the flow's own run, with 9,972, 2,553, 1,537, 534, 310
 and then 0 violations over its iterations, and R23 ends with no router violation. SO5's DRC of the GDS is clean. In a
 repeat of R23's detailed routing on a copy, with the violations written after each iteration (same counts as the flow's
