@@ -9,7 +9,9 @@ empty build folder, and ``make release`` ran there with 8 threads. That target r
 and signs it off in a recorded run followed by every project check with its fault (``make signoff``, SO11), then in a
 second whole run with the release bars (SO12). It then builds revision B on R24's routed database (B6) and does the same
 (``make signoff REVISION=b``, SO13, and the release run SO14). The four sign-off runs ran one after the other. Each
-recorded run rebuilt the hand-off views of its revision and checked them.
+recorded run rebuilt the hand-off views of its revision and checked them. A first release run, at commit 98680d3, was
+stopped during its first sign-off run when revision B's SDC views were found to carry revision A's sample bus budgets
+(Fold engine: design review, case C6), and 8afde6a carries the fix.
 
 ===========  ==========  =========================================  =============  ================================
 Run          Revision    What ran                                   Verdict        Time
