@@ -462,6 +462,18 @@ def summary_lines(worst, side, printed):
     return lines
 
 
+def corner_worst(arguments, corner, side):
+    """The run's files of one corner, their facts and the worst row of each kind."""
+    files = corner_files(arguments, corner)
+    facts = Facts(files["facts"])
+    worst = worst_by_kind(facts, side)
+    check, unchecked = ("setup", NO_SETUP) if side == "max" else ("hold", NO_HOLD)
+    missing = [key for key, _, _ in KINDS if key not in worst and key not in unchecked]
+    if missing:
+        raise Failure(f"{files['facts']}: no {check} endpoint of kind {', '.join(missing)}")
+    return files, facts, worst
+
+
 def main():
     parser = argparse.ArgumentParser(description="Worst timing path of each kind from a sign-off run")
     parser.add_argument("run")
@@ -481,12 +493,7 @@ def main():
         check_inputs(arguments)
 
         # Setup at the slow corner
-        setup_files = corner_files(arguments, SETUP_CORNER)
-        setup_facts = Facts(setup_files["facts"])
-        setup_worst = worst_by_kind(setup_facts, "max")
-        missing = [key for key, _, _ in KINDS if key not in setup_worst and key not in NO_SETUP]
-        if missing:
-            raise Failure(f"{setup_files['facts']}: no setup endpoint of kind {', '.join(missing)}")
+        setup_files, setup_facts, setup_worst = corner_worst(arguments, SETUP_CORNER, "max")
         overall = min(row["slack"] for row in setup_worst.values())
         printed = [key for key, _, full in KINDS if key in setup_worst and
                    (full or setup_worst[key]["slack"] <= overall + PRINT_MARGIN)]
@@ -496,12 +503,7 @@ def main():
             verify(setup_paths.get(("max", row["end"])), row, key)
 
         # Hold at the fast corner
-        hold_files = corner_files(arguments, HOLD_CORNER)
-        hold_facts = Facts(hold_files["facts"])
-        hold_worst = worst_by_kind(hold_facts, "min")
-        missing = [key for key, _, _ in KINDS if key not in hold_worst and key not in NO_HOLD]
-        if missing:
-            raise Failure(f"{hold_files['facts']}: no hold endpoint of kind {', '.join(missing)}")
+        hold_files, hold_facts, hold_worst = corner_worst(arguments, HOLD_CORNER, "min")
         hold_rows = sorted((row for row in hold_facts.slacks if row["side"] == "min"), key=lambda row: row["slack"])
         hold_top = hold_rows[:HOLD_WORST]
         requests = {("min", row["end"], row["is_port"]) for row in list(hold_worst.values()) + hold_top}
