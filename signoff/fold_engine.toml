@@ -137,6 +137,41 @@ names  = ["cfg_address[0]", "cfg_address[1]"]
 reason = "Registers are 32-bit words, so the register port ignores the byte offset in cfg_address[1:0] (interface, section 6.2)"
 
 # ================================================================
+# Release 1.1 goals
+# ================================================================
+
+# Release 1.1: standard-cell power at the workload's activity, the
+# SRAMs' assumed 8 mW each left out
+[[goal]]
+figure = "standard_cell_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 90.0
+
+# Release 1.1: standard-cell area
+[[goal]]
+figure = "cell_area_um2"
+max    = 1230000
+
+# Release 1.1: signal wire length
+[[goal]]
+figure = "wire_length_um"
+max    = 6200000
+
+# Release 1.1: setup at the slow corner, both modes
+[[goal]]
+figure = "setup_slack_func_ss_100C_1v60_ns"
+min    = 0.50
+
+[[goal]]
+figure = "setup_slack_shift_ss_100C_1v60_ns"
+min    = 0.50
+
+# Release 1.1: hold at every corner and mode
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.10
+
+# ================================================================
 # Power
 # ================================================================
 

@@ -155,6 +155,33 @@ names  = ["cfg_address[0]", "cfg_address[1]"]
 reason = "Registers are 32-bit words, so the register port ignores the byte offset in cfg_address[1:0] (interface, section 6.2)"
 
 # ================================================================
+# Release 1.1 goals
+# ================================================================
+
+# Release 1.1: setup at the slow corner, both modes, at revision B's
+# budgets
+[[goal]]
+figure = "setup_slack_func_ss_100C_1v60_ns"
+min    = 0.15
+
+[[goal]]
+figure = "setup_slack_shift_ss_100C_1v60_ns"
+min    = 0.15
+
+# Release 1.1: hold at every corner and mode
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.10
+
+# Release 1.1: cells added, removed, resized or moved by the change, at
+# most 4% of the new base's placed cells. The base's count is revision
+# B's placed cells less those added, plus those removed.
+[[goal]]
+figure = "disturbed_cells_pct"
+value  = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
+max    = 4.0
+
+# ================================================================
 # Power
 # ================================================================
 
