@@ -46,6 +46,7 @@ include $(PROJECT_ROOT)/tools/equivalence.mk
 include $(PROJECT_ROOT)/tools/simulation.mk
 include $(PROJECT_ROOT)/scripts/congestion.mk
 include $(PROJECT_ROOT)/scripts/reports.mk
+include $(PROJECT_ROOT)/scripts/targets.mk
 
 .PHONY: ci ci-revb function bench mutants place route early check-floorplan check-floorplan-fault
 .PHONY: check-route check-route-fault pictures pictures-revb signoff release clean
@@ -297,10 +298,12 @@ check-views-fault:
 # timed at its own port budgets by the sign-off run itself.
 SIGNOFF_CHECKS = check-route check-route-fault scan-shift scan-shift-fault pass-latency pass-latency-fault \
 	check-clock-tree check-clock-tree-fault check-clock-slew check-clock-slew-fault equivalence views check-views-fault \
-	worst-paths worst-paths-fault clock-insertion clock-insertion-fault
+	worst-paths worst-paths-fault clock-insertion clock-insertion-fault \
+	clock-insertion-target clock-insertion-target-fault clock-slew-target clock-slew-target-fault \
+	lane-placement-target lane-placement-target-fault port-hold-target port-hold-target-fault
 ifneq ($(REVISION),b)
 SIGNOFF_CHECKS += reset-unknown reset-unknown-fault check-floorplan check-floorplan-fault \
-	check-port-budgets check-port-budgets-fault
+	check-port-budgets check-port-budgets-fault grt-overflow-target grt-overflow-target-fault
 endif
 
 SIGNOFF_MISSES = $(CHECK_BUILD)/signoff_misses.txt

@@ -2,7 +2,7 @@
 # ----------------------------------------------------------------
 # clock_insertion.py: clock insertion delay at each corner, sign-off run
 # ----------------------------------------------------------------
-# Usage: clock_insertion.py RUN_FOLDER --output EXCERPT
+# Usage: clock_insertion.py RUN_FOLDER --output EXCERPT [--max-median NS]
 
 import argparse
 import os
@@ -12,6 +12,10 @@ import sys
 CORNERS = ["ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"]
 MODE = "func"
 CLOCKS = ["clk", "cfg_clk"]
+
+# Clock and corner that --max-median bounds
+LIMIT_CLOCK = "clk"
+LIMIT_CORNER = "ss_100C_1v60"
 
 # Port registers: clock, side of the path that the port is on, port prefixes
 GROUPS = [
@@ -118,6 +122,8 @@ def main():
     parser = argparse.ArgumentParser(description="Clock insertion delay at each corner from a sign-off run")
     parser.add_argument("run")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--max-median", type=float, metavar="NS",
+                        help=f"fail where the median insertion of {LIMIT_CLOCK} at {LIMIT_CORNER} is over NS")
     arguments = parser.parse_args()
 
     try:
@@ -166,13 +172,24 @@ def main():
                          f"{low - row['reference']:+.3f} to {high - row['reference']:+.3f} ns"])
     lines += rst_table(header, rows)
     lines.append("")
-    lines.append(f"clock_insertion: PASS {len(CORNERS)} corners, {len(CLOCKS)} clocks")
+
+    # Median insertion against its bound
+    verdict = "PASS"
+    if arguments.max_median is not None:
+        row = next(row for row in table if row["corner"] == LIMIT_CORNER and row["clock"] == LIMIT_CLOCK)
+        over = row["median"] > arguments.max_median
+        verdict = "FAIL" if over else "PASS"
+        lines.append(f"clock_insertion: {verdict} median {LIMIT_CLOCK} insertion at {LIMIT_CORNER} "
+                     f"{row['median']:.3f} ns ({row['sinks']} registers), "
+                     f"{'above' if over else 'within'} the {arguments.max_median:.3f} ns bound")
+    else:
+        lines.append(f"clock_insertion: PASS {len(CORNERS)} corners, {len(CLOCKS)} clocks")
 
     os.makedirs(os.path.dirname(os.path.abspath(arguments.output)), exist_ok=True)
     with open(arguments.output, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print(lines[-1] + f", {len(lines)} lines in {arguments.output}")
-    return 0
+    return 0 if verdict == "PASS" else 1
 
 
 if __name__ == "__main__":

@@ -4,12 +4,14 @@
 # ----------------------------------------------------------------
 # Usage: congestion_classes.py --title TEXT --congestion RPT --geometry TXT
 #            --guides TXT [--svg FILE] [--drc ITERATION=RPT ...] > EXCERPT
+#        congestion_classes.py --congestion RPT --max-overflow TRACKS
 #
 # RPT is the router's congestion report, TXT the outlines and guides that
 # scripts/congestion_geometry.tcl writes from the same database. Each
 # overflowing gcell is put in the first class that holds it, in the order
 # of CLASS_ORDER. The detailed router's reports of single iterations, if
-# given, are put in the same classes.
+# given, are put in the same classes. With --max-overflow the report's
+# total alone is checked against the bound.
 
 import argparse
 import collections
@@ -50,6 +52,8 @@ def read_report(name, with_usage):
     """Entries of a DRC-style report: kind, nets, box, layer, figures."""
     with open(name) as handle:
         text = handle.read()
+    if with_usage and text.split("violation type:")[0].strip():
+        raise InputError(f"{name}: text ahead of the first entry")
     entries = []
     for chunk in text.split("violation type:")[1:]:
         kind = chunk.split("\n", 1)[0].strip()
@@ -287,15 +291,33 @@ def table(rows, header):
     return lines
 
 
+def check_overflow(name, bound):
+    try:
+        entries = read_report(name, True)
+    except (OSError, InputError) as error:
+        print(f"congestion_classes: FAIL {error}")
+        return 1
+    total = sum(entry["overflow"] for entry in entries)
+    verdict = "PASS" if total <= bound else "FAIL"
+    print(f"congestion_classes: {verdict} global-route overflow {total} tracks in {len(entries)} gcells, "
+          f"{'within' if total <= bound else 'above'} the bound of {bound} ({name})")
+    return 0 if verdict == "PASS" else 1
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--title", required=True)
+    parser.add_argument("--title")
     parser.add_argument("--congestion", required=True)
-    parser.add_argument("--geometry", required=True)
-    parser.add_argument("--guides", required=True)
+    parser.add_argument("--geometry")
+    parser.add_argument("--guides")
     parser.add_argument("--svg")
     parser.add_argument("--drc", action="append", default=[], help="ITERATION=REPORT")
+    parser.add_argument("--max-overflow", type=int, metavar="TRACKS")
     options = parser.parse_args()
+    if options.max_overflow is not None:
+        return check_overflow(options.congestion, options.max_overflow)
+    if not (options.title and options.geometry and options.guides):
+        parser.error("--title, --geometry and --guides are needed without --max-overflow")
 
     try:
         entries = read_report(options.congestion, True)

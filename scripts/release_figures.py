@@ -3,10 +3,13 @@
 # release_figures.py: main figures of both revisions' release runs
 # ----------------------------------------------------------------
 # Usage: release_figures.py BUILD TITLE > EXCERPT
+#        release_figures.py --port-hold REFERENCE REVISION RUN
 #
 # BUILD is the build folder of the release checkout after make release.
 # Every figure is read from a file of that build, and a missing file,
-# row or line ends the script with exit 1.
+# row or line ends the script with exit 1. With --port-hold, each port
+# group's hold at the fast corner in the sign-off run folder RUN must be
+# no lower than the REFERENCE file's row of that revision and group.
 
 import glob
 import json
@@ -83,6 +86,14 @@ def port_slacks(run, corner, kind):
     return worst
 
 
+def port_holds(run):
+    hold = port_slacks(run, "ff_n40C_1v95", "hold")
+    hold.update({key: value for key, value in port_slacks(run, "ff_n40C_1v95", "output hold").items()
+                 if key not in hold or value[0] < hold[key][0]})
+    require_groups(hold, f"{run} hold at ff_n40C_1v95")
+    return hold
+
+
 def require_groups(worst, what):
     for group in PORT_GROUPS:
         for direction in ("in", "out"):
@@ -125,11 +136,8 @@ def revision(build, label, name, checks, views):
     setup = port_slacks(run, "ss_100C_1v60", "setup")
     setup.update({key: value for key, value in port_slacks(run, "ss_100C_1v60", "output setup").items()
                   if key not in setup or value[0] < setup[key][0]})
-    hold = port_slacks(run, "ff_n40C_1v95", "hold")
-    hold.update({key: value for key, value in port_slacks(run, "ff_n40C_1v95", "output hold").items()
-                 if key not in hold or value[0] < hold[key][0]})
+    hold = port_holds(run)
     require_groups(setup, f"{run} setup at ss_100C_1v60")
-    require_groups(hold, f"{run} hold at ff_n40C_1v95")
     lines.append("Port paths at the configuration's budgets (ns)   setup ss                 hold ff")
     for key in sorted(setup):
         group, direction = key
@@ -182,9 +190,70 @@ def revision(build, label, name, checks, views):
     return lines
 
 
+# ================================================================
+# Port group hold against a reference
+# ================================================================
+
+def read_reference(path, wanted):
+    rows = {}
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split()
+        if fields[0] == "revision":
+            continue
+        if len(fields) != 5 or fields[2] not in ("in", "out"):
+            raise ReleaseError(f"{path}:{number}: not REVISION GROUP DIRECTION SLACK PORT")
+        try:
+            slack = float(fields[3])
+        except ValueError:
+            raise ReleaseError(f"{path}:{number}: slack '{fields[3]}'")
+        if fields[0] == wanted:
+            rows[(fields[1], fields[2])] = (slack, fields[4])
+    if not rows:
+        raise ReleaseError(f"{path}: no row of revision {wanted}")
+    return rows
+
+
+def check_port_hold(reference_path, revision, run):
+    reference = read_reference(reference_path, revision)
+    hold = port_holds(run)
+    missing = sorted(set(hold) - set(reference))
+    if missing:
+        raise ReleaseError(f"{reference_path}: no row of revision {revision} for " +
+                           ", ".join(f"{group} {direction}puts" for group, direction in missing))
+    lower = []
+    for key in sorted(reference):
+        if key not in hold:
+            raise ReleaseError(f"{run}: no hold row of {key[0]} {key[1]}puts at ff_n40C_1v95")
+        slack, port = hold[key]
+        bound, bound_port = reference[key]
+        # Compared at the ps, the resolution of the reference figures
+        ok = round(slack * 1000) >= round(bound * 1000)
+        if not ok:
+            lower.append(key)
+        print(f"port_hold {revision} {key[0]:9} {key[1]:3}  {slack:+.3f} ns at {port:20} "
+              f"reference {bound:+.3f} ns at {bound_port:20} {'PASS' if ok else 'FAIL'}")
+    if lower:
+        print(f"release_figures: FAIL hold at ff_n40C_1v95 below the reference for revision {revision}: " +
+              ", ".join(f"{group} {direction}puts {hold[(group, direction)][0]:+.3f} ns "
+                        f"(reference {reference[(group, direction)][0]:+.3f})" for group, direction in lower))
+        return 1
+    print(f"release_figures: PASS hold at ff_n40C_1v95 of {len(reference)} port groups no lower than the "
+          f"reference, revision {revision}")
+    return 0
+
+
 def main():
+    if len(sys.argv) == 5 and sys.argv[1] == "--port-hold":
+        try:
+            return check_port_hold(*sys.argv[2:])
+        except ReleaseError as error:
+            print(f"release_figures: FAIL {error}")
+            return 1
     if len(sys.argv) != 3:
-        print("usage: release_figures.py BUILD TITLE", file=sys.stderr)
+        print("usage: release_figures.py BUILD TITLE\n"
+              "       release_figures.py --port-hold REFERENCE REVISION RUN", file=sys.stderr)
         return 2
     build = sys.argv[1]
     try:
