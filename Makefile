@@ -46,6 +46,7 @@ include $(PROJECT_ROOT)/tools/equivalence.mk
 include $(PROJECT_ROOT)/tools/simulation.mk
 include $(PROJECT_ROOT)/scripts/congestion.mk
 include $(PROJECT_ROOT)/scripts/reports.mk
+include $(PROJECT_ROOT)/scripts/abstract.mk
 include $(PROJECT_ROOT)/scripts/targets.mk
 
 .PHONY: ci ci-revb function bench mutants place route early check-floorplan check-floorplan-fault
