@@ -138,3 +138,82 @@ C6    Revision B's SDC views were written from    High      The SDC views read t
       them finds no time for the wire between               the revision's -max delay             the revision's budget. The
       engines, where revision B leaves 0.68 ns              (integration notes 9)                 old views of SO9 fail it
 ====  ==========================================  ========  ====================================  ============================
+
+4 Review of the release 1.1 plan
+--------------------------------
+
+The layout plan of release 1.1 (plan, sections 4.6, 5.5, 5.6 and 8) was reviewed twice before its first layout run, each
+time by a reviewer that had no part in it, against the requirements, the plan and the records of release 1.0. The first
+review gave cases L1 to L5, the second L6 to L13. Every fix below is in the plan. A case whose run is still to come names
+the check or report that will cover it.
+
+====  ==========================================  ========  ====================================  ============================
+Case  Failing case                                Severity  Fix, or reason for none               Covered by
+====  ==========================================  ========  ====================================  ============================
+L1    The lanes are fences, and synthesis named   High      Synthesis keeps every module's path   The placement stage's region
+      only registers, gates and SRAM wrappers by            in the cell names, so the whole lane  report and legalization with
+      lane. About 18,000 cells went into groups             joins its group, and the corridor,    the regions; the lane
+      and the other 93,000 had about 0.65 mm2               west end and south-east corner stay   placement report
+      outside the regions, so legalization                  outside every region (plan 5.5)
+      failed
+L2    Every Liberty port arc carries the clock    High      Release 1.1 is new timing views on    The views check, the release
+      insertion. At 3.9 ns the top loses about              an unchanged abstract, the            figures by port group, the
+      0.98 ns into ``in_`` at ss unless it                  integration notes say what the top    port hold check against
+      times again, and ``out_`` hold at ff                  times again, and no port group's      release 1.0, and the
+      could fall from +0.363 ns to the +0.10 ns             hold at ff falls below release 1.0's  integration notes
+      floor                                                 (plan 4.6 and 8)
+L3    A met4 trunk from the pin to the centre     Medium    The trunk runs on met3 and the taps   The route check and
+      crosses about 166 met4 straps on their own            stand between two straps (plan 4.6)   sign-off's routing and DRC
+      layer
+L4    ``clkbuf_16`` reaches 0.14 ns of slew at    Medium    The trunk is built from               The clock insertion and
+      about 290 um of met3, 0.32 ns a stage, so             ``clkinv_16`` stages, 2.36 ns to the  clock slew targets of
+      4.1 mm from the pin to the far taps takes             taps, and the slew ECO stays until a  ``make signoff``
+      about 4.5 ns and the 3.9 ns target fails              run meets 0.14 ns without it (plan
+                                                            4.6)
+L5    Revision B tightens ``in_`` and ``out_``    Medium    The routed base is timed at           A check of the base at
+      by 0.9 ns and can't move their registers              revision B's budgets and pin places   revision B's budgets in
+      or clock, while the base is judged at                 before the change (plan 8)            revision A's flow
+      revision A's budgets. A base with ``in_``
+      at +0.60 ns leaves -0.30 ns under B
+L6    With the tap nets alone named, the 671      High      Every gate's output net is named to   The column report of gated
+      gated nets get no tree. A ``sdlclkp_4``               the tree builder, and gated and       and ungated arrivals after
+      reaches 0.258 ns of slew into 107 fF, and             ungated means are reported per        the tree, and the clock
+      the 622 ungated flops would arrive a                  column and held within 0.15 ns (plan  slew check before the ECO
+      gate's delay (0.38 to 0.60 ns) early                  4.6)
+L7    Lane 0's region at 0.357 mm2 held 0.181     High      The corridor grows to 80 um and the   The placement stage's region
+      mm2 (51%) and the west end 0.114 mm2 in               west end shrinks to 180 um, so lane   report and the placer's
+      0.223 (51%), both over the placer's 0.45              0 holds 41% and the shared units      final overflow
+      density, and no cell crosses a fence                  spread over all outside parts (plan
+                                                            5.5)
+L8    Joining each added buffer to its driver's   High      Cells join by their loads, and a      The write port's slack and
+      group pulls the buffers of the SRAM write             cell whose loads all lie outside the  the electrical check after
+      ports, about 660 nets up to 1 mm round the            lanes stays outside (plan 5.5)        repair; the lane placement
+      macros, back into the channel, and the                                                      report
+      repair never converges
+L9    A window of 0.15 ns on each column's mean   High      Bounds per port group at ss: capture  ``make clock-insertion`` by
+      leaves ``out_`` about +0.26 ns and ``in_``            of ``in_`` and ``profile_ready`` no   port group after the tree,
+      about +0.256 ns at revision B, under the              earlier than -0.16 ns, launch of      the base check at revision
+      +0.30 ns floor, and hold at ff has no                 ``out_`` and profile outputs no       B's budgets, and the port
+      margin over release 1.0                               later than +0.11 ns; taps 0 and 5     hold check
+                                                            trimmed where missed (plan 4.6)
+L10   Without double spacing below the taps,      Medium    The layout's clock limit is 0.14 ns   The clock slew before the
+      release 1.0 had 123 pins over 0.15 ns                 and the ECO aims 3 ps under it. The   ECO in the first routed run,
+      (R9), the ECO can't grow ``sdlclkp_4``,               rule stays on the trunk, and the      ``make clock-slew-target``
+      and the layout still held 0.15 ns against             first run decides whether it returns  and ``make
+      the new 0.14 ns target                                on the gated trees' upper nets (plan  grt-overflow-target``
+                                                            4.6)
+L11   The base was to be repaired at revision     Medium    The check runs inside revision A's    The base check at revision
+      B's pin places, which exist only after                flow, on a copy, and revision A is    B's budgets
+      the change, and a repair after routing                signed off only on a base that
+      would change revision A after its flow                passes it; ``profile_ready``'s
+                                                            register is placed for both
+                                                            revisions (plan 8)
+L12   Three unwired small stages matched the      Medium    The own-column branch runs 371 um     The trunk's tap balance at
+      long branches at ss only. Small cells on              out and back along the corridor       ss on placement, and the
+      pin load and large cells on wire scale                with the same ``clkinv_16`` stages    routed taps at ss and ff
+      apart between corners                                 (plan 4.6)
+L13   The SRAM clock pins were aimed at the       Low       Each SRAM is aimed at its column's    ``make check-clock-tree``
+      mean of all registers, up to 0.15 ns from             mean (plan 4.6)
+      their own column's, which comes off the
+      read path and adds to hold at ``din0``
+====  ==========================================  ========  ====================================  ============================

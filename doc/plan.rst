@@ -260,7 +260,8 @@ they settle.
 
 One tree serves ``clk``, with the SRAMs' ``clk0`` and ``clk1`` balanced against the flops and the clock gates as nodes of
 the tree. It also balances the port registers at the west and east edges, 4.5 mm apart, because the port budgets count
-from the mean clock arrival at those registers. ``cfg_clk`` has a small separate tree.
+from the mean clock arrival at those registers. ``cfg_clk`` has a small separate tree. Release 1.1 builds the upper part of
+the ``clk`` tree by script (section 4.6).
 
 Setup is timed at ss_100C_1v60 and hold at ss_100C_1v60 and ff_n40C_1v95, with 270 ps of setup and 50 ps of hold
 uncertainty and 5% OCV. The SRAMs have a typical view only and carry a 10% derate, so the timing figures of SRAM pins are
@@ -322,6 +323,98 @@ Every register bank with an enable is clocked through a ``clock_gate``: staging 
 flush pipeline and the data fields of the feed stages. Each gate drives at least about eight flops, since a smaller bank
 saves less power than the gate costs. The gate's ``SCE`` pin is driven by ``test_mode``, so in test all gates are open and
 all flops shift and capture. The enable's setup to the gate's latch is timed as a clock-gating check.
+
+4.6 Clock structure of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 left the whole ``clk`` tree to the tree builder. Its registers were 29 to 30 cells from the pin and 4.88 ns
+late at ss_100C_1v60, and with 5% OCV on that depth about 0.49 ns of launch-after-capture skew stood on the worst setup
+paths. Release 1.1 builds the upper tree by script, from the data flow, and leaves the tree builder only the trees below
+six taps, one in each lane column.
+
+The trunk runs from the ``clk`` pin on the west edge (y = 871.4 um) along the middle of the bus corridor to a central point
+C at x = 2,259.5 um, the midline of the gap between columns 2 and 3. From C a west and an east branch run 1,114.4 um to the
+half-centres H at the centres of columns 1 and 4. Each H feeds three taps: those of columns 0 and 2 (or 3 and 5), 742.9 um
+away along the corridor, and that of its own column through a branch that runs 371 um along the corridor and back, so that
+it drives the same wire as its neighbours at every corner. Every stage is one ``clkinv_16``, and every path from the pin
+passes 16 of them before its tap, a ``clkbuf_16``, so the clock keeps its sense. The trunk has 40 inverters and 6 taps. The
+horizontal wires lie on met3, because the met4 straps cross the channel every 13.6 um and a met4 trunk would meet one at
+every strap. Each tap stands in the corridor between two met4 straps, and its net leaves it on met4 into the column.
+
+The pitch is derived from met3's capacitance of 0.215 fF/um and resistance of 0.157 ohm/um, with each stage driving its
+wire and the next inverter, at ss_100C_1v60. The table below was computed with the static timer on a chain of identical
+stages, in the middle of the chain.
+
+=============  ===========  ============  ==========  ===========
+Cell           Wire (um)    Stage (ns)    Slew (ns)   ns/mm
+=============  ===========  ============  ==========  ===========
+``clkinv_16``  200          0.134         0.099       0.67
+``clkinv_16``  300          0.159         0.123       0.54
+``clkinv_16``  380          0.180         0.141       0.48
+``clkinv_16``  450          0.198         0.157       0.45
+``clkinv_8``   300          0.206         0.167       0.69
+``clkbuf_16``  300          0.322         0.142       1.08
+=============  ===========  ============  ==========  ===========
+
+A ``clkinv_16`` stage reaches about 380 um within 0.14 ns of slew, and ``clkbuf_16``, which holds two stages of its own,
+only about 290 um at twice the delay per millimetre. Routing adds coupling that the chain leaves out, so the stages aim at
+about 0.12 ns and at most 290 um, which leaves the 0.14 ns limit on every tree pin about 20 ps for the routed wires. The
+trunk's stages are placed as below. The first stands at the pin and the last, the tap, at the column's centre.
+
+=================  ===========  ======  ===========  ============  ===========
+Segment            Length (um)  Stages  Pitch (um)   Stage (ns)    Delay (ns)
+=================  ===========  ======  ===========  ============  ===========
+Pin to C           2,249        8       281          0.154         1.23
+C to H             1,114        4       279          0.154         0.62
+H to outer taps    743          4       186          0.127         0.51
+H to its own tap   743          4       186          0.127         0.51
+Pin to every tap   4,106        16                                 2.36
+=================  ===========  ======  ===========  ============  ===========
+
+C and each H drive two or three branches, so the stage before them sees two or three inverter inputs at the end of its
+wire. The script that builds the trunk times every tap on the placed wires at ss_100C_1v60, with the layout's own estimate
+of parasitics, and fails if two taps differ by more than 30 ps (tap balance). The routed taps are reported again at
+ss_100C_1v60 and ff_n40C_1v95.
+
+Below each tap the tree builder builds one tree over every clock pin in the column: the lane's clock gates, its ungated
+registers and its four SRAM clock pins, with the corridor's feed, flush and register bus stages of that column. The tap of
+column 0 also serves the west end, with S1, the coefficient table and the register bus, and that of column 5 the east
+edge and the south-east corner, with S4 and the profile output. The tree builder is given the six tap nets and the
+output nets of all 671 clock gates, since a net behind a gate gets a tree only when it is named. A ``sdlclkp_4`` alone
+reaches 0.16 ns of slew into 57 fF at ss, and its largest banks hold 145 flops. A lane holds 2,907 registers, 2,838 of
+them behind 77 gates, and a tree of that size takes about 1.2 ns at ss below its tap, from two or three buffer levels,
+the gate (0.38 to 0.60 ns) and a short tree behind it. The tap's own stage is counted there. The gated and ungated
+registers of each column are reported apart after the tree, since the 622 ungated flops, among them the valid bits of
+the feed stages, would arrive a gate's delay early if the tree builder did not balance them. Their means must agree
+within 0.15 ns in each column, and an early branch is delayed by a buffer in front of its loads before repair.
+
+The predicted ``clk`` insertion at the registers is given below. The ratios between corners are release 1.0's (run R23), 0.565 at tt and 0.387 at ff, so these are estimates.
+
+================  ==========  ===========  ==========
+Corner            Trunk (ns)  Below (ns)   Total (ns)
+================  ==========  ===========  ==========
+ss_100C_1v60      2.36        1.2          3.6
+tt_025C_1v80      1.33        0.7          2.0
+ff_n40C_1v95      0.91        0.5          1.4
+================  ==========  ===========  ==========
+
+The port registers sit at both edges, 4.5 mm apart: S1 under the tap of column 0 and S4 and the profile output under that
+of column 5. Both taps are 16 stages from the pin at matched delay, so the port registers stay near the mean arrival that
+the port budgets count from. The column trees differ in size, since columns 0 and 5 carry the shared units as well, and the
+tree builder does not balance one tap's tree against another's. The port paths hold only a buffer and a register, so their
+slack moves with the clock alone, and the bounds are set per port group against the mean over all registers at ss: the
+``in_`` and ``profile_ready`` registers capture no earlier than -0.16 ns, and the ``out_`` and profile output registers
+launch no later than +0.11 ns. With release 1.0's +0.357 and +0.360 ns at revision B's budgets and spreads of -0.109 and
++0.051 ns, these bounds keep revision B's floors of +0.30 ns. Hold of each port group at ff_n40C_1v95 may not fall below
+release 1.0's (section 8). Where a bound is missed, taps 0 and 5 are trimmed by a delay stage after the column trees are
+built. Each SRAM's clock pins are delayed toward the mean arrival of the registers of their own column, not of the block.
+
+``cfg_clk`` keeps its small tree from the north-west pin, built by the tree builder. The layout holds every clock pin to
+0.14 ns at ss, release 1.1's target, and the slew ECO on the routed database aims 3 ps under it. The ECO stays in the flow
+until a run meets the target without it. The non-default rule of double spacing goes on the trunk's nets, and the first run
+leaves it off the trees below the taps, where it caused most of release 1.0's global-route overflow (section 5.6). Release
+1.0 without the rule (run R9) had 123 pins over 0.15 ns, mostly on nets behind gates with 150 to 460 um of wire, so the
+slew before the ECO decides whether the rule returns on the upper nets of the gated trees.
 
 5 Floorplan
 -----------
@@ -423,6 +516,75 @@ Register port     85    North, over column 0 (``cfg_`` ports, ``cfg_clk``, ``cfg
 Test              34    North, beside the register port
 ================  ====  =====================================================================================
 
+5.5 Lane groups and regions of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 placed the channel flat, and the placer drew the eastern lanes west: lane 5's registers sat 0.72 mm west of its
+SRAM column, with 11% of them inside it (run R24). Release 1.1 holds each lane to its column. Synthesis keeps the module
+path in every cell's name, so a query of ``lane_column[i].*`` finds the whole of lane *i*, its gates and inverters as well
+as its registers. Each lane is one placement group with an exclusive region, a fence that the lane's cells may not leave
+and no other cell may enter.
+
+The channel runs from y = 470.35 to 1,268.21 um, between the south and north SRAM rows. The parts below stay outside every
+region, for the shared units and the nets that span lanes. The global placer spreads the shared units over all of them,
+so the coefficient table and register bus, about 0.114 mm2 with scan, fill the west end and the corridor east of it.
+
+======================  ============================================  ==========  =========================================
+Part                    Extent (um)                                   Area (mm2)  Contents
+======================  ============================================  ==========  =========================================
+Corridor band           x 190 to 4,449, y 829.3 to 909.3              0.341       Feed stages S2 and S3, flush and register
+                                                                                  bus stages, the clock trunk, and buffers
+                                                                                  of nets that span lanes
+West end                x 10.1 to 190, whole channel                  0.144       S1 and the ``in_`` buffers, coefficient
+                                                                                  table, register bus, flush sequencer,
+                                                                                  register port
+East edge               x 4,449 to 4,508.9, whole channel             0.048       S4 and the ``out_`` buffers
+South-east corner       x 4,209 to 4,449, y 470.35 to 829.3           0.086       Profile output and the profile buffers
+Strips, gaps, corridor  Beside and between the SRAM rows              --          Port buffers of the north pins, write
+                                                                                  port wiring, revision B's profile nets
+======================  ============================================  ==========  =========================================
+
+Each lane's region is its column of the channel, from the midline of the gap on its west to that on its east, above and
+below the corridor band. Lane 0's starts at the west end and lane 5's stops at the east edge, and south of the corridor at
+the south-east corner. The strips, gaps and east corridor beside the rows stay outside the regions as well: the register
+port, test and scan pins stand on the north edge over columns 0 to 2, and revision B's profile nets take the last south
+gap and the strip under SRAM 5.
+
+The lane's cells are estimated below from the synthesis of the frozen RTL with module names kept (112,449 um2 a lane),
+with 6.26 um2 more for each scan flop and a share of release 1.0's buffers (R23, 317,374 um2 of buffers and inverters in
+all, 81% of them taken as the lanes'), 0.173 mm2 in all. The tap cells, fixed in every row, add about 2% of each region.
+
+========  ==================  ==========  ==========  =============
+Lane      Region (mm2)        Cells       Estimate    Utilization
+========  ==================  ==========  ==========  =============
+0         0.419               10,027      0.173       41%
+1 to 4    0.533 each          10,027      0.173       32%
+5         0.253 + 0.166       10,027      0.173       41%
+========  ==================  ==========  ==========  =============
+
+The areas outside the regions hold 0.618 mm2 of channel for the shared units, about 0.152 mm2 of cells after synthesis and
+0.24 mm2 with scan and their share of buffers, 39%, with the trunk's 46 cells in the corridor. Global placement aims at a
+density of 0.45, which every region meets, and the outside parts meet it together. The placement stage reports each
+region's utilization.
+
+A cell that a later stage adds belongs to no group, and legalization would push it out of every region. Before each
+legalization a script therefore joins new cells to groups by their loads: a cell whose loads all lie in one lane joins it,
+and a cell driven from a lane joins that lane when some of its loads are in it. A cell whose loads all lie outside the
+lanes stays outside, such as a buffer on the way round an SRAM to its write port, which must stand in the gap or strip
+that the route takes, or a buffer of a net into a shared unit. The fanout from the shared units to the six lanes is so
+buffered along the corridor, and the last buffer before a lane's loads stands inside the lane. The clock taps stand in the
+corridor outside every region, and the trees below them follow the same rule.
+
+5.6 Routing of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's global route left 158 tracks over capacity (run R23). 96 were in the middle of the channel, where the tree's
+non-default rule of double spacing on every level above the registers crowded the clock nets, and 45 in the gap between
+north SRAMs 0 and 1, on met2, where the register port's nets run from the north-west pins. Release 1.1 gives the rule to
+the trunk, whose 40 nets run along the corridor, and keeps the register port in the west end, below its pins, so that its
+nets leave the north edge through the west clearance and the first gap together. Detailed routing starts only
+from a global route with no overflow.
+
 6 Power grid
 ------------
 
@@ -498,6 +660,14 @@ then fill and stream the layout. Sign-off uses ``signoff/fold_engine_revb.toml``
 the sample bus at the revision B budgets in both modes, and holds logic, clock trees, pins, pin order and outline to
 revision A's final layout in its ``[frozen]`` table. Placement is not held there, since moved cells are allowed within
 the 4%, and the script counts them instead.
+
+Revision B cannot move the registers or the clock of the ``in_`` and ``out_`` paths, so the base must already meet its
+budgets. Release 1.1's base is checked for it inside revision A's flow: after routing, a copy of the routed base is timed
+with revision B's port constraints and the south-edge profile pins, and the check fails unless ``in_`` and ``out_`` have
+at least +0.30 ns at 4.5 and 5.0 ns and ``profile_ready`` at least +0.15 ns. The ``profile_ready`` register can't move
+after routing, so it is placed for both revisions, in the south-east corner beside the east corridor. Revision A is
+signed off only on a base that passes the check, and revision B is built again by ``eco/revb.tcl`` on that same base and
+signed off with its ``[frozen]`` table against it.
 
 The revision B budgets are the change's own targets, so they stand in revision B's configuration and not among the
 specification's limits. The limits that the configuration includes carry what both revisions share, and a bar can only be
