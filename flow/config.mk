@@ -81,6 +81,16 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export GAP_BLOCKAGE_DEPTH     = 100
 
+# Each lane is a group fenced to its column of the channel (plan 5.5).
+# The corridor band along the channel's middle, the west end, the east
+# edge and the south-east corner stay outside every fence, for the shared
+# units; widths in microns.
+export LANE_CORRIDOR_HEIGHT   = 80
+export LANE_WEST_END          = 180
+export LANE_EAST_EDGE         = 60
+export LANE_SOUTH_EAST_CORNER = 300
+
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_DIR)/lane_regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL          = $(FLOW_DIR)/global_place.tcl
 export PRE_DETAIL_PLACE_TCL          = $(FLOW_DIR)/detail_place.tcl

@@ -105,7 +105,8 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(call content,$(FL
 	$(ORFS) do-floorplan
 	$(call write_def,2_floorplan)
 
-PLACE_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/, scan_stitch.tcl global_place.tcl detail_place.tcl) \
+PLACE_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/, lane_regions.tcl lane_groups.tcl scan_stitch.tcl global_place.tcl \
+    detail_place.tcl) \
     $(POST_RESIZE_TCL)
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(call content,$(PLACE_SCRIPTS))
@@ -142,8 +143,8 @@ $(FLOW_BUILD)/placed_report.txt: $(FLOW_RESULTS)/3_place.odb $(call content,$(PR
 # Clock tree and timing repair
 # ================================================================
 
-CTS_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/, cts_setup.tcl cts_repair.tcl clock_summary.tcl \
-    sram_clock.tcl test_net_repair.tcl) $(PROJECT_ROOT)/tools/flow.mk
+CTS_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/, cts_setup.tcl clock_trunk.tcl lane_groups.tcl cts_repair.tcl \
+    clock_summary.tcl sram_clock.tcl test_net_repair.tcl) $(PROJECT_ROOT)/tools/flow.mk
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(call content,$(CTS_SCRIPTS) $(SDC))
 	$(ORFS) do-cts
@@ -153,7 +154,7 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(call content,$(CTS_SCRI
 # Global and detailed routing
 # ================================================================
 
-ROUTE_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/, global_route.tcl global_route_repair.tcl)
+ROUTE_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/, global_route.tcl global_route_repair.tcl lane_groups.tcl)
 
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(call content,$(ROUTE_SCRIPTS))
 	$(ORFS) do-5_1_grt
@@ -174,7 +175,8 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb
 # follows.
 CLOCK_SLEW_LIMIT = $(shell sed -n 's/^set_max_transition \([0-9.]*\) -clock_path.*/\1/p' $(PROJECT_ROOT)/flow/cts_setup.tcl)
 ECO_DRC     = $(FLOW_REPORTS)/5_4_eco_drc.rpt
-ECO_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/, eco_clock_slew.tcl eco_common.tcl global_route.tcl cts_setup.tcl)
+ECO_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/, eco_clock_slew.tcl eco_common.tcl global_route.tcl cts_setup.tcl \
+    lane_groups.tcl)
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(call content,$(ECO_SCRIPTS))
 	rm -f $(FLOW_RESULTS)/5_4_eco.odb $(ECO_DRC)

@@ -2,6 +2,8 @@
 # global_route.tcl: routing capacity and guards before global route
 # ----------------------------------------------------------------
 
+source [file join [file dirname [info script]] lane_groups.tcl]
+
 # Capacity kept back on each layer for the detailed router, most on met1
 # under the cell pins and the rails. Set here rather than in the
 # floorplan, because the global placer reads the same values and would

@@ -5,8 +5,8 @@
 # the registers, which takes that much from the write port's setup (din0
 # through the accumulator's add). Each pin that arrives early gets clock
 # buffers in front of it, next to the pin, one at a time until it lies
-# within half a buffer's delay of the registers' mean arrival at the slow
-# corner. The buffers are kept out of later repairs.
+# within half a buffer's delay of its column registers' mean arrival at
+# the slow corner. The buffers are kept out of later repairs.
 
 set sram_clock_cell  sky130_fd_sc_hd__clkbuf_2
 set sram_clock_step  0.08
@@ -18,21 +18,38 @@ proc sram_clock_microns {value} {
     return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-# Mean arrival at the registers of clk, macros left out
-set arrivals {}
+# Mean arrival at the registers of clk in each column, macros left out.
+# Each column hangs from its own tap of the trunk (clock_trunk.tcl), so an
+# SRAM is aimed at the registers of its column.
+set sram_clock_plan [lane_floorplan]
+set sums   [lrepeat [llength [dict get $sram_clock_plan centres]] 0.0]
+set counts [lrepeat [llength [dict get $sram_clock_plan centres]] 0]
 foreach pin [all_registers -clock clk -clock_pins] {
-    if {![string match "sky130_sram_*" [get_property [$pin instance] ref_name]]} {
-        lappend arrivals [get_property $pin arrival_max_rise]
+    set inst [$pin instance]
+    if {[string match "sky130_sram_*" [get_property $inst ref_name]]} {
+        continue
     }
+    set box    [[sta::sta_to_db_inst $inst] getBBox]
+    set column [lane_column_of $sram_clock_plan [sram_clock_microns [expr {([$box xMin] + [$box xMax]) / 2}]]]
+    lset sums   $column [expr {[lindex $sums $column] + [get_property $pin arrival_max_rise]}]
+    lset counts $column [expr {[lindex $counts $column] + 1}]
 }
-set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-puts [format "SRAM clock: registers' mean arrival %.3f ns" $target]
+set targets {}
+foreach sum $sums count $counts {
+    if {$count == 0} {
+        error "sram_clock: a column has no registers on clk"
+    }
+    lappend targets [expr {$sum / $count}]
+}
+puts "SRAM clock: columns' mean arrival [lmap target $targets {format %.3f $target}] ns"
 
 set added 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $::env(SRAM_MASTER)} {
         continue
     }
+    set box    [$inst getBBox]
+    set target [lindex $targets [lane_column_of $sram_clock_plan [sram_clock_microns [expr {([$box xMin] + [$box xMax]) / 2}]]]]
     foreach port {clk0 clk1} {
         set name  "[$inst getName]/$port"
         set first [get_property [get_pins $name] arrival_max_rise]
