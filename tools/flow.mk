@@ -48,10 +48,11 @@ $(SYNTH_NETLIST): $(call content,$(RTL_FILES) $(SDC) $(PROJECT_ROOT)/tools/synth
 # skew on timing. The leaves aim at 0.13 ns, under the 0.15 ns that the
 # layout holds every clock pin to at the slow corner (cts_setup.tcl), and
 # the skew bound keeps the port registers near the mean arrival that the
-# port budgets count from. The nets above the leaves take the tree's
-# non-default rule (double spacing), which halves their coupling and with
-# it most of the slew that routing adds there (runs/clock_slew.rst, R19).
-export CTS_ARGS = -max_slew 0.13 -max_skew 0.3 -apply_ndr full
+# port budgets count from. The trees below the column taps route at the
+# default rule: the double spacing of release 1.0 on every level above the
+# leaves crowded the channel's middle in global routing, and the trunk
+# above the taps keeps its own rule (flow/clock_trunk.tcl).
+export CTS_ARGS = -max_slew 0.13 -max_skew 0.3 -apply_ndr none
 
 # ================================================================
 # Revision B change
