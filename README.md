@@ -16,6 +16,12 @@ revision A in SO11 and SO12 on layout R24, revision B in SO13 and SO14 on layout
 Both layouts are byte for byte those of R23 and B5, and CI passed on the release commit in 17.6 minutes. Revision B is
 the port change made by a script on revision A's routed database ([its layout](runs/routed_revb.png)).
 
+**Main after release 1.0** carries the work toward release 1.1: the same frozen RTL and physical abstract, laid out again
+with a placement fence for each lane and a designed `clk` trunk to six column taps (plan, sections 4.6, 5.5 and 5.6), to
+recover power, area and margin. Release 1.1 is not made yet. Every figure in this README comes from release 1.0, commit
+8afde6a, unless it names a later run, and that commit still rebuilds release 1.0 with its records. Release 1.1's targets
+and the checks that measure them are listed in [runs/targets.rst](runs/targets.rst).
+
 ## Targets and results
 
 The table gives each target of the specification against the release runs' figures. Revision A's come from SO11 and the
@@ -40,7 +46,7 @@ to the records in [runs/](runs/).
 | Full scan, clock gating | every flop on a chain | 22,936 scan flops on 16 chains, 671 clock gates; a pattern shifts through every chain | the same | floorplan check, scan-shift |
 | Clock tree slew | 0.15 ns at every tree pin, every corner and mode (the flow's limit) | 0.148 ns at ss | 0.148 ns at ss | check-clock-slew |
 | Clock insertion `clk` (for the top) | given to the top | 4.88, 2.76, 1.89 ns at ss, tt, ff | the same | clock-insertion |
-| Power, workload activity | reported | 269.2 mW (SRAMs at the assumed 8 mW each) | 269.2 mW | SO11, SO13 |
+| Power, workload activity | reported | 269.2 mW: 169.3 mW of SRAM, 99.9 mW of standard cells | 269.2 mW | SO11, SO13 |
 | Static IR drop, fed at the met5 strap ends | within 3% per rail | 0.61% (11.0 mV), an estimate | 0.61% | SO11, SO13 |
 | DRC (density rules included), LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | SO11, SO13 |
 | Equivalence of the layout netlist with the RTL | proved | proved | proved | SO11, SO13, CI |
@@ -87,8 +93,10 @@ Open, and known weaknesses:
   leaves 2 ps under the flow's 0.15 ns ([runs/clock_slew.rst](runs/clock_slew.rst)).
 - Seven mutants survive (27 of 30 and 16 of 20 caught, above the limits). None can be caught through the ports as the
   interface specifies them ([runs/mutants.rst](runs/mutants.rst)), and the testbench may not look inside the design.
-- The SRAMs are black boxes in DRC and LVS, and their timing and power rest on the kit's typical view and the assumed
-  8 mW, so SRAM path slack, power and IR drop are estimates.
+- The SRAMs are black boxes in DRC and LVS, and their timing rests on the kit's typical view, so SRAM path slack is an
+  estimate. Their power is counted twice over: sign-off adds the specification's assumed 8 mW to each instance on top of
+  the power that the SRAM's own Liberty gives at the workload's activity, 14.1 mW a macro and 169.3 mW in all (SO11). The
+  power and IR drop figures are therefore more cautious than the specification's assumption of 8 mW a macro.
 - Global routing leaves 158 tracks over capacity in 154 gcells, which the detailed router clears with no violation.
   The cause-level fix (the clock rule on the longer tree nets only) was not taken for release 1.0
   ([runs/routing.rst](runs/routing.rst), section 5). Two slack figures quoted by the review of the signed-off layouts
