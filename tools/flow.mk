@@ -35,6 +35,7 @@ $(SYNTH_NETLIST): $(call content,$(RTL_FILES) $(SDC) $(PROJECT_ROOT)/tools/synth
 	SYNTH_LIBS="$(SYNTH_KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SYNTH_KIT)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" \
 	SYNTH_LEFS="$(SYNTH_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(SYNTH_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(SYNTH_KIT)/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef" \
 	SYNTH_NETLIST=$@ \
+	SYNTH_MODULE_PATHS=$(if $(filter 1.1,$(PLAN)),1,0) \
 	SYNTH_REPORTS=$(SYNTH_DIR) \
 	NUM_CORES=$(NUM_CORES) \
 	gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
@@ -48,11 +49,20 @@ $(SYNTH_NETLIST): $(call content,$(RTL_FILES) $(SDC) $(PROJECT_ROOT)/tools/synth
 # skew on timing. The leaves aim at 0.13 ns, under the 0.15 ns that the
 # layout holds every clock pin to at the slow corner (cts_setup.tcl), and
 # the skew bound keeps the port registers near the mean arrival that the
-# port budgets count from. The trees below the column taps route at the
-# default rule: the double spacing of release 1.0 on every level above the
-# leaves crowded the channel's middle in global routing, and the trunk
-# above the taps keeps its own rule (flow/clock_trunk.tcl).
-export CTS_ARGS = -max_slew 0.13 -max_skew 0.3 -apply_ndr none
+# port budgets count from. The nets above the leaves take the tree's
+# non-default rule (double spacing), which halves their coupling and with
+# it most of the slew that routing adds there (runs/clock_slew.rst, R19).
+# Under plan 1.1 the trees below the column taps keep the rule as well:
+# without it, 9,422 tree pins ended over the slew ECO's aim after routing
+# and the ECO could not bring them back (run R35). The trunk above the
+# taps carries its own rule (flow/clock_trunk.tcl). There the skew bound
+# raised the registers' median arrival from 5.70 to 6.27 ns in a trial on
+# run R29's placement, with the arrivals spread over 0.54 ns without it.
+ifeq ($(PLAN),1.1)
+export CTS_ARGS = -max_slew 0.13 -apply_ndr full
+else
+export CTS_ARGS = -max_slew 0.13 -max_skew 0.3 -apply_ndr full
+endif
 
 # ================================================================
 # Revision B change

@@ -46,9 +46,13 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Every cell's name begins with its module path, so that layout can find
-# a whole lane by name. Logic is still optimized across the borders.
-set_keep_hierarchy -all -across
+# Under plan 1.1 every cell's name begins with its module path, so that
+# layout can find a whole lane by name. Logic is still optimized across
+# the borders.
+set module_paths [expr {$::env(SYNTH_MODULE_PATHS) eq "1"}]
+if {$module_paths} {
+    set_keep_hierarchy -all -across
+}
 
 read_rtl -top $::env(SYNTH_TOP) -ignore_assertions $::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
@@ -63,4 +67,8 @@ set reports $::env(SYNTH_REPORTS)
 report_estimate -path_count 4 > $reports/synth_estimate.txt
 report_cell_usage -flat > $reports/synth_stat.txt
 write_register_record -flat $reports/synth_registers.tsv
-write_netlist -flat -paths $::env(SYNTH_NETLIST)
+if {$module_paths} {
+    write_netlist -flat -paths $::env(SYNTH_NETLIST)
+} else {
+    write_netlist -flat $::env(SYNTH_NETLIST)
+}
