@@ -156,30 +156,59 @@ foreach iterm $sinks {
 puts "Clock trunk: [llength $::trunk_cells] cells, sinks per tap $moved"
 
 # ================================================================
-# Rules, protection and the tree builder's nets
+# Clock gates at their registers
+# ================================================================
+
+# The placer puts each clock gate by its enable's logic, up to 450 um
+# from the registers it gates, and the gate then drives that distance on
+# its own into the root of its bank's tree: after routing, 25,466 tree
+# pins were over the slew limit, the worst at such roots (run R36). Each
+# gate moves to the centre of its registers before the tree is built.
+set moved_gates 0
+foreach inst [$block getInsts] {
+    if {![string match "*dlclkp*" [[$inst getMaster] getName]]} {
+        continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+        continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isInputSignal]} {
+            set box [[$iterm getInst] getBBox]
+            set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+            set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        continue
+    }
+    set master [$inst getMaster]
+    $inst setLocation [expr {round($sum_x / $count - [$master getWidth] / 2.0)}] \
+        [expr {round($sum_y / $count - [$master getHeight] / 2.0)}]
+    incr moved_gates
+}
+puts "Clock trunk: $moved_gates clock gates moved to the centre of their registers"
+
+# ================================================================
+# Rules and protection
 # ================================================================
 
 # The trunk's nets alone take double spacing; the trees below the taps
-# route at the default rule.
+# route at the default rule. The trunk is held, so that the tree builder,
+# given the whole clock, builds only below the taps. Given the tap nets
+# and the 671 gated nets by name instead, it built each tree alone and the
+# registers' arrivals spread over 3.2 ns (plan 4.6).
 create_ndr -name clock_trunk -spacing *2
 foreach net $::trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
 set_dont_touch [get_cells [lmap inst $::trunk_cells {$inst getName}]]
 set_dont_touch [get_nets [lmap net $::trunk_nets {$net getName}]]
-
-set tree_nets [lmap lane [lsort -integer [dict keys $taps]] {[dict get $taps $lane] getName}]
-foreach inst [$block getInsts] {
-    if {[string match "*dlclkp*" [[$inst getMaster] getName]]} {
-        set gated [[$inst findITerm GCLK] getNet]
-        if {$gated ne "NULL"} {
-            lappend tree_nets [$gated getName]
-        }
-    }
-}
-lappend tree_nets cfg_clk
-set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $tree_nets]]
-puts "Clock trunk: the tree builder takes [llength $tree_nets] nets"
 
 # ================================================================
 # Tap balance

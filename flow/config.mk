@@ -80,18 +80,27 @@ export PLACE_DENSITY          = 0.45
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export GAP_BLOCKAGE_DEPTH     = 100
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
-# Each lane is a group fenced to its column of the channel (plan 5.5).
-# The corridor band along the channel's middle, the west end, the east
-# edge and the south-east corner stay outside every fence, for the shared
-# units; widths in microns.
-export LANE_CORRIDOR_HEIGHT   = 80
+# Plan 1.1: each lane is a group fenced to its column of the channel
+# (plan 5.5). The corridor band along the channel's middle, the west end,
+# the east edge and the south-east corner stay outside every fence, for
+# the shared units; widths in microns. Lane 0 and the west end hold about
+# 50% of their area, so the target density is 0.50. The buffers that
+# timing-driven global placement puts in are taken out after it
+# (global_place_post.tcl).
+export LANE_CORRIDOR_HEIGHT   = 180
 export LANE_WEST_END          = 180
 export LANE_EAST_EDGE         = 60
 export LANE_SOUTH_EAST_CORNER = 300
 
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_DIR)/lane_regions.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+ifeq ($(PLAN),1.1)
+export PLACE_DENSITY          = 0.60
+export GPL_ROUTABILITY_DRIVEN = 0
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/lane_regions.tcl
+export POST_GLOBAL_PLACE_TCL        = $(FLOW_DIR)/global_place_post.tcl
+endif
+
 export PRE_GLOBAL_PLACE_TCL          = $(FLOW_DIR)/global_place.tcl
 export PRE_DETAIL_PLACE_TCL          = $(FLOW_DIR)/detail_place.tcl
 

@@ -8,7 +8,12 @@
 #                                      flow-route-report)
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-FLOW_BUILD   ?= $(PROJECT_ROOT)/build/flow
+
+# Layout plan: release 1.0's by default, or PLAN=1.1 for the lane fences
+# and designed clk trunk of plan sections 4.6 and 5.5, which have not
+# closed yet and build into a folder of their own
+export PLAN  ?= 1.0
+FLOW_BUILD   ?= $(PROJECT_ROOT)/build/flow$(if $(filter 1.1,$(PLAN)),_1.1)
 NUM_CORES    ?= 8
 SDC          ?= $(PROJECT_ROOT)/constraints/func.sdc
 PYTHON       ?= python3
@@ -106,7 +111,7 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(call content,$(FL
 	$(call write_def,2_floorplan)
 
 PLACE_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/, lane_regions.tcl lane_groups.tcl scan_stitch.tcl global_place.tcl \
-    detail_place.tcl) \
+    global_place_post.tcl detail_place.tcl) \
     $(POST_RESIZE_TCL)
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(call content,$(PLACE_SCRIPTS))

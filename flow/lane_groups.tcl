@@ -100,12 +100,32 @@ proc ::lane_of_name {name} {
 # Joining added cells to groups
 # ================================================================
 
+# A cell lies in a lane's column when its centre is within 10 um of the
+# x span of the lane's region, at any height: a buffer that the repair
+# puts at an SRAM's read pins, in the corridor or in a strip of the
+# column then joins, and one on a net that runs through from another
+# column does not
+proc ::lane_inside {group inst} {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set margin [lane_dbu 10]
+    set west {}
+    set east {}
+    foreach region_box [[$group getRegion] getBoundaries] {
+        lappend west [$region_box xMin]
+        lappend east [$region_box xMax]
+    }
+    return [expr {$x >= [tcl::mathfunc::min {*}$west] - $margin && $x <= [tcl::mathfunc::max {*}$east] + $margin}]
+}
+
 # Every cell outside a group that no synthesis name places in a shared
-# unit joins a lane when its loads lie there: the group of all its loads,
-# or its driver's group when some of its loads are in it. A cell whose
-# loads all lie outside the lanes, such as a buffer on the way round an
-# SRAM to its write port or on a net into a shared unit, stays outside,
-# and so do cells at the block's ports, beside their pins. Passes repeat
+# unit joins a lane when its loads lie there and it stands in the lane's
+# column: the group of all its loads, or its driver's group when some of
+# its loads are in it. A cell whose loads all lie outside the lanes, such
+# as a buffer on the way round an SRAM to its write port or on a net into
+# a shared unit, stays outside, and so does a buffer in another column on
+# a net that runs there from afar, and every cell at the block's ports,
+# beside its pin. Passes repeat
 # until nothing changes, since added buffers often drive other added
 # buffers; cells still open then stay outside.
 proc ::lane_join_groups {} {
@@ -175,11 +195,14 @@ proc ::lane_join_groups {} {
             if {$open} {
                 continue
             }
+            set group "NULL"
             if {!$beyond && [dict size $load_groups] == 1} {
-                [lindex [dict values $load_groups] 0] addInst $inst
-                incr joined
+                set group [lindex [dict values $load_groups] 0]
             } elseif {$driver_group ne "" && [dict exists $load_groups $driver_group]} {
-                [dict get $load_groups $driver_group] addInst $inst
+                set group [dict get $load_groups $driver_group]
+            }
+            if {$group ne "NULL" && [lane_inside $group $inst]} {
+                $group addInst $inst
                 incr joined
             } else {
                 incr outside

@@ -18,12 +18,16 @@ proc sram_clock_microns {value} {
     return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-# Mean arrival at the registers of clk in each column, macros left out.
-# Each column hangs from its own tap of the trunk (clock_trunk.tcl), so an
-# SRAM is aimed at the registers of its column.
+# Mean arrival at the registers of clk, macros left out. Under plan 1.1
+# each column hangs from its own tap of the trunk (clock_trunk.tcl), so an
+# SRAM is aimed at the registers of its column; otherwise all of them.
+source [file join [file dirname [info script]] lane_groups.tcl]
 set sram_clock_plan [lane_floorplan]
-set sums   [lrepeat [llength [dict get $sram_clock_plan centres]] 0.0]
-set counts [lrepeat [llength [dict get $sram_clock_plan centres]] 0]
+if {$::env(PLAN) ne "1.1"} {
+    dict set sram_clock_plan midlines {}
+}
+set sums   [lrepeat [expr {[llength [dict get $sram_clock_plan midlines]] + 1}] 0.0]
+set counts [lrepeat [expr {[llength [dict get $sram_clock_plan midlines]] + 1}] 0]
 foreach pin [all_registers -clock clk -clock_pins] {
     set inst [$pin instance]
     if {[string match "sky130_sram_*" [get_property $inst ref_name]]} {
@@ -41,7 +45,7 @@ foreach sum $sums count $counts {
     }
     lappend targets [expr {$sum / $count}]
 }
-puts "SRAM clock: columns' mean arrival [lmap target $targets {format %.3f $target}] ns"
+puts "SRAM clock: mean arrival [lmap target $targets {format %.3f $target}] ns"
 
 set added 0
 foreach inst [$block getInsts] {

@@ -1,0 +1,33 @@
+# ----------------------------------------------------------------
+# global_place_post.tcl: placer's own buffers out of the lanes
+# ----------------------------------------------------------------
+
+source [file join [file dirname [info script]] lane_groups.tcl]
+
+# Timing-driven global placement buffers nets as it goes, and its buffers
+# join no group, so the fences pushed them into the corridor and the
+# strips (run R26). They are taken out again here; the repair that
+# follows buffers the nets anew, and its buffers join their lanes before
+# legalization. The placement keeps the placer's timing weights.
+set buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[$inst getGroup] ne "NULL" || [string match "u_*" $name] || [regexp {^_[0-9]+_$} $name]
+        || [$inst isFixed] || ![[$inst getMaster] isCoreAutoPlaceable]} {
+        continue
+    }
+    set at_port 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm getSigType] ni {POWER GROUND} && [llength [$net getBTerms]] > 0} {
+            set at_port 1
+        }
+    }
+    if {!$at_port && [regexp {^sky130_fd_sc_hd__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]} {
+        lappend buffers [$inst getName]
+    }
+}
+puts "Global placement: [llength $buffers] buffers of the placer removed"
+if {[llength $buffers] > 0} {
+    remove_buffers {*}$buffers
+}
