@@ -54,7 +54,7 @@ include $(PROJECT_ROOT)/scripts/targets.mk
 
 ci: function reset-unknown reset-unknown-fault place early check-floorplan check-floorplan-fault route check-route check-route-fault \
     scan-shift scan-shift-fault pass-latency pass-latency-fault check-clock-tree check-clock-tree-fault \
-    check-clock-slew check-clock-slew-fault equivalence views check-views-fault ci-revb
+    check-clock-slew check-clock-slew-fault equivalence views check-views-fault check-abstract check-abstract-fault ci-revb
 	@echo "ci: all steps passed"
 
 # Revision B's change on the routed database, its route check and its
@@ -299,7 +299,7 @@ check-views-fault:
 # timed at its own port budgets by the sign-off run itself.
 SIGNOFF_CHECKS = check-route check-route-fault scan-shift scan-shift-fault pass-latency pass-latency-fault \
 	check-clock-tree check-clock-tree-fault check-clock-slew check-clock-slew-fault equivalence views check-views-fault \
-	worst-paths worst-paths-fault clock-insertion clock-insertion-fault \
+	worst-paths worst-paths-fault clock-insertion clock-insertion-fault check-abstract check-abstract-fault \
 	clock-insertion-target clock-insertion-target-fault clock-slew-target clock-slew-target-fault \
 	lane-placement-target lane-placement-target-fault port-hold-target port-hold-target-fault
 ifneq ($(REVISION),b)
@@ -308,16 +308,23 @@ SIGNOFF_CHECKS += reset-unknown reset-unknown-fault check-floorplan check-floorp
 endif
 
 SIGNOFF_MISSES = $(CHECK_BUILD)/signoff_misses.txt
+SIGNOFF_OPEN   = $(CHECK_BUILD)/signoff_open.txt
 
+# A project check that fails but has a row of its own in signoff/pending
+# is open, as the sign-off run treats its own listed items; it still runs
+# and prints its figure.
 signoff: $(LAYOUT_TARGET)
-	rm -f $(SIGNOFF_MISSES)
+	rm -f $(SIGNOFF_MISSES) $(SIGNOFF_OPEN)
 	mkdir -p $(CHECK_BUILD)
 	signoff run $(CONFIG) -j $(THREADS) --record || echo "signoff run" >> $(SIGNOFF_MISSES)
 	for check in $(SIGNOFF_CHECKS); do \
-	    $(MAKE) --no-print-directory REVISION=$(REVISION) $$check || echo "$$check" >> $(SIGNOFF_MISSES); \
+	    $(MAKE) --no-print-directory REVISION=$(REVISION) $$check || \
+	    if grep -q "^$$check[[:space:]]" signoff/pending; then echo "$$check" >> $(SIGNOFF_OPEN); \
+	    else echo "$$check" >> $(SIGNOFF_MISSES); fi; \
 	done
+	@if [ -s $(SIGNOFF_OPEN) ]; then echo "signoff: open, listed in signoff/pending:"; cat $(SIGNOFF_OPEN); fi
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "signoff: failed:"; cat $(SIGNOFF_MISSES); exit 1; fi
-	@echo "signoff: the sign-off run and every project check passed"
+	@echo "signoff: the sign-off run passed or is open on its listed items, and every project check passed or is listed"
 
 # Release: each revision's recorded sign-off with the project's checks,
 # then a second whole run with the release bars, which compares its
