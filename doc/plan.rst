@@ -379,9 +379,13 @@ ss_100C_1v60 and ff_n40C_1v95.
 Below each tap the tree builder builds one tree over every clock pin in the column: the lane's clock gates, its ungated
 registers and its four SRAM clock pins, with the corridor's feed, flush and register bus stages of that column. The tap of
 column 0 also serves the west end, with S1, the coefficient table and the register bus, and that of column 5 the east
-edge and the south-east corner, with S4 and the profile output. The tree builder is given the six tap nets and the
-output nets of all 671 clock gates, since a net behind a gate gets a tree only when it is named. A ``sdlclkp_4`` alone
-reaches 0.16 ns of slew into 57 fF at ss, and its largest banks hold 145 flops. A lane holds 2,907 registers, 2,838 of
+edge and the south-east corner, with S4 and the profile output. The trunk is held against change, and the tree builder
+is given the whole clock, so that it builds only below the taps, behind every gate as well, and balances the gated
+branches against the rest. A ``sdlclkp_4`` alone reaches 0.16 ns of slew into 57 fF at ss, and its largest banks hold 145
+flops, so every gated net needs its own tree. Given the six tap nets and the 671 gated nets by name instead, the tree
+builder built each net's tree alone, and the registers' arrivals spread over 3.2 ns in a trial on the placement of run
+R29. Given the whole clock, they spread over 0.54 ns, and without the skew bound of release 1.0 their median was 0.57 ns
+earlier. A lane holds 2,907 registers, 2,838 of
 them behind 77 gates, and a tree of that size takes about 1.2 ns at ss below its tap, from two or three buffer levels,
 the gate (0.38 to 0.60 ns) and a short tree behind it. The tap's own stage is counted there. The gated and ungated
 registers of each column are reported apart after the tree, since the 622 ungated flops, among them the valid bits of
@@ -398,6 +402,14 @@ tt_025C_1v80      1.33        0.7          2.0
 ff_n40C_1v95      0.91        0.5          1.4
 ================  ==========  ===========  ==========
 
+The trials of release 1.1 (runs R25 to R37) did not bear this out. The trunk itself came out as derived, 0.15 to 0.18 ns a
+stage with the taps within 3 ps, but the pin's first stage and the tap buffer bring the taps' outputs to 3.03 ns, and the
+trees below the taps took 2.0 to 2.8 ns, not 1.2 ns: the tree builder branches two ways at most levels, and a gate placed
+by its enable's logic stood up to 450 um from its registers. The registers' mean insertion after the tree was 5.02 ns at
+best (R37), against the target of 3.9 ns and release 1.0's 4.88 ns. Every clock gate is now moved to the centre of its
+registers before the tree is built. A tree below the taps with fewer and wider levels, or taps nearer the registers'
+banks, is still to be designed.
+
 The port registers sit at both edges, 4.5 mm apart: S1 under the tap of column 0 and S4 and the profile output under that
 of column 5. Both taps are 16 stages from the pin at matched delay, so the port registers stay near the mean arrival that
 the port budgets count from. The column trees differ in size, since columns 0 and 5 carry the shared units as well, and the
@@ -410,11 +422,10 @@ release 1.0's (section 8). Where a bound is missed, taps 0 and 5 are trimmed by 
 built. Each SRAM's clock pins are delayed toward the mean arrival of the registers of their own column, not of the block.
 
 ``cfg_clk`` keeps its small tree from the north-west pin, built by the tree builder. The layout holds every clock pin to
-0.14 ns at ss, release 1.1's target, and the slew ECO on the routed database aims 3 ps under it. The ECO stays in the flow
-until a run meets the target without it. The non-default rule of double spacing goes on the trunk's nets, and the first run
-leaves it off the trees below the taps, where it caused most of release 1.0's global-route overflow (section 5.6). Release
-1.0 without the rule (run R9) had 123 pins over 0.15 ns, mostly on nets behind gates with 150 to 460 um of wire, so the
-slew before the ECO decides whether the rule returns on the upper nets of the gated trees.
+0.15 ns at ss, as in release 1.0, and the release 1.1 target of 0.14 ns is checked apart (``make clock-slew-target``).
+The slew ECO on the routed database stays in the flow until a run meets the target without it. The non-default rule of
+double spacing goes on the trunk's nets, and on the trees below the taps as in release 1.0: without it the routed trees of
+run R35 had 9,422 pins over the ECO's aim, as release 1.0's run R9 had foretold.
 
 5 Floorplan
 -----------
@@ -532,14 +543,14 @@ so the coefficient table and register bus, about 0.114 mm2 with scan, fill the w
 ======================  ============================================  ==========  =========================================
 Part                    Extent (um)                                   Area (mm2)  Contents
 ======================  ============================================  ==========  =========================================
-Corridor band           x 190 to 4,449, y 829.3 to 909.3              0.341       Feed stages S2 and S3, flush and register
+Corridor band           x 190 to 4,449, y 779.3 to 959.3              0.767       Feed stages S2 and S3, flush and register
                                                                                   bus stages, the clock trunk, and buffers
                                                                                   of nets that span lanes
 West end                x 10.1 to 190, whole channel                  0.144       S1 and the ``in_`` buffers, coefficient
                                                                                   table, register bus, flush sequencer,
                                                                                   register port
 East edge               x 4,449 to 4,508.9, whole channel             0.048       S4 and the ``out_`` buffers
-South-east corner       x 4,209 to 4,449, y 470.35 to 829.3           0.086       Profile output and the profile buffers
+South-east corner       x 4,209 to 4,449, y 470.35 to 779.3           0.074       Profile output and the profile buffers
 Strips, gaps, corridor  Beside and between the SRAM rows              --          Port buffers of the north pins, write
                                                                                   port wiring, revision B's profile nets
 ======================  ============================================  ==========  =========================================
@@ -557,33 +568,42 @@ all, 81% of them taken as the lanes'), 0.173 mm2 in all. The tap cells, fixed in
 ========  ==================  ==========  ==========  =============
 Lane      Region (mm2)        Cells       Estimate    Utilization
 ========  ==================  ==========  ==========  =============
-0         0.419               10,027      0.173       41%
-1 to 4    0.533 each          10,027      0.173       32%
-5         0.253 + 0.166       10,027      0.173       41%
+0         0.360               10,027      0.173       48%
+1 to 4    0.459 each          10,027      0.173       38%
+5         0.217 + 0.143       10,027      0.173       48%
 ========  ==================  ==========  ==========  =============
 
-The areas outside the regions hold 0.618 mm2 of channel for the shared units, about 0.152 mm2 of cells after synthesis and
-0.24 mm2 with scan and their share of buffers, 39%, with the trunk's 46 cells in the corridor. Global placement aims at a
-density of 0.45, which every region meets, and the outside parts meet it together. The placement stage reports each
-region's utilization.
+The corridor was first planned 80 um high. Its horizontal tracks could not carry the feed, flush and register buses and
+the lanes' connections to them, and of run R34's 3,429 tracks of global-route overflow, 2,260 lay in the corridor and along
+its edges, so it is 180 um high from run R35 on. The areas outside the regions hold 1.03 mm2 of channel for the shared
+units, about 0.24 mm2 with scan and their share of buffers, with the trunk's 46 cells in the corridor. Global placement aims
+at a density of 0.60 without routability inflation, which draws each lane together: at 0.50 with inflation the lanes
+filled their regions evenly and the signal wires were 50% longer than release 1.0's (run R32). The placement stage
+reports each region's utilization.
 
 A cell that a later stage adds belongs to no group, and legalization would push it out of every region. Before each
 legalization a script therefore joins new cells to groups by their loads: a cell whose loads all lie in one lane joins it,
-and a cell driven from a lane joins that lane when some of its loads are in it. A cell whose loads all lie outside the
+and a cell driven from a lane joins that lane when some of its loads are in it, provided the cell stands within the x
+span of that lane's column. A buffer on a net that runs through from another column stays outside, in the corridor, so
+that the net stays buffered along its length. A cell whose loads all lie outside the
 lanes stays outside, such as a buffer on the way round an SRAM to its write port, which must stand in the gap or strip
 that the route takes, or a buffer of a net into a shared unit. The fanout from the shared units to the six lanes is so
 buffered along the corridor, and the last buffer before a lane's loads stands inside the lane. The clock taps stand in the
-corridor outside every region, and the trees below them follow the same rule.
+corridor outside every region, and the trees below them follow the same rule. Timing-driven global placement buffers
+nets as it goes, and those buffers join no group, so they are taken out after it and the repair that follows buffers the
+nets anew. The placer is kept off the bands beyond both SRAM rows, the strips and gaps, which the fences had otherwise
+filled with shared cells until 1,667 nets had to cross the north row through its gaps (run R29).
 
 5.6 Routing of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.0's global route left 158 tracks over capacity (run R23). 96 were in the middle of the channel, where the tree's
 non-default rule of double spacing on every level above the registers crowded the clock nets, and 45 in the gap between
-north SRAMs 0 and 1, on met2, where the register port's nets run from the north-west pins. Release 1.1 gives the rule to
-the trunk, whose 40 nets run along the corridor, and keeps the register port in the west end, below its pins, so that its
-nets leave the north edge through the west clearance and the first gap together. Detailed routing starts only
-from a global route with no overflow.
+north SRAMs 0 and 1, on met2, where the register port's nets run from the north-west pins. In release 1.1's trials the
+overflow moved to the corridor, whose height decides it (section 5.5), and with the 180 um corridor the global route
+left 144 tracks (run R36). The trials kept the rule below the taps, since without it the routed trees broke the slew
+limit (section 4.6). An overflow of zero is still to be reached, and detailed routing has been started from these global
+routes only to read the routed clock and wires.
 
 6 Power grid
 ------------

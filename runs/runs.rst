@@ -48,6 +48,20 @@ SO12  R24 (8afde6a)   release    +0.512     --     +0.123 ff      --            
 B6    8afde6a         GDS        +0.121 B   0      +0.125 ff      --            0    1.296        release_1.0.rst
 SO13  B6 (8afde6a)    sign-off   +0.118 B   --     +0.123 ff      --            0    1.296        release_1.0.rst
 SO14  B6 (8afde6a)    release    +0.118 B   --     +0.123 ff      --            0    1.296        release_1.0.rst
+R25   1.1, trial      placement  -5.958     --     --             8% over 100%  --   1.252        release_1.1_layout
+R26   1.1, trial      placement  -3.183     --     --             28% > 100%    --   1.255        release_1.1_layout
+R27   1.1, trial      placement  -1.732     --     --             1% over 100%  --   1.115        release_1.1_layout
+R28   1.0, switch     GDS        +0.457     0      +0.105 ff      158 tracks    0    1.295        release_1.1_layout
+R29   1.1, trial      global r.  --         --     --             10,549 tr.    --   --           release_1.1_layout
+R30   1.1, trial      global r.  --         --     --             4,090 tracks  --   --           release_1.1_layout
+R31   1.1, trial      global r.  --         --     --             3,052 tracks  --   --           release_1.1_layout
+R32   1.1, trial      global r.  -0.658 p   --     --             11,059 tr.    --   1.213 p      release_1.1_layout
+R33   1.1, trial      global r.  --         --     --             26,865 tr.    --   --           release_1.1_layout
+R34   1.1, trial      global r.  -1.078 p   --     --             3,429 tracks  --   1.169 p      release_1.1_layout
+R35   1.1, trial      GDS        -4.996     -692   -0.037 ff      203 tracks    0    1.341        release_1.1_layout
+R36   1.1, trial      slew ECO   -4.577     --     --             144 tracks    0    --           release_1.1_layout
+R37   1.1, trial      slew ECO   -2.416     --     --             138 tracks    0    --           release_1.1_layout
+R38   1.0, final      GDS        +0.457     0      +0.105 ff      158 tracks    0    1.295        release_1.1_layout
 ====  ==============  =========  =========  =====  =============  ============  ===  ===========  ===================
 
 R1 to SO2 are of 2026-12-25 and R10 to SO14 of 2026-12-26. R10 to R16, R19 and R20 tried changes to the clock tree and R17 and R18 to
@@ -62,3 +76,9 @@ runs of ``make signoff`` for each revision, and SO12 and SO14 the runs with the 
 budgets. SO1 and SO2 ran ``signoff run --only slack,electrical,clocks,routing,antenna``: SO1 failed ``electrical`` on
 the slew of the ``test_mode`` net, and SO2 passed all five groups. SO3, a whole sign-off run on R9's layout, is recorded
 in ``signoff_whole.rst``.
+
+R25 to R38 are of 2026-12-26, after release 1.0. The runs marked 1.1 are trials of the release 1.1 layout plan (``make
+... PLAN=1.1``), each on the scripts of the moment, recorded in ``release_1.1_layout.rst``: p marks figures at
+placement, and the slew ECO rows give the routed slack that the ECO read before its first round, since those runs were
+stopped in it. R28 and R38 rebuilt release 1.0's layout from the default plan, R28 when the switch between the plans was
+added and R38 at the commit that recorded the trials, and both final DEFs have R23's checksum.

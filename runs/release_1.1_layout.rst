@@ -1,0 +1,142 @@
+Release 1.1 layout trials
+=========================
+
+Release 1.1 lays the frozen RTL out again with a placement fence for each lane and a designed ``clk`` trunk to six column
+taps (plan, sections 4.6, 5.5 and 5.6). The trials below were run with ``make place PLAN=1.1`` and ``make route
+PLAN=1.1``, which build into ``build/flow_1.1``. The default, ``PLAN=1.0``, still builds release 1.0's layout: run R28
+rebuilt it after the switch was added, and its final DEF has R23's checksum (1193d65f...). No trial has closed, so
+release 1.1 is not made and main's layout, views and sign-off stay release 1.0's.
+
+1 Placement
+-----------
+
+Synthesis keeps the module path in every cell name under plan 1.1, so each lane's 10,027 cells join its group by name.
+The runs below were judged at placement, with ideal clocks and estimated wires at ss_100C_1v60. HPWL is the
+half-perimeter of the signal nets without the clocks, and release 1.0's placement (R23) reads 6.37 m.
+
+=====  =======================================================  ========  =====  =========  ===========================
+Run    Change                                                   WNS (ns)  Ends   HPWL (m)   Trial global route
+=====  =======================================================  ========  =====  =========  ===========================
+R25    Fences, added cells join the group of their loads        -5.958    70     --         8% of the die over 100%
+R26    Join only inside the region, west end 280 um, 0.50        -3.183    255    --         28% of the die over 100%
+R27    No timing-driven global placement                        -1.732    929    --         1% over 100%, clean
+R32    Timing-driven again, its own buffers removed after it;   -0.658    78     9.59       2% over 100%, clean
+       join within the column's x span, rows soft-blocked
+R34    Density 0.60, no routability inflation                   -1.078    4      6.78       2% over 100%, clean
+R35    Corridor 180 um high, west end 180 um                    --        --     --         --
+=====  =======================================================  ========  =====  =========  ===========================
+
+In R25 a chain of repair buffers from ``u_flush_sequencer`` to lane 0 joined lane 0, since all its loads were there,
+and legalization pulled the whole chain into lane 0's region. The ``nor3b_1`` that drove it was left with 1.3 mm of
+unbuffered wire and 11.4 ns of slew. From R26 on, a cell joins a lane only where it already stands. In R26
+timing-driven global placement had added 15,000 buffers of its own, which join no group, so the fences pushed them into
+the corridor, the strips and the gaps. The placement report read::
+
+    Report: setup WNS      -3.183 ns
+    [WARNING GRT-9042] The design is not likely to route: ... The tightest area, (1545.6, 427.8) (1573.2, 455.4) um,
+    asks for 1493% of what detailed routing fills with ease; 28% of the die asks for over 100%
+
+R27 placed without timing-driven weights and lost 1 ns of setup against R26's structure. R32 placed with the weights
+again and removed the placer's own 5,979 buffers after it, so that the repair buffered the nets anew and its buffers
+joined their lanes. The lanes then filled their regions evenly at about 30%, and the signal wires were 50% longer than
+release 1.0's. In R34 a density of 0.60 without routability inflation drew each lane together, mostly into the north
+half of its column beside its north SRAM (``runs/routed_1.1_trial.png`` shows R35, the same placement with a wider
+corridor).
+
+2 Clock trunk and tree
+----------------------
+
+The trunk script built 40 ``clkinv_16`` and 6 ``clkbuf_16`` taps in every run, with the taps within 3 ps of each other
+at ss on placed wires. The taps' inputs see the clock 2.75 ns after the pin and their outputs 3.03 ns after it, against
+2.36 ns and about 2.6 ns in the plan's derivation. Each stage is 0.15 to 0.18 ns, as derived, and the difference is the
+pin's first stage and the tap buffer. The trials below were run on R29's placement (the settings of R27) with the tree
+builder alone, and judged by the registers' ``clk`` arrival at ss on placed wires.
+
+======  =================================================================  ========  ========  ========  ==========
+Trial   Tree builder given                                                  Min (ns)  Median    Max (ns)  Tree cells
+======  =================================================================  ========  ========  ========  ==========
+T1      Tap nets and the 671 gated nets by name, skew bound 0.3 ns          4.000     5.349     7.210     4,100
+T2      As T1, gates may be copied                                          4.000     5.349     7.210     4,100
+T3      Tap nets by name only                                               6.090     6.626     7.980     1,593
+T5      The whole clock, trunk held, skew bound 0.3 ns                      6.078     6.272     6.538     4,938
+T6      As T1, slew aim 0.14 ns, clusters of 30                             4.124     5.452     7.619     3,911
+T7      As T5, gates may be copied                                          5.485     5.695     6.090     4,364
+T9      The whole clock, trunk held, no skew bound                          5.531     5.701     6.066     4,454
+======  =================================================================  ========  ========  ========  ==========
+
+Named nets are built one at a time and not balanced against each other, so gated and ungated registers of one column
+arrived up to 3.2 ns apart (T1). Without the gated nets the gates drive their banks unbuffered (T3). Given the whole
+clock with the trunk held, the tree builder keeps the trunk, builds below the taps and balances everything (T5, T9). The
+flow takes T9's form from R31 on.
+
+Below each tap the trees take 2.0 to 2.8 ns, against 1.2 ns in the plan. A path to a late register in T1 passed five
+tree cells from the tap to its gate (1.07 ns), the gate (0.46 ns) and five more behind it (1.43 ns), because the
+gate's 145 flops were spread over 450 um of the column and the gate stood apart from them. The tree builder branches
+two ways at most levels. The registers' mean insertion after the tree was 5.72 ns in R31, 5.52 ns in R32, 5.32 ns in
+R34 and 5.13 ns in R35, against release 1.1's target of 3.9 ns (a median) and release 1.0's 4.88 ns.
+
+3 Routing
+---------
+
+======  ===================================================================  ====================================
+Run     Change                                                               Global route, detailed route
+======  ===================================================================  ====================================
+R29     Placement of R27, tree of T1                                         10,549 tracks over, stopped
+R30     Soft blockages over both SRAM rows and their strips                  4,090 tracks over, stopped
+R31     Tree of T9                                                           3,052 tracks over, stopped
+R32     Placement of R32, column join                                        11,059 tracks after repair, stopped
+R33     North strip over the register port pins left free                    26,865 tracks, stopped
+R34     Placement of R34                                                     3,429 tracks after repair, stopped
+R35     Corridor 180 um, west end 180 um, no rule below the taps             203 tracks; 0 DRC, 8.05 m
+R36     R35 with the tree's rule of double spacing below the taps            144 tracks; 0 DRC, 8.36 m
+R37     R36 with every clock gate moved to the centre of its registers       138 tracks; 0 DRC, 8.35 m
+======  ===================================================================  ====================================
+
+In R29 the router reported that 1,667 nets had to cross the edge between the channel and the north SRAM row, with 1,202
+tracks across it. The cells beyond that edge were shared cells that the placer had pushed into the gaps and the north
+strip, and repair buffers: in R31, 751 crossing nets had a repair buffer beyond the edge, against 289 in release 1.0,
+and 118 of them were on the SRAMs' read data ``dout1``, whose buffers stood in the gap between SRAMs 0 and 1. The repair
+had put them at the read pins, outside the region, so they did not join, and legalization took the nearest place outside
+every region, in the gap. The column join of R32 mended that. R33 left the north strip free beside the register port's
+pins, and the placer filled it with shared cells, so 766 nets crossed into it. From R34 on, the congestion lay along the
+80 um corridor (horizontal) and at its edges (vertical), where the shared units' buses and the lanes' connections to them
+met: of R34's 3,429 tracks, 1,010 were horizontal in the corridor and 1,250 vertical beside it. R35's 180 um corridor
+took the first global route to 220 tracks and let detailed routing finish with no violation, but the signal wires came
+to 8.05 m against release 1.0's 6.85 m.
+
+After detailed routing the clock trees were far over the slew limit. R35 had no rule below the taps, and the slew ECO
+read 9,422 pins over its aim with the worst at 0.518 ns and left setup at -4.996 ns. R36 put the rule back, and the ECO
+read before its first round::
+
+    before: 25466 pins over, setup -4.577 ns at the slow corner
+      pass 1: 25466 pins over, worst 0.584 ns at clkbuf_0_lane_column_4__u_beam_lane_u_registers__0026_/A
+
+The worst pins were the inputs of the first buffer behind a clock gate, which the gate drove on its own across the
+distance between where the placer had put it, by its enable's logic, and the centre of its registers. R37 moved every
+gate to the centre of its registers before the tree was built. The registers' mean insertion fell from 5.13 to 5.02 ns
+and the tree from about 4,300 to 3,200 cells, but the routed trees were as far over the limit as before::
+
+    before: 25527 pins over, setup -2.416 ns at the slow corner
+      pass 1: 25527 pins over, worst 0.669 ns at lane_column[5].u_beam_lane.u_registers.g_slot[3].g_word[1].u_word_gate.u_cell/CLK
+
+Of 30,698 tree pins, 25,527 were over the ECO's aim of 0.147 ns on the routed wires, while the tree builder had aimed at
+0.13 ns on its estimate, and release 1.0's routed tree had 16 such pins. Why the routed trees of these trials are so much
+slower than their estimate has not been found. R35 to R37 were stopped in the slew ECO, which could not converge.
+
+4 State
+-------
+
+=================================================  ===============  ===============  ==============================
+Figure                                             Release 1.0      Best trial       Release 1.1 target
+=================================================  ===============  ===============  ==============================
+Signal wire length, routed                         6.85 m           8.05 m (R35)     at most 6.2 m
+``clk`` insertion at ss, registers' mean, placed   4.88 ns          5.02 ns (R37)    at most 3.9 ns (median)
+Global-route overflow                              158 tracks       138 (R37)        0
+Standard-cell area, routed                         1,295,115 um2    1,340,571 (R35)  at most 1,230,000 um2
+Lane registers in their column                     10% to 89%       100% (fenced)    at least 80%
+=================================================  ===============  ===============  ==============================
+
+No trial closed timing after routing, so none was signed off, and their power is not measured. The fences do what the
+plan asked of them, every lane in its column, but in these trials they cost wire length and congestion at the corridor,
+and the trunk and column trees are later than release 1.0's tree. The plan's estimates of 1.2 ns below each tap and of
+a corridor of 80 um were both wrong. What the next trials should take up is in the plan, section 4.6 and 5.5.

@@ -18,9 +18,14 @@ the port change made by a script on revision A's routed database ([its layout](r
 
 **Main after release 1.0** carries the work toward release 1.1: the same frozen RTL and physical abstract, laid out again
 with a placement fence for each lane and a designed `clk` trunk to six column taps (plan, sections 4.6, 5.5 and 5.6), to
-recover power, area and margin. Release 1.1 is not made yet. Every figure in this README comes from release 1.0, commit
-8afde6a, unless it names a later run, and that commit still rebuilds release 1.0 with its records. Release 1.1's targets
-and the checks that measure them are listed in [runs/targets.rst](runs/targets.rst).
+recover power, area and margin. Release 1.1 is not made yet. The flow builds release 1.0's layout by default, byte for
+byte, and release 1.1's with `make place PLAN=1.1` and `make route PLAN=1.1` into `build/flow_1.1`. No release 1.1 trial
+has closed (runs R25 to R37, [runs/release_1.1_layout.rst](runs/release_1.1_layout.rst)): the fenced lanes routed with
+no violation, but with longer wires (8.05 m against 6.85 m), a later clock (5.02 ns mean against 4.88 ns) and routed clock
+trees far over the slew limit. Every figure in this README comes from release 1.0, commit 8afde6a, unless it names a later
+run, and that commit still rebuilds release 1.0 with its records. Release 1.1's targets stand in the sign-off
+configurations as goals and in `make signoff` as checks ([runs/targets.rst](runs/targets.rst)). Those that main's layout,
+still release 1.0's, misses are listed in `signoff/pending`, so main is not signed off at release 1.1's targets.
 
 ## Targets and results
 
@@ -107,6 +112,12 @@ Open, and known weaknesses:
   long wires cost buffers.
 - The project's port budget check times with the layout tool's own timer, which reads some port paths slower than the
   sign-off's timer ([tools/README.rst](tools/README.rst), section 4); its figures are the more cautious ones.
+- Release 1.1 is open. Its plan and review (plan, sections 4.6, 5.5, 5.6 and 8; review cases L1 to L13), the
+  synthesis that names every cell by module, the lane fences, the designed trunk, the target checks and the check that
+  the physical abstract is release 1.0's are in place, but no trial layout has closed
+  ([runs/release_1.1_layout.rst](runs/release_1.1_layout.rst)). Its missed targets stand in `signoff/pending` with main's
+  figures, which are release 1.0's: standard-cell power, cell area and wire length, revision B's setup, clock insertion,
+  routed clock slew, global-route overflow and the lane placement.
 
 ## Repository
 
@@ -135,12 +146,13 @@ It runs the testbench, mutants and coverage through sign-off (`--only lock,desig
 and the layout flow at full size through routing and GDS, `signoff run --early` on the placed design, the floorplan and
 scan check, the route check, a four-state simulation in which no control output may be unknown after reset, the scan
 shift and pass-through latency simulations of the final netlist, the clock balance and clock slew checks, the hand-off
-views and their check, each with a deliberate fault that it must catch, the equivalence proof of the final netlist
-against the RTL, and revision B's change with its route check and equivalence proof. `.ci/run` checks the tools and calls
-it.
+views and their check, the check that the physical abstract (outline, pins, SRAM places, power grid, LEF view) is release
+1.0's, each with a deliberate fault that it must catch, the equivalence proof of the final netlist against the RTL, and
+revision B's change with its route check and equivalence proof. `.ci/run` checks the tools and calls it.
 
 `make signoff` (outside CI, about an hour) rebuilds the layout, runs the whole sign-off with `--record`, and
-then every project check with its fault and the hand-off views, and fails if any of them failed. `make revb` builds
+then every project check with its fault and the hand-off views, and fails if any of them failed. A project check that
+fails under a row of its own in `signoff/pending` is reported as open, as the sign-off run reports its listed items. `make revb` builds
 revision B on revision A's routed database, and `REVISION=b` points `make signoff`, `make views` and the layout checks at
 it. `make views` writes the
 hand-off views into `build/views` ([Fold engine: integration notes](doc/integration.rst), section 9). Other targets: `make place`, `make route`,
