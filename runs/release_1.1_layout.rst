@@ -120,8 +120,11 @@ and the tree from about 4,300 to 3,200 cells, but the routed trees were as far o
       pass 1: 25527 pins over, worst 0.669 ns at lane_column[5].u_beam_lane.u_registers.g_slot[3].g_word[1].u_word_gate.u_cell/CLK
 
 Of 30,698 tree pins, 25,527 were over the ECO's aim of 0.147 ns on the routed wires, while the tree builder had aimed at
-0.13 ns on its estimate, and release 1.0's routed tree had 16 such pins. Why the routed trees of these trials are so much
-slower than their estimate has not been found. R35 to R37 were stopped in the slew ECO, which could not converge.
+0.13 ns on its estimate, and release 1.0's routed tree had 16 such pins. The worst pin above is driven by
+``clkbuf_leaf_34_clk_tap_5``, a ``buf_1`` that the tree stage left driving the one gate 185 um away. Why the tree
+builder chose cells that small here, and why the routed trees of these trials are so much slower than their estimate,
+has not been found; release 1.0's tree was built with a skew bound, which these trials dropped (trial T9). R35 to R37
+were stopped in the slew ECO, which could not converge.
 
 4 State
 -------
