@@ -11,19 +11,7 @@ source [file join [file dirname [info script]] lane_groups.tcl]
 # legalization. The placement keeps the placer's timing weights.
 set buffers {}
 foreach inst [[ord::get_db_block] getInsts] {
-    set name [string map {\\ {}} [$inst getName]]
-    if {[$inst getGroup] ne "NULL" || [string match "u_*" $name] || [regexp {^_[0-9]+_$} $name]
-        || [$inst isFixed] || ![[$inst getMaster] isCoreAutoPlaceable]} {
-        continue
-    }
-    set at_port 0
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$iterm getSigType] ni {POWER GROUND} && [llength [$net getBTerms]] > 0} {
-            set at_port 1
-        }
-    }
-    if {!$at_port && [regexp {^sky130_fd_sc_hd__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]} {
+    if {[lane_added_cell $inst] && [regexp {^sky130_fd_sc_hd__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]} {
         lappend buffers [$inst getName]
     }
 }

@@ -118,36 +118,39 @@ proc ::lane_inside {group inst} {
     return [expr {$x >= [tcl::mathfunc::min {*}$west] - $margin && $x <= [tcl::mathfunc::max {*}$east] + $margin}]
 }
 
+# A cell that a stage after synthesis added: movable, in no group, named
+# by no shared unit, and at none of the block's ports, whose buffers stay
+# beside their pins
+proc ::lane_added_cell {inst} {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
+        return 0
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string match "u_*" $name] || [regexp {^_[0-9]+_$} $name]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm getSigType] ni {POWER GROUND} && [llength [$net getBTerms]] > 0} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # Every cell outside a group that no synthesis name places in a shared
 # unit joins a lane when its loads lie there and it stands in the lane's
 # column: the group of all its loads, or its driver's group when some of
 # its loads are in it. A cell whose loads all lie outside the lanes, such
 # as a buffer on the way round an SRAM to its write port or on a net into
 # a shared unit, stays outside, and so does a buffer in another column on
-# a net that runs there from afar, and every cell at the block's ports,
-# beside its pin. Passes repeat
-# until nothing changes, since added buffers often drive other added
-# buffers; cells still open then stay outside.
+# a net that runs there from afar. Passes repeat until nothing changes,
+# since added buffers often drive other added buffers; cells still open
+# then stay outside.
 proc ::lane_join_groups {} {
-    set block [ord::get_db_block]
     set candidates [dict create]
-    foreach inst [$block getInsts] {
-        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
-            continue
-        }
-        set name [string map {\\ {}} [$inst getName]]
-        if {[string match "u_*" $name] || [regexp {^_[0-9]+_$} $name]} {
-            continue
-        }
-        set at_port 0
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$iterm getSigType] ni {POWER GROUND} && [llength [$net getBTerms]] > 0} {
-                set at_port 1
-                break
-            }
-        }
-        if {!$at_port} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[lane_added_cell $inst]} {
             dict set candidates [$inst getName] $inst
         }
     }
