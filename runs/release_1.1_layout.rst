@@ -11,6 +11,9 @@ release 1.1 is not made and main's layout, views and sign-off stay release 1.0's
 -----------
 
 Synthesis keeps the module path in every cell name under plan 1.1, so each lane's 10,027 cells join its group by name.
+It gives 70,661 cells against release 1.0's 70,319. The equivalence job of the flow (``make equivalence PLAN=1.1
+EQUIV_STAGE=3_place``) proved R35's placed netlist, with scan and the placement's buffers, equal to the frozen RTL
+(EQUIVALENT, exit 0).
 The runs below were judged at placement, with ideal clocks and estimated wires at ss_100C_1v60. HPWL is the
 half-perimeter of the signal nets without the clocks, and release 1.0's placement (R23) reads 6.37 m.
 
@@ -123,8 +126,10 @@ Of 30,698 tree pins, 25,527 were over the ECO's aim of 0.147 ns on the routed wi
 0.13 ns on its estimate, and release 1.0's routed tree had 16 such pins. The worst pin above is driven by
 ``clkbuf_leaf_34_clk_tap_5``, a ``buf_1`` that the tree stage left driving the one gate 185 um away. Why the tree
 builder chose cells that small here, and why the routed trees of these trials are so much slower than their estimate,
-has not been found; release 1.0's tree was built with a skew bound, which these trials dropped (trial T9). R35 to R37
-were stopped in the slew ECO, which could not converge.
+has not been found. Release 1.0's tree was built with a skew bound, which these trials dropped (trial T9), but R39, R37
+with the bound of 0.3 ns restored, gave the same tree to the cell (mean insertion 5.020 ns, 3,193 tree cell inputs), so
+the bound is not the cause. R35 to R37 were stopped in the slew ECO, which could not converge, and R39 after its global
+route.
 
 4 State
 -------

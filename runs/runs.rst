@@ -62,6 +62,7 @@ R35   1.1, trial      GDS        -4.996     -692   -0.037 ff      203 tracks    
 R36   1.1, trial      slew ECO   -4.577     --     --             144 tracks    0    --           release_1.1_layout
 R37   1.1, trial      slew ECO   -2.416     --     --             138 tracks    0    --           release_1.1_layout
 R38   1.0, final      GDS        +0.457     0      +0.105 ff      158 tracks    0    1.295        release_1.1_layout
+R39   1.1, trial      global r.  --         --     --             137 tracks    --   --           release_1.1_layout
 ====  ==============  =========  =========  =====  =============  ============  ===  ===========  ===================
 
 R1 to SO2 are of 2026-12-25 and R10 to SO14 of 2026-12-26. R10 to R16, R19 and R20 tried changes to the clock tree and R17 and R18 to
@@ -77,7 +78,7 @@ budgets. SO1 and SO2 ran ``signoff run --only slack,electrical,clocks,routing,an
 the slew of the ``test_mode`` net, and SO2 passed all five groups. SO3, a whole sign-off run on R9's layout, is recorded
 in ``signoff_whole.rst``.
 
-R25 to R38 are of 2026-12-26, after release 1.0. The runs marked 1.1 are trials of the release 1.1 layout plan (``make
+R25 to R39 are of 2026-12-26, after release 1.0. The runs marked 1.1 are trials of the release 1.1 layout plan (``make
 ... PLAN=1.1``), each on the scripts of the moment, recorded in ``release_1.1_layout.rst``: p marks figures at
 placement, and the slew ECO rows give the routed slack that the ECO read before its first round, since those runs were
 stopped in it. R28 and R38 rebuilt release 1.0's layout from the default plan, R28 when the switch between the plans was
