@@ -126,7 +126,10 @@ Of 30,698 tree pins, 25,527 were over the ECO's aim of 0.147 ns on the routed wi
 0.13 ns on its estimate, and release 1.0's routed tree had 16 such pins. The worst pin above is driven by
 ``clkbuf_leaf_34_clk_tap_5``, a ``buf_1`` that the tree stage left driving the one gate 185 um away. Why the tree
 builder chose cells that small here, and why the routed trees of these trials are so much slower than their estimate,
-has not been found. Release 1.0's tree was built with a skew bound, which these trials dropped (trial T9), but R39, R37
+has not been found in full. The flow's own clock report points at the tree stage: on placed wires, right after the
+tree and its repair, the gates' clock pins already reached 0.238 ns of slew in R31 and 0.581 ns in R37, and the tree
+cells' inputs 0.305 and 0.280 ns, while the tree builder aims its 0.13 ns at the registers' clock pins. Release 1.0's
+final report reads 0.145 and 0.148 ns there. Release 1.0's tree was built with a skew bound, which these trials dropped (trial T9), but R39, R37
 with the bound of 0.3 ns restored, gave the same tree to the cell (mean insertion 5.020 ns, 3,193 tree cell inputs), so
 the bound is not the cause. R35 to R37 were stopped in the slew ECO, which could not converge, and R39 after its global
 route.
