@@ -94,6 +94,8 @@ export LANE_WEST_END          = 180
 export LANE_EAST_EDGE         = 60
 export LANE_SOUTH_EAST_CORNER = 300
 
+export CLOCK_TRUNK ?= 1
+
 ifeq ($(PLAN),1.1)
 export PLACE_DENSITY          = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0

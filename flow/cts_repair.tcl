@@ -18,6 +18,16 @@ estimate_parasitics -placement
 clock_summary "Clock tree built:"
 
 # ================================================================
+# Lane fences
+# ================================================================
+
+# Set again after the tree stage lifted them (cts_setup.tcl); the cells
+# that the tree stage added join their lanes at the next legalization
+if {$::env(PLAN) eq "1.1"} {
+    source [file join [file dirname [info script]] lane_regions.tcl]
+}
+
+# ================================================================
 # SRAM clock pins
 # ================================================================
 
