@@ -385,7 +385,9 @@ branches against the rest. A ``sdlclkp_4`` alone reaches 0.16 ns of slew into 57
 flops, so every gated net needs its own tree. Given the six tap nets and the 671 gated nets by name instead, the tree
 builder built each net's tree alone, and the registers' arrivals spread over 3.2 ns in a trial on the placement of run
 R29. Given the whole clock, they spread over 0.54 ns, and without the skew bound of release 1.0 their median was 0.57 ns
-earlier. A lane holds 2,907 registers, 2,838 of
+earlier. The tree builder puts no new cell inside a fence, so the lane fences are lifted for the tree stage and set again
+after its legalization, where the tree's cells join their lanes: with the fences in place the trees were built from the
+corridor and the strips, and after routing 25,000 of 31,000 tree pins were over the slew limit (runs R35 to R42, R43). A lane holds 2,907 registers, 2,838 of
 them behind 77 gates, and a tree of that size takes about 1.2 ns at ss below its tap, from two or three buffer levels,
 the gate (0.38 to 0.60 ns) and a short tree behind it. The tap's own stage is counted there. The gated and ungated
 registers of each column are reported apart after the tree, since the 622 ungated flops, among them the valid bits of

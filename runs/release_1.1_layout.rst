@@ -55,17 +55,17 @@ at ss on placed wires. The taps' inputs see the clock 2.75 ns after the pin and 
 pin's first stage and the tap buffer. The trials below were run on R29's placement (the settings of R27) with the tree
 builder alone, and judged by the registers' ``clk`` arrival at ss on placed wires.
 
-======  =================================================================  ========  ========  ========  ==========
-Trial   Tree builder given                                                  Min (ns)  Median    Max (ns)  Tree cells
-======  =================================================================  ========  ========  ========  ==========
-T1      Tap nets and the 671 gated nets by name, skew bound 0.3 ns          4.000     5.349     7.210     4,100
-T2      As T1, gates may be copied                                          4.000     5.349     7.210     4,100
-T3      Tap nets by name only                                               6.090     6.626     7.980     1,593
-T5      The whole clock, trunk held, skew bound 0.3 ns                      6.078     6.272     6.538     4,938
-T6      As T1, slew aim 0.14 ns, clusters of 30                             4.124     5.452     7.619     3,911
-T7      As T5, gates may be copied                                          5.485     5.695     6.090     4,364
-T9      The whole clock, trunk held, no skew bound                          5.531     5.701     6.066     4,454
-======  =================================================================  ========  ========  ========  ==========
+=====  ==========================================================  ========  ======  ========  ==========
+Trial  Tree builder given                                          Min (ns)  Median  Max (ns)  Tree cells
+=====  ==========================================================  ========  ======  ========  ==========
+T1     Tap nets and the 671 gated nets by name, skew bound 0.3 ns  4.000     5.349   7.210     4,100
+T2     As T1, gates may be copied                                  4.000     5.349   7.210     4,100
+T3     Tap nets by name only                                       6.090     6.626   7.980     1,593
+T5     The whole clock, trunk held, skew bound 0.3 ns              6.078     6.272   6.538     4,938
+T6     As T1, slew aim 0.14 ns, clusters of 30                     4.124     5.452   7.619     3,911
+T7     As T5, gates may be copied                                  5.485     5.695   6.090     4,364
+T9     The whole clock, trunk held, no skew bound                  5.531     5.701   6.066     4,454
+=====  ==========================================================  ========  ======  ========  ==========
 
 Named nets are built one at a time and not balanced against each other, so gated and ungated registers of one column
 arrived up to 3.2 ns apart (T1). Without the gated nets the gates drive their banks unbuffered (T3). Given the whole
@@ -93,6 +93,10 @@ R34     Placement of R34                                                     3,4
 R35     Corridor 180 um, west end 180 um, no rule below the taps             203 tracks; 0 DRC, 8.05 m
 R36     R35 with the tree's rule of double spacing below the taps            144 tracks; 0 DRC, 8.36 m
 R37     R36 with every clock gate moved to the centre of its registers       138 tracks; 0 DRC, 8.35 m
+R39     R37 with the skew bound of 0.3 ns                                    137 tracks
+R41     R37's placement settings, no trunk, release 1.0's tree settings      1,281 tracks; 0 DRC, 8.36 m
+R42     R41 at a density of 0.50                                             4,410 tracks; 0 DRC, 9.13 m
+R43     R37 with the fences lifted for the tree stage                        441 tracks; 0 DRC, 8.45 m; GDS
 ======  ===================================================================  ====================================
 
 In R29 the router reported that 1,667 nets had to cross the edge between the channel and the north SRAM row, with 1,202
@@ -134,6 +138,63 @@ with the bound of 0.3 ns restored, gave the same tree to the cell (mean insertio
 the bound is not the cause. R35 to R37 were stopped in the slew ECO, which could not converge, and R39 after its global
 route.
 
+The clock report right after the tree stage, on placed wires at ss, compares the three trees below. R41 placed as R35
+to R37 and left the trunk out (``CLOCK_TRUNK=0``), with release 1.0's tree builder settings.
+
+=====================================  ==================  ==================  ===================
+Figure after the tree stage            Release 1.0 (R23)   Trunk, R37          Release 1.0's tree,
+                                                                               fenced, R41
+=====================================  ==================  ==================  ===================
+``clk`` registers, mean arrival        4.998 ns            5.020 ns            4.264 ns
+Registers' arrival spread              4.896 to 5.090 ns   4.820 to 5.713 ns   4.101 to 4.436 ns
+Slew at registers, worst               0.133 ns            0.210 ns            0.202 ns
+Slew at gate clock pins, worst         0.138 ns            0.581 ns            0.214 ns
+Slew at tree cell inputs, worst        0.143 ns            0.280 ns            0.326 ns
+Routed tree pins over 0.147 ns         16 (R19)            25,527              25,222
+=====================================  ==================  ==================  ===================
+
+With the lanes fenced and drawn together, the tree builder's own tree from the pin reaches the registers 0.73 ns
+earlier than in release 1.0 and 0.76 ns earlier than the designed trunk with its column trees. The trunk is therefore
+no gain over the stock tree on this placement. Both trees on the fenced placement leave slews well over the aim already
+on placed wires, which release 1.0's did not, and both are far over after routing, so the placement of these trials is a
+cause and the trunk is not. R42 repeated R41 at a density of 0.50: the mean arrival came to 4.830 ns, the slews stayed
+at 0.21 ns, and the ECO read 26,954 routed pins over its aim.
+
+The cause is the fences. Trials T13 to T16 ran the tree stage alone on R35's placement:
+
+======  ==============================================================  =========  =========  =========  ==========
+Trial   Tree stage                                                      Mean (ns)  Regs (ns)  Tree (ns)  Tree cells
+======  ==============================================================  =========  =========  =========  ==========
+T13     Release 1.0's tree, fences made inclusive for the stage         4.659      0.265      0.737      6,003
+T14     Trunk, fences made inclusive for the stage                      5.651      0.277      0.658      6,650
+T15     Release 1.0's tree, fences lifted for the stage                 5.291      0.132      0.144      5,769
+T16     Trunk, fences lifted for the stage                              5.518      0.132      0.185      6,593
+======  ==============================================================  =========  =========  =========  ==========
+
+Regs and Tree are the worst slews at the registers' clock pins and at the tree cells' inputs. The tree builder puts no
+new cell inside an exclusive fence, so with the lanes fenced it built every tree from the corridor and the strips with
+about 3,200 cells. Inclusive fences let it place about 6,000 cells inside the lanes, but legalization then had to push
+them through lanes packed at 0.60 and the slews grew worse. With the fences lifted for the stage, the trees met their
+aims as release 1.0's did. R43 takes that into the flow: the fences are lifted before the tree stage and set again
+after its legalization, where the tree's cells join their lanes. The insertion of 5.3 to 5.5 ns with sound slews is
+later than release 1.0's 5.0 ns at the same stage.
+
+R43 ran the whole flow to GDS with the fences lifted for the tree stage. The routed trees are sound again: the slew ECO
+read 626 pins over its aim before its first round, against 25,000 in R35 to R42, and left 108 over the limit of 0.15 ns
+(worst 0.361 ns). Its final report::
+
+    Report: cells          117838, 1353298 um2 (26463 buffers, 317 antenna diodes)
+    Report: setup WNS      -3.286 ns (slow)
+    Report: hold WNS       0.467 ns (slow), 0.069 ns (fast)
+    Report: clock clk registers           22851 pins, arrival 5.221 to 5.942 ns (mean 5.605), slew up to 0.148 ns
+    Report: overflow       441 tracks over capacity in 307 gcells (global route)
+    Report: router DRC     0 violations (2 reports)
+
+The worst setup path runs from ``in_data[183]`` through 20 buffers to ``u_sample_feed.s1_beam[5].word[23]``, an S1
+register that the placer drew east toward lane 5, away from its pin, and the next from the reset synchronizer to lane
+2's registers (-0.962 ns). The plan puts S1 at the west pins and S4 at the east pins, but under the fences nothing holds
+them there. ``runs/routed_1.1_trial.png`` shows R43.
+
 4 State
 -------
 
@@ -141,13 +202,17 @@ route.
 Figure                                             Release 1.0      Best trial       Release 1.1 target
 =================================================  ===============  ===============  ==============================
 Signal wire length, routed                         6.85 m           8.05 m (R35)     at most 6.2 m
-``clk`` insertion at ss, registers' mean, placed   4.88 ns          5.02 ns (R37)    at most 3.9 ns (median)
+``clk`` insertion at ss, registers' mean, routed   4.88 ns          5.61 ns (R43)    at most 3.9 ns (median)
 Global-route overflow                              158 tracks       138 (R37)        0
 Standard-cell area, routed                         1,295,115 um2    1,340,571 (R35)  at most 1,230,000 um2
+Setup at ss, routed                                +0.457 ns        -3.286 ns (R43)  at least +0.50 ns (sign-off)
 Lane registers in their column                     10% to 89%       100% (fenced)    at least 80%
 =================================================  ===============  ===============  ==============================
 
 No trial closed timing after routing, so none was signed off, and their power is not measured. The fences do what the
 plan asked of them, every lane in its column, but in these trials they cost wire length and congestion at the corridor,
 and the trunk and column trees are later than release 1.0's tree. The plan's estimates of 1.2 ns below each tap and of
-a corridor of 80 um were both wrong. What the next trials should take up is in the plan, section 4.6 and 5.5.
+a corridor of 80 um were both wrong. The next trials should hold the port stages (S1 and the coefficient table at the
+west pins, S4 at the east pins, the profile output in the south-east corner, the register port under its pins) in
+regions of their own, bring the corridor's overflow to zero, and find a tree below the taps that beats the tree
+builder's own, which on the fenced placement reached the registers at 4.26 ns but with unsound slews (R41).

@@ -78,23 +78,23 @@ and written elsewhere. The goals are read from the figures of the recorded runs 
 out for these targets, so most of them fail there, which shows each check failing on a real layout. The port group
 hold check passes, since its reference is that same build.
 
-======================================  =============================================  ===============================================
-Target                                  Revision A (R24, SO11)                         Revision B (B6, SO13)
-======================================  =============================================  ===============================================
-Standard-cell power                     99.92 mW, fail                                 --
-Standard-cell area                      1,295,115 um2, fail                            --
-Signal wire length                      6.847 m, fail                                  --
-Setup at ss, ``func`` / ``shift``       +0.512 / +6.536 ns, pass                       +0.118 / +6.536 ns, fail
-Hold at every corner and mode           +0.123 ns, pass                                +0.123 ns, pass
-Disturbed cells                         --                                             183 of 110,944, 0.165%, pass
-``clk`` insertion at ss, median         4.884 ns of 22,851 registers, fail            4.884 ns, fail
-Clock tree slew at ss                   0.148 ns, 226 pins over 0.14 ns in each        0.148 ns, 219 pins over 0.14 ns in each
-                                        mode, fail                                     mode, fail
-Global-route overflow                   158 tracks in 154 gcells, fail                 (revision A's base)
-Lane registers in their columns         lanes 1, 4 and 5 at 68.6%, 64.4% and 10.1%,   the same, fail
+======================================  ===============================================  ===============================================
+Target                                  Revision A (R24, SO11)                           Revision B (B6, SO13)
+======================================  ===============================================  ===============================================
+Standard-cell power                     99.92 mW, fail                                   --
+Standard-cell area                      1,295,115 um2, fail                              --
+Signal wire length                      6.847 m, fail                                    --
+Setup at ss, ``func`` / ``shift``       +0.512 / +6.536 ns, pass                         +0.118 / +6.536 ns, fail
+Hold at every corner and mode           +0.123 ns, pass                                  +0.123 ns, pass
+Disturbed cells                         --                                               183 of 110,944, 0.165%, pass
+``clk`` insertion at ss, median         4.884 ns of 22,851 registers, fail            4  .884 ns, fail
+Clock tree slew at ss                   0.148 ns, 226 pins over 0.14 ns in each          0.148 ns, 219 pins over 0.14 ns in each
+                                        mode, fail                                       mode, fail
+Global-route overflow                   158 tracks in 154 gcells, fail                   (revision A's base)
+Lane registers in their columns         lanes 1, 4 and 5 at 68.6%, 64.4% and 10.1%,   t  he same, fail
                                         fail
-Port group hold at ff                   six groups equal to the reference, pass        six groups equal to the reference, pass
-======================================  =============================================  ===============================================
+Port group hold at ff                   six groups equal to the reference, pass          six groups equal to the reference, pass
+======================================  ===============================================  ===============================================
 
 Each fault target passed on both revisions. Revision A's lines are below, without the file names.
 
