@@ -94,6 +94,8 @@ export LANE_WEST_END          = 180
 export LANE_EAST_EDGE         = 60
 export LANE_SOUTH_EAST_CORNER = 300
 
+# CLOCK_TRUNK=0 leaves plan 1.1's trunk out, so that the fenced lanes can
+# be compared under the tree builder's own tree (run R41)
 export CLOCK_TRUNK ?= 1
 
 ifeq ($(PLAN),1.1)
