@@ -20,9 +20,9 @@ the port change made by a script on revision A's routed database ([its layout](r
 with a placement fence for each lane and a designed `clk` trunk to six column taps (plan, sections 4.6, 5.5 and 5.6), to
 recover power, area and margin. Release 1.1 is not made yet. The flow builds release 1.0's layout by default, byte for
 byte, and release 1.1's with `make place PLAN=1.1` and `make route PLAN=1.1` into `build/flow_1.1`. No release 1.1 trial
-has closed (runs R25 to R37, [runs/release_1.1_layout.rst](runs/release_1.1_layout.rst)): the fenced lanes routed with
-no violation, but with longer wires (8.05 m against 6.85 m), a later clock (5.02 ns mean against 4.88 ns) and routed clock
-trees far over the slew limit. Every figure in this README comes from release 1.0, commit 8afde6a, unless it names a later
+has closed (runs R25 to R43, [runs/release_1.1_layout.rst](runs/release_1.1_layout.rst)): the fenced lanes route with
+no violation, but with longer wires (8.05 to 8.45 m against 6.85 m), a later clock (5.6 ns mean against 4.88 ns) and
+-3.3 ns of setup on paths that the fences draw away from the ports (R43, [its layout](runs/routed_1.1_trial.png)). Every figure in this README comes from release 1.0, commit 8afde6a, unless it names a later
 run, and that commit still rebuilds release 1.0 with its records. Release 1.1's targets stand in the sign-off
 configurations as goals and in `make signoff` as checks ([runs/targets.rst](runs/targets.rst)). Those that main's layout,
 still release 1.0's, misses are listed in `signoff/pending`, so main is not signed off at release 1.1's targets.
