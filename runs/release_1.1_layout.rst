@@ -97,6 +97,8 @@ R39     R37 with the skew bound of 0.3 ns                                    137
 R41     R37's placement settings, no trunk, release 1.0's tree settings      1,281 tracks; 0 DRC, 8.36 m
 R42     R41 at a density of 0.50                                             4,410 tracks; 0 DRC, 9.13 m
 R43     R37 with the fences lifted for the tree stage                        441 tracks; 0 DRC, 8.45 m; GDS
+R45     R43 with regions for the port stages' registers                      1,804 tracks after repair, stopped
+R46     R45 without the profile output's region                              2,385 tracks first; 0 DRC
 ======  ===================================================================  ====================================
 
 In R29 the router reported that 1,667 nets had to cross the edge between the channel and the north SRAM row, with 1,202
@@ -195,6 +197,12 @@ register that the placer drew east toward lane 5, away from its pin, and the nex
 2's registers (-0.962 ns). The plan puts S1 at the west pins and S4 at the east pins, but under the fences nothing holds
 them there. ``runs/routed_1.1_trial.png`` shows R43.
 
+R45 and R46 tried inclusive regions for the port stages' registers on top of R43: S1's 203 registers in the west end,
+S4's 222 at the east edge, and in R45 the profile output's 1,252 in the south-east corner. R45 stopped in global routing,
+crowded at the corner's edge (145% at x 4,195 um, 1,804 tracks over after repair), and R46, without the profile region,
+read -4.404 ns of routed setup before the slew ECO, against R43's -3.342 ns, and was stopped there. Neither was kept:
+holding the registers alone draws their logic after them into the same corners.
+
 4 State
 -------
 
@@ -212,7 +220,6 @@ Lane registers in their column                     10% to 89%       100% (fenced
 No trial closed timing after routing, so none was signed off, and their power is not measured. The fences do what the
 plan asked of them, every lane in its column, but in these trials they cost wire length and congestion at the corridor,
 and the trunk and column trees are later than release 1.0's tree. The plan's estimates of 1.2 ns below each tap and of
-a corridor of 80 um were both wrong. The next trials should hold the port stages (S1 and the coefficient table at the
-west pins, S4 at the east pins, the profile output in the south-east corner, the register port under its pins) in
-regions of their own, bring the corridor's overflow to zero, and find a tree below the taps that beats the tree
+a corridor of 80 um were both wrong. The next trials should find a way to hold the port stages beside their pins that R45 and R46 did not
+(regions for their registers alone made it worse), bring the corridor's overflow to zero, and find a tree below the taps that beats the tree
 builder's own, which on the fenced placement reached the registers at 4.26 ns but with unsound slews (R41).

@@ -67,6 +67,9 @@ R40   1.1, trial      placement  --         --     --             --            
 R41   1.1, trial      slew ECO   -4.361     --     --             1,281 tracks  0    --           release_1.1_layout
 R42   1.1, trial      slew ECO   -1.523     --     --             4,410 tracks  0    --           release_1.1_layout
 R43   1.1, trial      GDS        -3.286     -149   +0.069 ff      441 tracks    0    1.353        release_1.1_layout
+R44   1.0, final      GDS        +0.457     0      +0.105 ff      158 tracks    0    1.295        release_1.1_layout
+R45   1.1, trial      global r.  -2.204 p   --     --             1,804 tracks  --   --           release_1.1_layout
+R46   1.1, trial      slew ECO   -4.404     --     --             2,385 tracks  --   --           release_1.1_layout
 ====  ==============  =========  =========  =====  =============  ============  ===  ===========  ===================
 
 R1 to SO2 are of 2026-12-25 and R10 to SO14 of 2026-12-26. R10 to R16, R19 and R20 tried changes to the clock tree and R17 and R18 to
@@ -82,9 +85,10 @@ budgets. SO1 and SO2 ran ``signoff run --only slack,electrical,clocks,routing,an
 the slew of the ``test_mode`` net, and SO2 passed all five groups. SO3, a whole sign-off run on R9's layout, is recorded
 in ``signoff_whole.rst``.
 
-R25 to R43 are of 2026-12-26, after release 1.0. The runs marked 1.1 are trials of the release 1.1 layout plan (``make
+R25 to R46 are of 2026-12-26, after release 1.0. The runs marked 1.1 are trials of the release 1.1 layout plan (``make
 ... PLAN=1.1``), each on the scripts of the moment, recorded in ``release_1.1_layout.rst``: p marks figures at
 placement, and the slew ECO rows give the routed slack that the ECO read before its first round, since those runs were
 stopped in it. R40 placed R35's settings again after a change of the scripts that must not move a cell, and gave the same
 DEF. R28 and R38 rebuilt release 1.0's layout from the default plan, R28 when the switch between the plans was
-added and R38 at the commit that recorded the trials, and both final DEFs have R23's checksum.
+added, R38 at the commit that recorded the first trials and R44 at commit 1c67233, and each final DEF has R23's
+checksum.
