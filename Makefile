@@ -302,6 +302,9 @@ SIGNOFF_CHECKS = check-route check-route-fault scan-shift scan-shift-fault pass-
 	worst-paths worst-paths-fault clock-insertion clock-insertion-fault check-abstract check-abstract-fault \
 	clock-insertion-target clock-insertion-target-fault clock-slew-target clock-slew-target-fault \
 	lane-placement-target lane-placement-target-fault port-hold-target port-hold-target-fault
+ifeq ($(REVISION),b)
+SIGNOFF_CHECKS += revb-base-target revb-base-target-fault
+endif
 ifneq ($(REVISION),b)
 SIGNOFF_CHECKS += reset-unknown reset-unknown-fault check-floorplan check-floorplan-fault \
 	check-port-budgets check-port-budgets-fault grt-overflow-target grt-overflow-target-fault

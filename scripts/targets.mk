@@ -145,3 +145,30 @@ port-hold-target-fault:
 	    > $(PORT_HOLD_FAULT)/log.txt 2>&1
 	grep "^release_figures: FAIL hold at ff_n40C_1v95 below the reference .*in_ inputs -" $(PORT_HOLD_FAULT)/log.txt
 	@echo "port-hold-target-fault: the lowered in_ hold fails against release 1.0, as it must"
+
+# ================================================================
+# Revision B's budgets on the base
+# ================================================================
+
+# The revision B change times the base with revision B's port constraints
+# once the profile pins stand on the south edge, before it repairs
+# anything (the "pins moved" line of its report, laypnr's timer). The base
+# must give in_ and out_ 0.30 ns and the profile ports 0.15 ns there.
+REVB_BASE_REPORT      = $(REVB_REPORTS)/5_5_revb.txt
+REVB_BASE_SAMPLE_MIN  = 0.30
+REVB_BASE_PROFILE_MIN = 0.15
+REVB_BASE_BOUNDS      = --sample-min $(REVB_BASE_SAMPLE_MIN) --profile-min $(REVB_BASE_PROFILE_MIN)
+
+.PHONY: revb-base-target revb-base-target-fault
+
+revb-base-target:
+	python3 scripts/revb_base.py $(REVB_BASE_REPORT) $(REVB_BASE_BOUNDS)
+
+revb-base-target-fault:
+	$(call require,$(REVB_BASE_REPORT))
+	mkdir -p $(TARGETS_WORK)
+	sed -f tests/cases/revb_base_fault.sed $(REVB_BASE_REPORT) > $(TARGETS_WORK)/revb_base_fault.txt
+	! python3 scripts/revb_base.py $(TARGETS_WORK)/revb_base_fault.txt $(REVB_BASE_BOUNDS) \
+	    > $(TARGETS_WORK)/revb_base_fault.log
+	grep "^revb_base: FAIL .*in_ -0.500 ns" $(TARGETS_WORK)/revb_base_fault.log
+	@echo "revb-base-target-fault: the base under revision B's input budget fails, as it must"
