@@ -222,5 +222,6 @@ The release 1.1 trials (runs R25 to R38) have exercised some of these cases so f
 in its column (L1, L7), once the added cells joined their lane only within its column's x span (L8, from run R32). With
 the gated nets named, the registers' arrivals spread over 3.2 ns, and with the whole clock given to the tree builder over
 0.54 ns (L6). The taps agreed within 3 ps at ss on placed wires (L12), and without the rule below the taps the routed trees
-broke the slew limit (L10, run R35). No trial has yet closed timing after routing, so L2, L3, L5, L9, L11 and L13 still
-wait for a routed base that can be signed off.
+broke the slew limit (L10, run R35). No trial has yet closed timing after routing, so L2, L3, L9 and L13 still wait for a
+routed base that can be signed off. The base check of L5 and L11 is ``make revb-base-target`` in ``make signoff
+REVISION=b``, with a fault, and it fails on release 1.0's base (``out_`` +0.183 ns, profile ports +0.098 ns).

@@ -684,9 +684,11 @@ revision A's final layout in its ``[frozen]`` table. Placement is not held there
 the 4%, and the script counts them instead.
 
 Revision B cannot move the registers or the clock of the ``in_`` and ``out_`` paths, so the base must already meet its
-budgets. Release 1.1's base is checked for it inside revision A's flow: after routing, a copy of the routed base is timed
-with revision B's port constraints and the south-edge profile pins, and the check fails unless ``in_`` and ``out_`` have
-at least +0.30 ns at 4.5 and 5.0 ns and ``profile_ready`` at least +0.15 ns. The ``profile_ready`` register can't move
+budgets. The base is checked for it by the change itself: ``eco/revb.tcl`` times the routed base with revision B's port
+constraints once the profile pins stand on the south edge, before it repairs anything, and ``make revb-base-target``
+fails unless ``in_`` and ``out_`` have at least +0.30 ns at 4.5 and 5.0 ns and the profile ports, ``profile_ready``
+among them, at least +0.15 ns there. Release 1.0's base gives ``in_`` +0.486, ``out_`` +0.183 and the profile ports
++0.098 ns on the layout tool's timer, so it fails. The ``profile_ready`` register can't move
 after routing, so it is placed for both revisions, in the south-east corner beside the east corridor. Revision A is
 signed off only on a base that passes the check, and revision B is built again by ``eco/revb.tcl`` on that same base and
 signed off with its ``[frozen]`` table against it.

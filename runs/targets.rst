@@ -30,6 +30,9 @@ routed
 Global-route overflow                         0 tracks     ``make grt-overflow-target``, revision A
 Each lane's registers in its column           80%          ``make lane-placement-target``, both revisions
 Hold at ff_n40C_1v95 of each port group       release 1.0  ``make port-hold-target``, both revisions
+Base at revision B's budgets, profile pins    +0.30 ns,    ``make revb-base-target``, revision B, from the change's timing
+on the south edge: ``in_``, ``out_``;         +0.15 ns     of the base before repair
+profile ports
 ============================================  ===========  ==============================================================
 
 Power, area and wire length are goals of revision A alone. Revision B's change adds up to 4% of the cells to the same
@@ -116,3 +119,12 @@ then failed only for want of its figures.
 The router has not yet been seen to finish a global route without overflow, so it is not known whether it then writes
 an empty congestion report or none. The overflow check fails on a missing report. Nothing in ``signoff/pending`` lists
 the misses above.
+
+``make revb-base-target`` was added later, for plan section 8's check of the base. On release 1.0's build it reads the
+line that the revision B change wrote before its repairs and fails, as the pending list records::
+
+    revb_base: FAIL in_ +0.486, out_ +0.183, profile +0.098 ns; under the bounds (0.30 ns for in_ and out_, 0.15 ns for
+    profile): out_ +0.183 ns, profile +0.098 ns
+
+Its fault, the same line with ``in_`` at -0.500 ns, fails it as it must. The figures are the layout tool's, whose timer
+read some port paths slower than sign-off's (Tools, section 4).

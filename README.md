@@ -117,7 +117,8 @@ Open, and known weaknesses:
   the physical abstract is release 1.0's are in place, but no trial layout has closed
   ([runs/release_1.1_layout.rst](runs/release_1.1_layout.rst)). Its missed targets stand in `signoff/pending` with main's
   figures, which are release 1.0's: standard-cell power, cell area and wire length, revision B's setup, clock insertion,
-  routed clock slew, global-route overflow and the lane placement.
+  routed clock slew, global-route overflow, the lane placement, and the base at revision B's budgets
+  (`make revb-base-target`).
 
 ## Repository
 
