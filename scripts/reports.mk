@@ -57,17 +57,23 @@ worst-paths-fault:
 clock-insertion:
 	python3 scripts/clock_insertion.py $(SIGNOFF_RUN) --output runs/excerpts/clock_insertion_$(REVISION).txt
 
+# A copy of the sign-off run's func timing (folder 1), linked file by
+# file, with the sta.tsv of one corner (2) passed through a fault's sed
+# script (3)
+define faulted_timing
+	rm -rf $(1)
+	mkdir -p $(1)/timing
+	cp -rs $(SIGNOFF_RUN)/timing/func $(1)/timing/
+	rm $(1)/timing/func/$(2)/sta.tsv
+	sed -f $(3) $(SIGNOFF_RUN)/timing/func/$(2)/sta.tsv > $(1)/timing/func/$(2)/sta.tsv
+endef
+
 # The same script on a copy of the run without the reference row of clk
 # at the typical corner must fail on it
 CLOCK_INSERTION_FAULT = $(REPORTS_WORK)/clock_insertion_fault
 
 clock-insertion-fault:
-	rm -rf $(CLOCK_INSERTION_FAULT)
-	mkdir -p $(CLOCK_INSERTION_FAULT)/timing
-	cp -rs $(SIGNOFF_RUN)/timing/func $(CLOCK_INSERTION_FAULT)/timing/
-	rm $(CLOCK_INSERTION_FAULT)/timing/func/tt_025C_1v80/sta.tsv
-	sed -f tests/cases/clock_insertion_fault.sed $(SIGNOFF_RUN)/timing/func/tt_025C_1v80/sta.tsv \
-	    > $(CLOCK_INSERTION_FAULT)/timing/func/tt_025C_1v80/sta.tsv
+	$(call faulted_timing,$(CLOCK_INSERTION_FAULT),tt_025C_1v80,tests/cases/clock_insertion_fault.sed)
 	! python3 scripts/clock_insertion.py $(CLOCK_INSERTION_FAULT) \
 	    --output $(CLOCK_INSERTION_FAULT)/excerpt.txt > $(CLOCK_INSERTION_FAULT)/log.txt 2>&1
 	grep "^clock_insertion: FAIL .*tt_025C_1v80/sta.tsv: no reference row of clk" $(CLOCK_INSERTION_FAULT)/log.txt

@@ -36,12 +36,7 @@ CLOCK_INSERTION_TARGET_FAULT = $(TARGETS_WORK)/clock_insertion_fault
 
 clock-insertion-target-fault:
 	$(call require,$(SIGNOFF_RUN)/timing/func/ss_100C_1v60/sta.tsv)
-	rm -rf $(CLOCK_INSERTION_TARGET_FAULT)
-	mkdir -p $(CLOCK_INSERTION_TARGET_FAULT)/timing
-	cp -rs $(SIGNOFF_RUN)/timing/func $(CLOCK_INSERTION_TARGET_FAULT)/timing/
-	rm $(CLOCK_INSERTION_TARGET_FAULT)/timing/func/ss_100C_1v60/sta.tsv
-	sed -f tests/cases/clock_insertion_target_fault.sed $(SIGNOFF_RUN)/timing/func/ss_100C_1v60/sta.tsv \
-	    > $(CLOCK_INSERTION_TARGET_FAULT)/timing/func/ss_100C_1v60/sta.tsv
+	$(call faulted_timing,$(CLOCK_INSERTION_TARGET_FAULT),ss_100C_1v60,tests/cases/clock_insertion_target_fault.sed)
 	! python3 scripts/clock_insertion.py $(CLOCK_INSERTION_TARGET_FAULT) --max-median $(INSERTION_MEDIAN_MAX) \
 	    --output $(CLOCK_INSERTION_TARGET_FAULT)/excerpt.txt > $(CLOCK_INSERTION_TARGET_FAULT)/log.txt 2>&1
 	grep "^clock_insertion: FAIL median clk insertion at ss_100C_1v60 1[0-9.]* ns .*above" \
