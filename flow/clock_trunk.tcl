@@ -26,7 +26,10 @@ proc ::trunk_cell {name master x y} {
     return $inst
 }
 
-# Chain of stages at the given x, driven from net; returns the last net
+# Chain of stages at the given x, driven from net; returns the last net.
+# Each net takes its driver's name with _net behind it: the routed netlist
+# may not give a net and a cell one name, since a Verilog reader refuses
+# a cell whose name a wire already has.
 proc ::trunk_chain {prefix master net xs y} {
     set block [ord::get_db_block]
     set index 0
@@ -34,7 +37,7 @@ proc ::trunk_chain {prefix master net xs y} {
         incr index
         set inst [trunk_cell "${prefix}_$index" $master $x $y]
         [$inst findITerm A] connect $net
-        set net [odb::dbNet_create $block "${prefix}_$index"]
+        set net [odb::dbNet_create $block "${prefix}_${index}_net"]
         [$inst findITerm Y] connect $net
         lappend ::trunk_nets $net
         lappend ::trunk_cells $inst
@@ -134,7 +137,7 @@ foreach lane [lsort -integer [dict keys $tap_nets]] {
     lassign [dict get $tap_nets $lane] net tap_x
     set inst [trunk_cell clk_tap_$lane $::trunk_tap $tap_x [expr {$trunk_y - 2 * $row_height}]]
     [$inst findITerm A] connect $net
-    set tap_net [odb::dbNet_create $block clk_tap_$lane]
+    set tap_net [odb::dbNet_create $block clk_tap_${lane}_net]
     [$inst findITerm X] connect $tap_net
     lappend ::trunk_cells $inst
     dict set taps $lane $tap_net
