@@ -72,3 +72,11 @@ endif
 # path, met or not, unless told to keep to failing paths; the revision B
 # change keeps to them (eco/revb.tcl).
 export ECO_REPAIR_TIMING_ARGS = -few_cells
+
+# Under plan 1.1 the revision B change repairs setup once more on the
+# extracted wires of its routed nets (tools/revb_routed_repair.tcl). Plan
+# 1.0 leaves it out and builds release 1.0's revision B as it was.
+ifeq ($(PLAN),1.1)
+export REVB_ROUTED_REPAIR_TCL = $(PROJECT_ROOT)/tools/revb_routed_repair.tcl
+endif
+
