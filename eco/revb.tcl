@@ -4,7 +4,8 @@
 # Settings from the environment: BASE_ODB (revision A's routed database),
 # SLOW_LIB_FILES, FAST_LIB_FILES, SDC_FILE, REVB_SDC, PLATFORM_DIR,
 # SRAM_MASTER, FILL_CELLS, MIN_ROUTING_LAYER, MAX_ROUTING_LAYER,
-# DONT_USE_CELLS, ECO_REPAIR_TIMING_ARGS, NUM_CORES, and the outputs REVB_ODB, REVB_SDC_OUT,
+# DONT_USE_CELLS, ECO_REPAIR_TIMING_ARGS, NUM_CORES, REVB_ROUTED_REPAIR_TCL
+# (optional), and the outputs REVB_ODB, REVB_SDC_OUT,
 # ECO_REPORT and ECO_SPEF (scratch).
 
 set report [open $::env(ECO_REPORT) w]
@@ -318,6 +319,19 @@ for {set round 1} {$round <= 4} {incr round} {
     }
     lappend eco_nets {*}[legalize_and_route $changed {}]
     set eco_nets [lsort -unique $eco_nets]
+}
+
+# ================================================================
+# Repair on the routed wires
+# ================================================================
+
+# Setup repair on the extracted wires of the routed change, where the flow
+# names a script for it (REVB_ROUTED_REPAIR_TCL). The repair above works on
+# global routes, and the ports lose slack to detailed routing.
+if {[info exists ::env(REVB_ROUTED_REPAIR_TCL)] && $::env(REVB_ROUTED_REPAIR_TCL) ne ""} {
+    source $::env(REVB_ROUTED_REPAIR_TCL)
+    extract_wires
+    note "routed repair: in_ [slack_of in_*], out_ [slack_of out_*], profile [slack_of profile_*]"
 }
 
 # ================================================================
