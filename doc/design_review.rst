@@ -224,4 +224,8 @@ the gated nets named, the registers' arrivals spread over 3.2 ns, and with the w
 0.54 ns (L6). The taps agreed within 3 ps at ss on placed wires (L12), and without the rule below the taps the routed trees
 broke the slew limit (L10, run R35). No trial has yet closed timing after routing, so L2, L3, L9 and L13 still wait for a
 routed base that can be signed off. The base check of L5 and L11 is ``make revb-base-target`` in ``make signoff
-REVISION=b``, with a fault, and it fails on release 1.0's base (``out_`` +0.183 ns, profile ports +0.098 ns).
+REVISION=b``, with a fault, and it fails on release 1.0's base (``out_`` +0.183 ns, profile ports +0.098 ns). For L5,
+run B7 put revision B's change with a repair on routed wires on release 1.0's base: sign-off's slack check read +0.194 ns
+at ``profile_ready`` (SO16), against release 1.0's +0.118 ns, with the base itself unchanged, so the base check still
+fails there. Runs R43 and R47 reached GDS with the lanes fenced but missed setup by 3.3 ns, so no case that needs a
+signed-off base is closed.

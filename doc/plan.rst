@@ -412,6 +412,14 @@ best (R37), against the target of 3.9 ns and release 1.0's 4.88 ns. Every clock 
 registers before the tree is built. A tree below the taps with fewer and wider levels, or taps nearer the registers'
 banks, is still to be designed.
 
+Release 1.0's own tree stage sets a floor for that target. The clock inputs of its 671 gates see the clock at 4.17 ns on
+average and its registers at 5.00 ns, so a gate and the trees behind it take about 0.83 ns, and 22,314 of the 22,936
+registers sit behind a gate. With the trunk's 3.03 ns to the tap outputs, a gate beside its tap would put the median
+register at about 3.86 ns, so a median of 3.9 ns leaves no time for the tree between a tap and its gates, which stand up
+to about 770 um away. Ten settings of the tree builder on release 1.0's placement (trials T17 to T26 of the release
+1.1 layout trials, section 5) gave a median of 4.94 ns at best, and none gave less clock power than 3% under release
+1.0's.
+
 The port registers sit at both edges, 4.5 mm apart: S1 under the tap of column 0 and S4 and the profile output under that
 of column 5. Both taps are 16 stages from the pin at matched delay, so the port registers stay near the mean arrival that
 the port budgets count from. The column trees differ in size, since columns 0 and 5 carry the shared units as well, and the
@@ -596,6 +604,12 @@ nets as it goes, and those buffers join no group, so they are taken out after it
 nets anew. The placer is kept off the bands beyond both SRAM rows, the strips and gaps, which the fences had otherwise
 filled with shared cells until 1,667 nets had to cross the north row through its gaps (run R29).
 
+The fences were meant to save power as well, and they do not. Sign-off's power check on run R47, the fenced layout with
+the trunk, read 113.3 mW of standard-cell power at the workload against release 1.0's 99.9 mW (SO15 against SO11). The
+clock tree's cells took 38.0 mW in both: its power follows its 22,875 sinks and the leaves that reach them, and fencing
+the lanes shortened its wire at the tree stage only from 688 to 627 mm. The data buffers rose from 5.7 to 16.8 mW, on
+the longer nets between the corridor and the lanes, and the logic from 23.7 to 25.9 mW, sized up on failing paths.
+
 5.6 Routing of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -682,6 +696,13 @@ then fill and stream the layout. Sign-off uses ``signoff/fold_engine_revb.toml``
 the sample bus at the revision B budgets in both modes, and holds logic, clock trees, pins, pin order and outline to
 revision A's final layout in its ``[frozen]`` table. Placement is not held there, since moved cells are allowed within
 the 4%, and the script counts them instead.
+
+Under plan 1.1 the change repairs setup once more after its detailed routing, on extracted wires, with the frozen
+cells locked in place (``REVB_ROUTED_REPAIR_TCL``, section 3 of the tools' notes). Its repair before routing works on
+global routes, and in release 1.0's revision B the ``out_`` ports went from +0.306 ns there to +0.121 ns once routed
+(B6). On release 1.0's base the repair on routed wires left ``out_`` at +0.278 ns on the layout tool's timer, and
+sign-off's slack check read +0.194 ns on ``profile_ready`` (B7, SO16), above release 1.1's +0.15 ns. Plan 1.0 builds
+release 1.0's revision B without it.
 
 Revision B cannot move the registers or the clock of the ``in_`` and ``out_`` paths, so the base must already meet its
 budgets. The base is checked for it by the change itself: ``eco/revb.tcl`` times the routed base with revision B's port

@@ -203,23 +203,170 @@ crowded at the corner's edge (145% at x 4,195 um, 1,804 tracks over after repair
 read -4.404 ns of routed setup before the slew ECO, against R43's -3.342 ns, and was stopped there. Neither was kept:
 holding the registers alone draws their logic after them into the same corners.
 
-4 State
+4 Power of the fenced layout
+----------------------------
+
+R47 built R43's layout again after one change: the trunk's nets had each taken the name of the cell that drives them,
+and sign-off's gate-level stage stopped on R43's netlist before it could time or simulate anything::
+
+    ERROR: Cannot add cell `\clk_branch_east_1' because a signal with the same name was already created
+
+The trunk script now names each net after its driver with ``_net`` behind it. R47's final report is R43's figure for
+figure (setup -3.286 ns, hold +0.069 ns at ff, 441 tracks of overflow, 1,353,298 um2, mean ``clk`` arrival 5.605 ns).
+Sign-off's power check alone (``signoff run --only power``, SO15) ran on R47's layout at the workload's activity, so
+this is the first release 1.1 trial with a measured power. The breakdown by cell kind is summed from the check's
+per-instance table, SRAMs left out, by ``scripts/power_breakdown.py`` (``runs/excerpts/power_breakdown_so11_so15.txt``;
+the run's report is in ``runs/excerpts/signoff_so15_power.txt``).
+
+===========================================  ==============  ==============
+Standard-cell power at the workload          Release 1.0     R47 (SO15)
+                                             (SO11)
+===========================================  ==============  ==============
+``power_mw`` less ``macro_power_mw``         99.9 mW         113.3 mW
+Clock tree cells                             38.0 mW         38.0 mW
+Registers                                    29.5 mW         29.6 mW
+Logic                                        23.7 mW         25.9 mW
+Data buffers (repair, hold, ports)           5.7 mW          16.8 mW
+Clock gates                                  3.0 mW          3.1 mW
+===========================================  ==============  ==============
+
+The fences cost 13.4 mW: 11.1 mW in data buffers, whose count rose from 22,095 to 25,149 and which drive the longer
+nets between the corridor and the lanes, and 2.2 mW in logic that the repair made larger on the failing paths. The clock
+tree costs the same with the lanes held to their columns as without them, although its wire was 627 mm against 688 mm
+at the tree stage: the power of the tree is set by its 22,875 sinks and the leaves that reach them, not by where the
+lanes stand. Release 1.1's power target of 90.0 mW would need 9.9 mW less than release 1.0, and the release 1.0
+breakdown shows where that could come from: registers, gates and logic together take 56.2 mW and are set by the frozen
+RTL and its activity, so the clock tree and the data buffers, 43.7 mW together, would have to lose 23% of their power.
+
+5 Release 1.0's placement and flow, one change at a time
+--------------------------------------------------------
+
+Trials T17 to T26 ran the tree stage alone on release 1.0's placed database (the default plan's ``3_place.odb``, byte
+for byte R23's), with release 1.0's tree builder settings (``-max_slew 0.13 -max_skew 0.3 -apply_ndr full``) and one
+change each, to see whether the tree builder can give a tree with less insertion or power without the fences. Each was
+judged on placed wires at ss after legalization. The clock power is the layout tool's ``Clock`` group at its default
+activity, which ranks the trees but is not sign-off's figure.
+
+=====  ===============================================  ======  =======  ======  =====  =========  ===========
+Trial  Change from release 1.0's settings               Min     Median   Max     Tree   Tree wire  Clock power
+                                                        (ns)    (ns)     (ns)    cells  (mm)       (mW)
+=====  ===============================================  ======  =======  ======  =====  =========  ===========
+T17    None (release 1.0's tree again)                  4.896   4.999    5.090   5,986  688        29.0
+T18    Clusters of 30 sinks, 100 um across at most      5.342   5.524    5.612   9,198  730        29.5
+T19    Only ``clkbuf_4``, ``_8``, ``_16``, root         8.215   8.308    8.498   6,204  684        31.3
+       ``clkbuf_16``
+T20    Only ``clkbuf_8``, ``_16``                       8.488   8.633    8.807   6,139  697        35.7
+T21    ``clkinv_4``, ``_8``, ``_16`` and ``clkbuf_8``,  5.530   5.652    5.780   5,706  679        31.1
+       ``_16``
+T22    Cells up to 300 um apart                         4.820   4.944    5.044   6,977  695        28.8
+T23    Clusters up to 200 um across                     5.156   5.266    5.389   7,820  707        28.8
+T24    Clusters of 64, up to 400 um across              5.315   5.486    5.572   6,990  697        28.2
+T25    New cells may drive their whole load limit       4.896   4.999    5.090   5,986  688        29.0
+T26    No inverters                                     7.341   7.530    7.712   7,404  715        32.6
+=====  ===============================================  ======  =======  ======  =====  =========  ===========
+
+T17 gives release 1.0's tree to the cell (5,960 buffers, latency 4,663 to 4,847 ps in the tree builder's own report),
+so the trials compare against it. No setting comes near the targets: the best median is T22's 4.944 ns, 55 ps
+earlier than release 1.0, for 1,000 more tree cells, and the lowest clock power is T24's, 3% under release 1.0, with
+the registers 0.49 ns later. The tree builder's own choice of cells, mostly ``buf_6`` to ``buf_12`` and inverters, is
+the fastest: the ``clkbuf`` cells alone give trees over 8 ns deep. The tree wire stays between 679 and 730 mm in every
+trial.
+
+Three runs of release 1.0's whole flow, in a scratch folder, tried to give area back. R48 added power recovery
+(``repair_timing -recover_power 100``) to the repair after global routing, at setup margins of 0.45 and 0 ns. Both
+times the repair reported that it saved no area, took its round back, and left every cell as it was (slack +0.480 ns at
+that stage). R49 set a price of area for the repairs through the environment, which the flow turned out not to read: its final DEF
+is R23's to the byte. R51 had the repairs give all slack beyond a setup margin of 0.45 ns to area and power (a setting of
+the layout tool's repairs, made from the floorplan on by a trial hook outside the repository) and raised the flow's
+setup margin from 0 to 0.45 ns to match. The margin cost more area than the spending gave back:
+
+=====================================  ===============  ===============
+Figure, routed                         Release 1.0      R51
+                                       (R23)
+=====================================  ===============  ===============
+Standard-cell area                     1,295,115 um2    1,303,575 um2
+Buffers                                24,119           24,211
+Setup WNS at ss                        +0.457 ns        +0.536 ns
+Hold WNS at ff                         +0.105 ns        +0.067 ns
+``clk`` registers, mean arrival        4.881 ns         5.220 ns
+Global-route overflow                  158 tracks       43 tracks
+=====================================  ===============  ===============
+
+None of the three is kept. Of R23's 1,295,115 um2, about 979,000 um2 stand after synthesis and the scan swap (the
+floorplan's design area less the twelve SRAMs), and the tree, the ports and the repairs add about 316,000 um2, so a cut
+to 1,230,000 um2 would have to remove a fifth of what the layout adds, with the setup margin kept.
+
+6 Where the clock and power targets stand
+-----------------------------------------
+
+The figures below come from release 1.0's tree stage (R23's ``4_1_cts`` report) and the trunk trials (R31 to R47).
+
+- In release 1.0 the clock reaches the clock inputs of the 671 gates at 4.17 ns on average and the registers at 5.00 ns,
+  so a gate and the trees behind it take about 0.83 ns. Traced back from each register's clock pin in R23's tree,
+  22,314 of the 22,936 registers sit behind a gate, so the median register is a gated one.
+- The designed trunk reaches the tap outputs 3.03 ns after the pin in every run, at 0.15 to 0.18 ns a stage on met3, as
+  derived in the plan. A gate beside its tap, with the 0.83 ns behind it, would then see the median register at 3.86
+  ns, and the gates of a column stand up to about 770 um from its tap (half the column's width and half the channel's
+  height).
+- The target of 3.9 ns for the median is therefore about the insertion of the trunk and the gates alone, with no tree
+  between tap and gate. No trial came near it: 5.5 to 5.6 ns with the trunk (R43, R47), 5.29 ns with the tree
+  builder's own tree on the fenced lanes (T15) and 4.94 ns at best on release 1.0's placement (T22).
+- Power: see section 4. The fences add data buffers and leave the clock tree's power where it was.
+
+7 Revision B with a repair on routed wires
+------------------------------------------
+
+Release 1.0's revision B (B6, SO13) ends at +0.118 ns of setup at ss on the ``profile_ready`` path, against release
+1.1's +0.15 ns. The change script repairs the ports on global routes with 0.25 ns in hand, and B6's report shows where
+that margin went::
+
+    repaired: in_ 0.486 ns, out_ 0.306 ns, profile 0.279 ns
+    result: in_ 0.414 ns, out_ 0.121 ns, profile 0.245 ns
+
+The routed nets took 0.19 ns off the ``out_`` ports. Under plan 1.1 the change now repairs setup once more after its
+detailed routing, on extracted wires (``tools/revb_routed_repair.tcl``, with the same margin of 0.25 ns), with every
+register, gate and clock tree cell locked in place. The first try moved a register and a clock buffer in the repair's
+own legalization, which the change script caught and stopped on (``frozen cells moved``), and the lock was added.
+
+B7 ran that change on release 1.0's routed base (R23's, rebuilt by the default plan), in a scratch folder beside the
+build, so that the default plan's revision B stays release 1.0's::
+
+    routed repair: in_ 0.428 ns, out_ 0.285 ns, profile 0.280 ns
+    cells: 163 added, 89 resized, 6 moved, 0 removed; 258 disturbed against 167503 start cells (0.15%, limit 4%)
+    result: in_ 0.414 ns, out_ 0.278 ns, profile 0.279 ns
+
+Sign-off's slack, clocks, electrical, frozen, routing and antenna groups ran on B7's finished layout (SO16, ``signoff run
+--only``, against release 1.0's final layout as the frozen start), and all six passed
+(``runs/excerpts/signoff_so16_revb_b7.txt``). Setup at ss_100C_1v60 is +0.194 ns, still on
+``profile_ready`` into ``u_profile_output.credit_return``, a register that release 1.0 placed at x = 2,179 um, in the
+middle of the channel, 1.5 mm from the profile pins of revision B. That meets release 1.1's +0.15 ns for revision B on
+release 1.0's base. The base check at revision B's budgets before the change (``make revb-base-target``) is not
+changed by this and still fails on release 1.0's base (``out_`` +0.183, profile +0.098 ns).
+
+8 State
 -------
 
-=================================================  ===============  ===============  ==============================
-Figure                                             Release 1.0      Best trial       Release 1.1 target
-=================================================  ===============  ===============  ==============================
-Signal wire length, routed                         6.85 m           8.05 m (R35)     at most 6.2 m
-``clk`` insertion at ss, registers' mean, routed   4.88 ns          5.61 ns (R43)    at most 3.9 ns (median)
-Global-route overflow                              158 tracks       138 (R37)        0
-Standard-cell area, routed                         1,295,115 um2    1,340,571 (R35)  at most 1,230,000 um2
-Setup at ss, routed                                +0.457 ns        -3.286 ns (R43)  at least +0.50 ns (sign-off)
-Lane registers in their column                     10% to 89%       100% (fenced)    at least 80%
-=================================================  ===============  ===============  ==============================
+=================================================  ===============  ===================  ==============================
+Figure                                             Release 1.0      Best trial           Release 1.1 target
+=================================================  ===============  ===================  ==============================
+Standard-cell power at the workload                99.9 mW (SO11)   113.3 mW (R47,       at most 90.0 mW
+                                                                    SO15)
+Signal wire length, routed                         6.85 m           8.05 m (R35)         at most 6.2 m
+``clk`` insertion at ss, registers, routed         4.88 ns          5.61 ns (R43, mean)  at most 3.9 ns (median)
+``clk`` insertion at ss, registers, placed wires   5.00 ns (R23)    4.94 ns (T22,        --
+                                                                    median)
+Global-route overflow                              158 tracks       138 (R37)            0
+Standard-cell area, routed                         1,295,115 um2    1,340,571 (R35)      at most 1,230,000 um2
+Setup at ss, revision A, routed                    +0.457 ns        -3.286 ns (R43)      at least +0.50 ns (sign-off)
+Setup at ss, revision B, sign-off                  +0.118 ns        +0.194 ns (B7,       at least +0.15 ns
+                                                   (SO13)           SO16)
+Lane registers in their column                     10% to 89%       100% (fenced)        at least 80%
+=================================================  ===============  ===================  ==============================
 
-No trial closed timing after routing, so none was signed off, and their power is not measured. The fences do what the
-plan asked of them, every lane in its column, but in these trials they cost wire length and congestion at the corridor,
-and the trunk and column trees are later than release 1.0's tree. The plan's estimates of 1.2 ns below each tap and of
-a corridor of 80 um were both wrong. The next trials should find a way to hold the port stages beside their pins that R45 and R46 did not
-(regions for their registers alone made it worse), bring the corridor's overflow to zero, and find a tree below the taps that beats the tree
-builder's own, which on the fenced placement reached the registers at 4.26 ns but with unsound slews (R41).
+No fenced trial closed timing after routing, so none was signed off in full. The fences do what the plan asked of them,
+every lane in its column, but they cost wire length, congestion at the corridor and 13.4 mW of standard-cell power
+(R47), and the trunk and column trees are later than release 1.0's tree. The plan's estimates of 1.2 ns below each tap
+and of a corridor of 80 um were both wrong, and the insertion target is about the trunk and the gates alone (section
+6). Of the targets, only revision B's setup was met in a trial, on release 1.0's base (B7). The next trials should
+find a way to hold the port stages beside their pins that R45 and R46 did not (regions for their registers alone made
+it worse), bring the corridor's overflow to zero, and cut the data buffers that the fences add.

@@ -70,6 +70,14 @@ R43   1.1, trial      GDS        -3.286     -149   +0.069 ff      441 tracks    
 R44   1.0, final      GDS        +0.457     0      +0.105 ff      158 tracks    0    1.295        release_1.1_layout
 R45   1.1, trial      global r.  -2.204 p   --     --             1,804 tracks  --   --           release_1.1_layout
 R46   1.1, trial      slew ECO   -4.404     --     --             2,385 tracks  --   --           release_1.1_layout
+R47   1.1, trial      GDS        -3.286     -149   +0.069 ff      441 tracks    0    1.353        release_1.1_layout
+SO15  R47, trial      power      --         --     --             --            --   --           release_1.1_layout
+R48   1.0, trial      global r.  +0.480     0      --             --            --   1.295        release_1.1_layout
+R49   1.0, trial      GDS        +0.457     0      +0.105 ff      158 tracks    0    1.295        release_1.1_layout
+R50   1.0, final      GDS        +0.457     0      +0.105 ff      158 tracks    0    1.295        release_1.1_layout
+R51   1.0, trial      GDS        +0.536     0      +0.067 ff      43 tracks     0    1.304        release_1.1_layout
+B7    R50, trial      GDS        +0.278 B   0      +0.125 ff      --            0    --           release_1.1_layout
+SO16  B7, trial       sign-off   +0.194 B   --     +0.122         --            0    --           release_1.1_layout
 ====  ==============  =========  =========  =====  =============  ============  ===  ===========  ===================
 
 R1 to SO2 are of 2026-12-25 and R10 to SO14 of 2026-12-26. R10 to R16, R19 and R20 tried changes to the clock tree and R17 and R18 to
@@ -92,3 +100,12 @@ stopped in it. R40 placed R35's settings again after a change of the scripts tha
 DEF. R28 and R38 rebuilt release 1.0's layout from the default plan, R28 when the switch between the plans was
 added, R38 at the commit that recorded the first trials and R44 at commit 1c67233, and each final DEF has R23's
 checksum.
+
+R47 to SO16 are of 2026-12-26 as well. R47 is R43 again with the trunk's nets renamed, and SO15 sign-off's power check
+alone on it. R48, R49 and R51 are release 1.0's flow with one change each, built in a scratch folder: power recovery
+in the repair after global routing (R48, stopped after that stage), an environment setting that the flow turned out not
+to read (R49, whose final DEF is R23's), and slack beyond a setup margin of 0.45 ns given to area and power (R51). R50
+is the default plan rebuilt from the tree stage after the trunk's change, whose final DEF is R23's and whose revision B
+is B5's, byte for byte. B7 is revision B's change with the repair on routed wires on R50's base, with slack from the
+change's own extraction, and SO16 sign-off's slack, clocks, electrical, frozen, routing and antenna groups on it
+(``signoff run --only``); its hold figure is sign-off's worst over all corners.
