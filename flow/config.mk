@@ -98,11 +98,24 @@ export LANE_SOUTH_EAST_CORNER = 300
 # be compared under the tree builder's own tree (run R41)
 export CLOCK_TRUNK ?= 1
 
+# PORT_REGISTERS=1 moves the port registers beside their pins after
+# global placement (port_registers.tcl), in either plan. It is a trial
+# and off by default: on release 1.0's flow it cost 0.15 ns of setup and
+# took revision B's out_ ports to -0.058 ns at their budgets (run R52,
+# trial B8), and under plan 1.1 global routing stopped at the north SRAM
+# row (run R53). PORT_REGISTER_DEPTH is how many cells of logic, buffers
+# and inverters not counted, profile_ready may pass before the registers
+# that move with it: at 2 the flow-control register credit_return alone.
+export PORT_REGISTERS ?= 0
+export PORT_REGISTER_DEPTH ?= 2
+
 ifeq ($(PLAN),1.1)
 export PLACE_DENSITY          = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/lane_regions.tcl
 export POST_GLOBAL_PLACE_TCL        = $(FLOW_DIR)/global_place_post.tcl
+else ifeq ($(PORT_REGISTERS),1)
+export POST_GLOBAL_PLACE_TCL        = $(FLOW_DIR)/port_registers.tcl
 endif
 
 export PRE_GLOBAL_PLACE_TCL          = $(FLOW_DIR)/global_place.tcl

@@ -111,7 +111,7 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(call content,$(FL
 	$(call write_def,2_floorplan)
 
 PLACE_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/, lane_regions.tcl lane_groups.tcl scan_stitch.tcl global_place.tcl \
-    global_place_post.tcl detail_place.tcl) \
+    global_place_post.tcl port_registers.tcl detail_place.tcl) \
     $(POST_RESIZE_TCL)
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(call content,$(PLACE_SCRIPTS))

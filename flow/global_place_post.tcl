@@ -19,3 +19,8 @@ puts "Global placement: [llength $buffers] buffers of the placer removed"
 if {[llength $buffers] > 0} {
     remove_buffers {*}$buffers
 }
+
+# The port registers beside their pins (plan 5.4), outside every fence
+if {$::env(PORT_REGISTERS)} {
+    source [file join [file dirname [info script]] port_registers.tcl]
+}

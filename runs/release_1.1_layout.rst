@@ -343,7 +343,42 @@ middle of the channel, 1.5 mm from the profile pins of revision B. That meets re
 release 1.0's base. The base check at revision B's budgets before the change (``make revb-base-target``) is not
 changed by this and still fails on release 1.0's base (``out_`` +0.183, profile +0.098 ns).
 
-8 State
+8 Port registers beside their pins
+----------------------------------
+
+The plan puts each port's register beside its pin (plan, section 5.4), S1 at the west pins and S4 at the east pins,
+and the ``profile_ready`` register in the south-east corner for both revisions (plan, section 8), but in release 1.0
+the median S1 register stood at x = 2,641 um and ``u_profile_output.credit_return`` at x = 2,179 um, and in R43 the
+placer drew an S1 register of beam 5 east, 20 buffers from its pin. ``flow/port_registers.tcl`` moves these registers
+after global placement and leaves their logic where it was: every register that an ``in_`` port reaches through
+buffers and inverters alone to the west edge in the pin's row (202), every register that drives an ``out_`` port so to
+the east edge (194 in release 1.0's netlist, 178 under plan 1.1), and ``credit_return``, two cells of logic behind
+``profile_ready``, to the south-east corner of the channel. It runs only with ``PORT_REGISTERS=1``.
+
+R52 ran release 1.0's flow with it, and B8 revision B's change on R52's base, with the repair on routed wires:
+
+=====================================================  ===============  ===============
+Figure                                                 Release 1.0      R52, B8
+                                                       (R23, B6)
+=====================================================  ===============  ===============
+Setup WNS at ss, routed                                +0.457 ns        +0.311 ns
+Hold WNS at ff, routed                                 +0.105 ns        +0.069 ns
+Standard-cell area                                     1,295,115 um2    1,313,735 um2
+``clk`` registers, mean arrival                        4.881 ns         5.533 ns
+Global-route overflow                                  158 tracks       213 tracks
+Base at revision B's budgets, pins moved: ``out_``     +0.183 ns        -0.058 ns
+Base at revision B's budgets, pins moved: profile      +0.098 ns        +0.125 ns
+Revision B after its change (change's timer)           +0.121 ns (B6)   +0.274 ns (B8)
+=====================================================  ===============  ===============
+
+Moving ``credit_return`` gained 27 ps on the profile ports, short of the base check's +0.15 ns, and the ``out_`` ports
+lost 0.24 ns: the registers at the east edge are the farthest from the clock pin, the tree reaches them late to
+balance them, and a late launch eats an output budget that counts from the mean arrival. The tree itself came out
+0.65 ns later, since its sinks now span the die to both edges. R53 ran plan 1.1 with the same script, on top of R47:
+the tree stage left an ``out_`` path at -1.63 ns, and global routing stopped with 513 nets to cross into the north SRAM
+row beside the register port, where 342 tracks lead. Neither is kept, and ``PORT_REGISTERS`` is off by default.
+
+9 State
 -------
 
 =================================================  ===============  ===================  ==============================

@@ -78,6 +78,9 @@ R50   1.0, final      GDS        +0.457     0      +0.105 ff      158 tracks    
 R51   1.0, trial      GDS        +0.536     0      +0.067 ff      43 tracks     0    1.304        release_1.1_layout
 B7    R50, trial      GDS        +0.278 B   0      +0.125 ff      --            0    --           release_1.1_layout
 SO16  B7, trial       sign-off   +0.194 B   --     +0.122         --            0    --           release_1.1_layout
+R52   1.0, trial      GDS        +0.311     0      +0.069 ff      213 tracks    0    1.314        release_1.1_layout
+B8    R52, trial      GDS        +0.274 B   0      +0.062 ff      --            0    --           release_1.1_layout
+R53   1.1, trial      global r.  -1.632     --     --             stopped       --   --           release_1.1_layout
 ====  ==============  =========  =========  =====  =============  ============  ===  ===========  ===================
 
 R1 to SO2 are of 2026-12-25 and R10 to SO14 of 2026-12-26. R10 to R16, R19 and R20 tried changes to the clock tree and R17 and R18 to
@@ -108,4 +111,6 @@ to read (R49, whose final DEF is R23's), and slack beyond a setup margin of 0.45
 is the default plan rebuilt from the tree stage after the trunk's change, whose final DEF is R23's and whose revision B
 is B5's, byte for byte. B7 is revision B's change with the repair on routed wires on R50's base, with slack from the
 change's own extraction, and SO16 sign-off's slack, clocks, electrical, frozen, routing and antenna groups on it
-(``signoff run --only``); its hold figure is sign-off's worst over all corners.
+(``signoff run --only``); its hold figure is sign-off's worst over all corners. R52 is release 1.0's flow with the port
+registers moved beside their pins (``PORT_REGISTERS=1``), B8 revision B's change on it, and R53 plan 1.1 with the same
+setting, whose slack is the tree stage's and whose global route stopped on congestion.
