@@ -109,6 +109,17 @@ export CLOCK_TRUNK ?= 1
 export PORT_REGISTERS ?= 0
 export PORT_REGISTER_DEPTH ?= 2
 
+# BASE_REPAIR=1 has the repairs after the tree aim at revision B's port
+# budgets with the base check's margins (constraints/base_repair.sdc);
+# the flow's own timing reports then read those budgets too. Plan 1.1
+# repairs its base so; plan 1.0 builds release 1.0's layout without it.
+ifeq ($(PLAN),1.1)
+export BASE_REPAIR ?= 1
+else
+export BASE_REPAIR ?= 0
+endif
+export BASE_REPAIR_SDC = $(PROJECT_DIR)/constraints/base_repair.sdc
+
 ifeq ($(PLAN),1.1)
 export PLACE_DENSITY          = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0

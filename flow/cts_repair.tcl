@@ -13,6 +13,14 @@ source [file join [file dirname [info script]] clock_summary.tcl]
 # dropped SDC_FILE by this stage, so the path comes in CONSTRAINTS_SDC.
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
+
+# Under BASE_REPAIR the repairs from here on, those after global routing
+# too, aim at revision B's port budgets with the base check's margins
+# (constraints/base_repair.sdc, plan 8)
+if {$::env(BASE_REPAIR)} {
+    read_sdc $::env(BASE_REPAIR_SDC)
+    puts "Clock tree: port budgets of the base repair read"
+}
 estimate_parasitics -placement
 
 clock_summary "Clock tree built:"
