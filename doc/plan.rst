@@ -705,7 +705,12 @@ sign-off's slack check read +0.194 ns on ``profile_ready`` (B7, SO16), above rel
 release 1.0's revision B without it.
 
 Revision B cannot move the registers or the clock of the ``in_`` and ``out_`` paths, so the base must already meet its
-budgets. The base is checked for it by the change itself: ``eco/revb.tcl`` times the routed base with revision B's port
+budgets. Under plan 1.1 the repairs after the tree read ``constraints/base_repair.sdc`` after the constraints, and aim
+at revision B's budgets with the base check's margins: ``in_`` at 4.80 ns, ``out_`` at 5.30 ns, and the profile ports at
+5.15 ns, which adds to their own 4.5 ns the check's 0.15 ns and the 0.47 ns that moving their pins cost release 1.0's
+base. Sign-off never reads that file. On release 1.0's flow (run R54) the base then passed the check with ``out_`` at
++0.708 ns and the profile ports at +0.641 ns, and revision B came to +0.295 ns in sign-off (SO18), but revision A's
+worst path, inside lane 5, fell to +0.291 ns (SO17), below release 1.1's +0.50 ns. The base is checked for it by the change itself: ``eco/revb.tcl`` times the routed base with revision B's port
 constraints once the profile pins stand on the south edge, before it repairs anything, and ``make revb-base-target``
 fails unless ``in_`` and ``out_`` have at least +0.30 ns at 4.5 and 5.0 ns and the profile ports, ``profile_ready``
 among them, at least +0.15 ns there. Release 1.0's base gives ``in_`` +0.486, ``out_`` +0.183 and the profile ports

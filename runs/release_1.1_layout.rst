@@ -378,8 +378,65 @@ balance them, and a late launch eats an output budget that counts from the mean 
 the tree stage left an ``out_`` path at -1.63 ns, and global routing stopped with 513 nets to cross into the north SRAM
 row beside the register port, where 342 tracks lead. Neither is kept, and ``PORT_REGISTERS`` is off by default.
 
-9 State
--------
+9 The base's repair, and the tree's rule, on release 1.0's flow
+---------------------------------------------------------------
+
+Revision B can't move the port registers or their clock, so the plan repairs the base for revision B's budgets before
+the change (plan, section 8). ``BASE_REPAIR=1`` has the repairs after the tree read ``constraints/base_repair.sdc``
+after the constraints: ``in_`` at 4.80 ns and ``out_`` at 5.30 ns (revision B's budgets and the base check's 0.30 ns),
+and the profile ports at 5.15 ns (their own 4.5 ns, the base check's 0.15 ns, and the 0.47 ns that moving the pins to
+the south edge cost release 1.0's base). Sign-off never reads it. R54 ran release 1.0's flow from the tree stage with
+it, B9 revision B's change on R54's base, and SO17 and SO18 sign-off's slack, clocks and electrical groups on each
+revision (``signoff run --only``; SO18 with the frozen group too):
+
+==================================================  ================  ================
+Figure                                              Release 1.0       R54, B9
+==================================================  ================  ================
+Base at revision B's budgets, pins moved: ``in_``   +0.486 ns         +0.709 ns
+Base at revision B's budgets, pins moved: ``out_``  +0.183 ns         +0.708 ns
+Base at revision B's budgets, pins moved: profile   +0.098 ns         +0.641 ns
+Revision B after its change, change's timer         +0.121 ns (B6)    +0.435 ns (B9)
+Revision B setup at ss, sign-off                    +0.118 ns (SO13)  +0.295 ns (SO18)
+Revision A setup at ss, sign-off                    +0.512 ns (SO11)  +0.291 ns (SO17)
+Hold at ff, sign-off, both revisions                +0.123 ns         +0.122 ns
+Standard-cell area                                  1,295,115 um2     1,287,271 um2
+Global-route overflow                               158 tracks        283 tracks
+Tree cell inputs, worst slew after the slew ECO     0.148 ns          0.195 ns
+==================================================  ================  ================
+
+The base check passes on R54 with room on every port group, and revision B keeps it. But revision A's worst path,
+inside lane 5's detector (``sample_beam[8]`` to ``part_low[10]``), came out at +0.291 ns against release 1.0's +0.512
+ns and release 1.1's +0.50 ns: the repair spends its rounds differently once the port paths fail its budgets, and
+internal paths of release 1.0's flow land within about 0.2 ns of each other from run to run (R51, R52, R54). The slew
+ECO also left one gate's first tree buffer at 0.195 ns, over the layout's 0.15 ns limit at ss, which sign-off's own
+clock slew limit passed. Plan 1.1 repairs its base so (``BASE_REPAIR`` is on under plan 1.1); the default plan stays
+release 1.0's.
+
+Release 1.0's 158 tracks of overflow lie mostly where the tree's rule of double spacing crowds the middle of the
+channel (plan, section 5.6), so R55 to R58 changed the tree stage alone:
+
+=====  ===================================================  ==========  ===========  ==========  ===========  ===========
+Run    Tree stage                                           Overflow    Worst tree   Pins over   Registers,   Area (um2)
+                                                            (tracks)    slew after   0.15 ns     mean
+                                                                        the ECO      after ECO   arrival
+=====  ===================================================  ==========  ===========  ==========  ===========  ===========
+R23    Release 1.0: aim 0.13 ns, rule on every level        158         0.148 ns     0           4.881 ns     1,295,115
+R55    Aim 0.12 ns                                          400         0.175 ns     4           5.057 ns     1,304,067
+R56    Rule on the upper half of the levels                 7           0.266 ns     17          4.921 ns     1,290,949
+R57    Aim 0.12 ns, rule on the upper half                  3           0.220 ns     --          5.073 ns     1,307,400
+R58    Rule on the upper half and on every net above the    105         0.200 ns     2           4.892 ns     1,295,326
+       leaves over 100 um (1,085 of 3,879 more)
+=====  ===================================================  ==========  ===========  ==========  ===========  ===========
+
+The rule on every level is what keeps the routed tree inside the slew limit, and it is also what overflows: with the
+rule on the upper half only, global routing comes within 3 to 7 tracks of zero, but the slew ECO can't bring the
+routed tree back (157 pins over its aim before its first round in R56, up to 0.27 ns after it). A tighter aim adds
+about 1,000 tree cells and overflows further. The pins that stay over after the ECO are the inputs of the first
+buffer behind a clock gate, as in R36 and R37, which the gate drives alone over the way to its registers. None of the
+five is kept.
+
+10 State
+--------
 
 =================================================  ===============  ===================  ==============================
 Figure                                             Release 1.0      Best trial           Release 1.1 target
@@ -396,12 +453,18 @@ Setup at ss, revision A, routed                    +0.457 ns        -3.286 ns (R
 Setup at ss, revision B, sign-off                  +0.118 ns        +0.194 ns (B7,       at least +0.15 ns
                                                    (SO13)           SO16)
 Lane registers in their column                     10% to 89%       100% (fenced)        at least 80%
+Base at revision B's budgets, pins moved:          +0.183 ns        +0.708 ns (R54)      at least +0.30 ns
+``out_``
+Base at revision B's budgets, pins moved:          +0.098 ns        +0.641 ns (R54)      at least +0.15 ns
+profile ports
 =================================================  ===============  ===================  ==============================
 
 No fenced trial closed timing after routing, so none was signed off in full. The fences do what the plan asked of them,
 every lane in its column, but they cost wire length, congestion at the corridor and 13.4 mW of standard-cell power
 (R47), and the trunk and column trees are later than release 1.0's tree. The plan's estimates of 1.2 ns below each tap
 and of a corridor of 80 um were both wrong, and the insertion target is about the trunk and the gates alone (section
-6). Of the targets, only revision B's setup was met in a trial, on release 1.0's base (B7). The next trials should
+6). Of the targets, revision B's setup was met in trials on release 1.0's flow (B7, B9), and the base check with the
+base repaired for revision B (R54), where revision A's setup fell to +0.291 ns. Global-route overflow came within 3
+tracks of zero with the tree's rule on half its levels (R57), where the routed tree broke the slew limit. The next trials should
 find a way to hold the port stages beside their pins that R45 and R46 did not (regions for their registers alone made
 it worse), bring the corridor's overflow to zero, and cut the data buffers that the fences add.

@@ -81,6 +81,14 @@ SO16  B7, trial       sign-off   +0.194 B   --     +0.122         --            
 R52   1.0, trial      GDS        +0.311     0      +0.069 ff      213 tracks    0    1.314        release_1.1_layout
 B8    R52, trial      GDS        +0.274 B   0      +0.062 ff      --            0    --           release_1.1_layout
 R53   1.1, trial      global r.  -1.632     --     --             stopped       --   --           release_1.1_layout
+R54   1.0, trial      GDS        +0.224 r   0      +0.100 ff      283 tracks    0    1.287        release_1.1_layout
+B9    R54, trial      GDS        +0.255 B   0      +0.122 ff      --            0    --           release_1.1_layout
+SO17  R54, trial      sign-off   +0.291     --     +0.122         --            --   --           release_1.1_layout
+SO18  B9, trial       sign-off   +0.295 B   --     +0.122         --            --   --           release_1.1_layout
+R55   1.0, trial      GDS        +0.386     0      +0.125 ff      400 tracks    0    1.304        release_1.1_layout
+R56   1.0, trial      GDS        +0.446     0      +0.100 ff      7 tracks      0    1.291        release_1.1_layout
+R57   1.0, trial      GDS        +0.459     0      +0.124 ff      3 tracks      0    1.307        release_1.1_layout
+R58   1.0, trial      GDS        +0.456     0      +0.099 ff      105 tracks    0    1.295        release_1.1_layout
 ====  ==============  =========  =========  =====  =============  ============  ===  ===========  ===================
 
 R1 to SO2 are of 2026-12-25 and R10 to SO14 of 2026-12-26. R10 to R16, R19 and R20 tried changes to the clock tree and R17 and R18 to
@@ -113,4 +121,8 @@ is B5's, byte for byte. B7 is revision B's change with the repair on routed wire
 change's own extraction, and SO16 sign-off's slack, clocks, electrical, frozen, routing and antenna groups on it
 (``signoff run --only``); its hold figure is sign-off's worst over all corners. R52 is release 1.0's flow with the port
 registers moved beside their pins (``PORT_REGISTERS=1``), B8 revision B's change on it, and R53 plan 1.1 with the same
-setting, whose slack is the tree stage's and whose global route stopped on congestion.
+setting, whose slack is the tree stage's and whose global route stopped on congestion. R54 is release 1.0's flow from
+the tree stage with the base repaired for revision B's budgets (``BASE_REPAIR=1``; r marks its slack, read against those
+tighter budgets), B9 revision B's change on it, and SO17 and SO18 sign-off's slack, clocks and electrical groups on each
+revision. R55 to R58 are release 1.0's flow from the tree stage with the tree builder's slew aim or non-default rule
+changed. All of R47 to R58 ran on 2026-12-26.
