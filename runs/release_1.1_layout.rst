@@ -435,6 +435,31 @@ about 1,000 tree cells and overflows further. The pins that stay over after the 
 buffer behind a clock gate, as in R36 and R37, which the gate drives alone over the way to its registers. None of the
 five is kept.
 
+To bring revision A's setup back after the base repair, the flow under plan 1.1 now repairs the routed base once more
+after the clock slew ECO, on extracted wires at both corners with the clock trees held (``flow/eco_setup.tcl`` with
+``tools/setup_eco.tcl``), aiming at 0.45 ns of setup on the layout's timer and 0.10 ns of hold. R61 ran it on R54's
+routed base, B10 revision B's change on R61, and SO19 sign-off's slack, clocks and electrical groups on R61:
+
+=====================================================  ===============  ===============  ===============
+Figure                                                 Release 1.0      R54, B9          R61, B10
+=====================================================  ===============  ===============  ===============
+Revision A setup at ss, sign-off                       +0.512 ns        +0.291 ns        +0.373 ns
+Hold at ff, sign-off                                   +0.123 ns        +0.122 ns        +0.141 ns
+Base at revision B's budgets, pins moved: ``out_``     +0.183 ns        +0.708 ns        +0.713 ns
+Base at revision B's budgets, pins moved: profile      +0.098 ns        +0.641 ns        -0.037 ns
+Revision B after its change, change's timer            +0.121 ns        +0.435 ns        +0.279 ns
+Standard-cell area                                     1,295,115 um2    1,287,271 um2    1,300,307 um2
+=====================================================  ===============  ===============  ===============
+
+The setup repair on routed wires took the layout's own figure from +0.235 to +0.433 ns and hold at ff from +0.122 to
++0.148 ns, and sign-off read revision A at +0.373 ns, on a path from the reset synchronizer into the profile output's
+clock gate, still short of +0.50 ns. It also cost the profile ports 0.68 ns at revision B's pin places, where the base
+check now fails: the repair only saw the profile paths at revision A's pins, where they had over 1 ns to spare, and why
+their drivers no longer carry the south-edge wires has not been traced. R60 ran plan 1.1 as it now stands, with the
+fences, the trunk, the base repair and this stage: the flow's timer, which reads the base repair's tighter port budgets,
+gave -7.24 ns before the stage and -7.86 ns after it, on the ports whose registers the placer draws away from their
+pins (section 8), with 103 tree pins over the slew limit after the slew ECO and 320 tracks of overflow.
+
 10 State
 --------
 

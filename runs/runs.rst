@@ -89,6 +89,11 @@ R55   1.0, trial      GDS        +0.386     0      +0.125 ff      400 tracks    
 R56   1.0, trial      GDS        +0.446     0      +0.100 ff      7 tracks      0    1.291        release_1.1_layout
 R57   1.0, trial      GDS        +0.459     0      +0.124 ff      3 tracks      0    1.307        release_1.1_layout
 R58   1.0, trial      GDS        +0.456     0      +0.099 ff      105 tracks    0    1.295        release_1.1_layout
+R59   1.0, final      GDS        +0.457     0      +0.105 ff      158 tracks    0    1.295        release_1.1_layout
+R60   1.1, trial      GDS        -7.894 r   -1289  +0.053 ff      320 tracks    0    1.338        release_1.1_layout
+R61   1.0, trial      GDS        +0.472 r   0      +0.135 ff      283 tracks    0    1.300        release_1.1_layout
+B10   R61, trial      GDS        +0.279 B   0      +0.140 ff      --            0    --           release_1.1_layout
+SO19  R61, trial      sign-off   +0.373     --     +0.141         --            --   --           release_1.1_layout
 ====  ==============  =========  =========  =====  =============  ============  ===  ===========  ===================
 
 R1 to SO2 are of 2026-12-25 and R10 to SO14 of 2026-12-26. R10 to R16, R19 and R20 tried changes to the clock tree and R17 and R18 to
@@ -125,4 +130,7 @@ setting, whose slack is the tree stage's and whose global route stopped on conge
 the tree stage with the base repaired for revision B's budgets (``BASE_REPAIR=1``; r marks its slack, read against those
 tighter budgets), B9 revision B's change on it, and SO17 and SO18 sign-off's slack, clocks and electrical groups on each
 revision. R55 to R58 are release 1.0's flow from the tree stage with the tree builder's slew aim or non-default rule
-changed. All of R47 to R58 ran on 2026-12-26.
+changed. R59 rebuilt the default plan after the base repair was added, and its final DEF is R23's. R60 is plan 1.1 with
+the base repair and the setup repair on routed wires, R61 release 1.0's flow with both (on R54's routed base), B10
+revision B's change on R61, and SO19 sign-off's slack, clocks and electrical groups on R61. All of R47 to R61 ran on
+2026-12-26.
