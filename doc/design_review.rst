@@ -227,5 +227,8 @@ routed base that can be signed off. The base check of L5 and L11 is ``make revb-
 REVISION=b``, with a fault, and it fails on release 1.0's base (``out_`` +0.183 ns, profile ports +0.098 ns). For L5,
 run B7 put revision B's change with a repair on routed wires on release 1.0's base: sign-off's slack check read +0.194 ns
 at ``profile_ready`` (SO16), against release 1.0's +0.118 ns, with the base itself unchanged, so the base check still
-fails there. Runs R43 and R47 reached GDS with the lanes fenced but missed setup by 3.3 ns, so no case that needs a
-signed-off base is closed.
+fails there. With the base repaired for revision B's budgets (``constraints/base_repair.sdc``, on under plan 1.1), release
+1.0's flow passed the base check (run R54: ``out_`` +0.708 ns, profile ports +0.641 ns), but revision A's setup fell to
++0.291 ns in sign-off (SO17), and the setup repair on the routed base that followed (R61) lifted revision A to +0.373 ns
+and took the profile ports to -0.037 ns, so L5 and L11 stay open. Runs R43 and R47 reached GDS with the lanes fenced but
+missed setup by 3.3 ns, so no case that needs a signed-off base is closed.
