@@ -83,11 +83,14 @@ endif
 # Under plan 1.1 the routed base gets a setup repair on its extracted wires
 # after the clock slew ECO (flow/eco_setup.tcl with tools/setup_eco.tcl),
 # aiming at 0.45 ns of setup on the layout's timer, which read about
-# 0.05 ns under sign-off on release 1.0 (R23 against SO5), and keeping
-# 0.10 ns of hold.
+# 0.05 ns under sign-off on release 1.0 (R23 against SO5). Hold is only
+# repaired where it fails: with 0.10 ns of hold margin the repair put
+# buf_1 hold buffers at profile output pins, which then could not drive
+# revision B's south-edge wires (R61), and a margin of 0.60 ns gained
+# nothing over 0.45 ns (R63).
 ifeq ($(PLAN),1.1)
 export SETUP_ECO_TCL    = $(PROJECT_ROOT)/tools/setup_eco.tcl
 export SETUP_ECO_MARGIN = 0.45
-export HOLD_ECO_MARGIN  = 0.10
+export HOLD_ECO_MARGIN  = 0.0
 endif
 
