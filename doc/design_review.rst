@@ -229,6 +229,7 @@ run B7 put revision B's change with a repair on routed wires on release 1.0's ba
 at ``profile_ready`` (SO16), against release 1.0's +0.118 ns, with the base itself unchanged, so the base check still
 fails there. With the base repaired for revision B's budgets (``constraints/base_repair.sdc``, on under plan 1.1), release
 1.0's flow passed the base check (run R54: ``out_`` +0.708 ns, profile ports +0.641 ns), but revision A's setup fell to
-+0.291 ns in sign-off (SO17), and the setup repair on the routed base that followed (R61) lifted revision A to +0.373 ns
-and took the profile ports to -0.037 ns, so L5 and L11 stay open. Runs R43 and R47 reached GDS with the lanes fenced but
++0.291 ns in sign-off (SO17). With a setup repair on the routed base as well (R62), the base kept the check and
+revision B reached +0.338 ns (SO21), but revision A read +0.375 ns (SO20), so L5 and L11 stay open until a base passes
+both. Runs R43 and R47 reached GDS with the lanes fenced but
 missed setup by 3.3 ns, so no case that needs a signed-off base is closed.

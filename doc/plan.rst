@@ -712,8 +712,11 @@ base. Sign-off never reads that file. On release 1.0's flow (run R54) the base t
 +0.708 ns and the profile ports at +0.641 ns, and revision B came to +0.295 ns in sign-off (SO18), but revision A's
 worst path, inside lane 5, fell to +0.291 ns (SO17), below release 1.1's +0.50 ns. Plan 1.1 therefore repairs the
 routed base once more after the clock slew ECO, on extracted wires at both corners with the clock trees held, aiming at
-0.45 ns of setup and 0.10 ns of hold on the layout's timer (``flow/eco_setup.tcl``). On R54's base (run R61) sign-off
-then read +0.373 ns, but the profile ports fell to -0.037 ns at revision B's pin places, so the check failed again. The base is checked for it by the change itself: ``eco/revb.tcl`` times the routed base with revision B's port
+0.45 ns of setup on the layout's timer and repairing hold only where it fails (``flow/eco_setup.tcl``). With a hold
+margin of 0.10 ns (run R61) it padded the profile outputs with ``buf_1`` hold buffers that could not drive revision B's
+south-edge wires, and the check failed. Without that margin (run R62) the base kept the check, ``out_`` +0.709 ns and
+the profile ports +0.636 ns, and revision B reached +0.338 ns in sign-off (SO21), but revision A read +0.375 ns (SO20),
+on the reset synchronizer's path into the profile output's clock gate. The base is checked for it by the change itself: ``eco/revb.tcl`` times the routed base with revision B's port
 constraints once the profile pins stand on the south edge, before it repairs anything, and ``make revb-base-target``
 fails unless ``in_`` and ``out_`` have at least +0.30 ns at 4.5 and 5.0 ns and the profile ports, ``profile_ready``
 among them, at least +0.15 ns there. Release 1.0's base gives ``in_`` +0.486, ``out_`` +0.183 and the profile ports

@@ -454,8 +454,32 @@ Standard-cell area                                     1,295,115 um2    1,287,27
 The setup repair on routed wires took the layout's own figure from +0.235 to +0.433 ns and hold at ff from +0.122 to
 +0.148 ns, and sign-off read revision A at +0.373 ns, on a path from the reset synchronizer into the profile output's
 clock gate, still short of +0.50 ns. It also cost the profile ports 0.68 ns at revision B's pin places, where the base
-check now fails: the repair only saw the profile paths at revision A's pins, where they had over 1 ns to spare, and why
-their drivers no longer carry the south-edge wires has not been traced. R60 ran plan 1.1 as it now stands, with the
+check then failed. The cause is the hold margin: the repair padded hold on the profile outputs, whose minimum output
+delay is 0, and ``profile_data[0]`` was driven by a ``buf_1`` hold buffer (``hold56789``) beside its east pin, which
+could not drive the wire to the south edge. R62 repeated R61 with hold repaired only where it fails, B11 revision B's
+change on R62, and SO20 and SO21 sign-off's groups on each revision:
+
+=====================================================  ===============  ===============
+Figure                                                 Release 1.0      R62, B11
+=====================================================  ===============  ===============
+Revision A setup at ss, sign-off                       +0.512 ns        +0.375 ns (SO20)
+Revision B setup at ss, sign-off                       +0.118 ns        +0.338 ns (SO21)
+Hold at ff, sign-off, both revisions                   +0.123 ns        +0.122 ns
+Base at revision B's budgets, pins moved: ``in_``      +0.486 ns        +0.712 ns
+Base at revision B's budgets, pins moved: ``out_``     +0.183 ns        +0.709 ns
+Base at revision B's budgets, pins moved: profile      +0.098 ns        +0.636 ns
+Standard-cell area                                     1,295,115 um2    1,287,950 um2
+Revision B's disturbed cells                           0.16%            0.11%
+Global-route overflow                                  158 tracks       283 tracks
+Tree cell inputs, worst slew after the slew ECO        0.148 ns         0.195 ns
+=====================================================  ===============  ===============
+
+R62 passes the base check and revision B's setup target, with 0.6% less cell area than release 1.0, but revision A
+stays at +0.375 ns on the reset synchronizer's path into the profile output's clock gate, which the layout's timer reads
+about 0.1 ns better than sign-off. R63 raised the repair's setup margin from 0.45 to 0.60 ns and ended at the same
++0.431 ns on the layout's timer, so it was stopped there. The flow under plan 1.1 now repairs hold there only where it
+fails. R62 is not a release candidate: it has none of plan 1.1's lane fences or trunk, its global-route overflow and
+routed clock slew are worse than release 1.0's, and revision A's setup misses +0.50 ns. R60 ran plan 1.1 as it now stands, with the
 fences, the trunk, the base repair and this stage: the flow's timer, which reads the base repair's tighter port budgets,
 gave -7.24 ns before the stage and -7.86 ns after it, on the ports whose registers the placer draws away from their
 pins (section 8), with 103 tree pins over the slew limit after the slew ECO and 320 tracks of overflow.
@@ -475,12 +499,12 @@ Signal wire length, routed                         6.85 m           8.05 m (R35)
 Global-route overflow                              158 tracks       138 (R37)            0
 Standard-cell area, routed                         1,295,115 um2    1,340,571 (R35)      at most 1,230,000 um2
 Setup at ss, revision A, routed                    +0.457 ns        -3.286 ns (R43)      at least +0.50 ns (sign-off)
-Setup at ss, revision B, sign-off                  +0.118 ns        +0.194 ns (B7,       at least +0.15 ns
-                                                   (SO13)           SO16)
+Setup at ss, revision B, sign-off                  +0.118 ns        +0.338 ns (B11,      at least +0.15 ns
+                                                   (SO13)           SO21)
 Lane registers in their column                     10% to 89%       100% (fenced)        at least 80%
-Base at revision B's budgets, pins moved:          +0.183 ns        +0.708 ns (R54)      at least +0.30 ns
+Base at revision B's budgets, pins moved:          +0.183 ns        +0.709 ns (R62)      at least +0.30 ns
 ``out_``
-Base at revision B's budgets, pins moved:          +0.098 ns        +0.641 ns (R54)      at least +0.15 ns
+Base at revision B's budgets, pins moved:          +0.098 ns        +0.636 ns (R62)      at least +0.15 ns
 profile ports
 =================================================  ===============  ===================  ==============================
 
@@ -488,8 +512,8 @@ No fenced trial closed timing after routing, so none was signed off in full. The
 every lane in its column, but they cost wire length, congestion at the corridor and 13.4 mW of standard-cell power
 (R47), and the trunk and column trees are later than release 1.0's tree. The plan's estimates of 1.2 ns below each tap
 and of a corridor of 80 um were both wrong, and the insertion target is about the trunk and the gates alone (section
-6). Of the targets, revision B's setup was met in trials on release 1.0's flow (B7, B9), and the base check with the
-base repaired for revision B (R54), where revision A's setup fell to +0.291 ns. Global-route overflow came within 3
+6). Of the targets, revision B's setup was met in trials on release 1.0's flow (B7, B9, B11), and the base check with
+the base repaired for revision B (R54, R62), where revision A's setup fell to +0.291 and +0.375 ns. Global-route overflow came within 3
 tracks of zero with the tree's rule on half its levels (R57), where the routed tree broke the slew limit. The next trials should
 find a way to hold the port stages beside their pins that R45 and R46 did not (regions for their registers alone made
 it worse), bring the corridor's overflow to zero, and cut the data buffers that the fences add.

@@ -94,6 +94,11 @@ R60   1.1, trial      GDS        -7.894 r   -1289  +0.053 ff      320 tracks    
 R61   1.0, trial      GDS        +0.472 r   0      +0.135 ff      283 tracks    0    1.300        release_1.1_layout
 B10   R61, trial      GDS        +0.279 B   0      +0.140 ff      --            0    --           release_1.1_layout
 SO19  R61, trial      sign-off   +0.373     --     +0.141         --            --   --           release_1.1_layout
+R62   1.0, trial      GDS        +0.471 r   0      +0.100 ff      283 tracks    0    1.288        release_1.1_layout
+B11   R62, trial      GDS        +0.432 B   0      --             --            0    --           release_1.1_layout
+SO20  R62, trial      sign-off   +0.375     --     +0.122         --            --   --           release_1.1_layout
+SO21  B11, trial      sign-off   +0.338 B   --     +0.122         --            --   --           release_1.1_layout
+R63   1.0, trial      slew ECO   +0.431 r   --     --             283 tracks    --   --           release_1.1_layout
 ====  ==============  =========  =========  =====  =============  ============  ===  ===========  ===================
 
 R1 to SO2 are of 2026-12-25 and R10 to SO14 of 2026-12-26. R10 to R16, R19 and R20 tried changes to the clock tree and R17 and R18 to
@@ -132,5 +137,6 @@ tighter budgets), B9 revision B's change on it, and SO17 and SO18 sign-off's sla
 revision. R55 to R58 are release 1.0's flow from the tree stage with the tree builder's slew aim or non-default rule
 changed. R59 rebuilt the default plan after the base repair was added, and its final DEF is R23's. R60 is plan 1.1 with
 the base repair and the setup repair on routed wires, R61 release 1.0's flow with both (on R54's routed base), B10
-revision B's change on R61, and SO19 sign-off's slack, clocks and electrical groups on R61. All of R47 to R61 ran on
-2026-12-26.
+revision B's change on R61, and SO19 sign-off's slack, clocks and electrical groups on R61. R62 repeated R61 with hold
+repaired only where it fails, B11 is revision B's change on it, SO20 and SO21 sign-off's groups on each revision, and
+R63 repeated R62 with a setup margin of 0.60 ns and was stopped after that stage. All of R47 to R63 ran on 2026-12-26.
