@@ -24,11 +24,11 @@ has closed (runs R25 to R63, [runs/release_1.1_layout.rst](runs/release_1.1_layo
 no violation, but with longer wires (8.05 to 8.45 m against 6.85 m), a later clock (5.6 ns mean against 4.88 ns) and
 -3.3 ns of setup on paths that the fences draw away from the ports (R43, [its layout](runs/routed_1.1_trial.png)).
 Sign-off's power check on that layout (R47, SO15) read 113.3 mW of standard-cell power against release 1.0's 99.9 mW:
-the fences add data buffers and leave the clock tree's 38 mW where it was. Of release 1.1's targets only revision B's
-setup was met in a trial, +0.194 ns on release 1.0's base with the change's repair on routed wires that plan 1.1 runs
-(B7, SO16). With the base repaired for revision B's budgets, as plan 1.1 does, release 1.0's flow passed the base
-check and revision B reached +0.338 ns, but revision A's setup fell to +0.375 ns even after a setup repair on the
-routed base (R62, SO20, SO21). Every figure in this README comes from release 1.0, commit 8afde6a, unless it names a later
+the fences add data buffers and leave the clock tree's 38 mW where it was. Two of release 1.1's targets were met in
+trials on release 1.0's flow, with steps that plan 1.1 now runs: revision B's setup, +0.194 ns with the change's repair
+on routed wires (B7, SO16), and the base check at revision B's budgets, with the base repaired for them, where revision
+B reached +0.338 ns but revision A's setup fell to +0.375 ns even after a setup repair on the routed base (R62, SO20,
+SO21). Every figure in this README comes from release 1.0, commit 8afde6a, unless it names a later
 run, and that commit still rebuilds release 1.0 with its records. Release 1.1's targets stand in the sign-off
 configurations as goals and in `make signoff` as checks ([runs/targets.rst](runs/targets.rst)). Those that main's layout,
 still release 1.0's, misses are listed in `signoff/pending`, so main is not signed off at release 1.1's targets.
