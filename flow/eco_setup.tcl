@@ -40,19 +40,24 @@ source [file join [file dirname [info script]] eco_common.tcl]
 # Clock nets and the cells that drive them stay as the tree and the slew
 # ECO left them
 set block [ord::get_db_block]
-set held 0
+set held_nets  {}
+set held_insts {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
         continue
     }
-    $net setDoNotTouch 1
+    if {![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal] && ![[$iterm getInst] isDoNotTouch]} {
             [$iterm getInst] setDoNotTouch 1
-            incr held
+            lappend held_insts [$iterm getInst]
         }
     }
 }
+set held [llength $held_insts]
 
 proc worst {kind} {
     return [format "%.3f ns" [expr {[sta::worst_slack_cmd $kind] * 1e9}]]
@@ -67,10 +72,12 @@ finish_changes
 extract_wires
 note "result: setup [worst max], hold [worst min]"
 
-foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK"} {
-        $net setDoNotTouch 0
-    }
+# The database leaves with the marks it came with
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
+foreach inst $held_insts {
+    $inst setDoNotTouch 0
 }
 close $report
 write_db $::env(RESULTS_DIR)/5_4_eco.odb
