@@ -73,24 +73,20 @@ endif
 # change keeps to them (eco/revb.tcl).
 export ECO_REPAIR_TIMING_ARGS = -few_cells
 
-# Under plan 1.1 the revision B change repairs setup once more on the
-# extracted wires of its routed nets (tools/revb_routed_repair.tcl). Plan
-# 1.0 leaves it out and builds release 1.0's revision B as it was.
+# Under plan 1.1 two changes on routed databases repair timing once more
+# on extracted wires (tools/routed_repair.tcl): the revision B change
+# after its detailed routing, at the 0.25 ns setup margin of its repair
+# before routing, and the base after the clock slew ECO
+# (flow/eco_setup.tcl). The base aims at 0.45 ns of setup on the layout's
+# timer, which read about 0.05 ns under sign-off on release 1.0 (R23
+# against SO5). Hold is only repaired where it fails: with 0.10 ns of
+# hold margin the repair put buf_1 hold buffers at profile output pins,
+# which then could not drive revision B's south-edge wires (R61), and a
+# setup margin of 0.60 ns gained nothing over 0.45 ns (R63). Plan 1.0
+# leaves both out and builds release 1.0's layout and revision B as
+# they were.
 ifeq ($(PLAN),1.1)
-export REVB_ROUTED_REPAIR_TCL = $(PROJECT_ROOT)/tools/revb_routed_repair.tcl
+export ROUTED_REPAIR_TCL = $(PROJECT_ROOT)/tools/routed_repair.tcl
+export SETUP_ECO_MARGIN  = 0.45
+export HOLD_ECO_MARGIN   = 0.0
 endif
-
-# Under plan 1.1 the routed base gets a setup repair on its extracted wires
-# after the clock slew ECO (flow/eco_setup.tcl with tools/setup_eco.tcl),
-# aiming at 0.45 ns of setup on the layout's timer, which read about
-# 0.05 ns under sign-off on release 1.0 (R23 against SO5). Hold is only
-# repaired where it fails: with 0.10 ns of hold margin the repair put
-# buf_1 hold buffers at profile output pins, which then could not drive
-# revision B's south-edge wires (R61), and a margin of 0.60 ns gained
-# nothing over 0.45 ns (R63).
-ifeq ($(PLAN),1.1)
-export SETUP_ECO_TCL    = $(PROJECT_ROOT)/tools/setup_eco.tcl
-export SETUP_ECO_MARGIN = 0.45
-export HOLD_ECO_MARGIN  = 0.0
-endif
-
