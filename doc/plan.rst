@@ -698,7 +698,7 @@ revision A's final layout in its ``[frozen]`` table. Placement is not held there
 the 4%, and the script counts them instead.
 
 Under plan 1.1 the change repairs setup once more after its detailed routing, on extracted wires, with the frozen
-cells locked in place (``REVB_ROUTED_REPAIR_TCL``, section 3 of the tools' notes). Its repair before routing works on
+cells locked in place (``ROUTED_REPAIR_TCL``, section 3 of the tools' notes). Its repair before routing works on
 global routes, and in release 1.0's revision B the ``out_`` ports went from +0.306 ns there to +0.121 ns once routed
 (B6). On release 1.0's base the repair on routed wires left ``out_`` at +0.278 ns on the layout tool's timer, and
 sign-off's slack check read +0.194 ns on ``profile_ready`` (B7, SO16), above release 1.1's +0.15 ns. Plan 1.0 builds

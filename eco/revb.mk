@@ -14,7 +14,7 @@ REVB_BUILD   = $(BUILD)/revb
 REVB_ORFS    = $(ORFS) FLOW_VARIANT=revb
 REVB_SCRIPTS = $(PROJECT_ROOT)/eco/revb.tcl $(PROJECT_ROOT)/flow/eco_common.tcl $(PROJECT_ROOT)/flow/global_route.tcl \
                $(PROJECT_ROOT)/constraints/func.sdc $(PROJECT_ROOT)/constraints/revb_ports.sdc \
-               $(REVB_ROUTED_REPAIR_TCL)
+               $(ROUTED_REPAIR_TCL)
 
 .PHONY: revb
 

@@ -4,7 +4,7 @@
 # Settings from the environment: BASE_ODB (revision A's routed database),
 # SLOW_LIB_FILES, FAST_LIB_FILES, SDC_FILE, REVB_SDC, PLATFORM_DIR,
 # SRAM_MASTER, FILL_CELLS, MIN_ROUTING_LAYER, MAX_ROUTING_LAYER,
-# DONT_USE_CELLS, ECO_REPAIR_TIMING_ARGS, NUM_CORES, REVB_ROUTED_REPAIR_TCL
+# DONT_USE_CELLS, ECO_REPAIR_TIMING_ARGS, NUM_CORES, ROUTED_REPAIR_TCL
 # (optional), and the outputs REVB_ODB, REVB_SDC_OUT,
 # ECO_REPORT and ECO_SPEF (scratch).
 
@@ -325,11 +325,14 @@ for {set round 1} {$round <= 4} {incr round} {
 # Repair on the routed wires
 # ================================================================
 
-# Setup repair on the extracted wires of the routed change, where the flow
-# names a script for it (REVB_ROUTED_REPAIR_TCL). The repair above works on
-# global routes, and the ports lose slack to detailed routing.
-if {[info exists ::env(REVB_ROUTED_REPAIR_TCL)] && $::env(REVB_ROUTED_REPAIR_TCL) ne ""} {
-    source $::env(REVB_ROUTED_REPAIR_TCL)
+# Setup repair on the extracted wires of the routed change, with the same
+# margin and arguments as the repair before routing, where the flow names
+# a script for it (ROUTED_REPAIR_TCL). The repair above works on global
+# routes, and the ports lose slack to detailed routing. The frozen cells
+# keep their dont_touch marks, and with them their places.
+if {[info exists ::env(ROUTED_REPAIR_TCL)] && $::env(ROUTED_REPAIR_TCL) ne ""} {
+    source $::env(ROUTED_REPAIR_TCL)
+    routed_repair 0.25 0.0 $::env(ECO_REPAIR_TIMING_ARGS)
     extract_wires
     note "routed repair: in_ [slack_of in_*], out_ [slack_of out_*], profile [slack_of profile_*]"
 }

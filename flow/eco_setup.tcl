@@ -1,11 +1,12 @@
 # ----------------------------------------------------------------
 # eco_setup.tcl: setup repair of the routed base on extracted wires
 # ----------------------------------------------------------------
-# Runs after the clock slew ECO when the flow names a repair script in
-# SETUP_ECO_TCL (plan 1.1). Reads 5_4_eco.odb at both corners with the
+# Runs after the clock slew ECO when the flow names the routed repair in
+# ROUTED_REPAIR_TCL (plan 1.1). Reads 5_4_eco.odb at both corners with the
 # flow's constraints, which under BASE_REPAIR carry revision B's port
 # budgets with the base check's margins, holds every clock net and clock
-# tree cell with dont_touch, sources the repair script, and writes
+# tree cell with dont_touch, repairs at SETUP_ECO_MARGIN and
+# HOLD_ECO_MARGIN, and writes
 # 5_4_eco.odb again. The repairs before routing work on estimates, and
 # the internal paths of release 1.0's flow land within about 0.2 ns of
 # each other from run to run (R51, R52, R54); this stage aims at the
@@ -13,7 +14,7 @@
 #
 # Settings come from the environment that the flow exports (RESULTS_DIR,
 # PLATFORM_DIR, SLOW_LIB_FILES, FAST_LIB_FILES, MIN_ROUTING_LAYER,
-# MAX_ROUTING_LAYER, NUM_CORES, FILL_CELLS) and from SETUP_ECO_TCL,
+# MAX_ROUTING_LAYER, NUM_CORES, FILL_CELLS) and from ROUTED_REPAIR_TCL,
 # SETUP_ECO_MARGIN, HOLD_ECO_MARGIN, ECO_REPORT, ECO_DRC and ECO_SPEF.
 
 define_corners slow fast
@@ -67,7 +68,8 @@ extract_wires
 note "held: $held clock tree cells"
 note "before: setup [worst max], hold [worst min]"
 remove_fillers
-source $::env(SETUP_ECO_TCL)
+source $::env(ROUTED_REPAIR_TCL)
+routed_repair $::env(SETUP_ECO_MARGIN) $::env(HOLD_ECO_MARGIN) {}
 finish_changes
 extract_wires
 note "result: setup [worst max], hold [worst min]"

@@ -182,7 +182,7 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb
 CLOCK_SLEW_LIMIT = $(shell sed -n 's/^set_max_transition \([0-9.]*\) -clock_path.*/\1/p' $(PROJECT_ROOT)/flow/cts_setup.tcl)
 ECO_DRC     = $(FLOW_REPORTS)/5_4_eco_drc.rpt
 ECO_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/, eco_clock_slew.tcl eco_common.tcl global_route.tcl cts_setup.tcl \
-    lane_groups.tcl) $(if $(SETUP_ECO_TCL),$(PROJECT_ROOT)/flow/eco_setup.tcl $(SETUP_ECO_TCL))
+    lane_groups.tcl) $(if $(ROUTED_REPAIR_TCL),$(PROJECT_ROOT)/flow/eco_setup.tcl $(ROUTED_REPAIR_TCL))
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(call content,$(ECO_SCRIPTS))
 	rm -f $(FLOW_RESULTS)/5_4_eco.odb $(ECO_DRC)
@@ -190,10 +190,10 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(call content,$(E
 	CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) ECO_REPORT=$(FLOW_REPORTS)/5_4_eco.txt \
 	ECO_SPEF=$(FLOW_RESULTS)/5_4_eco_scratch.spef \
 	    $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_clock_slew.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null
-	$(if $(SETUP_ECO_TCL),ECO_REPORT=$(FLOW_REPORTS)/5_4_setup_eco.txt ECO_DRC=$(FLOW_REPORTS)/5_4_setup_eco_drc.rpt \
+	$(if $(ROUTED_REPAIR_TCL),ECO_REPORT=$(FLOW_REPORTS)/5_4_setup_eco.txt ECO_DRC=$(FLOW_REPORTS)/5_4_setup_eco_drc.rpt \
 	ECO_SPEF=$(FLOW_RESULTS)/5_4_eco_scratch.spef \
 	    $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_setup.tcl RUN_LOG_NAME_STEM=5_4_setup_eco > /dev/null)
-	$(if $(SETUP_ECO_TCL),grep "^before:\|^result:" $(FLOW_REPORTS)/5_4_setup_eco.txt)
+	$(if $(ROUTED_REPAIR_TCL),grep "^before:\|^result:" $(FLOW_REPORTS)/5_4_setup_eco.txt)
 	cp $(FLOW_RESULTS)/5_4_eco.odb $@
 	$(ORFS) do-5_route.sdc
 	grep "^result:" $(FLOW_REPORTS)/5_4_eco.txt

@@ -324,7 +324,7 @@ that margin went::
     result: in_ 0.414 ns, out_ 0.121 ns, profile 0.245 ns
 
 The routed nets took 0.19 ns off the ``out_`` ports. Under plan 1.1 the change now repairs setup once more after its
-detailed routing, on extracted wires (``tools/revb_routed_repair.tcl``, with the same margin of 0.25 ns), with every
+detailed routing, on extracted wires (``tools/routed_repair.tcl``, with the same margin of 0.25 ns), with every
 register, gate and clock tree cell locked in place. The first try moved a register and a clock buffer in the repair's
 own legalization, which the change script caught and stopped on (``frozen cells moved``), and the lock was added.
 
@@ -437,7 +437,7 @@ five is kept.
 
 To bring revision A's setup back after the base repair, the flow under plan 1.1 now repairs the routed base once more
 after the clock slew ECO, on extracted wires at both corners with the clock trees held (``flow/eco_setup.tcl`` with
-``tools/setup_eco.tcl``), aiming at 0.45 ns of setup on the layout's timer and 0.10 ns of hold. R61 ran it on R54's
+``tools/routed_repair.tcl``), aiming at 0.45 ns of setup on the layout's timer and 0.10 ns of hold. R61 ran it on R54's
 routed base, B10 revision B's change on R61, and SO19 sign-off's slack, clocks and electrical groups on R61:
 
 =====================================================  ===============  ===============  ===============
@@ -478,7 +478,9 @@ R62 passes the base check and revision B's setup target, with 0.6% less cell are
 stays at +0.375 ns on the reset synchronizer's path into the profile output's clock gate, which the layout's timer reads
 about 0.1 ns better than sign-off. R63 raised the repair's setup margin from 0.45 to 0.60 ns and ended at the same
 +0.431 ns on the layout's timer, so it was stopped there. The flow under plan 1.1 now repairs hold there only where it
-fails. R62 is not a release candidate: it has none of plan 1.1's lane fences or trunk, its global-route overflow and
+fails. The two repairs on routed wires, revision B's and the base's, were first two scripts with one call each, and are now
+one procedure (``tools/routed_repair.tcl``) that locks every dont_touch cell in place for both. Run again with it, B7
+gave the same figures to the cell (258 disturbed, ``out_`` +0.278 ns) and R62's stage the same +0.432 ns. R62 is not a release candidate: it has none of plan 1.1's lane fences or trunk, its global-route overflow and
 routed clock slew are worse than release 1.0's, and revision A's setup misses +0.50 ns. R60 ran plan 1.1 as it now stands, with the
 fences, the trunk, the base repair and this stage: the flow's timer, which reads the base repair's tighter port budgets,
 gave -7.24 ns before the stage and -7.86 ns after it, on the ports whose registers the placer draws away from their
