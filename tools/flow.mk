@@ -90,3 +90,5 @@ export ROUTED_REPAIR_TCL = $(PROJECT_ROOT)/tools/routed_repair.tcl
 export SETUP_ECO_MARGIN  = 0.45
 export HOLD_ECO_MARGIN   = 0.0
 endif
+# Options of repair_routed_timing for the base's setup stage
+export SETUP_ECO_OPTIONS ?=

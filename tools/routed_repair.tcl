@@ -11,9 +11,11 @@
 # place while it runs: its legalization otherwise moved a register and a
 # clock buffer that revision B's change had frozen.
 #
-# setup_margin and hold_margin in ns; repair_args go to its setup repair.
+# setup_margin and hold_margin in ns; repair_args go to its setup repair,
+# and options to repair_routed_timing itself (the base's setup stage
+# passes SETUP_ECO_OPTIONS, tools/flow.mk).
 
-proc routed_repair {setup_margin hold_margin repair_args} {
+proc routed_repair {setup_margin hold_margin repair_args {options {}}} {
     set held {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[$inst isDoNotTouch] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -26,6 +28,7 @@ proc routed_repair {setup_margin hold_margin repair_args} {
         -hold_margin $hold_margin \
         -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
         -repair_args $repair_args \
+        {*}$options \
         -route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
                           -top_routing_layer $::env(MAX_ROUTING_LAYER) \
                           -output_drc $::env(ECO_DRC)]
