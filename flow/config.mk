@@ -144,6 +144,24 @@ export CONSTRAINTS_SDC        = $(SDC_FILE)
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_setup.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
 
+# RESET_LINE=1 gives each clock gate whose enable takes the reset more
+# than RESET_LINE_MIN um from the reset tree's root a buffered line of its
+# own, at a pitch of RESET_LINE_PITCH um (reset_line.tcl). CLOCK_GATE_BUFFER=1
+# lets the clock slew ECO put a buffer after a clock gate at its largest
+# size that is over the limit, and CLOCK_SLEW_RULE=1 gives the tree's rule
+# to a tree net over the limit that lacks it (eco_clock_slew.tcl). All are
+# off in plan 1.0, which builds release 1.0's layout.
+export RESET_LINE       ?= 0
+export RESET_LINE_PITCH  = 800
+export RESET_LINE_MIN    = 1000
+export CLOCK_GATE_BUFFER ?= 0
+export CLOCK_SLEW_RULE   ?= 0
+
+# SCAN_HOLD_MIN above 0 has the base's setup stage on routed wires put a
+# delay cell on each scan input that a register drives directly with less
+# than that hold slack at ff, in ns (eco_setup.tcl)
+export SCAN_HOLD_MIN ?= 0
+
 # ================================================================
 # Timing repair
 # ================================================================

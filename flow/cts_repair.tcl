@@ -41,6 +41,14 @@ if {$::env(PLAN) eq "1.1"} {
 
 source [file join [file dirname [info script]] sram_clock.tcl]
 
+# ================================================================
+# Reset lines
+# ================================================================
+
+if {$::env(RESET_LINE)} {
+    source [file join [file dirname [info script]] reset_line.tcl]
+}
+
 # conb_1 beside some cells (o21ai_0, and3_1) breaks npc.2, so tie cells
 # keep one site clear on either side
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

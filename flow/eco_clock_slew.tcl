@@ -10,9 +10,10 @@
 #
 # Settings come from the environment that the flow exports (RESULTS_DIR,
 # REPORTS_DIR, PLATFORM_DIR, SLOW_LIB_FILES, FILL_CELLS, MIN_ROUTING_LAYER,
-# MAX_ROUTING_LAYER, NUM_CORES) and from CLOCK_SLEW_LIMIT, ECO_REPORT and
-# ECO_SPEF (scratch file). Only the slow corner is loaded, where the limit
-# binds, as in the clock slew check of the routed layout.
+# MAX_ROUTING_LAYER, NUM_CORES) and from CLOCK_SLEW_LIMIT, CLOCK_GATE_BUFFER,
+# CLOCK_SLEW_RULE, ECO_REPORT and ECO_SPEF (scratch file). Only the slow
+# corner is loaded, where the limit binds, as in the clock slew check of
+# the routed layout.
 
 foreach lib $::env(SLOW_LIB_FILES) {
     read_liberty $lib
@@ -164,6 +165,92 @@ proc clone_driver {name} {
     return $copy_name
 }
 
+# A clock gate at its largest size can't be sized or cloned. Where it is
+# over the limit into the single buffer or inverter that starts the tree
+# behind it, which the passes may have sized up for that tree's own
+# slew, CLOCK_GATE_BUFFER=1 puts a clkbuf_16 beside the gate, whose
+# input takes a fraction of that load, to drive that first cell. The
+# gates' first tree cells were the pins left over the limit after the ECO
+# (R54, R62, R64: 0.195 ns into an inv_16 beside its sdlclkp_4).
+set gate_buffers 0
+proc gate_buffer {name} {
+    set block [ord::get_db_block]
+    set inst  [$block findInst $name]
+    if {![string match "sky130_fd_sc_hd__sdlclkp_*" [[$inst getMaster] getName]]} {
+        return {}
+    }
+    set net {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set net [$iterm getNet]
+        }
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] != 1} {
+        return {}
+    }
+    set load [[lindex $loads 0] getInst]
+    if {![regexp {__(clk)?(buf|inv)_} [[$load getMaster] getName]] || [string match "eco_clock_gate_*" [$load getName]]} {
+        return {}
+    }
+    incr ::gate_buffers
+    set buffer_name "eco_clock_gate_$::gate_buffers"
+    set units [$block getDbUnitsPerMicron]
+    lassign [$inst getLocation] x y
+    # The new cell's name is the given one with a number after it
+    set buffer_name [get_full_name [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+        -load_pins [get_pins [$load getName]/[[[lindex $loads 0] getMTerm] getName]] \
+        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+        -buffer_name $buffer_name -net_name "${buffer_name}_net"]]
+    set buffer [$block findInst $buffer_name]
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set new_net [$iterm getNet]
+            $new_net setSigType CLOCK
+            if {[$net getNonDefaultRule] ne "NULL"} {
+                $new_net setNonDefaultRule [$net getNonDefaultRule]
+            }
+        }
+    }
+    return $buffer_name
+}
+
+# Under CLOCK_SLEW_RULE=1 a tree net over the limit that has no
+# non-default rule takes the tree's own rule (the one its other nets
+# carry) before its driver is sized, and is routed again with it in the
+# round's routing; the passes leave it alone until then. The tree builder
+# then puts the rule on the upper half of its levels only, and the ECO
+# adds it where the routed wires show the need.
+set ruled [dict create]
+proc tree_rule {} {
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+            return [$net getNonDefaultRule]
+        }
+    }
+    error "eco_clock_slew: no clock net carries a non-default rule to copy"
+}
+proc give_rule {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set net [$iterm getNet]
+            if {[$net getNonDefaultRule] ne "NULL"} {
+                return 0
+            }
+            $net setNonDefaultRule [tree_rule]
+            dict set ::ruled $name 1
+            return 1
+        }
+    }
+    return 0
+}
+
 # A clone doubles the load on the net above, so it is made only for a
 # buffer or inverter whose net is over the limit itself (not only over
 # the ECO's aim), and whose own driver can still grow
@@ -207,11 +294,33 @@ proc size_round {max_passes} {
             set cell   [get_cells $name]
             set master [get_property $cell ref_name]
             set larger [next_size $master]
+            if {$::env(CLOCK_SLEW_RULE)} {
+                if {[dict exists $::ruled $name]} {
+                    continue
+                }
+                if {[give_rule $name]} {
+                    if {![dict exists $resized $name]} {
+                        dict set resized $name $master
+                    }
+                    note "    $name: its net takes the tree's rule"
+                    incr changed
+                    continue
+                }
+            }
             if {$larger eq {} && [clone_allowed $name [dict get $drivers $name]]} {
                 set copy [clone_driver $name]
                 if {$copy ne {}} {
                     dict set resized $copy new
                     note "    $name: $master cloned as $copy"
+                    incr changed
+                    continue
+                }
+            }
+            if {$larger eq {} && $::env(CLOCK_GATE_BUFFER)} {
+                set buffer [gate_buffer $name]
+                if {$buffer ne {}} {
+                    dict set resized $buffer new
+                    note "    $name: $master has no larger size; $buffer put in after it"
                     incr changed
                     continue
                 }
@@ -324,6 +433,7 @@ source [file join [file dirname [info script]] global_route.tcl]
 set all_resized [dict create]
 for {set round 1} {$round <= $max_rounds} {incr round} {
     note "round $round:"
+    set ruled [dict create]
     global_route -start_incremental
     set resized [size_round $max_passes]
     if {![dict size $resized]} {

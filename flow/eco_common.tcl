@@ -60,6 +60,45 @@ proc route_changed_nets {drc_report} {
     }
 }
 
+# Legalizes the named new cells, reroutes their nets and those of any
+# cell that legalization moved, and repairs antennas on the new wires.
+# Incremental global routing must have been started before the cells were
+# added. Returns the count of cells that legalization moved.
+proc route_new_cells {names drc_report} {
+    set block [ord::get_db_block]
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            dict set before [$inst getName] [$inst getLocation]
+        }
+    }
+    global_connect
+    detailed_placement
+    check_placement -verbose
+    set touched [dict create]
+    foreach name $names {
+        dict set touched $name 1
+    }
+    set moved 0
+    dict for {name location} $before {
+        if {[[$block findInst $name] getLocation] ne $location} {
+            incr moved
+            dict set touched $name 1
+        }
+    }
+    foreach name [dict keys $touched] {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    global_route -end_incremental
+    route_changed_nets $drc_report
+    return $moved
+}
+
 # Puts the fillers back, joins the supplies, and fails on any signal net
 # left without wires
 proc finish_changes {} {

@@ -5,7 +5,7 @@
 # ROUTED_REPAIR_TCL (plan 1.1). Reads 5_4_eco.odb at both corners with the
 # flow's constraints, which under BASE_REPAIR carry revision B's port
 # budgets with the base check's margins, holds every clock net and clock
-# tree cell with dont_touch, repairs at SETUP_ECO_MARGIN and
+# tree cell and every port's net with dont_touch, repairs at SETUP_ECO_MARGIN and
 # HOLD_ECO_MARGIN, and writes
 # 5_4_eco.odb again. The repairs before routing work on estimates, and
 # the internal paths of release 1.0's flow land within about 0.2 ns of
@@ -15,7 +15,8 @@
 # Settings come from the environment that the flow exports (RESULTS_DIR,
 # PLATFORM_DIR, SLOW_LIB_FILES, FAST_LIB_FILES, MIN_ROUTING_LAYER,
 # MAX_ROUTING_LAYER, NUM_CORES, FILL_CELLS) and from ROUTED_REPAIR_TCL,
-# SETUP_ECO_MARGIN, HOLD_ECO_MARGIN, ECO_REPORT, ECO_DRC and ECO_SPEF.
+# SETUP_ECO_MARGIN, HOLD_ECO_MARGIN, SETUP_ECO_OPTIONS, ECO_REPORT, ECO_DRC
+# and ECO_SPEF.
 
 define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) {
@@ -60,16 +61,67 @@ foreach net [$block getNets] {
 }
 set held [llength $held_insts]
 
+# Nets on the ports keep their wires and drivers as well: hold repair at
+# a margin padded a profile output with a buf_1 beside its east pin,
+# which then could not drive revision B's wire to the south edge (R61)
+set port_nets 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+        incr port_nets
+    }
+}
+
 proc worst {kind} {
     return [format "%.3f ns" [expr {[sta::worst_slack_cmd $kind] * 1e9}]]
 }
 
 extract_wires
-note "held: $held clock tree cells"
+note "held: $held clock tree cells, $port_nets port nets"
 note "before: setup [worst max], hold [worst min]"
 remove_fillers
+
+# Scan inputs that a register's output drives directly, with less than
+# SCAN_HOLD_MIN of hold at the fast corner, get a delay cell beside their
+# register. The clocks of neighbouring gated registers differ by up to
+# 0.2 ns at ff, and those scan inputs were sign-off's worst hold (SO23,
+# 0.115 ns); the repair below pads them poorly: for four of them it put in
+# over 5,000 hold buffers and left them short (R66 to R68). Scan data is
+# set up in the shift mode's 40 ns period and unused in the functional
+# mode. SCAN_HOLD_MIN of 0 leaves them to the repair.
+if {$::env(SCAN_HOLD_MIN) > 0} {
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    source [file join [file dirname [info script]] global_route.tcl]
+    global_route -start_incremental
+    set scan_pins [get_pins -quiet -of_objects [all_registers] -filter "name == SCD"]
+    set guards {}
+    foreach path [find_timing_paths -path_delay min -scenes fast -to $scan_pins -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max $::env(SCAN_HOLD_MIN)] {
+        set pin [get_property $path endpoint]
+        set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        # The path starts at the register's output or at its clock pin
+        set start [get_full_name [get_property $path startpoint]]
+        if {[llength $drivers] != 1 || ![string is true [get_property [get_cells -of_objects $drivers] is_sequential]]
+            || ($start ne [get_full_name $drivers] && $start ne "[get_full_name [get_cells -of_objects $drivers]]/CLK")} {
+            continue
+        }
+        set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+        set units [[ord::get_db_block] getDbUnitsPerMicron]
+        lassign [$inst getLocation] x y
+        lappend guards [get_full_name [insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd1_1 -load_pins $pin \
+            -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+            -buffer_name eco_scan_hold -net_name eco_scan_hold]]
+    }
+    set moved [route_new_cells $guards $::env(ECO_DRC)]
+    extract_wires
+    note "scan inputs: [llength $guards] delay cells under $::env(SCAN_HOLD_MIN) ns of hold, $moved cells moved"
+    note "after them: setup [worst max], hold [worst min]"
+}
+
 source $::env(ROUTED_REPAIR_TCL)
-routed_repair $::env(SETUP_ECO_MARGIN) $::env(HOLD_ECO_MARGIN) {}
+routed_repair $::env(SETUP_ECO_MARGIN) $::env(HOLD_ECO_MARGIN) {} $::env(SETUP_ECO_OPTIONS)
 finish_changes
 extract_wires
 note "result: setup [worst max], hold [worst min]"

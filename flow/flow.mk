@@ -149,7 +149,7 @@ $(FLOW_BUILD)/placed_report.txt: $(FLOW_RESULTS)/3_place.odb $(call content,$(PR
 # ================================================================
 
 CTS_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/, cts_setup.tcl clock_trunk.tcl lane_groups.tcl lane_regions.tcl cts_repair.tcl \
-    clock_summary.tcl sram_clock.tcl test_net_repair.tcl) $(PROJECT_ROOT)/tools/flow.mk \
+    clock_summary.tcl sram_clock.tcl reset_line.tcl test_net_repair.tcl) $(PROJECT_ROOT)/tools/flow.mk \
     $(PROJECT_ROOT)/constraints/base_repair.sdc
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(call content,$(CTS_SCRIPTS) $(SDC))
