@@ -161,6 +161,9 @@ export CLOCK_SLEW_RULE   ?= 0
 # delay cell on each scan input that a register drives directly with less
 # than that hold slack at ff, in ns (eco_setup.tcl)
 export SCAN_HOLD_MIN ?= 0
+# SETUP_ECO_FUNCTIONAL=1 has that stage repair against the functional
+# port budgets in place of BASE_REPAIR's tighter ones (eco_setup.tcl)
+export SETUP_ECO_FUNCTIONAL ?= 0
 
 # ================================================================
 # Timing repair

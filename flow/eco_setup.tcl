@@ -5,9 +5,9 @@
 # ROUTED_REPAIR_TCL (plan 1.1). Reads 5_4_eco.odb at both corners with the
 # flow's constraints, which under BASE_REPAIR carry revision B's port
 # budgets with the base check's margins, holds every clock net and clock
-# tree cell and every port's net with dont_touch, repairs at SETUP_ECO_MARGIN and
-# HOLD_ECO_MARGIN, and writes
-# 5_4_eco.odb again. The repairs before routing work on estimates, and
+# tree cell (and under a hold margin every port's net) with dont_touch,
+# repairs at SETUP_ECO_MARGIN and HOLD_ECO_MARGIN, and writes 5_4_eco.odb
+# again. The repairs before routing work on estimates, and
 # the internal paths of release 1.0's flow land within about 0.2 ns of
 # each other from run to run (R51, R52, R54); this stage aims at the
 # setup margin on the routed wires themselves.
@@ -15,8 +15,8 @@
 # Settings come from the environment that the flow exports (RESULTS_DIR,
 # PLATFORM_DIR, SLOW_LIB_FILES, FAST_LIB_FILES, MIN_ROUTING_LAYER,
 # MAX_ROUTING_LAYER, NUM_CORES, FILL_CELLS) and from ROUTED_REPAIR_TCL,
-# SETUP_ECO_MARGIN, HOLD_ECO_MARGIN, SETUP_ECO_OPTIONS, ECO_REPORT, ECO_DRC
-# and ECO_SPEF.
+# SETUP_ECO_MARGIN, HOLD_ECO_MARGIN, SETUP_ECO_OPTIONS, SETUP_ECO_FUNCTIONAL,
+# SCAN_HOLD_MIN, CONSTRAINTS_SDC, ECO_REPORT, ECO_DRC and ECO_SPEF.
 
 define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) {
@@ -27,6 +27,16 @@ foreach lib $::env(FAST_LIB_FILES) {
 }
 read_db $::env(RESULTS_DIR)/5_4_eco.odb
 read_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+# SETUP_ECO_FUNCTIONAL=1 reads the functional constraints again on top,
+# which give the ports back their own budgets: under the base's tighter
+# ones the stage stopped at out_data[1], +0.37 ns on a path that it could
+# not shorten, and never reached the internal paths at +0.44 to +0.46 ns
+# under its 0.60 ns aim (R71, R72). The base's budgets were met before
+# routing, and the base check reads them after this stage.
+if {$::env(SETUP_ECO_FUNCTIONAL)} {
+    set ::clock_tree_built 1
+    read_sdc $::env(CONSTRAINTS_SDC)
+}
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_thread_count $::env(NUM_CORES)
@@ -61,11 +71,14 @@ foreach net [$block getNets] {
 }
 set held [llength $held_insts]
 
-# Nets on the ports keep their wires and drivers as well: hold repair at
-# a margin padded a profile output with a buf_1 beside its east pin,
-# which then could not drive revision B's wire to the south edge (R61)
+# Under a hold margin the nets on the ports keep their wires and drivers
+# as well: hold repair at a margin padded a profile output with a buf_1
+# beside its east pin, which then could not drive revision B's wire to the
+# south edge (R61). Without one they stay open to the setup repair, which
+# held ports kept at +0.37 ns on out_data[1] against the base's budgets
+# (R71).
 set port_nets 0
-foreach bterm [$block getBTerms] {
+foreach bterm [expr {$::env(HOLD_ECO_MARGIN) > 0 ? [$block getBTerms] : {}}] {
     set net [$bterm getNet]
     if {$net ne "NULL" && ![$net isSpecial] && ![$net isDoNotTouch]} {
         $net setDoNotTouch 1
