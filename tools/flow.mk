@@ -92,3 +92,8 @@ export HOLD_ECO_MARGIN   = 0.0
 endif
 # Options of repair_routed_timing for the base's setup stage
 export SETUP_ECO_OPTIONS ?=
+
+# Further arguments of the tree stage's timing repair (cts_repair.tcl),
+# none by default; run R77 gave it -few_cells, which keeps the repair to
+# the cells of failing paths
+export CTS_REPAIR_ARGS ?=
