@@ -65,7 +65,7 @@ report_worst_slack -min
 # ================================================================
 
 source [file join [file dirname [info script]] test_net_repair.tcl]
-repair_timing_helper
+repair_timing_helper {*}$::env(CTS_REPAIR_ARGS)
 
 # ================================================================
 # Legalization
