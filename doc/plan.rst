@@ -621,6 +621,15 @@ left 144 tracks (run R36). The trials kept the rule below the taps, since withou
 limit (section 4.6). An overflow of zero is still to be reached, and detailed routing has been started from these global
 routes only to read the routed clock and wires.
 
+On release 1.0's placement the rule is needed only where routing shows it. With the tree builder's rule on the upper
+half of its levels (``-apply_ndr half``), global routing left 41 tracks (run R65): 19 in the same gap between north
+SRAMs 0 and 1, where the 129 ``cfg_`` pins of the north edge reach the channel, and 21 on met1 and met3 in the middle of
+the channel, none under a rule net. The clock slew ECO then gives the tree's rule to each routed tree net over the limit
+that lacks it and routes it again, before it sizes its driver (``CLOCK_SLEW_RULE=1``; 85 nets in R65), and puts a
+``clkbuf_16`` after a clock gate at its largest size that is over the limit (``CLOCK_GATE_BUFFER=1``), and the routed
+tree then kept to the limit (0.149 ns at worst). These are settings of the flow, off in plan 1.0 (runs R64 to R77,
+trials' record, section 10).
+
 6 Power grid
 ------------
 
@@ -716,7 +725,15 @@ routed base once more after the clock slew ECO, on extracted wires at both corne
 margin of 0.10 ns (run R61) it padded the profile outputs with ``buf_1`` hold buffers that could not drive revision B's
 south-edge wires, and the check failed. Without that margin (run R62) the base kept the check, ``out_`` +0.709 ns and
 the profile ports +0.636 ns, and revision B reached +0.338 ns in sign-off (SO21), but revision A read +0.375 ns (SO20),
-on the reset synchronizer's path into the profile output's clock gate. The base is checked for it by the change itself: ``eco/revb.tcl`` times the routed base with revision B's port
+on the reset synchronizer's path into the profile output's clock gate. That path ran through 20 buffers of the reset
+tree across the channel; under ``RESET_LINE=1`` the tree stage gives the gate's enable logic a line of five ``buf_16``
+from the reset tree's root (``flow/reset_line.tcl``), and the path left revision A's worst (SO22, SO23). With the line,
+the tree's rule where routing needs it and the gate buffers, revision A read +0.429 ns (SO23) on the register bus's read
+path and lane 4's SRAM writes, revision B +0.317 ns (SO24), and hold at ff +0.115 ns on scan inputs behind gated
+branches. Delay cells on the scan inputs that are short of hold at ff (``SCAN_HOLD_MIN``) and a setup stage that reads
+the functional port budgets again (``SETUP_ECO_FUNCTIONAL``), at a margin of 0.75 ns, then gave revision A +0.610 ns
+and hold +0.124 ns (R75, SO27), with the base check passed; but standard-cell power, the median insertion and the routed
+tree's slew stayed worse than release 1.0's, so no layout of these trials is release 1.1's. The base is checked for it by the change itself: ``eco/revb.tcl`` times the routed base with revision B's port
 constraints once the profile pins stand on the south edge, before it repairs anything, and ``make revb-base-target``
 fails unless ``in_`` and ``out_`` have at least +0.30 ns at 4.5 and 5.0 ns and the profile ports, ``profile_ready``
 among them, at least +0.15 ns there. Release 1.0's base gives ``in_`` +0.486, ``out_`` +0.183 and the profile ports

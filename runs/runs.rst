@@ -99,6 +99,31 @@ B11   R62, trial      GDS        +0.432 B   0      --             --            
 SO20  R62, trial      sign-off   +0.375     --     +0.122         --            --   --           release_1.1_layout
 SO21  B11, trial      sign-off   +0.338 B   --     +0.122         --            --   --           release_1.1_layout
 R63   1.0, trial      slew ECO   +0.431 r   --     --             283 tracks    --   --           release_1.1_layout
+R64   1.0, trial      GDS        +0.477     0      +0.115 ff      363 tracks    0    1.288        release_1.1_layout
+SO22  R64, trial      sign-off   +0.406     --     +0.099         --            0    --           release_1.1_layout
+B12   R64, trial      GDS        +0.470 P   0      --             --            0    --           release_1.1_layout
+R65   1.0, trial      GDS        +0.470     0      +0.111 ff      41 tracks     0    1.291        release_1.1_layout
+R66   1.0, trial      GDS        +0.459     0      +0.118 ff      41 tracks     0    1.319        release_1.1_layout
+R67   1.0, trial      GDS        +0.462     0      +0.117 ff      41 tracks     0    1.313        release_1.1_layout
+R68   1.0, trial      GDS        +0.459     0      +0.117 ff      41 tracks     0    1.318        release_1.1_layout
+R69   1.0, trial      GDS        +0.449     0      +0.128 ff      20 tracks     0    1.302        release_1.1_layout
+R70   1.0, trial      GDS        +0.455     0      +0.111 ff      41 tracks     0    1.290        release_1.1_layout
+SO23  R70, trial      sign-off   +0.429     --     +0.115         --            0    --           release_1.1_layout
+B13   R70, trial      GDS        +0.413 P   0      --             --            0    --           release_1.1_layout
+SO24  B13, trial      sign-off   +0.317 B   --     +0.115         --            --   --           release_1.1_layout
+R71   1.0, trial      GDS        +0.443     0      +0.111 ff      41 tracks     0    1.290        release_1.1_layout
+SO25  R71, trial      sign-off   +0.363     --     +0.111         --            --   --           release_1.1_layout
+R72   1.0, trial      GDS        +0.443     0      +0.111 ff      41 tracks     0    1.290        release_1.1_layout
+R73   1.0, trial      GDS        +0.563     0      +0.129 ff      41 tracks     0    1.291        release_1.1_layout
+B14   R73, trial      GDS        +0.400 P   0      --             --            0    --           release_1.1_layout
+SO26  R73, trial      sign-off   +0.466     --     +0.123         --            0    --           release_1.1_layout
+R74   1.0, trial      GDS        +0.564     0      +0.130 ff      41 tracks     0    1.310        release_1.1_layout
+R75   1.0, trial      GDS        +0.701     0      +0.118 ff      41 tracks     0    1.293        release_1.1_layout
+B15   R75, trial      GDS        +0.377 P   0      --             --            0    --           release_1.1_layout
+SO27  R75, trial      sign-off   +0.610     --     +0.124         --            0    --           release_1.1_layout
+SO28  B15, trial      sign-off   +0.215 B   --     +0.124         --            --   --           release_1.1_layout
+R76   1.0, trial      GDS        +0.702     0      +0.118 ff      41 tracks     0    1.293        release_1.1_layout
+R77   1.0, trial      GDS        +0.724     0      +0.119 ff      34 tracks     0    1.308        release_1.1_layout
 ====  ==============  =========  =========  =====  =============  ============  ===  ===========  ===================
 
 R1 to SO2 are of 2026-12-25 and R10 to SO14 of 2026-12-26. R10 to R16, R19 and R20 tried changes to the clock tree and R17 and R18 to
@@ -140,3 +165,13 @@ the base repair and the setup repair on routed wires, R61 release 1.0's flow wit
 revision B's change on R61, and SO19 sign-off's slack, clocks and electrical groups on R61. R62 repeated R61 with hold
 repaired only where it fails, B11 is revision B's change on it, SO20 and SO21 sign-off's groups on each revision, and
 R63 repeated R62 with a setup margin of 0.60 ns and was stopped after that stage. All of R47 to R63 ran on 2026-12-26.
+
+R64 to R77 ran on 2026-12-27, in scratch folders, on release 1.0's flow from the tree stage with ``BASE_REPAIR=1``,
+``RESET_LINE=1``, ``CLOCK_GATE_BUFFER=1`` and the setup stage on routed wires (``ROUTED_REPAIR_TCL``), and from R65 on with
+the tree's rule on the upper half of its levels and ``CLOCK_SLEW_RULE=1``; their other settings are in
+``release_1.1_layout.rst``, section 10. Slack and hold are the routed report's, with the functional constraints. SO22,
+SO23, SO26 and SO27 are sign-off's slack, clocks, electrical, power and routing groups on R64, R70, R73 and R75, SO25
+the same without routing on R71, and SO24 and SO28 the slack, clocks and electrical groups on B13 and B15, whose
+electrical checks failed on the slew of profile output nets to the south edge (0.554 and 0.511 ns at most, against
+0.5). B12 to B15 are revision B's
+change on R64, R70, R73 and R75, and P marks the profile ports' slack after it on the change's own timer.

@@ -28,7 +28,14 @@ the fences add data buffers and leave the clock tree's 38 mW where it was. Two o
 trials on release 1.0's flow, with steps that plan 1.1 now runs: revision B's setup, +0.194 ns with the change's repair
 on routed wires (B7, SO16), and the base check at revision B's budgets, with the base repaired for them, where revision
 B reached +0.338 ns but revision A's setup fell to +0.375 ns even after a setup repair on the routed base (R62, SO20,
-SO21). Every figure in this README comes from release 1.0, commit 8afde6a, unless it names a later
+SO21). Trials R64 to R77 then kept release 1.0's placement and added a buffered reset line to a far clock gate, the
+tree's rule on the upper half of its levels with the slew ECO giving it where routing needs it, buffers after clock
+gates at their largest size, delay cells on scan inputs short of hold, and a setup stage on routed wires against the
+functional budgets (settings of the flow, off by default). The best of them, R75, has more setup and hold than release
+1.0 (+0.610 and +0.124 ns, SO27), 41 tracks of overflow, 6.83 m of wire and 1,292,880 um2 of cells, and passes the base
+check; but its standard-cell power (101.0 mW), median insertion (4.898 ns) and routed tree slew (0.150 ns) are worse
+than release 1.0's, and revision B on it fails sign-off's slew check on two profile output nets (SO28), so no release
+was made from it. Every figure in this README comes from release 1.0, commit 8afde6a, unless it names a later
 run, and that commit still rebuilds release 1.0 with its records. Release 1.1's targets stand in the sign-off
 configurations as goals and in `make signoff` as checks ([runs/targets.rst](runs/targets.rst)). Those that main's layout,
 still release 1.0's, misses are listed in `signoff/pending`, so main is not signed off at release 1.1's targets.
@@ -120,8 +127,8 @@ Open, and known weaknesses:
   sign-off's timer ([tools/README.rst](tools/README.rst), section 4); its figures are the more cautious ones.
 - Release 1.1 is open. Its plan and review (plan, sections 4.6, 5.5, 5.6 and 8; review cases L1 to L13), the
   synthesis that names every cell by module, the lane fences, the designed trunk, the target checks and the check that
-  the physical abstract is release 1.0's are in place, but no trial layout has closed
-  ([runs/release_1.1_layout.rst](runs/release_1.1_layout.rst)). Its missed targets stand in `signoff/pending` with main's
+  the physical abstract is release 1.0's are in place, but no trial layout is both closed and no worse than release
+  1.0 in every figure ([runs/release_1.1_layout.rst](runs/release_1.1_layout.rst), sections 10 and 11). Its missed targets stand in `signoff/pending` with main's
   figures, which are release 1.0's: standard-cell power, cell area and wire length, revision B's setup, clock insertion,
   routed clock slew, global-route overflow, the lane placement, and the base at revision B's budgets
   (`make revb-base-target`). Each row names the attempts made and their best figure. The power, area, wire and
@@ -129,6 +136,10 @@ Open, and known weaknesses:
   this floorplan: the registers, gates and logic take 56.2 mW set by the frozen RTL, the clock tree's power follows its
   sinks, and the trunk and a gate alone take about 3.86 ns against the 3.9 ns median (sections 4 to 6 of the trials'
   record).
+- Revision B's change keeps the nets that it routes under 0.425 ns of slew on the flow's extraction, reading the cells'
+  pins only. On the trial bases R70 and R75 sign-off, which times the slow corner with maximum RC, read two to five
+  profile output nets to the south edge over its 0.5 ns limit (SO24, SO28), where release 1.0's revision B and B11
+  passed. The change was not altered, since release 1.0's revision B must be rebuilt as it was.
 
 ## Repository
 
