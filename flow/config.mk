@@ -82,7 +82,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export GAP_BLOCKAGE_DEPTH     = 100
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
-# Plan 1.1: each lane is a group fenced to its column of the channel
+# Plan 1.1 with LANE_FENCES=1: each lane is a group fenced to its column of the channel
 # (plan 5.5). The corridor band along the channel's middle, the west end,
 # the east edge and the south-east corner stay outside every fence, for
 # the shared units; widths in microns. Lane 0 and the west end hold about
@@ -120,7 +120,13 @@ export BASE_REPAIR ?= 0
 endif
 export BASE_REPAIR_SDC = $(PROJECT_DIR)/constraints/base_repair.sdc
 
-ifeq ($(PLAN),1.1)
+# The lane fences belong to plan 1.1 alone (flow.mk sets LANE_FENCES)
+ifneq ($(PLAN),1.1)
+override LANE_FENCES := 0
+endif
+export LANE_FENCES
+
+ifeq ($(LANE_FENCES),1)
 export PLACE_DENSITY          = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/lane_regions.tcl
@@ -150,20 +156,32 @@ export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
 # lets the clock slew ECO put a buffer after a clock gate at its largest
 # size that is over the limit, and CLOCK_SLEW_RULE=1 gives the tree's rule
 # to a tree net over the limit that lacks it (eco_clock_slew.tcl). All are
-# off in plan 1.0, which builds release 1.0's layout.
-export RESET_LINE       ?= 0
-export RESET_LINE_PITCH  = 800
-export RESET_LINE_MIN    = 1000
+# off in plan 1.0, which builds release 1.0's layout, and on in plan 1.1.
+ifeq ($(PLAN),1.1)
+export RESET_LINE        ?= 1
+export CLOCK_GATE_BUFFER ?= 1
+export CLOCK_SLEW_RULE   ?= 1
+else
+export RESET_LINE        ?= 0
 export CLOCK_GATE_BUFFER ?= 0
 export CLOCK_SLEW_RULE   ?= 0
+endif
+export RESET_LINE_PITCH  = 800
+export RESET_LINE_MIN    = 1000
 
 # SCAN_HOLD_MIN above 0 has the base's setup stage on routed wires put a
 # delay cell on each scan input that a register drives directly with less
-# than that hold slack at ff, in ns (eco_setup.tcl)
-export SCAN_HOLD_MIN ?= 0
+# than that hold slack at ff, in ns (eco_setup.tcl), and
 # SETUP_ECO_FUNCTIONAL=1 has that stage repair against the functional
-# port budgets in place of BASE_REPAIR's tighter ones (eco_setup.tcl)
+# port budgets in place of BASE_REPAIR's tighter ones. Plan 1.1 takes
+# run R75's values; the stage does not run in plan 1.0.
+ifeq ($(PLAN),1.1)
+export SCAN_HOLD_MIN        ?= 0.14
+export SETUP_ECO_FUNCTIONAL ?= 1
+else
+export SCAN_HOLD_MIN        ?= 0
 export SETUP_ECO_FUNCTIONAL ?= 0
+endif
 
 # ================================================================
 # Timing repair

@@ -31,7 +31,7 @@ clock_summary "Clock tree built:"
 
 # Set again after the tree stage lifted them (cts_setup.tcl); the cells
 # that the tree stage added join their lanes at the next legalization
-if {$::env(PLAN) eq "1.1"} {
+if {$::env(LANE_FENCES)} {
     source [file join [file dirname [info script]] lane_regions.tcl]
 }
 

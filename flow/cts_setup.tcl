@@ -12,10 +12,10 @@ set_max_transition 0.15 -clock_path [all_clocks]
 # keep one site clear on either side
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# Under plan 1.1 the upper tree is built here, and the tree builder takes
+# Under the lane fences (plan 1.1 with LANE_FENCES=1) the upper tree is built here, and the tree builder takes
 # the nets below its taps (plan 4.6). CLOCK_TRUNK=0 leaves it to the tree
 # builder alone, to compare the fenced lanes under release 1.0's tree.
-if {$::env(PLAN) eq "1.1" && $::env(CLOCK_TRUNK)} {
+if {$::env(LANE_FENCES) && $::env(CLOCK_TRUNK)} {
     source [file join [file dirname [info script]] clock_trunk.tcl]
 }
 
@@ -24,7 +24,7 @@ if {$::env(PLAN) eq "1.1" && $::env(CLOCK_TRUNK)} {
 # routing 25,000 of 31,000 tree pins were over the slew limit (runs R35 to
 # R42). The fences are lifted for the tree stage and set again after its
 # legalization (cts_repair.tcl), where the tree's cells join their lanes.
-if {$::env(PLAN) eq "1.1"} {
+if {$::env(LANE_FENCES)} {
     set block [ord::get_db_block]
     foreach group [$block getGroups] {
         odb::dbGroup_destroy $group

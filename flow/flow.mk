@@ -9,11 +9,15 @@
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
-# Layout plan: release 1.0's by default, or PLAN=1.1 for the lane fences
-# and designed clk trunk of plan sections 4.6 and 5.5, which have not
-# closed yet and build into a folder of their own
-export PLAN  ?= 1.0
-FLOW_BUILD   ?= $(PROJECT_ROOT)/build/flow$(if $(filter 1.1,$(PLAN)),_1.1)
+# Layout plan: release 1.0's by default, or PLAN=1.1 for the best trial of
+# release 1.1 (run R75: release 1.0's placement with the base repair, the
+# reset line, the tree's rule where routing needs it and the setup stage
+# on routed wires), which builds into a folder of its own. PLAN=1.1 with
+# LANE_FENCES=1 builds the lane fences and designed clk trunk of plan
+# sections 4.6 and 5.5 instead, into another (runs R25 to R60).
+export PLAN        ?= 1.0
+export LANE_FENCES ?= 0
+FLOW_BUILD   ?= $(PROJECT_ROOT)/build/flow$(if $(filter 1.1,$(PLAN)),_1.1$(if $(filter 1,$(LANE_FENCES)),_fenced))
 NUM_CORES    ?= 8
 SDC          ?= $(PROJECT_ROOT)/constraints/func.sdc
 PYTHON       ?= python3

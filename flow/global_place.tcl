@@ -60,13 +60,13 @@ foreach row [expr {$depth > 0 ? [list $south_row $north_row] : {}}] {
 }
 puts "Global placement: $blockages soft blockages, $depth um deep, in the SRAM gaps"
 
-# Under plan 1.1 the fences leave the shared units less of the channel,
+# Under the lane fences (plan 1.1 with LANE_FENCES=1) the fences leave the shared units less of the channel,
 # and the placer pushed about 1,600 of their cells into the gaps and the
 # strips beyond the SRAMs, so that 1,667 nets had to cross the north row
 # through its gaps and global routing failed (run R29). The placer keeps
 # off the whole band beyond each row; the write ports' buffers and the
 # port buffers still go there in legalization.
-if {$::env(PLAN) eq "1.1"} {
+if {$::env(LANE_FENCES)} {
     create_blockage -region [list $core_lx $core_ly $core_ux [lindex $south_row 0 4]] -soft
     create_blockage -region [list $core_lx [lindex $north_row 0 2] $core_ux $core_uy] -soft
     puts "Global placement: soft blockages over both SRAM rows and their strips"

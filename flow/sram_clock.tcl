@@ -18,12 +18,12 @@ proc sram_clock_microns {value} {
     return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-# Mean arrival at the registers of clk, macros left out. Under plan 1.1
-# each column hangs from its own tap of the trunk (clock_trunk.tcl), so an
+# Mean arrival at the registers of clk, macros left out. Under the lane
+# fences each column hangs from its own tap of the trunk (clock_trunk.tcl), so an
 # SRAM is aimed at the registers of its column; otherwise all of them.
 source [file join [file dirname [info script]] lane_groups.tcl]
 set sram_clock_plan [lane_floorplan]
-if {$::env(PLAN) ne "1.1"} {
+if {!$::env(LANE_FENCES)} {
     dict set sram_clock_plan midlines {}
 }
 set sums   [lrepeat [expr {[llength [dict get $sram_clock_plan midlines]] + 1}] 0.0]
