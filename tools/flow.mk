@@ -35,7 +35,7 @@ $(SYNTH_NETLIST): $(call content,$(RTL_FILES) $(SDC) $(PROJECT_ROOT)/tools/synth
 	SYNTH_LIBS="$(SYNTH_KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SYNTH_KIT)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" \
 	SYNTH_LEFS="$(SYNTH_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(SYNTH_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(SYNTH_KIT)/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef" \
 	SYNTH_NETLIST=$@ \
-	SYNTH_MODULE_PATHS=$(if $(filter 1.1,$(PLAN)),1,0) \
+	SYNTH_MODULE_PATHS=$(if $(filter 1.11,$(PLAN)$(LANE_FENCES)),1,0) \
 	SYNTH_REPORTS=$(SYNTH_DIR) \
 	NUM_CORES=$(NUM_CORES) \
 	gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
@@ -58,8 +58,14 @@ $(SYNTH_NETLIST): $(call content,$(RTL_FILES) $(SDC) $(PROJECT_ROOT)/tools/synth
 # taps carries its own rule (flow/clock_trunk.tcl). There the skew bound
 # raised the registers' median arrival from 5.70 to 6.27 ns in a trial on
 # run R29's placement, with the arrivals spread over 0.54 ns without it.
-ifeq ($(PLAN),1.1)
+# Plan 1.1 puts the rule on the upper half of the levels only, and the
+# clock slew ECO gives it after routing to each tree net that needs it
+# (CLOCK_SLEW_RULE): global routing then left 41 tracks over capacity
+# against 158, with the routed tree inside its limit (runs R65, R75).
+ifeq ($(PLAN)$(LANE_FENCES),1.11)
 export CTS_ARGS = -max_slew 0.13 -apply_ndr full
+else ifeq ($(PLAN),1.1)
+export CTS_ARGS = -max_slew 0.13 -max_skew 0.3 -apply_ndr half
 else
 export CTS_ARGS = -max_slew 0.13 -max_skew 0.3 -apply_ndr full
 endif
@@ -85,10 +91,19 @@ export ECO_REPAIR_TIMING_ARGS = -few_cells
 # setup margin of 0.60 ns gained nothing over 0.45 ns (R63). Plan 1.0
 # leaves both out and builds release 1.0's layout and revision B as
 # they were.
-ifeq ($(PLAN),1.1)
+# Plan 1.1 without the fences reads the functional budgets at that stage
+# (SETUP_ECO_FUNCTIONAL) and aims at 0.75 ns with rounds for any gain
+# (-all_gains), since sign-off read the SRAM write paths about 0.1 ns
+# below the layout's timer (runs R73, R75).
+ifeq ($(PLAN)$(LANE_FENCES),1.11)
 export ROUTED_REPAIR_TCL = $(PROJECT_ROOT)/tools/routed_repair.tcl
 export SETUP_ECO_MARGIN  = 0.45
 export HOLD_ECO_MARGIN   = 0.0
+else ifeq ($(PLAN),1.1)
+export ROUTED_REPAIR_TCL = $(PROJECT_ROOT)/tools/routed_repair.tcl
+export SETUP_ECO_MARGIN  = 0.75
+export HOLD_ECO_MARGIN   = 0.0
+export SETUP_ECO_OPTIONS ?= -all_gains
 endif
 # Options of repair_routed_timing for the base's setup stage
 export SETUP_ECO_OPTIONS ?=
