@@ -628,7 +628,8 @@ the channel, none under a rule net. The clock slew ECO then gives the tree's rul
 that lacks it and routes it again, before it sizes its driver (``CLOCK_SLEW_RULE=1``; 85 nets in R65), and puts a
 ``clkbuf_16`` after a clock gate at its largest size that is over the limit (``CLOCK_GATE_BUFFER=1``), and the routed
 tree then kept to the limit (0.149 ns at worst). These are settings of the flow, off in plan 1.0 (runs R64 to R77,
-trials' record, section 10).
+trials' record, section 10). Since run R78, ``PLAN=1.1`` builds the best of those trials, R75's settings on release
+1.0's placement, and the lane fences and trunk of sections 4.6 and 5.5 are ``PLAN=1.1 LANE_FENCES=1``.
 
 6 Power grid
 ------------

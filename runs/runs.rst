@@ -124,6 +124,7 @@ SO27  R75, trial      sign-off   +0.610     --     +0.124         --            
 SO28  B15, trial      sign-off   +0.215 B   --     +0.124         --            --   --           release_1.1_layout
 R76   1.0, trial      GDS        +0.702     0      +0.118 ff      41 tracks     0    1.293        release_1.1_layout
 R77   1.0, trial      GDS        +0.724     0      +0.119 ff      34 tracks     0    1.308        release_1.1_layout
+R78   1.1             GDS        +0.701     0      +0.118 ff      41 tracks     0    1.293        release_1.1_layout
 ====  ==============  =========  =========  =====  =============  ============  ===  ===========  ===================
 
 R1 to SO2 are of 2026-12-25 and R10 to SO14 of 2026-12-26. R10 to R16, R19 and R20 tried changes to the clock tree and R17 and R18 to
@@ -140,7 +141,7 @@ the slew of the ``test_mode`` net, and SO2 passed all five groups. SO3, a whole 
 in ``signoff_whole.rst``.
 
 R25 to R46 are of 2026-12-26, after release 1.0. The runs marked 1.1 are trials of the release 1.1 layout plan (``make
-... PLAN=1.1``), each on the scripts of the moment, recorded in ``release_1.1_layout.rst``: p marks figures at
+... PLAN=1.1``, since R78 ``PLAN=1.1 LANE_FENCES=1``), each on the scripts of the moment, recorded in ``release_1.1_layout.rst``: p marks figures at
 placement, and the slew ECO rows give the routed slack that the ECO read before its first round, since those runs were
 stopped in it. R40 placed R35's settings again after a change of the scripts that must not move a cell, and gave the same
 DEF. R28 and R38 rebuilt release 1.0's layout from the default plan, R28 when the switch between the plans was
@@ -174,4 +175,6 @@ SO23, SO26 and SO27 are sign-off's slack, clocks, electrical, power and routing 
 the same without routing on R71, and SO24 and SO28 the slack, clocks and electrical groups on B13 and B15, whose
 electrical checks failed on the slew of profile output nets to the south edge (0.554 and 0.511 ns at most, against
 0.5). B12 to B15 are revision B's
-change on R64, R70, R73 and R75, and P marks the profile ports' slack after it on the change's own timer.
+change on R64, R70, R73 and R75, and P marks the profile ports' slack after it on the change's own timer. R78 is
+``make route PLAN=1.1`` from an empty folder once plan 1.1 took R75's settings, and its final DEF is R75's byte for byte
+(c298970f...).
