@@ -125,6 +125,7 @@ SO28  B15, trial      sign-off   +0.215 B   --     +0.124         --            
 R76   1.0, trial      GDS        +0.702     0      +0.118 ff      41 tracks     0    1.293        release_1.1_layout
 R77   1.0, trial      GDS        +0.724     0      +0.119 ff      34 tracks     0    1.308        release_1.1_layout
 R78   1.1             GDS        +0.701     0      +0.118 ff      41 tracks     0    1.293        release_1.1_layout
+R79   1.1 fenced      GDS        -6.161     -1063  +0.003 ff      320 tracks    0    1.340        release_1.1_layout
 ====  ==============  =========  =========  =====  =============  ============  ===  ===========  ===================
 
 R1 to SO2 are of 2026-12-25 and R10 to SO14 of 2026-12-26. R10 to R16, R19 and R20 tried changes to the clock tree and R17 and R18 to
@@ -177,4 +178,5 @@ electrical checks failed on the slew of profile output nets to the south edge (0
 0.5). B12 to B15 are revision B's
 change on R64, R70, R73 and R75, and P marks the profile ports' slack after it on the change's own timer. R78 is
 ``make route PLAN=1.1`` from an empty folder once plan 1.1 took R75's settings, and its final DEF is R75's byte for byte
-(c298970f...).
+(c298970f...). R79 is ``make route PLAN=1.1 LANE_FENCES=1`` at the same commit, the fenced plan with plan 1.1's new
+settings as well.
