@@ -368,52 +368,11 @@ proc setup_slack {} {
 # Legalization and routing of the resized cells
 # ================================================================
 
-# Legalizes the resized cells, reroutes every net on them and on any cell
-# that legalization moved, and repairs antennas that the new wires break.
-# Incremental global routing was started before the round's changes.
+# Legalizes the round's resized and added cells and reroutes their nets
+# (route_new_cells, eco_common.tcl)
 proc route_round {resized} {
-    set block [ord::get_db_block]
-
-    # Legalization may shift a resized cell's neighbours by a few sites;
-    # each cell that moves joins the resized ones. Holding the other cells
-    # LOCKED instead left a grown clock gate overlapping its neighbour.
-    set before [dict create]
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            dict set before [$inst getName] [$inst getLocation]
-        }
-    }
-    global_connect
-    detailed_placement
-    check_placement -verbose
-    set touched $resized
-    set moved 0
-    dict for {name location} $before {
-        if {[[$block findInst $name] getLocation] ne $location} {
-            incr moved
-            dict set touched $name moved
-        }
-    }
-
-    set nets [dict create]
-    foreach name [dict keys $touched] {
-        foreach iterm [[$block findInst $name] getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set nets [$net getName] $net
-            }
-        }
-    }
-    foreach net [dict values $nets] {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    note [format "  legalization moved %d cells; %d nets rerouted" $moved [dict size $nets]]
-    global_route -end_incremental
-
-    route_changed_nets $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+    lassign [route_new_cells [dict keys $resized] $::env(REPORTS_DIR)/5_4_eco_drc.rpt] moved nets
+    note [format "  legalization moved %d cells; %d nets rerouted" $moved $nets]
 }
 
 # ================================================================

@@ -60,10 +60,13 @@ proc route_changed_nets {drc_report} {
     }
 }
 
-# Legalizes the named new cells, reroutes their nets and those of any
-# cell that legalization moved, and repairs antennas on the new wires.
-# Incremental global routing must have been started before the cells were
-# added. Returns the count of cells that legalization moved.
+# Legalizes the named new or changed cells, reroutes every net on them and
+# on any cell that legalization moved, and repairs antennas that the new
+# wires break. Legalization may shift a cell's neighbours by a few sites,
+# and each cell that moves joins the named ones; holding the other cells
+# LOCKED instead left a grown clock gate overlapping its neighbour.
+# Incremental global routing must have been started before the changes.
+# Returns the count of cells that legalization moved and of nets rerouted.
 proc route_new_cells {names drc_report} {
     set block [ord::get_db_block]
     set before [dict create]
@@ -86,17 +89,25 @@ proc route_new_cells {names drc_report} {
             dict set touched $name 1
         }
     }
+
+    set nets [dict create]
     foreach name [dict keys $touched] {
         foreach iterm [[$block findInst $name] getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] $net
             }
+        }
+    }
+    foreach net [dict values $nets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
         }
     }
     global_route -end_incremental
     route_changed_nets $drc_report
-    return $moved
+    return [list $moved [dict size $nets]]
 }
 
 # Puts the fillers back, joins the supplies, and fails on any signal net

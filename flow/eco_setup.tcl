@@ -78,12 +78,14 @@ set held [llength $held_insts]
 # held ports kept at +0.37 ns on out_data[1] against the base's budgets
 # (R71).
 set port_nets 0
-foreach bterm [expr {$::env(HOLD_ECO_MARGIN) > 0 ? [$block getBTerms] : {}}] {
-    set net [$bterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && ![$net isDoNotTouch]} {
-        $net setDoNotTouch 1
-        lappend held_nets $net
-        incr port_nets
+if {$::env(HOLD_ECO_MARGIN) > 0} {
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend held_nets $net
+            incr port_nets
+        }
     }
 }
 
@@ -112,12 +114,10 @@ if {$::env(SCAN_HOLD_MIN) > 0} {
     set guards {}
     foreach path [find_timing_paths -path_delay min -scenes fast -to $scan_pins -group_path_count 100000 \
                       -endpoint_path_count 1 -slack_max $::env(SCAN_HOLD_MIN)] {
+        # Only a scan input whose net a register drives, with nothing between
         set pin [get_property $path endpoint]
         set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-        # The path starts at the register's output or at its clock pin
-        set start [get_full_name [get_property $path startpoint]]
-        if {[llength $drivers] != 1 || ![string is true [get_property [get_cells -of_objects $drivers] is_sequential]]
-            || ($start ne [get_full_name $drivers] && $start ne "[get_full_name [get_cells -of_objects $drivers]]/CLK")} {
+        if {[llength $drivers] != 1 || ![get_property [get_cells -of_objects $drivers] is_sequential]} {
             continue
         }
         set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
@@ -127,7 +127,7 @@ if {$::env(SCAN_HOLD_MIN) > 0} {
             -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
             -buffer_name eco_scan_hold -net_name eco_scan_hold]]
     }
-    set moved [route_new_cells $guards $::env(ECO_DRC)]
+    set moved [lindex [route_new_cells $guards $::env(ECO_DRC)] 0]
     extract_wires
     note "scan inputs: [llength $guards] delay cells under $::env(SCAN_HOLD_MIN) ns of hold, $moved cells moved"
     note "after them: setup [worst max], hold [worst min]"
