@@ -20,7 +20,7 @@ the port change made by a script on revision A's routed database ([its layout](r
 to recover power, area and margin, first with a placement fence for each lane and a designed `clk` trunk to six column
 taps (plan, sections 4.6, 5.5 and 5.6), then on release 1.0's placement. Release 1.1 is not made yet. The flow builds
 release 1.0's layout by default, byte for byte; `make route PLAN=1.1` builds the best release 1.1 trial (R75, below;
-R78 rebuilt it byte for byte) into `build/flow_1.1`, and `make route PLAN=1.1 LANE_FENCES=1` the fenced plan into
+R78 rebuilt it byte for byte; [its layout](runs/routed_1.1_r75.png)) into `build/flow_1.1`, and `make route PLAN=1.1 LANE_FENCES=1` the fenced plan into
 `build/flow_1.1_fenced`. No fenced release 1.1 trial has closed (runs R25 to R63, [runs/release_1.1_layout.rst](runs/release_1.1_layout.rst)): the fenced lanes route with
 no violation, but with longer wires (8.05 to 8.45 m against 6.85 m), a later clock (5.6 ns mean against 4.88 ns) and
 -3.3 ns of setup on paths that the fences draw away from the ports (R43, [its layout](runs/routed_1.1_trial.png)).
