@@ -12,9 +12,25 @@
 # move cost release 1.0's base (0.47 ns: profile +0.572 ns at the east
 # pins, +0.098 ns at the south pins, both before repair).
 
-set clk_edge [at_mean_arrival clk]
+#
+# ::base_repair_ports set to "profile" or "sample" leaves the other ports
+# at their functional budgets, for a repair that takes the profile ports
+# alone (the tree stage's) or in_ and out_ alone (the setup stage's on
+# routed wires) under BASE_REPAIR_STAGE=routed (flow/cts_repair.tcl,
+# flow/eco_setup.tcl).
 
-set_input_delay  {*}$clk_edge -max 4.80 [get_ports in_*]
-set_output_delay {*}$clk_edge -max 5.30 [get_ports out_*]
-set_input_delay  {*}$clk_edge -max 5.15 [get_ports profile_ready]
-set_output_delay {*}$clk_edge -max 5.15 [get_ports {profile_valid profile_data* profile_last}]
+set clk_edge [at_mean_arrival clk]
+if {[info exists ::base_repair_ports]} {
+    set base_ports $::base_repair_ports
+} else {
+    set base_ports all
+}
+
+if {$base_ports ne "profile"} {
+    set_input_delay  {*}$clk_edge -max 4.80 [get_ports in_*]
+    set_output_delay {*}$clk_edge -max 5.30 [get_ports out_*]
+}
+if {$base_ports ne "sample"} {
+    set_input_delay  {*}$clk_edge -max 5.15 [get_ports profile_ready]
+    set_output_delay {*}$clk_edge -max 5.15 [get_ports {profile_valid profile_data* profile_last}]
+}

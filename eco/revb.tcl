@@ -276,50 +276,55 @@ set eco_nets [legalize_and_route [changed_cells] $moved_nets]
 # Repair sized the new nets on global routes. On the extracted wires each
 # net that the change routed keeps within 85% of the 0.5 ns slew limit,
 # for the sign-off extraction, which reads about 10% higher; the driver of
-# a net over that grows one size a round.
-set slew_aim 0.425
-
-for {set round 1} {$round <= 4} {incr round} {
-    extract_wires
-    set drivers [dict create]
-    set worst 0.0
-    foreach net $eco_nets {
-        foreach iterm [$net getITerms] {
-            set pin  [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-            set slew [get_property $pin slew_max]
-            set worst [expr {max($worst, $slew)}]
-            if {$slew > $slew_aim} {
-                foreach driver [$net getITerms] {
-                    if {[$driver isOutputSignal]} {
-                        dict set drivers [[$driver getInst] getName] 1
+# a net over that grows one size a round. Returns the nets given and those
+# routed again.
+proc slew_rounds {eco_nets slew_aim} {
+    set block [ord::get_db_block]
+    for {set round 1} {$round <= 4} {incr round} {
+        extract_wires
+        set drivers [dict create]
+        set worst 0.0
+        foreach net $eco_nets {
+            foreach iterm [$net getITerms] {
+                set pin  [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                set slew [get_property $pin slew_max]
+                set worst [expr {max($worst, $slew)}]
+                if {$slew > $slew_aim} {
+                    foreach driver [$net getITerms] {
+                        if {[$driver isOutputSignal]} {
+                            dict set drivers [[$driver getInst] getName] 1
+                        }
                     }
                 }
             }
         }
-    }
-    note [format "slew round %d: worst %.3f ns on the routed nets, %d drivers over %.3f ns" \
-        $round $worst [dict size $drivers] $slew_aim]
-    set changed {}
-    global_route -start_incremental
-    foreach name [dict keys $drivers] {
-        set inst   [$block findInst $name]
-        set master [[$inst getMaster] getName]
-        set larger [next_size $master]
-        if {[$inst isDoNotTouch] || $larger eq {}} {
-            note "  $name: $master stays"
-            continue
+        note [format "slew round %d: worst %.3f ns on the routed nets, %d drivers over %.3f ns" \
+            $round $worst [dict size $drivers] $slew_aim]
+        set changed {}
+        global_route -start_incremental
+        foreach name [dict keys $drivers] {
+            set inst   [$block findInst $name]
+            set master [[$inst getMaster] getName]
+            set larger [next_size $master]
+            if {[$inst isDoNotTouch] || $larger eq {}} {
+                note "  $name: $master stays"
+                continue
+            }
+            replace_cell $name $larger
+            note "  $name: $master -> $larger"
+            lappend changed $name
         }
-        replace_cell $name $larger
-        note "  $name: $master -> $larger"
-        lappend changed $name
+        if {![llength $changed]} {
+            global_route -end_incremental
+            break
+        }
+        lappend eco_nets {*}[legalize_and_route $changed {}]
+        set eco_nets [lsort -unique $eco_nets]
     }
-    if {![llength $changed]} {
-        global_route -end_incremental
-        break
-    }
-    lappend eco_nets {*}[legalize_and_route $changed {}]
-    set eco_nets [lsort -unique $eco_nets]
+    return $eco_nets
 }
+
+set eco_nets [slew_rounds $eco_nets 0.425]
 
 # ================================================================
 # Repair on the routed wires
@@ -331,10 +336,36 @@ for {set round 1} {$round <= 4} {incr round} {
 # routes, and the ports lose slack to detailed routing. The frozen cells
 # keep their dont_touch marks, and with them their places.
 if {[info exists ::env(ROUTED_REPAIR_TCL)] && $::env(ROUTED_REPAIR_TCL) ne ""} {
+    set eco_net_names {}
+    foreach net $eco_nets {
+        lappend eco_net_names [$net getName]
+    }
     source $::env(ROUTED_REPAIR_TCL)
     routed_repair 0.25 0.0 $::env(ECO_REPAIR_TIMING_ARGS)
     extract_wires
     note "routed repair: in_ [slack_of in_*], out_ [slack_of out_*], profile [slack_of profile_*]"
+
+    # The routed repair sizes and buffers on the change's nets again, and
+    # sign-off's extraction read two of its profile nets at 0.511 ns (trial
+    # B15). Every net of a cell that the change added or resized is held
+    # to 80% of the limit once more.
+    set nets [dict create]
+    foreach name $eco_net_names {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            dict set nets $name $net
+        }
+    }
+    foreach name [changed_cells] {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    set eco_nets [slew_rounds [dict values $nets] 0.40]
+    note "routed slew: in_ [slack_of in_*], out_ [slack_of out_*], profile [slack_of profile_*]"
 }
 
 # ================================================================

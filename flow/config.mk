@@ -119,6 +119,20 @@ else
 export BASE_REPAIR ?= 0
 endif
 export BASE_REPAIR_SDC = $(PROJECT_DIR)/constraints/base_repair.sdc
+# BASE_REPAIR_STAGE is where those budgets are first repaired: cts, all
+# of them in the tree stage's repair (cts_repair.tcl), or routed, the
+# profile ports' there and those of in_ and out_ in the setup stage on
+# routed wires (eco_setup.tcl), at BASE_REPAIR_MARGIN (ns) beyond the
+# budgets, before that stage repairs the functional budgets at
+# SETUP_ECO_MARGIN. Plan 1.1 takes routed (run R92): with cts the tree
+# stage's repair sized 26,876 cells against release 1.0's 20,837 and cost
+# 1.4 mW (R75), with routed 23,043 (R81).
+ifeq ($(PLAN),1.1)
+export BASE_REPAIR_STAGE  ?= routed
+else
+export BASE_REPAIR_STAGE  ?= cts
+endif
+export BASE_REPAIR_MARGIN ?= 0.20
 
 # The lane fences belong to plan 1.1 alone (flow.mk sets LANE_FENCES)
 ifneq ($(PLAN),1.1)
@@ -169,6 +183,25 @@ endif
 export RESET_LINE_PITCH  = 800
 export RESET_LINE_MIN    = 1000
 
+# The clock slew ECO aims CLOCK_SLEW_MARGIN (ns) under the clock-path
+# limit and stops after CLOCK_SLEW_ROUNDS rounds of sizing and rerouting
+# (eco_clock_slew.tcl); CLOCK_SLEW_CLONE_CHAIN=1 lets it clone a cell
+# whose driver is at its largest size as well, with that driver cloned
+# or given a gate buffer in turn. TEST_SLEW_REPAIR=1 has the same ECO
+# hold the scan_en and test_mode trees under 0.45 ns of slew, read with
+# their case analysis lifted. Plan 1.1 takes run R92's values; plan 1.0
+# keeps release 1.0's.
+export CLOCK_SLEW_MARGIN      ?= 0.003
+ifeq ($(PLAN),1.1)
+export CLOCK_SLEW_ROUNDS      ?= 12
+export CLOCK_SLEW_CLONE_CHAIN ?= 1
+export TEST_SLEW_REPAIR       ?= 1
+else
+export CLOCK_SLEW_ROUNDS      ?= 6
+export CLOCK_SLEW_CLONE_CHAIN ?= 0
+export TEST_SLEW_REPAIR       ?= 0
+endif
+
 # SCAN_HOLD_MIN above 0 has the base's setup stage on routed wires put a
 # delay cell on each scan input that a register drives directly with less
 # than that hold slack at ff, in ns (eco_setup.tcl), and
@@ -197,6 +230,15 @@ export HOLD_SLACK_MARGIN = 0.15
 
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_repair.tcl
+
+# CLOCK_RULE_RELIEF=1 takes the tree's rule off the clock nets that pass
+# a gcell over capacity after global routing, and routes again, in up to
+# CLOCK_RULE_RELIEF_ROUNDS rounds (clock_rule_relief.tcl). A trial
+# setting, off in both plans: with the rule on every level it ended at 8
+# and 108 tracks in two runs (R83, R89), against 41 to 55 with the rule
+# on the upper half and given where the ECO needs it.
+export CLOCK_RULE_RELIEF        ?= 0
+export CLOCK_RULE_RELIEF_ROUNDS ?= 3
 
 # The stock antenna repair after global routing has no ratio margin;
 # global_route_repair.tcl runs it with one

@@ -16,9 +16,15 @@ read_sdc $::env(CONSTRAINTS_SDC)
 
 # Under BASE_REPAIR the repairs from here on, those after global routing
 # too, aim at revision B's port budgets with the base check's margins
-# (constraints/base_repair.sdc, plan 8)
+# (constraints/base_repair.sdc, plan 8). With BASE_REPAIR_STAGE=routed
+# only the profile ports take them here; in_ and out_ take theirs in the
+# setup stage on routed wires (eco_setup.tcl).
 if {$::env(BASE_REPAIR)} {
+    if {$::env(BASE_REPAIR_STAGE) eq "routed"} {
+        set ::base_repair_ports profile
+    }
     read_sdc $::env(BASE_REPAIR_SDC)
+    unset -nocomplain ::base_repair_ports
     puts "Clock tree: port budgets of the base repair read"
 }
 estimate_parasitics -placement

@@ -10,10 +10,11 @@
 #
 # Settings come from the environment that the flow exports (RESULTS_DIR,
 # REPORTS_DIR, PLATFORM_DIR, SLOW_LIB_FILES, FILL_CELLS, MIN_ROUTING_LAYER,
-# MAX_ROUTING_LAYER, NUM_CORES) and from CLOCK_SLEW_LIMIT, CLOCK_GATE_BUFFER,
-# CLOCK_SLEW_RULE, ECO_REPORT and ECO_SPEF (scratch file). Only the slow
-# corner is loaded, where the limit binds, as in the clock slew check of
-# the routed layout.
+# MAX_ROUTING_LAYER, NUM_CORES) and from CLOCK_SLEW_LIMIT, CLOCK_SLEW_MARGIN,
+# CLOCK_SLEW_ROUNDS, CLOCK_SLEW_CLONE_CHAIN, CLOCK_GATE_BUFFER,
+# CLOCK_SLEW_RULE, TEST_SLEW_REPAIR, ECO_REPORT and ECO_SPEF (scratch
+# file). Only the slow corner is loaded, where the limit binds, as in the
+# clock slew check of the routed layout.
 
 foreach lib $::env(SLOW_LIB_FILES) {
     read_liberty $lib
@@ -25,11 +26,13 @@ set_thread_count $::env(NUM_CORES)
 
 # The metal fill that follows the ECO adds coupling to the trees' wires
 # (up to 1 ps on R22's layout, runs/clock_slew.rst), so the ECO aims
-# 3 ps under the limit
-set slew_margin 0.003
+# CLOCK_SLEW_MARGIN under the limit (3 ps in plan 1.0). Each round sizes
+# in up to six passes, then legalizes and reroutes what it changed;
+# CLOCK_SLEW_ROUNDS bounds the rounds (six in plan 1.0).
+set slew_margin $::env(CLOCK_SLEW_MARGIN)
 set slew_limit  [expr {$::env(CLOCK_SLEW_LIMIT) - $slew_margin}]
 set max_passes 6
-set max_rounds 6
+set max_rounds $::env(CLOCK_SLEW_ROUNDS)
 set report     [open $::env(ECO_REPORT) w]
 
 proc note {text} {
@@ -191,12 +194,17 @@ proc gate_buffer {name} {
             lappend loads $iterm
         }
     }
-    if {[llength $loads] != 1} {
+    # One load, or under CLOCK_SLEW_CLONE_CHAIN that load and its copies
+    if {[llength $loads] < 1 || ([llength $loads] > 1 && !$::env(CLOCK_SLEW_CLONE_CHAIN))} {
         return {}
     }
-    set load [[lindex $loads 0] getInst]
-    if {![regexp {__(clk)?(buf|inv)_} [[$load getMaster] getName]] || [string match "eco_clock_gate_*" [$load getName]]} {
-        return {}
+    set load_pins {}
+    foreach iterm $loads {
+        set load [$iterm getInst]
+        if {![regexp {__(clk)?(buf|inv)_} [[$load getMaster] getName]] || [string match "eco_clock_gate_*" [$load getName]]} {
+            return {}
+        }
+        lappend load_pins [get_pins [$load getName]/[[$iterm getMTerm] getName]]
     }
     incr ::gate_buffers
     set buffer_name "eco_clock_gate_$::gate_buffers"
@@ -204,7 +212,7 @@ proc gate_buffer {name} {
     lassign [$inst getLocation] x y
     # The new cell's name is the given one with a number after it
     set buffer_name [get_full_name [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
-        -load_pins [get_pins [$load getName]/[[[lindex $loads 0] getMTerm] getName]] \
+        -load_pins $load_pins \
         -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
         -buffer_name $buffer_name -net_name "${buffer_name}_net"]]
     set buffer [$block findInst $buffer_name]
@@ -225,8 +233,14 @@ proc gate_buffer {name} {
 # carry) before its driver is sized, and is routed again with it in the
 # round's routing; the passes leave it alone until then. The tree builder
 # then puts the rule on the upper half of its levels only, and the ECO
-# adds it where the routed wires show the need.
+# adds it where the routed wires show the need. A net that took the rule
+# here and is still over the limit after routing, with a driver that can
+# neither grow nor be cloned, gives the rule back and is routed again
+# without it, once: with the rule a trunk net of R80's layout came out
+# 422 um long against 303 um without it in R75, at 0.167 ns (R85).
 set ruled [dict create]
+set rule_given [dict create]
+set rule_taken_back [dict create]
 proc tree_rule {} {
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
@@ -240,11 +254,12 @@ proc give_rule {name} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} {
             set net [$iterm getNet]
-            if {[$net getNonDefaultRule] ne "NULL"} {
+            if {[$net getNonDefaultRule] ne "NULL" || [dict exists $::rule_taken_back $name]} {
                 return 0
             }
             $net setNonDefaultRule [tree_rule]
             dict set ::ruled $name 1
+            dict set ::rule_given $name 1
             return 1
         }
     }
@@ -253,15 +268,50 @@ proc give_rule {name} {
 
 # A clone doubles the load on the net above, so it is made only for a
 # buffer or inverter whose net is over the limit itself (not only over
-# the ECO's aim), and whose own driver can still grow
+# the ECO's aim), and whose own driver can still grow. With
+# CLOCK_SLEW_CLONE_CHAIN=1 that driver may instead be a buffer or
+# inverter at its largest size that can be cloned in turn, or a clock
+# gate at its largest size, which then gets a buffer for both copies
+# (gate_buffer): in two trials an inverter at the largest size stayed at
+# 0.176 and 0.194 ns because the cell above it was at its largest size
+# too (R80, R81). The buffers put in after clock gates and the copies
+# themselves are not cloned: a copy of a copy took its net to 0.33 ns
+# (R83).
 proc clone_allowed {name slew} {
     set master [get_property [get_cells $name] ref_name]
     if {![regexp {__(clk)?(buf|inv)_} $master] || $slew <= $::env(CLOCK_SLEW_LIMIT)} {
         return 0
     }
+    if {$::env(CLOCK_SLEW_CLONE_CHAIN) && [regexp {^eco_clock_(gate|slew)_} $name]} {
+        return 0
+    }
+    return [takes_copy $name [expr {$::env(CLOCK_SLEW_CLONE_CHAIN) ? 3 : 0}]]
+}
+
+# Whether the driver above a cell can take the load of a copy of it:
+# it can grow, or, up to depth cells up, is itself a copy's candidate
+proc takes_copy {name depth} {
     set input [get_pins -of_objects [get_cells $name] -filter "direction == input"]
     set above [driver_of [get_full_name [lindex $input 0]]]
-    return [expr {$above ne {} && [next_size [get_property $above ref_name]] ne {}}]
+    if {$above eq {}} {
+        return 0
+    }
+    set above_master [get_property $above ref_name]
+    if {[next_size $above_master] ne {}
+        || ($::env(CLOCK_SLEW_CLONE_CHAIN) && $above_master eq "sky130_fd_sc_hd__inv_16")} {
+        return 1
+    }
+    if {$depth <= 0} {
+        return 0
+    }
+    if {[string match "sky130_fd_sc_hd__sdlclkp_*" $above_master]} {
+        return $::env(CLOCK_GATE_BUFFER)
+    }
+    set above_name [get_full_name $above]
+    if {[regexp {__(clk)?(buf|inv)_} $above_master] && ![regexp {^eco_clock_(gate|slew)_} $above_name]} {
+        return [takes_copy $above_name [expr {$depth - 1}]]
+    }
+    return 0
 }
 
 # Each pass sizes up, by one step, the driver of every tree pin over the
@@ -294,6 +344,13 @@ proc size_round {max_passes} {
             set cell   [get_cells $name]
             set master [get_property $cell ref_name]
             set larger [next_size $master]
+            # Under CLOCK_SLEW_CLONE_CHAIN an inv_16 grows into a clkinv_16,
+            # which drives 30% more load: a trunk inverter of R81's tree
+            # with one load 300 um away stayed at 0.151 ns as an inv_16
+            # (R88, R92)
+            if {$larger eq {} && $::env(CLOCK_SLEW_CLONE_CHAIN) && $master eq "sky130_fd_sc_hd__inv_16"} {
+                set larger sky130_fd_sc_hd__clkinv_16
+            }
             if {$::env(CLOCK_SLEW_RULE)} {
                 if {[dict exists $::ruled $name]} {
                     continue
@@ -324,6 +381,23 @@ proc size_round {max_passes} {
                     incr changed
                     continue
                 }
+            }
+            if {$larger eq {} && $::env(CLOCK_SLEW_RULE) && [dict exists $::rule_given $name]
+                && ![dict exists $::rule_taken_back $name]
+                && [dict get $drivers $name] > $::env(CLOCK_SLEW_LIMIT)} {
+                foreach iterm [[$block findInst $name] getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        [$iterm getNet] setNonDefaultRule NULL
+                    }
+                }
+                dict set ::rule_taken_back $name 1
+                dict set ::ruled $name 1
+                if {![dict exists $resized $name]} {
+                    dict set resized $name $master
+                }
+                note "    $name: $master has no larger size; its net gives the tree's rule back"
+                incr changed
+                continue
             }
             if {$larger eq {}} {
                 note "    $name: $master has no larger size"
@@ -411,6 +485,106 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     if {![llength $over]} {
         break
     }
+}
+
+# ================================================================
+# Test control trees
+# ================================================================
+
+# Under TEST_SLEW_REPAIR=1 the buffer trees of scan_en and test_mode,
+# which the functional constraints hold constant and the timer's checks
+# leave out, are read with that case analysis lifted. The driver of each
+# of their nets with a pin over 0.45 ns (90% of the 0.5 ns limit) grows
+# one size a round, and its nets are routed again: in two trials detailed
+# routing took one net of the scan_en tree 2 mm round to the west edge,
+# at 1.37 ns behind its buf_4 (R80, R83).
+proc test_pins_over {aim} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach port {scan_en test_mode} {
+        lappend nets [[$block findBTerm $port] getNet]
+    }
+    set seen [dict create]
+    set over {}
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            if {[dict exists $seen [$net getName]]} {
+                continue
+            }
+            dict set seen [$net getName] 1
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set name "[$inst getName]/[[$iterm getMTerm] getName]"
+                set pin [get_pins -quiet $name]
+                if {[llength $pin] != 1} {
+                    error "eco_clock_slew: no single pin $name on the test trees"
+                }
+                set slew [get_property $pin slew_max]
+                if {$slew > $aim} {
+                    lappend over [list $slew $name]
+                }
+                if {[regexp {__(clk)?(buf|inv)} [[$inst getMaster] getName]]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend next [$output getNet]
+                        }
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return [lsort -real -decreasing -index 0 $over]
+}
+
+if {$::env(TEST_SLEW_REPAIR)} {
+    set test_aim 0.45
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    for {set round 1} {$round <= 5} {incr round} {
+        set over [test_pins_over $test_aim]
+        note [format "test round %d: %d pins over %.2f ns, worst %s" $round [llength $over] $test_aim [worst_of $over]]
+        if {![llength $over] || $round == 5} {
+            break
+        }
+        global_route -start_incremental
+        set changed [dict create]
+        foreach item $over {
+            set cell [driver_of [lindex $item 1]]
+            if {$cell eq {}} {
+                continue
+            }
+            set name   [get_full_name $cell]
+            set master [get_property $cell ref_name]
+            if {[dict exists $changed $name]} {
+                continue
+            }
+            set larger [next_size $master]
+            if {$larger ne {}} {
+                # The test trees' buffers are dont_touch against the
+                # repairs (test_net_repair.tcl); they keep the mark
+                set inst [[ord::get_db_block] findInst $name]
+                set held [$inst isDoNotTouch]
+                $inst setDoNotTouch 0
+                replace_cell $name $larger
+                $inst setDoNotTouch $held
+                note "    $name: $master -> $larger"
+            } else {
+                note "    $name: $master has no larger size; its nets are routed again"
+            }
+            dict set changed $name $master
+            if {![dict exists $all_resized $name]} {
+                dict set all_resized $name $master
+            }
+        }
+        route_round $changed
+        extract_wires
+    }
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
 }
 
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log

@@ -16,7 +16,8 @@
 # PLATFORM_DIR, SLOW_LIB_FILES, FAST_LIB_FILES, MIN_ROUTING_LAYER,
 # MAX_ROUTING_LAYER, NUM_CORES, FILL_CELLS) and from ROUTED_REPAIR_TCL,
 # SETUP_ECO_MARGIN, HOLD_ECO_MARGIN, SETUP_ECO_OPTIONS, SETUP_ECO_FUNCTIONAL,
-# SCAN_HOLD_MIN, CONSTRAINTS_SDC, ECO_REPORT, ECO_DRC and ECO_SPEF.
+# BASE_REPAIR, BASE_REPAIR_STAGE, BASE_REPAIR_SDC, BASE_REPAIR_MARGIN, SCAN_HOLD_MIN,
+# CONSTRAINTS_SDC, ECO_REPORT, ECO_DRC and ECO_SPEF.
 
 define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) {
@@ -77,9 +78,17 @@ set held [llength $held_insts]
 # south edge (R61). Without one they stay open to the setup repair, which
 # held ports kept at +0.37 ns on out_data[1] against the base's budgets
 # (R71).
+# With BASE_REPAIR_STAGE=routed the profile ports' nets are held in any
+# case: their hold repair here put buf_2 and clkbuf_2 cells on profile
+# outputs beside the east pins, and the base check read the profile ports
+# at -0.498 ns once the pins moved south (R91 with B19).
 set port_nets 0
-if {$::env(HOLD_ECO_MARGIN) > 0} {
+set hold_profile [expr {$::env(BASE_REPAIR) && $::env(BASE_REPAIR_STAGE) eq "routed"}]
+if {$::env(HOLD_ECO_MARGIN) > 0 || $hold_profile} {
     foreach bterm [$block getBTerms] {
+        if {$::env(HOLD_ECO_MARGIN) <= 0 && ![string match "profile_*" [$bterm getName]]} {
+            continue
+        }
         set net [$bterm getNet]
         if {$net ne "NULL" && ![$net isSpecial] && ![$net isDoNotTouch]} {
             $net setDoNotTouch 1
@@ -134,6 +143,27 @@ if {$::env(SCAN_HOLD_MIN) > 0} {
 }
 
 source $::env(ROUTED_REPAIR_TCL)
+
+# With BASE_REPAIR_STAGE=routed the tree stage repaired the profile ports'
+# budgets alone, and revision B's budgets of in_ and out_ with the base
+# check's margins are repaired here first, at BASE_REPAIR_MARGIN, so that
+# only the port paths near them change. The functional budgets follow.
+# With no further margin the change's own timer read the base's in_ and
+# out_ at +0.235 and +0.145 ns (R81 with B17); with the profile ports'
+# budgets repaired here as well, the profile ports read -0.498 ns once
+# their pins moved south, against R81's +0.707 ns (R90 with B18).
+if {$::env(BASE_REPAIR) && $::env(BASE_REPAIR_STAGE) eq "routed"} {
+    set ::clock_tree_built 1
+    read_sdc $::env(CONSTRAINTS_SDC)
+    set ::base_repair_ports sample
+    read_sdc $::env(BASE_REPAIR_SDC)
+    unset ::base_repair_ports
+    note "base budgets: setup [worst max], hold [worst min]"
+    routed_repair $::env(BASE_REPAIR_MARGIN) 0 {} {}
+    extract_wires
+    note "after them: setup [worst max], hold [worst min]"
+    read_sdc $::env(CONSTRAINTS_SDC)
+}
 routed_repair $::env(SETUP_ECO_MARGIN) $::env(HOLD_ECO_MARGIN) {} $::env(SETUP_ECO_OPTIONS)
 finish_changes
 extract_wires
