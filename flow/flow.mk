@@ -10,9 +10,10 @@
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
 # Layout plan: release 1.0's by default, or PLAN=1.1 for the best trial of
-# release 1.1 (run R75: release 1.0's placement with the base repair, the
-# reset line, the tree's rule where routing needs it and the setup stage
-# on routed wires), which builds into a folder of its own. PLAN=1.1 with
+# release 1.1 (run R93: release 1.0's placement with the base repair split
+# between the tree stage and the setup stage on routed wires, the reset
+# line, the tree's rule where routing needs it and the clock slew ECO's
+# further steps), which builds into a folder of its own. PLAN=1.1 with
 # LANE_FENCES=1 builds the lane fences and designed clk trunk of plan
 # sections 4.6 and 5.5 instead, into another (runs R25 to R60).
 export PLAN        ?= 1.0
