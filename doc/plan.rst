@@ -628,8 +628,15 @@ the channel, none under a rule net. The clock slew ECO then gives the tree's rul
 that lacks it and routes it again, before it sizes its driver (``CLOCK_SLEW_RULE=1``; 85 nets in R65), and puts a
 ``clkbuf_16`` after a clock gate at its largest size that is over the limit (``CLOCK_GATE_BUFFER=1``), and the routed
 tree then kept to the limit (0.149 ns at worst). These are settings of the flow, off in plan 1.0 (runs R64 to R77,
-trials' record, section 10). Since run R78, ``PLAN=1.1`` builds the best of those trials, R75's settings on release
-1.0's placement, and the lane fences and trunk of sections 4.6 and 5.5 are ``PLAN=1.1 LANE_FENCES=1``.
+trials' record, section 10). Since run R94, ``PLAN=1.1`` builds run R93's settings on release 1.0's placement, and
+the lane fences and trunk of sections 4.6 and 5.5 are ``PLAN=1.1 LANE_FENCES=1``. Under plan 1.1 the slew ECO also
+clones a cell whose driver is at its largest size when that driver can be cloned in turn or is a clock gate, which then
+takes a buffer for both copies, grows an ``inv_16`` into a ``clkinv_16``, gives back once a rule that it gave to a net
+that then routed longer, and holds the ``scan_en`` and ``test_mode`` trees under 0.45 ns with their case analysis
+lifted; its routed tree then had no pin over the 0.147 ns aim and 0.150 ns after the metal fill (R93). The opposite
+approach, the rule on every level and taken off the clock nets in overflowing gcells after global routing
+(``CLOCK_RULE_RELIEF``), left 8 tracks in one run and 108 in another (R83, R89) and stays off (trials' record,
+section 11).
 
 6 Power grid
 ------------
@@ -734,7 +741,13 @@ path and lane 4's SRAM writes, revision B +0.317 ns (SO24), and hold at ff +0.11
 branches. Delay cells on the scan inputs that are short of hold at ff (``SCAN_HOLD_MIN``) and a setup stage that reads
 the functional port budgets again (``SETUP_ECO_FUNCTIONAL``), at a margin of 0.75 ns, then gave revision A +0.610 ns
 and hold +0.124 ns (R75, SO27), with the base check passed; but standard-cell power, the median insertion and the routed
-tree's slew stayed worse than release 1.0's, so no layout of these trials is release 1.1's. The base is checked for it by the change itself: ``eco/revb.tcl`` times the routed base with revision B's port
+tree's slew stayed worse than release 1.0's, so no layout of these trials is release 1.1's. That power came from the
+tree stage's repair under the tighter budgets, which sized 26,876 cells against 20,837. Since run R94 plan 1.1 repairs
+only the profile ports' budgets there and those of ``in_`` and ``out_`` in the setup stage on routed wires, 0.20 ns
+beyond them, with the profile ports' nets held (``BASE_REPAIR_STAGE=routed``), and revision B's change repeats its slew
+rounds at 0.40 ns after its repair on routed wires: the base passed the check (``in_`` +0.415, ``out_`` +0.417, profile
++0.744 ns, B21), standard-cell power came to 100.12 mW (SO34), and revision B passed sign-off's electrical group with
++0.275 ns of setup (SO35; trials' record, section 11). The base is checked for it by the change itself: ``eco/revb.tcl`` times the routed base with revision B's port
 constraints once the profile pins stand on the south edge, before it repairs anything, and ``make revb-base-target``
 fails unless ``in_`` and ``out_`` have at least +0.30 ns at 4.5 and 5.0 ns and the profile ports, ``profile_ready``
 among them, at least +0.15 ns there. Release 1.0's base gives ``in_`` +0.486, ``out_`` +0.183 and the profile ports

@@ -126,6 +126,34 @@ R76   1.0, trial      GDS        +0.702     0      +0.118 ff      41 tracks     
 R77   1.0, trial      GDS        +0.724     0      +0.119 ff      34 tracks     0    1.308        release_1.1_layout
 R78   1.1             GDS        +0.701     0      +0.118 ff      41 tracks     0    1.293        release_1.1_layout
 R79   1.1 fenced      GDS        -6.161     -1063  +0.003 ff      320 tracks    0    1.340        release_1.1_layout
+R80   1.1, trial      GDS        +0.762     0      +0.124 ff      2 tracks      0    1.294        release_1.1_layout
+SO29  R80, trial      sign-off   --         --     --             --            --   --           release_1.1_layout
+B16   R80, trial      GDS        +0.305 P   0      --             --            --   --           release_1.1_layout
+R81   1.1, trial      GDS        +0.734     0      +0.122 ff      55 tracks     0    1.287        release_1.1_layout
+SO30  R81, trial      sign-off   --         --     --             --            --   --           release_1.1_layout
+B17   R81, trial      GDS        +0.483 P   0      --             --            --   --           release_1.1_layout
+R82   1.1, trial      GDS        +0.737     0      +0.114 ff      220 tracks    0    1.286        release_1.1_layout
+R83   1.1, trial      GDS        +0.728     0      +0.115 ff      8 tracks      0    1.287        release_1.1_layout
+R84   R75, trial      slew ECO   --         --     --             --            --   --           release_1.1_layout
+R85   R80, trial      slew ECO   --         --     --             --            --   --           release_1.1_layout
+R86   R81, trial      slew ECO   --         --     --             --            --   --           release_1.1_layout
+R87   R80, trial      slew ECO   --         --     --             --            --   --           release_1.1_layout
+R88   R81, trial      slew ECO   --         --     --             --            --   --           release_1.1_layout
+R89   1.1, trial      GDS        +0.729     0      +0.130 ff      108 tracks    --   --           release_1.1_layout
+R90   R81, trial      GDS        +0.735     0      +0.129 ff      55 tracks     0    1.289        release_1.1_layout
+SO31  R90, trial      sign-off   +0.678     --     +0.126         --            0    --           release_1.1_layout
+B18   R90, trial      GDS        +0.464 P   0      --             --            --   --           release_1.1_layout
+R91   R81, trial      GDS        +0.746     0      +0.129 ff      55 tracks     --   1.289        release_1.1_layout
+B19   R91, trial      GDS        +0.465 P   0      --             --            --   --           release_1.1_layout
+R92   R81, trial      GDS        +0.731     0      +0.129 ff      55 tracks     0    1.289        release_1.1_layout
+SO32  R92, trial      sign-off   --         --     --             --            --   --           release_1.1_layout
+B20   R92, trial      GDS        +0.485 P   0      --             --            --   --           release_1.1_layout
+SO33  B20, trial      sign-off   +0.283 B   --     +0.127         --            --   --           release_1.1_layout
+R93   R81, trial      GDS        +0.758     0      +0.129 ff      55 tracks     0    1.289        release_1.1_layout
+B21   R93, trial      GDS        +0.468 P   0      --             --            --   --           release_1.1_layout
+R94   1.1             GDS        +0.758     0      +0.129 ff      55 tracks     0    1.289        release_1.1_layout
+SO34  R93, trial      sign-off   +0.681     --     +0.126         --            0    --           release_1.1_layout
+SO35  B21, trial      sign-off   +0.275 B   --     +0.127         --            --   --           release_1.1_layout
 ====  ==============  =========  =========  =====  =============  ============  ===  ===========  ===================
 
 R1 to SO2 are of 2026-12-25 and R10 to SO14 of 2026-12-26. R10 to R16, R19 and R20 tried changes to the clock tree and R17 and R18 to
@@ -180,3 +208,16 @@ change on R64, R70, R73 and R75, and P marks the profile ports' slack after it o
 ``make route PLAN=1.1`` from an empty folder once plan 1.1 took R75's settings, and its final DEF is R75's byte for byte
 (c298970f...). R79 is ``make route PLAN=1.1 LANE_FENCES=1`` at the same commit, the fenced plan with plan 1.1's new
 settings as well.
+
+R80 to R94 ran on 2026-12-27 as well, on release 1.0's placement with plan 1.1's settings of the moment and the changes
+that ``release_1.1_layout.rst``, section 11, names. R80 to R83 and R89 ran from the tree stage; R84 to R88 reran only
+the clock slew ECO and the stages after it on the routed database of the run in their Source column, and their rows give
+no figures since only the ECO's result was read (section 11); R90 to R93 reran the stages after detailed routing on
+R81's routed database. R94 is ``make route PLAN=1.1`` from an empty folder at commit 45f4ba7, whose final DEF is R93's
+byte for byte (467da4d4...). B16 to B21 are revision B's change on R80, R81 and R90 to R93 (``eco/revb.tcl`` with the
+routed repair), and P marks the profile ports' slack after it on the change's own timer. SO29 is sign-off's power and
+clocks groups on R80, SO30 its power group on R81, SO31 and SO34 its slack, clocks, electrical, power and routing groups
+on R90 and R93 (whose final DEF is R94's), and SO33 and SO35 its slack, clocks and electrical groups on B20 and B21. SO32, the same five groups on
+R92, ended after its slack, electrical and power groups had passed, when the scratch disk filled; it left no report and
+was not run again, and only its power figure (from its instance table) is used. Where a row gives no slack, the run
+read none: SO29 and SO30 ran no slack group.

@@ -19,8 +19,8 @@ the port change made by a script on revision A's routed database ([its layout](r
 **Main after release 1.0** carries the work toward release 1.1: the same frozen RTL and physical abstract, laid out again
 to recover power, area and margin, first with a placement fence for each lane and a designed `clk` trunk to six column
 taps (plan, sections 4.6, 5.5 and 5.6), then on release 1.0's placement. Release 1.1 is not made yet. The flow builds
-release 1.0's layout by default, byte for byte; `make route PLAN=1.1` builds the best release 1.1 trial (R75, below;
-R78 rebuilt it byte for byte; [its layout](runs/routed_1.1_r75.png)) into `build/flow_1.1`, and `make route PLAN=1.1 LANE_FENCES=1` the fenced plan into
+release 1.0's layout by default, byte for byte; `make route PLAN=1.1` builds the best release 1.1 trial (R93, below;
+R94 rebuilt it byte for byte; [its layout](runs/routed_1.1_r94.png)) into `build/flow_1.1`, and `make route PLAN=1.1 LANE_FENCES=1` the fenced plan into
 `build/flow_1.1_fenced`. No fenced release 1.1 trial has closed (runs R25 to R63, [runs/release_1.1_layout.rst](runs/release_1.1_layout.rst)): the fenced lanes route with
 no violation, but with longer wires (8.05 to 8.45 m against 6.85 m), a later clock (5.6 ns mean against 4.88 ns) and
 -3.3 ns of setup on paths that the fences draw away from the ports (R43, [its layout](runs/routed_1.1_trial.png)).
@@ -32,11 +32,14 @@ B reached +0.338 ns but revision A's setup fell to +0.375 ns even after a setup 
 SO21). Trials R64 to R77 then kept release 1.0's placement and added a buffered reset line to a far clock gate, the
 tree's rule on the upper half of its levels with the slew ECO giving it where routing needs it, buffers after clock
 gates at their largest size, delay cells on scan inputs short of hold, and a setup stage on routed wires against the
-functional budgets (settings of the flow, off by default). The best of them, R75, has more setup and hold than release
-1.0 (+0.610 and +0.124 ns, SO27), 41 tracks of overflow, 6.83 m of wire and 1,292,880 um2 of cells, and passes the base
-check; but its standard-cell power (101.0 mW), median insertion (4.898 ns) and routed tree slew (0.150 ns) are worse
-than release 1.0's, and revision B on it fails sign-off's slew check on two profile output nets (SO28), so no release
-was made from it. Every figure in this README comes from release 1.0, commit 8afde6a, unless it names a later
+functional budgets (settings of the flow, off by default). R75 had more setup and hold than release 1.0 but 1.05 mW
+more standard-cell power, from the tree stage's repair under revision B's budgets. Trials R80 to R94 moved most of that
+repair to the routed setup stage, made the clock slew ECO and revision B's change robust, and tried the tree's rule on
+every level with the rule lifted where global routing overflows ([trials' record](runs/release_1.1_layout.rst), section
+11). Plan 1.1 now builds R93's settings: setup +0.681 ns and hold +0.126 ns (SO34), 55 tracks of overflow, 6.82 m of
+wire and 1,289,114 um2 of cells, the base check passed, and revision B at +0.275 ns with sign-off's slack, clocks and
+electrical groups passed (SO35); but its standard-cell power (100.12 mW), median insertion (4.895 ns), routed tree slew
+(0.150 ns) and the hold at ff of three port groups are worse than release 1.0's, so no release was made from it. Every figure in this README comes from release 1.0, commit 8afde6a, unless it names a later
 run, and that commit still rebuilds release 1.0 with its records. Release 1.1's targets stand in the sign-off
 configurations as goals and in `make signoff` as checks ([runs/targets.rst](runs/targets.rst)). Those that main's layout,
 still release 1.0's, misses are listed in `signoff/pending`, so main is not signed off at release 1.1's targets.
@@ -129,7 +132,7 @@ Open, and known weaknesses:
 - Release 1.1 is open. Its plan and review (plan, sections 4.6, 5.5, 5.6 and 8; review cases L1 to L13), the
   synthesis that names every cell by module, the lane fences, the designed trunk, the target checks and the check that
   the physical abstract is release 1.0's are in place, but no trial layout is both closed and no worse than release
-  1.0 in every figure ([runs/release_1.1_layout.rst](runs/release_1.1_layout.rst), sections 10 and 11). Its missed targets stand in `signoff/pending` with main's
+  1.0 in every figure ([runs/release_1.1_layout.rst](runs/release_1.1_layout.rst), sections 10 to 12). Its missed targets stand in `signoff/pending` with main's
   figures, which are release 1.0's: standard-cell power, cell area and wire length, revision B's setup, clock insertion,
   routed clock slew, global-route overflow, the lane placement, and the base at revision B's budgets
   (`make revb-base-target`). Each row names the attempts made and their best figure. The power, area, wire and
@@ -139,8 +142,10 @@ Open, and known weaknesses:
   record).
 - Revision B's change keeps the nets that it routes under 0.425 ns of slew on the flow's extraction, reading the cells'
   pins only. On the trial bases R70 and R75 sign-off, which times the slow corner with maximum RC, read two to five
-  profile output nets to the south edge over its 0.5 ns limit (SO24, SO28), where release 1.0's revision B and B11
-  passed. The change was not altered, since release 1.0's revision B must be rebuilt as it was.
+  profile output nets to the south edge over its 0.5 ns limit (SO24, SO28), on nets of the repair that plan 1.1 runs
+  after the change's routing. Under plan 1.1 the change now repeats its slew rounds after that repair, at 0.40 ns, and
+  sign-off's electrical group passed on B20 and B21 (SO33, SO35); release 1.0's revision B, which has no such repair, is
+  rebuilt byte for byte. The aim is still read on the flow's extraction, not at maximum RC.
 
 ## Repository
 
