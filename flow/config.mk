@@ -133,6 +133,10 @@ else
 export BASE_REPAIR_STAGE  ?= cts
 endif
 export BASE_REPAIR_MARGIN ?= 0.20
+# PORT_HOLD_FLOOR=1 has the same stage repair each port group's hold at
+# ff up to release 1.0's figures (constraints/port_hold.sdc)
+export PORT_HOLD_FLOOR ?= 0
+export PORT_HOLD_SDC    = $(PROJECT_DIR)/constraints/port_hold.sdc
 
 # The lane fences belong to plan 1.1 alone (flow.mk sets LANE_FENCES)
 ifneq ($(PLAN),1.1)

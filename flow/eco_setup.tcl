@@ -16,8 +16,9 @@
 # PLATFORM_DIR, SLOW_LIB_FILES, FAST_LIB_FILES, MIN_ROUTING_LAYER,
 # MAX_ROUTING_LAYER, NUM_CORES, FILL_CELLS) and from ROUTED_REPAIR_TCL,
 # SETUP_ECO_MARGIN, HOLD_ECO_MARGIN, SETUP_ECO_OPTIONS, SETUP_ECO_FUNCTIONAL,
-# BASE_REPAIR, BASE_REPAIR_STAGE, BASE_REPAIR_SDC, BASE_REPAIR_MARGIN, SCAN_HOLD_MIN,
-# CONSTRAINTS_SDC, ECO_REPORT, ECO_DRC and ECO_SPEF.
+# BASE_REPAIR, BASE_REPAIR_STAGE, BASE_REPAIR_SDC, BASE_REPAIR_MARGIN,
+# PORT_HOLD_FLOOR, PORT_HOLD_SDC, SCAN_HOLD_MIN, CONSTRAINTS_SDC,
+# ECO_REPORT, ECO_DRC and ECO_SPEF.
 
 define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) {
@@ -165,6 +166,23 @@ if {$::env(BASE_REPAIR) && $::env(BASE_REPAIR_STAGE) eq "routed"} {
     read_sdc $::env(CONSTRAINTS_SDC)
 }
 routed_repair $::env(SETUP_ECO_MARGIN) $::env(HOLD_ECO_MARGIN) {} $::env(SETUP_ECO_OPTIONS)
+
+# With PORT_HOLD_FLOOR=1 the port groups' hold at ff is repaired up to
+# release 1.0's figures (constraints/port_hold.sdc), on top of the
+# functional constraints, at no setup or hold margin; the functional
+# constraints are read again after it. R93 read three groups below them
+# in sign-off: cfg_ inputs, out_ outputs and profile_ready (SO34).
+if {$::env(PORT_HOLD_FLOOR)} {
+    extract_wires
+    set ::clock_tree_built 1
+    read_sdc $::env(CONSTRAINTS_SDC)
+    read_sdc $::env(PORT_HOLD_SDC)
+    note "port hold floors: setup [worst max], hold [worst min]"
+    routed_repair 0 0 {} {}
+    extract_wires
+    note "after them: setup [worst max], hold [worst min]"
+    read_sdc $::env(CONSTRAINTS_SDC)
+}
 finish_changes
 extract_wires
 note "result: setup [worst max], hold [worst min]"

@@ -188,7 +188,7 @@ CLOCK_SLEW_LIMIT = $(shell sed -n 's/^set_max_transition \([0-9.]*\) -clock_path
 ECO_DRC     = $(FLOW_REPORTS)/5_4_eco_drc.rpt
 ECO_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/, eco_clock_slew.tcl eco_common.tcl global_route.tcl cts_setup.tcl \
     lane_groups.tcl) $(if $(ROUTED_REPAIR_TCL),$(PROJECT_ROOT)/flow/eco_setup.tcl $(ROUTED_REPAIR_TCL) \
-    $(PROJECT_ROOT)/constraints/base_repair.sdc)
+    $(PROJECT_ROOT)/constraints/base_repair.sdc $(PROJECT_ROOT)/constraints/port_hold.sdc)
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(call content,$(ECO_SCRIPTS))
 	rm -f $(FLOW_RESULTS)/5_4_eco.odb $(ECO_DRC)
