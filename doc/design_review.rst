@@ -234,6 +234,7 @@ revision B reached +0.338 ns (SO21), but revision A read +0.375 ns (SO20), so L5
 both. Plan 1.1's base since run R94 (R93's settings) passes the check (``in_`` +0.415, ``out_`` +0.417, profile ports
 +0.744 ns, B21) with revision A at +0.681 ns (SO34) and revision B at +0.275 ns with its electrical group passed
 (SO35), all in partial sign-off runs; but that base is worse than release 1.0 in standard-cell power, median
-insertion, routed tree slew and the hold of three port groups at ff (L2's check, run by hand on SO34), so it is not
-signed off and L2, L5 and L11 stay open (Release 1.1 layout trials, section 11). Runs R43 and R47 reached GDS with the
+insertion, routed tree slew and the hold of three port groups at ff (L2's check, run by hand on SO34; hold floors at
+the ports restored them in R96 and R97 but cost revision B its base check or its slew check), so it is not signed off
+and L2, L5 and L11 stay open (Release 1.1 layout trials, section 11). Runs R43 and R47 reached GDS with the
 lanes fenced but missed setup by 3.3 ns, so no case that needs a signed-off base is closed.

@@ -747,7 +747,10 @@ only the profile ports' budgets there and those of ``in_`` and ``out_`` in the s
 beyond them, with the profile ports' nets held (``BASE_REPAIR_STAGE=routed``), and revision B's change repeats its slew
 rounds at 0.40 ns after its repair on routed wires: the base passed the check (``in_`` +0.415, ``out_`` +0.417, profile
 +0.744 ns, B21), standard-cell power came to 100.12 mW (SO34), and revision B passed sign-off's electrical group with
-+0.275 ns of setup (SO35; trials' record, section 11). The base is checked for it by the change itself: ``eco/revb.tcl`` times the routed base with revision B's port
++0.275 ns of setup (SO35; trials' record, section 11). Three port groups of that base hold less at ff than release
+1.0's (case L2: ``cfg_`` inputs, ``out_`` outputs, ``profile_ready``); floors on the ports' hold in the same stage
+(``PORT_HOLD_FLOOR``, ``constraints/port_hold.sdc``) restore every group but cost revision B its base check or
+sign-off's slew check (R96, R97), and stay off. The base is checked for it by the change itself: ``eco/revb.tcl`` times the routed base with revision B's port
 constraints once the profile pins stand on the south edge, before it repairs anything, and ``make revb-base-target``
 fails unless ``in_`` and ``out_`` have at least +0.30 ns at 4.5 and 5.0 ns and the profile ports, ``profile_ready``
 among them, at least +0.15 ns there. Release 1.0's base gives ``in_`` +0.486, ``out_`` +0.183 and the profile ports

@@ -154,6 +154,15 @@ B21   R93, trial      GDS        +0.468 P   0      --             --            
 R94   1.1             GDS        +0.758     0      +0.129 ff      55 tracks     0    1.289        release_1.1_layout
 SO34  R93, trial      sign-off   +0.681     --     +0.126         --            0    --           release_1.1_layout
 SO35  B21, trial      sign-off   +0.275 B   --     +0.127         --            --   --           release_1.1_layout
+R95   R81, trial      GDS        +0.735     0      +0.129 ff      55 tracks     --   --           release_1.1_layout
+R96   R81, trial      GDS        +0.758     0      +0.129 ff      55 tracks     0    1.291        release_1.1_layout
+SO36  R96, trial      sign-off   +0.682     --     +0.126         --            0    --           release_1.1_layout
+B22   R96, trial      GDS        +0.338 P   0      --             --            --   --           release_1.1_layout
+R97   R81, trial      GDS        +0.758     0      +0.129 ff      55 tracks     0    1.290        release_1.1_layout
+B23   R97, trial      GDS        +0.314 P   0      --             --            --   --           release_1.1_layout
+SO37  R97, trial      sign-off   +0.682     --     +0.126         --            0    --           release_1.1_layout
+SO38  B23, trial      sign-off   +0.183 B   --     +0.127         --            --   --           release_1.1_layout
+R98   1.1             GDS        +0.758     0      +0.129 ff      55 tracks     0    1.289        release_1.1_layout
 ====  ==============  =========  =========  =====  =============  ============  ===  ===========  ===================
 
 R1 to SO2 are of 2026-12-25 and R10 to SO14 of 2026-12-26. R10 to R16, R19 and R20 tried changes to the clock tree and R17 and R18 to
@@ -220,4 +229,9 @@ clocks groups on R80, SO30 its power group on R81, SO31 and SO34 its slack, cloc
 on R90 and R93 (whose final DEF is R94's), and SO33 and SO35 its slack, clocks and electrical groups on B20 and B21. SO32, the same five groups on
 R92, ended after its slack, electrical and power groups had passed, when the scratch disk filled; it left no report and
 was not run again, and only its power figure (from its instance table) is used. Where a row gives no slack, the run
-read none: SO29 and SO30 ran no slack group.
+read none: SO29 and SO30 ran no slack group. R95 to R97 reran the stages after detailed routing on R93's routed
+database (R81's up to that point) with one setting each, B22 and B23 are revision B's change on R96 and R97, SO36 and
+SO37 sign-off's slack, clocks, electrical, power and routing groups on R96 and R97, and SO38 its slack, clocks and
+electrical groups on B23, whose electrical group failed on the slew of three pins (0.531 ns). R98 is ``make route
+PLAN=1.1`` again at commit 8890da6, once the hold floors were added as a setting that plan 1.1 leaves off, and its
+final DEF is R93's byte for byte (467da4d4...).

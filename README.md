@@ -39,7 +39,9 @@ every level with the rule lifted where global routing overflows ([trials' record
 11). Plan 1.1 now builds R93's settings: setup +0.681 ns and hold +0.126 ns (SO34), 55 tracks of overflow, 6.82 m of
 wire and 1,289,114 um2 of cells, the base check passed, and revision B at +0.275 ns with sign-off's slack, clocks and
 electrical groups passed (SO35); but its standard-cell power (100.12 mW), median insertion (4.895 ns), routed tree slew
-(0.150 ns) and the hold at ff of three port groups are worse than release 1.0's, so no release was made from it. Every figure in this README comes from release 1.0, commit 8afde6a, unless it names a later
+(0.150 ns) and the hold at ff of three port groups are worse than release 1.0's, so no release was made from it. Hold
+floors at the ports (a setting, off) bring those groups back, but cost revision B its base check or sign-off's slew
+check (R96, R97). Every figure in this README comes from release 1.0, commit 8afde6a, unless it names a later
 run, and that commit still rebuilds release 1.0 with its records. Release 1.1's targets stand in the sign-off
 configurations as goals and in `make signoff` as checks ([runs/targets.rst](runs/targets.rst)). Those that main's layout,
 still release 1.0's, misses are listed in `signoff/pending`, so main is not signed off at release 1.1's targets.
@@ -145,7 +147,8 @@ Open, and known weaknesses:
   profile output nets to the south edge over its 0.5 ns limit (SO24, SO28), on nets of the repair that plan 1.1 runs
   after the change's routing. Under plan 1.1 the change now repeats its slew rounds after that repair, at 0.40 ns, and
   sign-off's electrical group passed on B20 and B21 (SO33, SO35); release 1.0's revision B, which has no such repair, is
-  rebuilt byte for byte. The aim is still read on the flow's extraction, not at maximum RC.
+  rebuilt byte for byte. The aim is still read on the flow's extraction, not at maximum RC, and on the base with hold
+  floors at the ports (R97) sign-off read three pins of the change's nets at 0.531 ns (SO38).
 
 ## Repository
 
