@@ -124,7 +124,7 @@ export BASE_REPAIR_SDC = $(PROJECT_DIR)/constraints/base_repair.sdc
 # profile ports' there and those of in_ and out_ in the setup stage on
 # routed wires (eco_setup.tcl), at BASE_REPAIR_MARGIN (ns) beyond the
 # budgets, before that stage repairs the functional budgets at
-# SETUP_ECO_MARGIN. Plan 1.1 takes routed (run R92): with cts the tree
+# SETUP_ECO_MARGIN. Plan 1.1 takes routed (runs R92, R93): with cts the tree
 # stage's repair sized 26,876 cells against release 1.0's 20,837 and cost
 # 1.4 mW (R75), with routed 23,043 (R81).
 ifeq ($(PLAN),1.1)
@@ -173,38 +173,32 @@ export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
 # own, at a pitch of RESET_LINE_PITCH um (reset_line.tcl). CLOCK_GATE_BUFFER=1
 # lets the clock slew ECO put a buffer after a clock gate at its largest
 # size that is over the limit, and CLOCK_SLEW_RULE=1 gives the tree's rule
-# to a tree net over the limit that lacks it (eco_clock_slew.tcl). All are
-# off in plan 1.0, which builds release 1.0's layout, and on in plan 1.1.
+# to a tree net over the limit that lacks it (eco_clock_slew.tcl). The ECO
+# aims CLOCK_SLEW_MARGIN (ns) under the clock-path limit and stops after
+# CLOCK_SLEW_ROUNDS rounds of sizing and rerouting; CLOCK_SLEW_CLONE_CHAIN=1
+# lets it clone a cell whose driver is at its largest size as well, with
+# that driver cloned or given a gate buffer in turn, and grow an inv_16
+# into a clkinv_16. TEST_SLEW_REPAIR=1 has the same ECO hold the scan_en
+# and test_mode trees under 0.45 ns of slew, read with their case analysis
+# lifted. Plan 1.0 keeps release 1.0's values; plan 1.1 takes run R93's.
 ifeq ($(PLAN),1.1)
-export RESET_LINE        ?= 1
-export CLOCK_GATE_BUFFER ?= 1
-export CLOCK_SLEW_RULE   ?= 1
-else
-export RESET_LINE        ?= 0
-export CLOCK_GATE_BUFFER ?= 0
-export CLOCK_SLEW_RULE   ?= 0
-endif
-export RESET_LINE_PITCH  = 800
-export RESET_LINE_MIN    = 1000
-
-# The clock slew ECO aims CLOCK_SLEW_MARGIN (ns) under the clock-path
-# limit and stops after CLOCK_SLEW_ROUNDS rounds of sizing and rerouting
-# (eco_clock_slew.tcl); CLOCK_SLEW_CLONE_CHAIN=1 lets it clone a cell
-# whose driver is at its largest size as well, with that driver cloned
-# or given a gate buffer in turn. TEST_SLEW_REPAIR=1 has the same ECO
-# hold the scan_en and test_mode trees under 0.45 ns of slew, read with
-# their case analysis lifted. Plan 1.1 takes run R92's values; plan 1.0
-# keeps release 1.0's.
-export CLOCK_SLEW_MARGIN      ?= 0.003
-ifeq ($(PLAN),1.1)
+export RESET_LINE             ?= 1
+export CLOCK_GATE_BUFFER      ?= 1
+export CLOCK_SLEW_RULE        ?= 1
 export CLOCK_SLEW_ROUNDS      ?= 12
 export CLOCK_SLEW_CLONE_CHAIN ?= 1
 export TEST_SLEW_REPAIR       ?= 1
 else
+export RESET_LINE             ?= 0
+export CLOCK_GATE_BUFFER      ?= 0
+export CLOCK_SLEW_RULE        ?= 0
 export CLOCK_SLEW_ROUNDS      ?= 6
 export CLOCK_SLEW_CLONE_CHAIN ?= 0
 export TEST_SLEW_REPAIR       ?= 0
 endif
+export CLOCK_SLEW_MARGIN ?= 0.003
+export RESET_LINE_PITCH   = 800
+export RESET_LINE_MIN     = 1000
 
 # SCAN_HOLD_MIN above 0 has the base's setup stage on routed wires put a
 # delay cell on each scan input that a register drives directly with less

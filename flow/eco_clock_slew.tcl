@@ -266,6 +266,18 @@ proc give_rule {name} {
     return 0
 }
 
+# The next size of a tree cell: next_size's, and under
+# CLOCK_SLEW_CLONE_CHAIN a clkinv_16 after an inv_16, which drives about
+# 30% more load: a trunk inverter of R81's tree with one load 300 um away
+# stayed at 0.151 ns as an inv_16 (R88, R92)
+proc grow_size {master} {
+    set larger [next_size $master]
+    if {$larger eq {} && $::env(CLOCK_SLEW_CLONE_CHAIN) && $master eq "sky130_fd_sc_hd__inv_16"} {
+        set larger sky130_fd_sc_hd__clkinv_16
+    }
+    return $larger
+}
+
 # A clone doubles the load on the net above, so it is made only for a
 # buffer or inverter whose net is over the limit itself (not only over
 # the ECO's aim), and whose own driver can still grow. With
@@ -297,8 +309,7 @@ proc takes_copy {name depth} {
         return 0
     }
     set above_master [get_property $above ref_name]
-    if {[next_size $above_master] ne {}
-        || ($::env(CLOCK_SLEW_CLONE_CHAIN) && $above_master eq "sky130_fd_sc_hd__inv_16")} {
+    if {[grow_size $above_master] ne {}} {
         return 1
     }
     if {$depth <= 0} {
@@ -343,14 +354,7 @@ proc size_round {max_passes} {
         foreach name [dict keys $drivers] {
             set cell   [get_cells $name]
             set master [get_property $cell ref_name]
-            set larger [next_size $master]
-            # Under CLOCK_SLEW_CLONE_CHAIN an inv_16 grows into a clkinv_16,
-            # which drives 30% more load: a trunk inverter of R81's tree
-            # with one load 300 um away stayed at 0.151 ns as an inv_16
-            # (R88, R92)
-            if {$larger eq {} && $::env(CLOCK_SLEW_CLONE_CHAIN) && $master eq "sky130_fd_sc_hd__inv_16"} {
-                set larger sky130_fd_sc_hd__clkinv_16
-            }
+            set larger [grow_size $master]
             if {$::env(CLOCK_SLEW_RULE)} {
                 if {[dict exists $::ruled $name]} {
                     continue
@@ -498,45 +502,14 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
 # one size a round, and its nets are routed again: in two trials detailed
 # routing took one net of the scan_en tree 2 mm round to the west edge,
 # at 1.37 ns behind its buf_4 (R80, R83).
+source [file join [file dirname [info script]] test_trees.tcl]
 proc test_pins_over {aim} {
-    set block [ord::get_db_block]
-    set nets {}
-    foreach port {scan_en test_mode} {
-        lappend nets [[$block findBTerm $port] getNet]
-    }
-    set seen [dict create]
     set over {}
-    while {[llength $nets]} {
-        set next {}
-        foreach net $nets {
-            if {[dict exists $seen [$net getName]]} {
-                continue
-            }
-            dict set seen [$net getName] 1
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} {
-                    continue
-                }
-                set inst [$iterm getInst]
-                set name "[$inst getName]/[[$iterm getMTerm] getName]"
-                set pin [get_pins -quiet $name]
-                if {[llength $pin] != 1} {
-                    error "eco_clock_slew: no single pin $name on the test trees"
-                }
-                set slew [get_property $pin slew_max]
-                if {$slew > $aim} {
-                    lappend over [list $slew $name]
-                }
-                if {[regexp {__(clk)?(buf|inv)} [[$inst getMaster] getName]]} {
-                    foreach output [$inst getITerms] {
-                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                            lappend next [$output getNet]
-                        }
-                    }
-                }
-            }
+    foreach name [test_tree_pins] {
+        set slew [get_property [test_tree_pin $name] slew_max]
+        if {$slew > $aim} {
+            lappend over [list $slew $name]
         }
-        set nets $next
     }
     return [lsort -real -decreasing -index 0 $over]
 }

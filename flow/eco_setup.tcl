@@ -145,6 +145,20 @@ if {$::env(SCAN_HOLD_MIN) > 0} {
 
 source $::env(ROUTED_REPAIR_TCL)
 
+# Repairs at setup_margin, and hold where it fails, with an overlay of
+# constraints read on top of the functional ones, then reads the
+# functional ones again
+proc repair_under {label overlay setup_margin} {
+    set ::clock_tree_built 1
+    read_sdc $::env(CONSTRAINTS_SDC)
+    read_sdc $overlay
+    note "$label: setup [worst max], hold [worst min]"
+    routed_repair $setup_margin 0 {} {}
+    extract_wires
+    note "after them: setup [worst max], hold [worst min]"
+    read_sdc $::env(CONSTRAINTS_SDC)
+}
+
 # With BASE_REPAIR_STAGE=routed the tree stage repaired the profile ports'
 # budgets alone, and revision B's budgets of in_ and out_ with the base
 # check's margins are repaired here first, at BASE_REPAIR_MARGIN, so that
@@ -154,16 +168,9 @@ source $::env(ROUTED_REPAIR_TCL)
 # budgets repaired here as well, the profile ports read -0.498 ns once
 # their pins moved south, against R81's +0.707 ns (R90 with B18).
 if {$::env(BASE_REPAIR) && $::env(BASE_REPAIR_STAGE) eq "routed"} {
-    set ::clock_tree_built 1
-    read_sdc $::env(CONSTRAINTS_SDC)
     set ::base_repair_ports sample
-    read_sdc $::env(BASE_REPAIR_SDC)
+    repair_under "base budgets" $::env(BASE_REPAIR_SDC) $::env(BASE_REPAIR_MARGIN)
     unset ::base_repair_ports
-    note "base budgets: setup [worst max], hold [worst min]"
-    routed_repair $::env(BASE_REPAIR_MARGIN) 0 {} {}
-    extract_wires
-    note "after them: setup [worst max], hold [worst min]"
-    read_sdc $::env(CONSTRAINTS_SDC)
 }
 routed_repair $::env(SETUP_ECO_MARGIN) $::env(HOLD_ECO_MARGIN) {} $::env(SETUP_ECO_OPTIONS)
 
@@ -174,14 +181,7 @@ routed_repair $::env(SETUP_ECO_MARGIN) $::env(HOLD_ECO_MARGIN) {} $::env(SETUP_E
 # in sign-off: cfg_ inputs, out_ outputs and profile_ready (SO34).
 if {$::env(PORT_HOLD_FLOOR)} {
     extract_wires
-    set ::clock_tree_built 1
-    read_sdc $::env(CONSTRAINTS_SDC)
-    read_sdc $::env(PORT_HOLD_SDC)
-    note "port hold floors: setup [worst max], hold [worst min]"
-    routed_repair 0 0 {} {}
-    extract_wires
-    note "after them: setup [worst max], hold [worst min]"
-    read_sdc $::env(CONSTRAINTS_SDC)
+    repair_under "port hold floors" $::env(PORT_HOLD_SDC) 0
 }
 finish_changes
 extract_wires

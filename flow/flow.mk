@@ -186,8 +186,8 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb
 # follows.
 CLOCK_SLEW_LIMIT = $(shell sed -n 's/^set_max_transition \([0-9.]*\) -clock_path.*/\1/p' $(PROJECT_ROOT)/flow/cts_setup.tcl)
 ECO_DRC     = $(FLOW_REPORTS)/5_4_eco_drc.rpt
-ECO_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/, eco_clock_slew.tcl eco_common.tcl global_route.tcl cts_setup.tcl \
-    lane_groups.tcl) $(if $(ROUTED_REPAIR_TCL),$(PROJECT_ROOT)/flow/eco_setup.tcl $(ROUTED_REPAIR_TCL) \
+ECO_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/, eco_clock_slew.tcl eco_common.tcl test_trees.tcl global_route.tcl \
+    cts_setup.tcl lane_groups.tcl) $(if $(ROUTED_REPAIR_TCL),$(PROJECT_ROOT)/flow/eco_setup.tcl $(ROUTED_REPAIR_TCL) \
     $(PROJECT_ROOT)/constraints/base_repair.sdc $(PROJECT_ROOT)/constraints/port_hold.sdc)
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(call content,$(ECO_SCRIPTS))
@@ -268,7 +268,7 @@ define route_report
 	cat $@
 endef
 
-REPORT_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/, route_report.tcl clock_summary.tcl)
+REPORT_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/, route_report.tcl clock_summary.tcl test_trees.tcl)
 
 $(FLOW_BUILD)/grt_report.txt: $(FLOW_RESULTS)/5_1_grt.odb $(call content,$(REPORT_SCRIPTS))
 	$(call route_report,5_1_grt,)

@@ -108,33 +108,17 @@ if {$parasitics eq "extracted"} {
 } else {
     estimate_parasitics -global_routing
 }
-set nets  [get_nets -of_objects [get_ports {scan_en test_mode}]]
-set seen  [dict create]
+source [file join [file dirname [info script]] test_trees.tcl]
 set pins  0
 set worst 0.0
 set over  0
-while {[llength $nets]} {
-    set next {}
-    foreach net $nets {
-        if {[dict exists $seen $net]} {
-            continue
-        }
-        dict set seen $net 1
-        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-            set slew [get_property $pin slew_max]
-            set worst [expr {max($worst, $slew)}]
-            incr pins
-            if {$slew > 0.5} {
-                incr over
-            }
-            set cell [get_cells -of_objects $pin]
-            if {[regexp {__(clk)?(buf|inv)} [get_property $cell ref_name]]} {
-                lappend next {*}[get_nets -quiet -of_objects \
-                    [get_pins -of_objects $cell -filter "direction == output"]]
-            }
-        }
+foreach name [test_tree_pins] {
+    set slew [get_property [test_tree_pin $name] slew_max]
+    set worst [expr {max($worst, $slew)}]
+    incr pins
+    if {$slew > 0.5} {
+        incr over
     }
-    set nets $next
 }
 puts [format "Report: test nets      %d pins, slew up to %.3f ns, %d over 0.5 ns" $pins $worst $over]
 
