@@ -348,7 +348,8 @@ if {[info exists ::env(ROUTED_REPAIR_TCL)] && $::env(ROUTED_REPAIR_TCL) ne ""} {
     # The routed repair sizes and buffers on the change's nets again, and
     # sign-off's extraction read two of its profile nets at 0.511 ns (trial
     # B15). Every net of a cell that the change added or resized is held
-    # to 80% of the limit once more.
+    # to 72% of the limit once more: at 80% (0.40 ns) sign-off read three
+    # pins of those nets at 0.531 ns, a third above this timer (B23, SO38).
     set nets [dict create]
     foreach name $eco_net_names {
         set net [$block findNet $name]
@@ -364,7 +365,7 @@ if {[info exists ::env(ROUTED_REPAIR_TCL)] && $::env(ROUTED_REPAIR_TCL) ne ""} {
             }
         }
     }
-    set eco_nets [slew_rounds [dict values $nets] 0.40]
+    set eco_nets [slew_rounds [dict values $nets] 0.36]
     note "routed slew: in_ [slack_of in_*], out_ [slack_of out_*], profile [slack_of profile_*]"
 }
 

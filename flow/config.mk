@@ -135,8 +135,26 @@ endif
 export BASE_REPAIR_MARGIN ?= 0.20
 # PORT_HOLD_FLOOR=1 has the same stage repair each port group's hold at
 # ff up to release 1.0's figures (constraints/port_hold.sdc)
+ifeq ($(PLAN),1.1)
+export PORT_HOLD_FLOOR ?= 1
+else
 export PORT_HOLD_FLOOR ?= 0
+endif
 export PORT_HOLD_SDC    = $(PROJECT_DIR)/constraints/port_hold.sdc
+# POWER_RECOVERY takes logic cells and data buffers with
+# POWER_RECOVERY_SLACK (ns) of setup slack or more one size down, where
+# the setup slack stays at POWER_RECOVERY_KEEP or more, the slew of the
+# output net at POWER_RECOVERY_SLEW or under, and the hold slack through
+# the cell and its drivers at POWER_RECOVERY_HOLD or more
+# (power_recovery.tcl): grt on the global routes, before detailed
+# routing (global_route_repair.tcl), routed on the routed database
+# (eco_power.tcl), or 0 for neither
+# (the flow's make file, flow.mk, sets it for each plan)
+export POWER_RECOVERY       ?= 0
+export POWER_RECOVERY_SLACK ?= 1.0
+export POWER_RECOVERY_KEEP  ?= 0.9
+export POWER_RECOVERY_SLEW  ?= 0.36
+export POWER_RECOVERY_HOLD  ?= 0.15
 
 # The lane fences belong to plan 1.1 alone (flow.mk sets LANE_FENCES)
 ifneq ($(PLAN),1.1)
@@ -180,13 +198,19 @@ export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
 # that driver cloned or given a gate buffer in turn, and grow an inv_16
 # into a clkinv_16. TEST_SLEW_REPAIR=1 has the same ECO hold the scan_en
 # and test_mode trees under 0.45 ns of slew, read with their case analysis
-# lifted. Plan 1.0 keeps release 1.0's values; plan 1.1 takes run R93's.
+# lifted. CLOCK_TRUNK_GROW=1 grows the cells from the clk port to the
+# tree's first split to their largest size; CLOCK_SLEW_CLONE_AT_DRIVER=1
+# places a copy beside the cell that it copies (flow.mk sets whether the
+# ECO runs again after the stages that follow it). Plan 1.0 keeps release
+# 1.0's values; plan 1.1 takes run R119's.
 ifeq ($(PLAN),1.1)
 export RESET_LINE             ?= 1
 export CLOCK_GATE_BUFFER      ?= 1
 export CLOCK_SLEW_RULE        ?= 1
 export CLOCK_SLEW_ROUNDS      ?= 12
 export CLOCK_SLEW_CLONE_CHAIN ?= 1
+export CLOCK_TRUNK_GROW       ?= 1
+export CLOCK_SLEW_CLONE_AT_DRIVER ?= 1
 export TEST_SLEW_REPAIR       ?= 1
 else
 export RESET_LINE             ?= 0
@@ -194,6 +218,8 @@ export CLOCK_GATE_BUFFER      ?= 0
 export CLOCK_SLEW_RULE        ?= 0
 export CLOCK_SLEW_ROUNDS      ?= 6
 export CLOCK_SLEW_CLONE_CHAIN ?= 0
+export CLOCK_TRUNK_GROW       ?= 0
+export CLOCK_SLEW_CLONE_AT_DRIVER ?= 0
 export TEST_SLEW_REPAIR       ?= 0
 endif
 export CLOCK_SLEW_MARGIN ?= 0.003

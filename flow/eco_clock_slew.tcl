@@ -1,7 +1,9 @@
 # ----------------------------------------------------------------
 # eco_clock_slew.tcl: post-route ECO on the clock trees' slew
 # ----------------------------------------------------------------
-# Reads the routed and filled database (5_3_fillcell.odb), extracts its
+# Reads the routed and filled database (ECO_START: 5_3_fillcell.odb,
+# 5_4_power.odb after the power recovery stage, or 5_4_eco.odb when it
+# runs again after the later stages), extracts its
 # wires, and sizes up the driver of every clock tree net whose slew at
 # the slow corner is over the flow's clock-path limit, one size a pass,
 # until no pin is over or no driver can grow. The resized cells alone
@@ -10,16 +12,17 @@
 #
 # Settings come from the environment that the flow exports (RESULTS_DIR,
 # REPORTS_DIR, PLATFORM_DIR, SLOW_LIB_FILES, FILL_CELLS, MIN_ROUTING_LAYER,
-# MAX_ROUTING_LAYER, NUM_CORES) and from CLOCK_SLEW_LIMIT, CLOCK_SLEW_MARGIN,
-# CLOCK_SLEW_ROUNDS, CLOCK_SLEW_CLONE_CHAIN, CLOCK_GATE_BUFFER,
-# CLOCK_SLEW_RULE, TEST_SLEW_REPAIR, ECO_REPORT and ECO_SPEF (scratch
-# file). Only the slow corner is loaded, where the limit binds, as in the
-# clock slew check of the routed layout.
+# MAX_ROUTING_LAYER, NUM_CORES, FILL_CONFIG) and from CLOCK_SLEW_LIMIT,
+# CLOCK_SLEW_MARGIN, CLOCK_SLEW_ROUNDS, CLOCK_SLEW_CLONE_CHAIN,
+# CLOCK_SLEW_CLONE_AT_DRIVER, CLOCK_SLEW_PASS, CLOCK_TRUNK_GROW, CLOCK_GATE_BUFFER,
+# CLOCK_SLEW_RULE, TEST_SLEW_REPAIR, ECO_START, ECO_REPORT and ECO_SPEF
+# (scratch file). Only the slow corner is loaded, where the limit binds,
+# as in the clock slew check of the routed layout.
 
 foreach lib $::env(SLOW_LIB_FILES) {
     read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+read_db $::env(RESULTS_DIR)/$::env(ECO_START)
 read_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_thread_count $::env(NUM_CORES)
@@ -33,6 +36,13 @@ set slew_margin $::env(CLOCK_SLEW_MARGIN)
 set slew_limit  [expr {$::env(CLOCK_SLEW_LIMIT) - $slew_margin}]
 set max_passes 6
 set max_rounds $::env(CLOCK_SLEW_ROUNDS)
+# CLOCK_SLEW_PASS is main for the trunk, the rounds and the test control
+# trees, fill for the rounds with the metal fill alone (see there), and
+# both for all of them; the flow runs fill or both again on the database
+# that the stages after this ECO left
+set pass_kind  $::env(CLOCK_SLEW_PASS)
+set main_pass  [expr {$pass_kind in {main both}}]
+set fill_pass  [expr {$pass_kind in {fill both}}]
 set report     [open $::env(ECO_REPORT) w]
 
 proc note {text} {
@@ -70,7 +80,7 @@ proc tree_pins {} {
     return $pins
 }
 
-# Pins over the limit as {slew name} pairs, worst first
+# Pins over the aim as {slew name} pairs, worst first
 proc pins_over {pins} {
     set over {}
     foreach pin $pins {
@@ -108,7 +118,11 @@ proc driver_of {pin_name} {
 # takes the same input, and the half of the loads that lies farther along
 # the net's longer side moves to a net of its own, with the clock rule of
 # the old one. The copy is placed amid its loads and legalized with the
-# resized cells.
+# resized cells. Under CLOCK_SLEW_CLONE_AT_DRIVER=1 it is placed beside
+# the cell that it copies instead, so that the net above gains a pin and
+# not a wire: placed amid its loads, a copy of a clkinv_16 took the net
+# above it from under 0.15 to 0.522 ns, and the rounds then cloned up the
+# tree behind it (R107).
 set clones 0
 proc clone_driver {name} {
     set block  [ord::get_db_block]
@@ -163,7 +177,11 @@ proc clone_driver {name} {
         incr sx [lindex $item 0]
         incr sy [lindex $item 1]
     }
-    $copy setLocation [expr {$sx / [llength $moved]}] [expr {$sy / [llength $moved]}]
+    if {$::env(CLOCK_SLEW_CLONE_AT_DRIVER)} {
+        $copy setLocation {*}[$inst getLocation]
+    } else {
+        $copy setLocation [expr {$sx / [llength $moved]}] [expr {$sy / [llength $moved]}]
+    }
     $copy setPlacementStatus PLACED
     return $copy_name
 }
@@ -330,7 +348,6 @@ proc takes_copy {name depth} {
 # until no pin is over or no driver can grow. Returns the cells resized,
 # with their masters before the round.
 proc size_round {max_passes} {
-    set block   [ord::get_db_block]
     set resized [dict create]
     for {set pass 1} {$pass <= $max_passes} {incr pass} {
         set over [pins_over [tree_pins]]
@@ -338,97 +355,107 @@ proc size_round {max_passes} {
         if {![llength $over]} {
             break
         }
-        set drivers [dict create]
-        foreach item $over {
-            set cell [driver_of [lindex $item 1]]
-            if {$cell eq {}} {
-                note "    no single driving cell for [lindex $item 1]"
-                continue
-            }
-            set name [get_full_name $cell]
-            if {![dict exists $drivers $name] || [dict get $drivers $name] < [lindex $item 0]} {
-                dict set drivers $name [lindex $item 0]
-            }
-        }
-        set changed 0
-        foreach name [dict keys $drivers] {
-            set cell   [get_cells $name]
-            set master [get_property $cell ref_name]
-            set larger [grow_size $master]
-            if {$::env(CLOCK_SLEW_RULE)} {
-                if {[dict exists $::ruled $name]} {
-                    continue
-                }
-                if {[give_rule $name]} {
-                    if {![dict exists $resized $name]} {
-                        dict set resized $name $master
-                    }
-                    note "    $name: its net takes the tree's rule"
-                    incr changed
-                    continue
-                }
-            }
-            if {$larger eq {} && [clone_allowed $name [dict get $drivers $name]]} {
-                set copy [clone_driver $name]
-                if {$copy ne {}} {
-                    dict set resized $copy new
-                    note "    $name: $master cloned as $copy"
-                    incr changed
-                    continue
-                }
-            }
-            if {$larger eq {} && $::env(CLOCK_GATE_BUFFER)} {
-                set buffer [gate_buffer $name]
-                if {$buffer ne {}} {
-                    dict set resized $buffer new
-                    note "    $name: $master has no larger size; $buffer put in after it"
-                    incr changed
-                    continue
-                }
-            }
-            if {$larger eq {} && $::env(CLOCK_SLEW_RULE) && [dict exists $::rule_given $name]
-                && ![dict exists $::rule_taken_back $name]
-                && [dict get $drivers $name] > $::env(CLOCK_SLEW_LIMIT)} {
-                foreach iterm [[$block findInst $name] getITerms] {
-                    if {[$iterm isOutputSignal]} {
-                        [$iterm getNet] setNonDefaultRule NULL
-                    }
-                }
-                dict set ::rule_taken_back $name 1
-                dict set ::ruled $name 1
-                if {![dict exists $resized $name]} {
-                    dict set resized $name $master
-                }
-                note "    $name: $master has no larger size; its net gives the tree's rule back"
-                incr changed
-                continue
-            }
-            if {$larger eq {}} {
-                note "    $name: $master has no larger size"
-                continue
-            }
-            # The SRAM clock buffers are dont_touch against repair's
-            # removal; a larger size keeps their place in the tree
-            set inst [$block findInst $name]
-            set held [$inst isDoNotTouch]
-            if {$held} {
-                $inst setDoNotTouch 0
-            }
-            replace_cell $name $larger
-            if {$held} {
-                $inst setDoNotTouch 1
-            }
-            if {![dict exists $resized $name]} {
-                dict set resized $name $master
-            }
-            note "    $name: $master -> $larger"
-            incr changed
-        }
-        if {!$changed} {
+        if {![fix_pass $over resized]} {
             break
         }
     }
     return $resized
+}
+
+# One pass over the drivers of the pins in over ({slew name} pairs):
+# each takes the rule, grows, is cloned or gets a buffer, as above. Adds
+# the cells changed to the dict in resized_name, with their masters
+# before, and returns the count of changes.
+proc fix_pass {over resized_name} {
+    upvar 1 $resized_name resized
+    set block [ord::get_db_block]
+    set drivers [dict create]
+    foreach item $over {
+        set cell [driver_of [lindex $item 1]]
+        if {$cell eq {}} {
+            note "    no single driving cell for [lindex $item 1]"
+            continue
+        }
+        set name [get_full_name $cell]
+        if {![dict exists $drivers $name] || [dict get $drivers $name] < [lindex $item 0]} {
+            dict set drivers $name [lindex $item 0]
+        }
+    }
+    set changed 0
+    foreach name [dict keys $drivers] {
+        set cell   [get_cells $name]
+        set master [get_property $cell ref_name]
+        set larger [grow_size $master]
+        if {$::env(CLOCK_SLEW_RULE)} {
+            if {[dict exists $::ruled $name]} {
+                continue
+            }
+            if {[give_rule $name]} {
+                if {![dict exists $resized $name]} {
+                    dict set resized $name $master
+                }
+                note "    $name: its net takes the tree's rule"
+                incr changed
+                continue
+            }
+        }
+        if {$larger eq {} && [clone_allowed $name [dict get $drivers $name]]} {
+            set copy [clone_driver $name]
+            if {$copy ne {}} {
+                dict set resized $copy new
+                note "    $name: $master cloned as $copy"
+                incr changed
+                continue
+            }
+        }
+        if {$larger eq {} && $::env(CLOCK_GATE_BUFFER)} {
+            set buffer [gate_buffer $name]
+            if {$buffer ne {}} {
+                dict set resized $buffer new
+                note "    $name: $master has no larger size; $buffer put in after it"
+                incr changed
+                continue
+            }
+        }
+        if {$larger eq {} && $::env(CLOCK_SLEW_RULE) && [dict exists $::rule_given $name]
+            && ![dict exists $::rule_taken_back $name]
+            && [dict get $drivers $name] > $::env(CLOCK_SLEW_LIMIT)} {
+            foreach iterm [[$block findInst $name] getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    [$iterm getNet] setNonDefaultRule NULL
+                }
+            }
+            dict set ::rule_taken_back $name 1
+            dict set ::ruled $name 1
+            if {![dict exists $resized $name]} {
+                dict set resized $name $master
+            }
+            note "    $name: $master has no larger size; its net gives the tree's rule back"
+            incr changed
+            continue
+        }
+        if {$larger eq {}} {
+            note "    $name: $master has no larger size"
+            continue
+        }
+        # The SRAM clock buffers are dont_touch against repair's
+        # removal; a larger size keeps their place in the tree
+        set inst [$block findInst $name]
+        set held [$inst isDoNotTouch]
+        if {$held} {
+            $inst setDoNotTouch 0
+        }
+        replace_cell $name $larger
+        if {$held} {
+            $inst setDoNotTouch 1
+        }
+        if {![dict exists $resized $name]} {
+            dict set resized $name $master
+        }
+        note "    $name: $master -> $larger"
+        incr changed
+    }
+    return $changed
 }
 
 proc worst_of {over} {
@@ -468,7 +495,75 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source [file join [file dirname [info script]] global_route.tcl]
 
 set all_resized [dict create]
-for {set round 1} {$round <= $max_rounds} {incr round} {
+
+# ================================================================
+# The trunk that every register's clock passes
+# ================================================================
+
+# Under CLOCK_TRUNK_GROW=1 each buffer or inverter from the clk port down
+# to the tree's first split, which every register's clock passes, grows
+# to its family's largest size before the rounds: a ps saved there comes
+# off every register's insertion and changes no skew. In R93's tree the
+# fourth of those nine cells was a clkinv_8 at 0.133 ns, inside the
+# limit; as a clkinv_16 it took the registers' median arrival at the slow
+# corner 32 ps earlier on the layout's timer before routing again.
+proc trunk_cells {} {
+    set block [ord::get_db_block]
+    set net [$block findNet clk]
+    set cells {}
+    while {$net ne "NULL" && [llength $cells] < 64} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [$iterm getInst]
+            }
+        }
+        if {[llength $loads] != 1} {
+            break
+        }
+        set inst [lindex $loads 0]
+        if {![regexp {^sky130_fd_sc_hd__(clk)?(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]} {
+            break
+        }
+        lappend cells $inst
+        set net "NULL"
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+    }
+    return $cells
+}
+
+if {$::env(CLOCK_TRUNK_GROW) && $main_pass} {
+    global_route -start_incremental
+    set grown [dict create]
+    set trunk [trunk_cells]
+    foreach inst $trunk {
+        set name   [$inst getName]
+        set master [[$inst getMaster] getName]
+        set size   $master
+        while {[set larger [grow_size $size]] ne {}} {
+            set size $larger
+        }
+        if {$size ne $master} {
+            replace_cell $name $size
+            dict set grown $name $master
+            dict set all_resized $name $master
+            note "  trunk $name: $master -> $size"
+        }
+    }
+    note "trunk: [llength $trunk] cells before the first split, [dict size $grown] grown"
+    if {[dict size $grown]} {
+        route_round $grown
+        extract_wires
+    } else {
+        global_route -end_incremental
+    }
+}
+
+for {set round 1} {$main_pass && $round <= $max_rounds} {incr round} {
     note "round $round:"
     set ruled [dict create]
     global_route -start_incremental
@@ -488,6 +583,182 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     note "  routed: [llength $over] pins over, worst [worst_of $over], setup [setup_slack]"
     if {![llength $over]} {
         break
+    }
+}
+
+# ================================================================
+# Rounds with the metal fill in place
+# ================================================================
+
+# The metal fill that the flow adds after this stage adds slew to some
+# tree nets: on R101's layout clknet_24_8__f_clk, 474 um from a buf_16
+# without the tree's rule, went from 0.146 ns, under the aim, to
+# 0.151 ns. Under CLOCK_SLEW_FILL_CHECK=1 the flow runs this script once
+# more after the setup stage and the power recovery stage, with
+# CLOCK_SLEW_PASS fill or both, and it then puts in the fill with the
+# flow's own rules (FILL_CONFIG) and reads the tree on the extracted
+# wires. The driver of each pin over the aim takes the tree's
+# rule, or else the next size where the net above it stays within the
+# aim with the fill; then the fill comes out again and the changed nets
+# are routed again. Up to five times, until the fill leaves no pin over.
+# A cell at its largest size over the limit is cloned only where its
+# driver can grow, and that driver grows to its largest size in the same
+# pass: a clkinv_16 cloned for 0.151 ns with the fill, its inv_8 driver
+# left as it was, took the net above it to 0.288 ns (R103). A cell grows
+# only where the net above it stays within the aim with the fill, its
+# driver growing too where needed: a clkinv_4 grown to a clkinv_8 took
+# the net above it to 0.216 ns (R104), and without the driver's growth
+# an inv_6 stayed over the aim, its inv_8 blocked at 0.155 ns (R106).
+
+# The worst slew on any pin of the nets on a cell's inputs
+proc input_nets_slew {name} {
+    set worst 0.0
+    foreach input [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+        foreach pin [get_pins -of_objects [get_nets -of_objects $input]] {
+            set slew [get_property $pin slew_max]
+            if {[string is double -strict $slew]} {
+                set worst [expr {max($worst, $slew)}]
+            }
+        }
+    }
+    return $worst
+}
+
+proc fill_pass {over resized_name} {
+    upvar 1 $resized_name resized
+    set block [ord::get_db_block]
+    set drivers [dict create]
+    foreach item $over {
+        set cell [driver_of [lindex $item 1]]
+        if {$cell eq {}} {
+            continue
+        }
+        set name [get_full_name $cell]
+        if {![dict exists $drivers $name] || [dict get $drivers $name] < [lindex $item 0]} {
+            dict set drivers $name [lindex $item 0]
+        }
+    }
+    foreach name [dict keys $drivers] {
+        set master [get_property [get_cells $name] ref_name]
+        if {$::env(CLOCK_SLEW_RULE) && ![dict exists $::ruled $name] && [give_rule $name]} {
+            dict set resized $name $master
+            note "    $name: its net takes the tree's rule"
+            continue
+        }
+        set larger [grow_size $master]
+        if {$larger eq {}} {
+            # At its largest size and over the limit with the fill, a cell
+            # whose driver can grow is cloned, and that driver grows to its
+            # largest size at once for the copy's load
+            set input [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+            set above [driver_of [get_full_name [lindex $input 0]]]
+            if {$above ne {} && [dict get $drivers $name] > $::env(CLOCK_SLEW_LIMIT)
+                && [regexp {__(clk)?(buf|inv)_} $master] && ![regexp {^eco_clock_(gate|slew)_} $name]
+                && [grow_size [get_property $above ref_name]] ne {}} {
+                set copy [clone_driver $name]
+                if {$copy ne {}} {
+                    set above_name   [get_full_name $above]
+                    set above_master [get_property $above ref_name]
+                    set size $above_master
+                    while {[set next [grow_size $size]] ne {}} {
+                        set size $next
+                    }
+                    set_master $above_name $size
+                    dict set resized $copy new
+                    if {![dict exists $resized $above_name]} {
+                        dict set resized $above_name $above_master
+                    }
+                    note "    $name: $master cloned as $copy; $above_name: $above_master -> $size"
+                    continue
+                }
+            }
+            note "    $name: $master has no larger size"
+            continue
+        }
+        set changes [grow_with_room $name 2]
+        if {[llength $changes]} {
+            foreach change $changes {
+                lassign $change cell before
+                if {![dict exists $resized $cell]} {
+                    dict set resized $cell $before
+                }
+                note "    $cell: $before -> [get_property [get_cells $cell] ref_name]"
+            }
+        } else {
+            note [format "    %s: %s stays; as %s the net above it reads over the aim" $name $master $larger]
+        }
+    }
+}
+
+# Sets a cell's master, dont_touch or not
+proc set_master {name master} {
+    set inst [[ord::get_db_block] findInst $name]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    replace_cell $name $master
+    $inst setDoNotTouch $held
+}
+
+# Grows a buffer or inverter one size where the nets on its inputs stay
+# within the aim, growing the driver above it as well, up to depth cells
+# up, where they would not. Returns the changes as {cell master-before}
+# pairs, or none, with every change taken back.
+proc grow_with_room {name depth} {
+    set master [get_property [get_cells $name] ref_name]
+    set larger [grow_size $master]
+    if {$larger eq {}} {
+        return {}
+    }
+    set changes [list [list $name $master]]
+    set_master $name $larger
+    for {set step 0} {$step < 3 && [input_nets_slew $name] > $::slew_limit && $depth > 0} {incr step} {
+        set input [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+        set above [driver_of [get_full_name [lindex $input 0]]]
+        if {$above eq {} || ![regexp {__(clk)?(buf|inv)_} [get_property $above ref_name]]} {
+            break
+        }
+        set more [grow_with_room [get_full_name $above] [expr {$depth - 1}]]
+        if {![llength $more]} {
+            break
+        }
+        lappend changes {*}$more
+    }
+    if {[input_nets_slew $name] > $::slew_limit} {
+        foreach change [lreverse $changes] {
+            set_master {*}$change
+        }
+        return {}
+    }
+    return $changes
+}
+
+if {$fill_pass} {
+    for {set round 1} {$round <= 5} {incr round} {
+        density_fill -rules $::env(FILL_CONFIG)
+        extract_wires
+        set over [pins_over [tree_pins]]
+        note "fill round $round: [llength $over] pins over with the fill, worst [worst_of $over]"
+        set resized [dict create]
+        if {[llength $over]} {
+            global_route -start_incremental
+            fill_pass $over resized
+        }
+        foreach fill [$block getFills] {
+            odb::dbFill_destroy $fill
+        }
+        if {![dict size $resized]} {
+            if {[llength $over]} {
+                global_route -end_incremental
+            }
+            break
+        }
+        dict for {name master} $resized {
+            if {![dict exists $all_resized $name]} {
+                dict set all_resized $name $master
+            }
+        }
+        route_round $resized
+        extract_wires
     }
 }
 
@@ -514,7 +785,7 @@ proc test_pins_over {aim} {
     return [lsort -real -decreasing -index 0 $over]
 }
 
-if {$::env(TEST_SLEW_REPAIR)} {
+if {$::env(TEST_SLEW_REPAIR) && $main_pass} {
     set test_aim 0.45
     unset_case_analysis [get_ports {scan_en test_mode}]
     for {set round 1} {$round <= 5} {incr round} {

@@ -145,13 +145,15 @@ if {$::env(SCAN_HOLD_MIN) > 0} {
 
 source $::env(ROUTED_REPAIR_TCL)
 
-# Repairs at setup_margin, and hold where it fails, with an overlay of
+# Repairs at setup_margin, and hold where it fails, with overlays of
 # constraints read on top of the functional ones, then reads the
 # functional ones again
-proc repair_under {label overlay setup_margin} {
+proc repair_under {label overlays setup_margin} {
     set ::clock_tree_built 1
     read_sdc $::env(CONSTRAINTS_SDC)
-    read_sdc $overlay
+    foreach overlay $overlays {
+        read_sdc $overlay
+    }
     note "$label: setup [worst max], hold [worst min]"
     routed_repair $setup_margin 0 {} {}
     extract_wires
@@ -179,9 +181,18 @@ routed_repair $::env(SETUP_ECO_MARGIN) $::env(HOLD_ECO_MARGIN) {} $::env(SETUP_E
 # functional constraints, at no setup or hold margin; the functional
 # constraints are read again after it. R93 read three groups below them
 # in sign-off: cfg_ inputs, out_ outputs and profile_ready (SO34).
+# With the base repair here, the floors are read over revision B's
+# budgets with the base check's margins, so that the hold repair keeps
+# them: over the functional budgets alone it sized the input buffer of
+# in_valid down from a buf_12 to a buf_2, and the base check read in_ at
+# +0.223 ns (R115 with B115).
 if {$::env(PORT_HOLD_FLOOR)} {
     extract_wires
-    repair_under "port hold floors" $::env(PORT_HOLD_SDC) 0
+    set overlays [list $::env(PORT_HOLD_SDC)]
+    if {$::env(BASE_REPAIR) && $::env(BASE_REPAIR_STAGE) eq "routed"} {
+        set overlays [list $::env(BASE_REPAIR_SDC) $::env(PORT_HOLD_SDC)]
+    }
+    repair_under "port hold floors" $overlays 0
 }
 finish_changes
 extract_wires

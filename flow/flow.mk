@@ -23,6 +23,20 @@ NUM_CORES    ?= 8
 SDC          ?= $(PROJECT_ROOT)/constraints/func.sdc
 PYTHON       ?= python3
 
+# Power recovery (POWER_RECOVERY: grt before detailed routing, routed on
+# the routed database, or 0), and the clock slew ECO again after the
+# stages that follow it: its rounds (CLOCK_SLEW_REPEAT=1) and its rounds
+# with the metal fill (CLOCK_SLEW_FILL_CHECK=1). Plan 1.1 takes run R119's
+# choice; config.mk holds the stages' other settings.
+ifeq ($(PLAN),1.1)
+export POWER_RECOVERY        ?= grt
+export CLOCK_SLEW_FILL_CHECK ?= 1
+else
+export POWER_RECOVERY        ?= 0
+export CLOCK_SLEW_FILL_CHECK ?= 0
+endif
+export CLOCK_SLEW_REPEAT     ?= 0
+
 RTL_FILES := $(addprefix $(PROJECT_ROOT)/, $(shell cd $(PROJECT_ROOT) && $(PYTHON) -c \
     'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 
@@ -166,6 +180,7 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(call content,$(CTS_SCRI
 # ================================================================
 
 ROUTE_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/, global_route.tcl global_route_repair.tcl clock_rule_relief.tcl lane_groups.tcl)
+ROUTE_SCRIPTS += $(if $(filter grt,$(POWER_RECOVERY)),$(PROJECT_ROOT)/flow/power_recovery.tcl)
 
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(call content,$(ROUTE_SCRIPTS))
 	$(ORFS) do-5_1_grt
@@ -189,10 +204,18 @@ ECO_DRC     = $(FLOW_REPORTS)/5_4_eco_drc.rpt
 ECO_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/, eco_clock_slew.tcl eco_common.tcl test_trees.tcl global_route.tcl \
     cts_setup.tcl lane_groups.tcl) $(if $(ROUTED_REPAIR_TCL),$(PROJECT_ROOT)/flow/eco_setup.tcl $(ROUTED_REPAIR_TCL) \
     $(PROJECT_ROOT)/constraints/base_repair.sdc $(PROJECT_ROOT)/constraints/port_hold.sdc)
+ECO_SCRIPTS += $(if $(filter-out 0,$(POWER_RECOVERY)),$(PROJECT_ROOT)/flow/eco_power.tcl $(PROJECT_ROOT)/flow/power_recovery.tcl)
+
+CLOCK_SLEW_LAST_PASS = $(if $(filter 1,$(CLOCK_SLEW_REPEAT)),$(if $(filter 1,$(CLOCK_SLEW_FILL_CHECK)),both,main),$(if $(filter 1,$(CLOCK_SLEW_FILL_CHECK)),fill))
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(call content,$(ECO_SCRIPTS))
-	rm -f $(FLOW_RESULTS)/5_4_eco.odb $(ECO_DRC)
+	rm -f $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_4_power.odb $(ECO_DRC)
 	mkdir -p $(FLOW_REPORTS)
+	$(if $(filter grt,$(POWER_RECOVERY)),ECO_REPORT=$(FLOW_REPORTS)/5_4_power_eco.txt ECO_DRC=$(FLOW_REPORTS)/5_4_power_eco_drc.rpt \
+	ECO_SPEF=$(FLOW_RESULTS)/5_4_eco_scratch.spef \
+	    $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_power.tcl RUN_LOG_NAME_STEM=5_4_power_eco > /dev/null)
+	$(if $(filter grt,$(POWER_RECOVERY)),grep "^before:\|^result:" $(FLOW_REPORTS)/5_4_power_eco.txt)
+	ECO_START=$(if $(filter grt,$(POWER_RECOVERY)),5_4_power.odb,5_3_fillcell.odb) CLOCK_SLEW_PASS=main \
 	CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) ECO_REPORT=$(FLOW_REPORTS)/5_4_eco.txt \
 	ECO_SPEF=$(FLOW_RESULTS)/5_4_eco_scratch.spef \
 	    $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_clock_slew.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null
@@ -200,6 +223,15 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(call content,$(E
 	ECO_SPEF=$(FLOW_RESULTS)/5_4_eco_scratch.spef \
 	    $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_setup.tcl RUN_LOG_NAME_STEM=5_4_setup_eco > /dev/null)
 	$(if $(ROUTED_REPAIR_TCL),grep "^before:\|^result:" $(FLOW_REPORTS)/5_4_setup_eco.txt)
+	$(if $(filter routed,$(POWER_RECOVERY)),ECO_REPORT=$(FLOW_REPORTS)/5_4_power_eco.txt ECO_DRC=$(FLOW_REPORTS)/5_4_power_eco_drc.rpt \
+	ECO_SPEF=$(FLOW_RESULTS)/5_4_eco_scratch.spef \
+	    $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_power.tcl RUN_LOG_NAME_STEM=5_4_power_eco > /dev/null)
+	$(if $(filter routed,$(POWER_RECOVERY)),grep "^before:\|^result:" $(FLOW_REPORTS)/5_4_power_eco.txt)
+	$(if $(CLOCK_SLEW_LAST_PASS),ECO_START=5_4_eco.odb CLOCK_SLEW_PASS=$(CLOCK_SLEW_LAST_PASS) \
+	CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) ECO_REPORT=$(FLOW_REPORTS)/5_4_last_eco.txt \
+	ECO_SPEF=$(FLOW_RESULTS)/5_4_eco_scratch.spef \
+	    $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_clock_slew.tcl RUN_LOG_NAME_STEM=5_4_last_eco > /dev/null)
+	$(if $(CLOCK_SLEW_LAST_PASS),grep "^fill round\|^result:" $(FLOW_REPORTS)/5_4_last_eco.txt)
 	cp $(FLOW_RESULTS)/5_4_eco.odb $@
 	$(ORFS) do-5_route.sdc
 	grep "^result:" $(FLOW_REPORTS)/5_4_eco.txt

@@ -24,6 +24,41 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_slew_repair.rpt
 
 # ================================================================
+# Power recovery
+# ================================================================
+
+# With POWER_RECOVERY=grt, cells with setup slack to spare go one size
+# down on the global routes (power_recovery.tcl), before detailed
+# routing, so that the router lays every net once around them; the
+# routed stage (eco_power.tcl) reads the list of changed cells and gives
+# back the size of any whose net the router made too slow. Taken down on
+# routed wires instead, the nets routed again beside the clock trees
+# left the clock slew ECO with 41 tree pins over its aim (R109).
+if {$::env(POWER_RECOVERY) eq "grt"} {
+    source [file join [file dirname [info script]] power_recovery.tcl]
+    set ::power_report [open $::env(REPORTS_DIR)/5_1_power.txt w]
+    proc note {text} {
+        puts $::power_report $text
+        puts "POWER: $text"
+    }
+    estimate_parasitics -global_routing
+    note [format "before: setup %.3f ns, hold %.3f ns" [expr {[sta::worst_slack_cmd max] * 1e9}] \
+        [expr {[sta::worst_slack_cmd min] * 1e9}]]
+    global_route -start_incremental
+    set changed [power_recovery]
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_power.rpt
+    estimate_parasitics -global_routing
+    note [format "result: setup %.3f ns, hold %.3f ns" [expr {[sta::worst_slack_cmd max] * 1e9}] \
+        [expr {[sta::worst_slack_cmd min] * 1e9}]]
+    set list [open $::env(RESULTS_DIR)/5_1_power_cells.txt w]
+    foreach change $changed {
+        puts $list $change
+    }
+    close $list
+    close $::power_report
+}
+
+# ================================================================
 # Antenna diodes
 # ================================================================
 
