@@ -5,15 +5,16 @@
 # (eco_clock_slew.tcl) and the setup stage on routed wires
 # (eco_setup.tcl), on 5_4_eco.odb, which it writes again; with grt first
 # of the stages on the routed database, on 5_3_fillcell.odb, writing
-# 5_4_power.odb for the clock slew ECO. On R93's routed database 25,246
-# logic cells and data buffers above their smallest size had 1.0 ns or
-# more of setup slack: the repairs before routing size cells on paths met
-# or not. With POWER_RECOVERY=routed this stage takes them one size down
-# on the extracted wires at both corners (power_recovery.tcl), with
-# revision B's port budgets and the base check's margins read on top of
-# the functional constraints (base_repair.sdc), and routes the nets of
-# every changed cell again. With POWER_RECOVERY=grt the hook of the
-# global route stage took them down before detailed routing
+# 5_4_power.odb for the clock slew ECO. On R93's routed database 21,982
+# logic cells and data buffers above their smallest size, off the clock
+# nets, had 1.0 ns or more of setup slack and 0.15 ns of hold (R99): the
+# repairs before routing size cells on paths met or not. With
+# POWER_RECOVERY=routed this stage takes them one size down on the
+# extracted wires at both corners (power_recovery.tcl), with revision
+# B's port budgets and the base check's margins read on top of the
+# functional constraints (base_repair.sdc), and routes the nets of every
+# changed cell again. With POWER_RECOVERY=grt the hook of the global
+# route stage took them down before detailed routing
 # (global_route_repair.tcl), and this stage only reads the cells that it
 # changed (5_1_power_cells.txt).
 #
