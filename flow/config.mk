@@ -135,10 +135,15 @@ endif
 export BASE_REPAIR_MARGIN ?= 0.20
 # PORT_HOLD_FLOOR=1 has the same stage repair each port group's hold at
 # ff up to release 1.0's figures (constraints/port_hold.sdc)
+# HOLD_ECO_FLOOR (ns) above 0 has that stage repair hold at that margin
+# once more, after the floors; a trial setting, off in both plans (runs
+# R123, R124)
 ifeq ($(PLAN),1.1)
 export PORT_HOLD_FLOOR ?= 1
+export HOLD_ECO_FLOOR  ?= 0
 else
 export PORT_HOLD_FLOOR ?= 0
+export HOLD_ECO_FLOOR  ?= 0
 endif
 export PORT_HOLD_SDC    = $(PROJECT_DIR)/constraints/port_hold.sdc
 # POWER_RECOVERY takes logic cells and data buffers with

@@ -17,8 +17,8 @@
 # MAX_ROUTING_LAYER, NUM_CORES, FILL_CELLS) and from ROUTED_REPAIR_TCL,
 # SETUP_ECO_MARGIN, HOLD_ECO_MARGIN, SETUP_ECO_OPTIONS, SETUP_ECO_FUNCTIONAL,
 # BASE_REPAIR, BASE_REPAIR_STAGE, BASE_REPAIR_SDC, BASE_REPAIR_MARGIN,
-# PORT_HOLD_FLOOR, PORT_HOLD_SDC, SCAN_HOLD_MIN, CONSTRAINTS_SDC,
-# ECO_REPORT, ECO_DRC and ECO_SPEF.
+# PORT_HOLD_FLOOR, PORT_HOLD_SDC, HOLD_ECO_FLOOR, SCAN_HOLD_MIN,
+# CONSTRAINTS_SDC, ECO_REPORT, ECO_DRC and ECO_SPEF.
 
 define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) {
@@ -145,17 +145,17 @@ if {$::env(SCAN_HOLD_MIN) > 0} {
 
 source $::env(ROUTED_REPAIR_TCL)
 
-# Repairs at setup_margin, and hold where it fails, with overlays of
-# constraints read on top of the functional ones, then reads the
-# functional ones again
-proc repair_under {label overlays setup_margin} {
+# Repairs at setup_margin, and hold at hold_margin (where it fails, by
+# default), with overlays of constraints read on top of the functional
+# ones, then reads the functional ones again
+proc repair_under {label overlays setup_margin {hold_margin 0}} {
     set ::clock_tree_built 1
     read_sdc $::env(CONSTRAINTS_SDC)
     foreach overlay $overlays {
         read_sdc $overlay
     }
     note "$label: setup [worst max], hold [worst min]"
-    routed_repair $setup_margin 0 {} {}
+    routed_repair $setup_margin $hold_margin {} {}
     extract_wires
     note "after them: setup [worst max], hold [worst min]"
     read_sdc $::env(CONSTRAINTS_SDC)
@@ -193,6 +193,25 @@ if {$::env(PORT_HOLD_FLOOR)} {
         set overlays [list $::env(BASE_REPAIR_SDC) $::env(PORT_HOLD_SDC)]
     }
     repair_under "port hold floors" $overlays 0
+}
+
+# HOLD_ECO_FLOOR above 0 repairs hold once more at that margin, over
+# revision B's budgets with the base check's margins where the base is
+# repaired here, and keeps SETUP_ECO_MARGIN of setup. Sign-off read
+# R119's worst hold at ff at +0.122 ns, on a register-to-register path
+# that the layout's timer read at +0.14 ns, under release 1.0's
+# +0.1229 ns (SO42); 53 endpoints had less than 0.145 ns on the layout's
+# timer. At no setup margin the repair took the functional setup from
+# +0.770 to +0.528 ns (R123); keeping the setup margin, the cells that it
+# added left the clock slew ECO's last rounds with the routed tree at
+# 0.163 ns and hold at +0.098 ns on the layout's timer (R124).
+if {$::env(HOLD_ECO_FLOOR) > 0} {
+    extract_wires
+    set overlays {}
+    if {$::env(BASE_REPAIR) && $::env(BASE_REPAIR_STAGE) eq "routed"} {
+        set overlays [list $::env(BASE_REPAIR_SDC)]
+    }
+    repair_under "hold floor" $overlays $::env(SETUP_ECO_MARGIN) $::env(HOLD_ECO_FLOOR)
 }
 finish_changes
 extract_wires
