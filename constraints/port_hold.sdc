@@ -41,14 +41,14 @@ set_output_delay {*}$cfg_edge -min -0.326 [get_ports {cfg_ack cfg_read_data*}]
 
 # Revision B's change routes profile_ready to its south-edge pin with
 # buffers of its own, and on run R119 it added 0.192 ns at ff to the path
-# into u_profile_output.read_pointer[0], against 0.16 ns and more on the
-# port's other paths: revision B read that path's hold at +0.641 ns
-# against release 1.0's +0.692 ns, with +0.691 ns of setup (SO43). That
-# register's clock pin takes a hold uncertainty that asks the layout's
-# timer for 0.535 ns of hold on the path in revision A, 0.061 ns more than
-# R119's +0.474 ns (sign-off read +0.449 ns there, SO42). A pin's
-# uncertainty takes the place of the clock's 0.05 ns, and the port's floor
-# above already asks for profile_ready_floor.
+# into u_profile_output.read_pointer[0], the one path from the port that
+# revision B then read under release 1.0's +0.692 ns: +0.641 ns, with
+# +0.691 ns of setup (SO43). That register's clock pin takes a hold
+# uncertainty that asks the layout's timer for 0.535 ns of hold on the
+# path in revision A, 0.061 ns more than R119's +0.474 ns (sign-off read
+# +0.449 ns there, SO42). A pin's uncertainty takes the place of the
+# clock's 0.05 ns, and the port's floor above already asks for
+# profile_ready_floor.
 set read_pointer_floor 0.535
 set_clock_uncertainty -hold [expr {0.05 + $read_pointer_floor - $profile_ready_floor}] \
     [get_pins {u_profile_output.read_pointer[0]$_DFFE_PP0P_/CLK}]
