@@ -207,7 +207,7 @@ export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
 # tree's first split to their largest size; CLOCK_SLEW_CLONE_AT_DRIVER=1
 # places a copy beside the cell that it copies (flow.mk sets whether the
 # ECO runs again after the stages that follow it). Plan 1.0 keeps release
-# 1.0's values; plan 1.1 takes run R119's.
+# 1.0's values; plan 1.1 takes run R125's.
 ifeq ($(PLAN),1.1)
 export RESET_LINE             ?= 1
 export CLOCK_GATE_BUFFER      ?= 1

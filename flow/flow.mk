@@ -10,9 +10,10 @@
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
 # Layout plan: release 1.0's by default, or PLAN=1.1 for the best trial of
-# release 1.1 (run R93: release 1.0's placement with the base repair split
-# between the tree stage and the setup stage on routed wires, the reset
-# line, the tree's rule where routing needs it and the clock slew ECO's
+# release 1.1 (run R125: release 1.0's placement with the base repair
+# split between the tree stage and the setup stage on routed wires, the
+# reset line, the tree's rule where routing needs it, power recovery
+# before detailed routing, the port hold floors and the clock slew ECO's
 # further steps), which builds into a folder of its own. PLAN=1.1 with
 # LANE_FENCES=1 builds the lane fences and designed clk trunk of plan
 # sections 4.6 and 5.5 instead, into another (runs R25 to R60).
@@ -26,7 +27,7 @@ PYTHON       ?= python3
 # Power recovery (POWER_RECOVERY: grt before detailed routing, routed on
 # the routed database, or 0), and the clock slew ECO again after the
 # stages that follow it: its rounds (CLOCK_SLEW_REPEAT=1) and its rounds
-# with the metal fill (CLOCK_SLEW_FILL_CHECK=1). Plan 1.1 takes run R119's
+# with the metal fill (CLOCK_SLEW_FILL_CHECK=1). Plan 1.1 takes run R125's
 # choice; config.mk holds the stages' other settings.
 ifeq ($(PLAN),1.1)
 export POWER_RECOVERY        ?= grt
