@@ -231,10 +231,10 @@ fails there. With the base repaired for revision B's budgets (``constraints/base
 1.0's flow passed the base check (run R54: ``out_`` +0.708 ns, profile ports +0.641 ns), but revision A's setup fell to
 +0.291 ns in sign-off (SO17). With a setup repair on the routed base as well (R62), the base kept the check and
 revision B reached +0.338 ns (SO21), but revision A read +0.375 ns (SO20), so L5 and L11 stay open until a base passes
-both. Plan 1.1's base since run R94 (R93's settings) passes the check (``in_`` +0.415, ``out_`` +0.417, profile ports
-+0.744 ns, B21) with revision A at +0.681 ns (SO34) and revision B at +0.275 ns with its electrical group passed
-(SO35), all in partial sign-off runs; but that base is worse than release 1.0 in standard-cell power, median
-insertion, routed tree slew and the hold of three port groups at ff (L2's check, run by hand on SO34; hold floors at
-the ports restored them in R96 and R97 but cost revision B its base check or its slew check), so it is not signed off
-and L2, L5 and L11 stay open (Release 1.1 layout trials, section 11). Runs R43 and R47 reached GDS with the
+both. Plan 1.1's base since run R126 (R125's settings) passes the check (``in_`` +0.410, ``out_`` +0.319, profile
+ports +0.536 ns, B125) with revision A at +0.649 ns and hold +0.1237 ns (SO44) and revision B at +0.200 ns with its
+electrical group passed (SO45), all in partial sign-off runs; L2's check, run by hand on SO44's and SO45's folders,
+passes every port group of both revisions, with hold floors at the ports and at two registers read over revision B's
+budgets (Release 1.1 layout trials, section 12). That base is not signed off in a release run yet, so L2, L5 and L11
+stay open until release 1.1 is made. Runs R43 and R47 reached GDS with the
 lanes fenced but missed setup by 3.3 ns, so no case that needs a signed-off base is closed.

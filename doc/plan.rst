@@ -437,6 +437,15 @@ The slew ECO on the routed database stays in the flow until a run meets the targ
 double spacing goes on the trunk's nets, and on the trees below the taps as in release 1.0: without it the routed trees of
 run R35 had 9,422 pins over the ECO's aim, as release 1.0's run R9 had foretold.
 
+On release 1.0's placement (plan 1.1 since run R94) the tree builder's own tree stays, and two steps of the slew ECO
+shape it further (trials' record, section 12). Every register's clock passes the nine cells from the ``clk`` pin to
+the tree's first split, so each is grown to its family's largest size (``CLOCK_TRUNK_GROW``): in R93's tree the
+fourth was a ``clkinv_8``, and as a ``clkinv_16`` it took the median arrival at ss 32 ps earlier, with no change of
+skew; the median at ss came to 4.865 ns against release 1.0's 4.884 ns (R125, SO44). And since the metal fill adds up
+to 6 ps to a tree net without the rule, the ECO's rounds run once more after the later stages with the fill put in
+with the flow's own rules and taken out again (``CLOCK_SLEW_FILL_CHECK``): the routed tree then read 0.147 ns after the
+fill, against 0.150 ns without those rounds and release 1.0's 0.148 ns (R115, R125).
+
 5 Floorplan
 -----------
 
@@ -638,6 +647,17 @@ approach, the rule on every level and taken off the clock nets in overflowing gc
 (``CLOCK_RULE_RELIEF``), left 8 tracks in one run and 108 in another (R83, R89) and stays off (trials' record,
 section 11).
 
+The repairs before routing size cells on paths met or not: on R93's routed database 21,982 logic cells and data
+buffers above their smallest size had 1.0 ns or more of setup slack. Plan 1.1 takes them one size down on the global
+routes, before detailed routing (``POWER_RECOVERY=grt``, ``flow/power_recovery.tcl``), where the setup slack through
+a cell stays at 0.9 ns or more, the slew on its net at 0.36 ns or under and the hold through it and its drivers at
+0.15 ns or more, and leaves the cells of the port paths, the clock trees and the test control trees alone; a stage on
+the routed wires gives back the size of each cell whose net the router took over that slew bound, before the clock
+slew ECO. Taken down on routed wires instead, the cells saved 1.1 mW (R99, R101), but the 20,000 and more nets routed
+again beside the clock trees left the routed tree over its limit (R99 to R111). On the global routes 10,088 cells went
+down a size, standard-cell power came to 99.64 mW against release 1.0's 99.92 mW, and cell area to 1,267,402 um2
+(R125, SO44; trials' record, section 12).
+
 6 Power grid
 ------------
 
@@ -750,7 +770,13 @@ rounds at 0.40 ns after its repair on routed wires: the base passed the check (`
 +0.275 ns of setup (SO35; trials' record, section 11). Three port groups of that base hold less at ff than release
 1.0's (case L2: ``cfg_`` inputs, ``out_`` outputs, ``profile_ready``); floors on the ports' hold in the same stage
 (``PORT_HOLD_FLOOR``, ``constraints/port_hold.sdc``) restore every group but cost revision B its base check or
-sign-off's slew check (R96, R97), and stay off. The base is checked for it by the change itself: ``eco/revb.tcl`` times the routed base with revision B's port
+sign-off's slew check (R96, R97). Since run R119 the floors are read over revision B's budgets with the base check's
+margins, which keeps the check (``in_`` +0.410, ``out_`` +0.319, profile +0.536 ns, B125), and plan 1.1 takes them
+(``PORT_HOLD_FLOOR=1``); two registers' clock pins take a hold floor of their own, ``read_pointer[0]`` of the profile
+output, the one register that revision B read under release 1.0's hold from ``profile_ready``, and the capturing
+register of the one path that sign-off read under release 1.0's worst hold. Every port group of both revisions then
+holds at least release 1.0's figure at ff, with revision B at +0.200 ns of setup (SO44, SO45), and revision B's slew
+rounds after its routed repair aim at 0.36 ns, since at 0.40 ns sign-off read three of their pins at 0.531 ns (SO38). The base is checked for it by the change itself: ``eco/revb.tcl`` times the routed base with revision B's port
 constraints once the profile pins stand on the south edge, before it repairs anything, and ``make revb-base-target``
 fails unless ``in_`` and ``out_`` have at least +0.30 ns at 4.5 and 5.0 ns and the profile ports, ``profile_ready``
 among them, at least +0.15 ns there. Release 1.0's base gives ``in_`` +0.486, ``out_`` +0.183 and the profile ports

@@ -163,6 +163,48 @@ B23   R97, trial      GDS        +0.314 P   0      --             --            
 SO37  R97, trial      sign-off   +0.682     --     +0.126         --            0    --           release_1.1_layout
 SO38  B23, trial      sign-off   +0.183 B   --     +0.127         --            --   --           release_1.1_layout
 R98   1.1             GDS        +0.758     0      +0.129 ff      55 tracks     0    1.289        release_1.1_layout
+R99   R93, trial      GDS        +0.643     0      +0.134 ff      55 tracks     0    1.251        release_1.1_layout
+SO39  R99, trial      sign-off   +0.589     --     +0.127         --            --   --           release_1.1_layout
+R100  R93, trial      GDS        +0.743     0      +0.123 ff      55 tracks     0    1.251        release_1.1_layout
+R101  R93, trial      GDS        +0.736     0      +0.132 ff      55 tracks     0    1.260        release_1.1_layout
+SO40  R101, trial     sign-off   +0.577     --     +0.126         --            --   --           release_1.1_layout
+R102  R93, trial      GDS        +0.734     0      +0.134 ff      55 tracks     0    1.261        release_1.1_layout
+R103  R93, trial      slew ECO   --         --     --             --            --   --           release_1.1_layout
+R104  R93, trial      slew ECO   --         --     --             --            --   --           release_1.1_layout
+R105  R93, trial      GDS        +0.756     0      +0.128 ff      55 tracks     0    1.261        release_1.1_layout
+B105  R105, trial     GDS        +0.500 P   0      --             --            --   --           release_1.1_layout
+R106  R93, trial      GDS        +0.730     0      +0.130 ff      55 tracks     0    1.265        release_1.1_layout
+R107  R93, trial      GDS        +0.721     0      +0.130 ff      55 tracks     0    1.264        release_1.1_layout
+R108  R93, trial      slew ECO   --         --     --             --            --   --           release_1.1_layout
+R109  R93, trial      slew ECO   --         --     --             --            --   --           release_1.1_layout
+R110  R93, trial      slew ECO   --         --     --             --            --   --           release_1.1_layout
+R111  R93, trial      slew ECO   --         --     --             --            --   --           release_1.1_layout
+R112  R93, trial      GDS        +0.726     0      +0.124 ff      55 tracks     0    1.267        release_1.1_layout
+R113  R93, trial      GDS        +0.726     0      +0.124 ff      55 tracks     0    1.267        release_1.1_layout
+R114  R112, trial     GDS        +0.745     0      +0.128 ff      55 tracks     0    1.267        release_1.1_layout
+R115  R112, trial     GDS        +0.740     0      +0.128 ff      55 tracks     0    1.267        release_1.1_layout
+SO41  R115, trial     sign-off   +0.649     --     +0.122         --            --   --           release_1.1_layout
+B115  R115, trial     GDS        +0.252 P   0      --             --            --   --           release_1.1_layout
+R116  1.1             stopped    --         --     --             --            --   --           release_1.1_layout
+R117  1.0             GDS        +0.457     0      +0.105 ff      158 tracks    0    1.295        release_1.1_layout
+R118  R112, trial     GDS        +0.741     0      +0.125 ff      55 tracks     0    1.265        release_1.1_layout
+R119  R112, trial     GDS        +0.740     0      +0.128 ff      55 tracks     0    1.267        release_1.1_layout
+R120  1.0             GDS        +0.457     0      +0.105 ff      158 tracks    0    1.295        release_1.1_layout
+R121  1.1             GDS        +0.740     0      +0.128 ff      55 tracks     0    1.267        release_1.1_layout
+SO42  R119, trial     sign-off   +0.649     --     +0.122         --            0    --           release_1.1_layout
+B119  R119, trial     GDS        +0.368 P   0      --             --            --   --           release_1.1_layout
+SO43  B119, trial     sign-off   +0.248 B   --     +0.122         --            --   --           release_1.1_layout
+R122  R112, trial     GDS        +0.740     0      +0.128 ff      55 tracks     0    1.267        release_1.1_layout
+R123  R112, trial     slew ECO   --         --     --             --            --   --           release_1.1_layout
+R124  R112, trial     GDS        +0.744     0      +0.098 ff      55 tracks     0    1.267        release_1.1_layout
+R125  R112, trial     GDS        +0.740     0      +0.128 ff      55 tracks     0    1.267        release_1.1_layout
+SO44  R125, trial     sign-off   +0.649     --     +0.124         --            --   --           release_1.1_layout
+B125  R125, trial     GDS        +0.288 P   0      --             --            --   --           release_1.1_layout
+SO45  B125, trial     sign-off   +0.200 B   --     +0.124         --            --   --           release_1.1_layout
+R126  1.1             GDS        +0.740     0      +0.128 ff      55 tracks     0    1.267        release_1.1_layout
+SO46  R125, trial     sign-off   +0.649     --     +0.124         --            0    1.267        release_1.1_layout
+R127  1.0             GDS        +0.457     0      +0.105 ff      158 tracks    0    1.295        release_1.1_layout
+B126  1.1             GDS        +0.288 P   0      --             --            --   --           release_1.1_layout
 ====  ==============  =========  =========  =====  =============  ============  ===  ===========  ===================
 
 R1 to SO2 are of 2026-12-25 and R10 to SO14 of 2026-12-26. R10 to R16, R19 and R20 tried changes to the clock tree and R17 and R18 to
@@ -235,3 +277,22 @@ SO37 sign-off's slack, clocks, electrical, power and routing groups on R96 and R
 electrical groups on B23, whose electrical group failed on the slew of three pins (0.531 ns). R98 is ``make route
 PLAN=1.1`` again at commit 8890da6, once the hold floors were added as a setting that plan 1.1 leaves off, and its
 final DEF is R93's byte for byte (467da4d4...).
+
+R99 to R127 ran on 2026-12-27, on release 1.0's placement and R93's tree with plan 1.1's settings of the moment and the
+changes that ``release_1.1_layout.rst``, section 12, names. R99 to R111 reran the stages after detailed routing on R93's
+routed database, R112 and R113 ran from the global route stage on R93's tree, and R114, R115, R118, R119 and R122 to
+R125 reran the stages after detailed routing on R112's routed database. R103, R104 and R108 to R111 were stopped once
+their clock slew ECO had ended, R123 after its setup stage, and their rows give no figures. R116 was ``make route
+PLAN=1.1`` with R115's settings, stopped when B115 failed the base check. R117, R120 and R127 (at commit b453825) are
+``make route`` with the default plan after the flow's changes, and their final DEFs have R23's checksum (1193d65f...);
+``make revb`` then gave B5's (ab6f57b5...). R118 was meant to be R119 but ran without the power recovery's stage on
+routed wires and the slew ECO's last rounds, since the flow's make file did not read those settings then; its row is its
+routed report. R121 is ``make route PLAN=1.1`` in ``build/flow_1.1`` at commit 6338ce7, which ran every stage again from
+the floorplan on, since the layout configuration had changed, and whose final DEF is R119's byte for byte (0e981776...);
+R126 is the same at commit 114aef0, once plan 1.1 took R125's settings, and its final DEF is R125's byte for byte
+(99ffa0f9...). B105, B115, B119 and B125 are revision B's change on R105, R115, R119 and R125, and P marks the profile
+ports' slack after it on the change's own timer. SO39 and SO40 are sign-off's slack, electrical and power groups on R99
+and R101; SO41 its slack, electrical, power and clocks groups on R115, stopped in its routing group, so its figures come
+from its timing tables; SO42 the same with the routing group on R119; SO44 the slack, electrical, power and clocks
+groups on R125; and SO43 and SO45 the slack, clocks and electrical groups on B119 and B125, SO45 with the frozen group
+as well. SO46 is a whole sign-off run on R125 without ``--record``.

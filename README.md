@@ -19,8 +19,8 @@ the port change made by a script on revision A's routed database ([its layout](r
 **Main after release 1.0** carries the work toward release 1.1: the same frozen RTL and physical abstract, laid out again
 to recover power, area and margin, first with a placement fence for each lane and a designed `clk` trunk to six column
 taps (plan, sections 4.6, 5.5 and 5.6), then on release 1.0's placement. Release 1.1 is not made yet. The flow builds
-release 1.0's layout by default, byte for byte; `make route PLAN=1.1` builds the best release 1.1 trial (R93, below;
-R94 rebuilt it byte for byte; [its layout](runs/routed_1.1_r94.png)) into `build/flow_1.1`, and `make route PLAN=1.1 LANE_FENCES=1` the fenced plan into
+release 1.0's layout by default, byte for byte; `make route PLAN=1.1` builds the best release 1.1 trial (R125, below;
+R126 rebuilt it byte for byte; [its layout](runs/routed_1.1_r126.png)) into `build/flow_1.1`, and `make route PLAN=1.1 LANE_FENCES=1` the fenced plan into
 `build/flow_1.1_fenced`. No fenced release 1.1 trial has closed (runs R25 to R63, [runs/release_1.1_layout.rst](runs/release_1.1_layout.rst)): the fenced lanes route with
 no violation, but with longer wires (8.05 to 8.45 m against 6.85 m), a later clock (5.6 ns mean against 4.88 ns) and
 -3.3 ns of setup on paths that the fences draw away from the ports (R43, [its layout](runs/routed_1.1_trial.png)).
@@ -36,12 +36,22 @@ functional budgets (settings of the flow, off by default). R75 had more setup an
 more standard-cell power, from the tree stage's repair under revision B's budgets. Trials R80 to R94 moved most of that
 repair to the routed setup stage, made the clock slew ECO and revision B's change robust, and tried the tree's rule on
 every level with the rule lifted where global routing overflows ([trials' record](runs/release_1.1_layout.rst), section
-11). Plan 1.1 now builds R93's settings: setup +0.681 ns and hold +0.126 ns (SO34), 55 tracks of overflow, 6.82 m of
-wire and 1,289,114 um2 of cells, the base check passed, and revision B at +0.275 ns with sign-off's slack, clocks and
-electrical groups passed (SO35); but its standard-cell power (100.12 mW), median insertion (4.895 ns), routed tree slew
-(0.150 ns) and the hold at ff of three port groups are worse than release 1.0's, so no release was made from it. Hold
-floors at the ports (a setting, off) bring those groups back, but cost revision B its base check or sign-off's slew
-check (R96, R97). Every figure in this README comes from release 1.0, commit 8afde6a, unless it names a later
+11). Trials R99 to R125 added power recovery (cells with setup slack to spare a size down, on the global routes before
+detailed routing), the `clk` cells before the tree's first split grown to their largest size, the slew ECO's rounds
+run again last with the metal fill put in and out, and hold floors at the ports and at two registers, read over
+revision B's budgets (section 12). Plan 1.1 now builds R125's settings, and partial sign-off runs read no figure of
+release 1.1's targets table worse than release 1.0's but one: revision A +0.649 ns of setup, hold +0.1237 ns over every
+corner and mode (release 1.0: +0.1229 ns), 99.64 mW of standard-cell power (99.92 mW), a median `clk` insertion of
+4.865 ns at ss (4.884 ns) and every port group's hold at ff at or above release 1.0's (SO44); revision B +0.200 ns of
+setup with its port groups' hold passed (SO45); the routed tree at 0.147 ns after the fill (0.148 ns), 55 tracks of
+overflow (158), 1,267,402 um2 of cells and the base check passed (`in_` +0.410, `out_` +0.319, profile +0.536 ns,
+B125). The one figure above release 1.0's is revision B's disturbed cells, 344 of about 111,800 (0.31%, against 0.16%
+and the 4% bound), since the change now repairs setup and slew on its routed wires; and outside that table sign-off
+reads some figures slightly worse, clock power (41.34 against 41.11 mW) and clock and port skew among them (trials'
+record, section 12). A whole sign-off run on R125 (SO46, recording nothing) passed every group that
+applies but `goals`, open on the listed power, area and wire targets, and `record`, which holds the figures to release
+1.0's recorded ones. Release 1.1 is therefore not made, and `make release` (about 3.3 hours from a clean
+checkout) has not been run for it. Every figure in this README comes from release 1.0, commit 8afde6a, unless it names a later
 run, and that commit still rebuilds release 1.0 with its records. Release 1.1's targets stand in the sign-off
 configurations as goals and in `make signoff` as checks ([runs/targets.rst](runs/targets.rst)). Those that main's layout,
 still release 1.0's, misses are listed in `signoff/pending`, so main is not signed off at release 1.1's targets.
@@ -133,8 +143,10 @@ Open, and known weaknesses:
   sign-off's timer ([tools/README.rst](tools/README.rst), section 4); its figures are the more cautious ones.
 - Release 1.1 is open. Its plan and review (plan, sections 4.6, 5.5, 5.6 and 8; review cases L1 to L13), the
   synthesis that names every cell by module, the lane fences, the designed trunk, the target checks and the check that
-  the physical abstract is release 1.0's are in place, but no trial layout is both closed and no worse than release
-  1.0 in every figure ([runs/release_1.1_layout.rst](runs/release_1.1_layout.rst), sections 10 to 12). Its missed targets stand in `signoff/pending` with main's
+  the physical abstract is release 1.0's are in place. Plan 1.1's layout (R125) is closed in the partial sign-off runs
+  and no worse than release 1.0 in the targets table's figures but revision B's disturbed cells (0.31% against 0.16%),
+  but release 1.1 has not been made from it ([runs/release_1.1_layout.rst](runs/release_1.1_layout.rst), sections 10 to
+  13). Its missed targets stand in `signoff/pending` with main's
   figures, which are release 1.0's: standard-cell power, cell area and wire length, revision B's setup, clock insertion,
   routed clock slew, global-route overflow, the lane placement, and the base at revision B's budgets
   (`make revb-base-target`). Each row names the attempts made and their best figure. The power, area, wire and
@@ -145,10 +157,11 @@ Open, and known weaknesses:
 - Revision B's change keeps the nets that it routes under 0.425 ns of slew on the flow's extraction, reading the cells'
   pins only. On the trial bases R70 and R75 sign-off, which times the slow corner with maximum RC, read two to five
   profile output nets to the south edge over its 0.5 ns limit (SO24, SO28), on nets of the repair that plan 1.1 runs
-  after the change's routing. Under plan 1.1 the change now repeats its slew rounds after that repair, at 0.40 ns, and
-  sign-off's electrical group passed on B20 and B21 (SO33, SO35); release 1.0's revision B, which has no such repair, is
-  rebuilt byte for byte. The aim is still read on the flow's extraction, not at maximum RC, and on the base with hold
-  floors at the ports (R97) sign-off read three pins of the change's nets at 0.531 ns (SO38).
+  after the change's routing. Under plan 1.1 the change now repeats its slew rounds after that repair, and
+  sign-off's electrical group passed on B20, B21, B119 and B125 (SO33, SO35, SO43, SO45); release 1.0's revision B,
+  which has no such repair, is rebuilt byte for byte. The aim is still read on the flow's extraction, not at maximum
+  RC: at 0.40 ns sign-off read three pins of the change's nets at 0.531 ns on the base with hold floors at the ports
+  (R97, SO38), so the rounds now aim at 0.36 ns.
 
 ## Repository
 
