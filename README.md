@@ -46,7 +46,7 @@ corner and mode (release 1.0: +0.1229 ns), 99.64 mW of standard-cell power (99.9
 setup with its port groups' hold passed (SO45); the routed tree at 0.147 ns after the fill (0.148 ns), 55 tracks of
 overflow (158), 1,267,402 um2 of cells and the base check passed (`in_` +0.410, `out_` +0.319, profile +0.536 ns,
 B125). The one figure above release 1.0's is revision B's disturbed cells, 344 of about 111,800 (0.31%, against 0.16%
-and the 4% bound), since the change now repairs setup and slew on its routed wires; and outside that table sign-off
+and the 4% bound), where under plan 1.1 the change also repairs setup and slew on its routed wires; and outside that table sign-off
 reads some figures slightly worse, clock power (41.34 against 41.11 mW) and clock and port skew among them (trials'
 record, section 12). A whole sign-off run on R125 (SO46, recording nothing) passed every group that
 applies but `goals`, open on the listed power, area and wire targets, and `record`, which holds the figures to release
