@@ -9,11 +9,7 @@
 # ECO_REPORT and ECO_SPEF (scratch).
 
 set report [open $::env(ECO_REPORT) w]
-
-proc note {text} {
-    puts $::report $text
-    puts "ECO: $text"
-}
+source [file join [file dirname [info script]] .. flow eco_common.tcl]
 
 proc microns {value} {
     return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -92,12 +88,6 @@ foreach inst [$block getInsts] {
         dict set start [$inst getName] [list $master [$inst getLocation]]
     }
 }
-
-# ================================================================
-# Parasitics of the routed wires
-# ================================================================
-
-source [file join [file dirname [info script]] .. flow eco_common.tcl]
 
 # Worst setup slack of the paths from or to the ports
 proc slack_of {pattern} {

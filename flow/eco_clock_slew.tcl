@@ -45,11 +45,6 @@ set main_pass  [expr {$pass_kind in {main both}}]
 set fill_pass  [expr {$pass_kind in {fill both}}]
 set report     [open $::env(ECO_REPORT) w]
 
-proc note {text} {
-    puts $::report $text
-    puts "ECO: $text"
-}
-
 # ================================================================
 # Parasitics of the routed wires
 # ================================================================
@@ -296,6 +291,32 @@ proc grow_size {master} {
     return $larger
 }
 
+# The largest size that grow_size reaches from a master
+proc largest_size {master} {
+    while {[set larger [grow_size $master]] ne {}} {
+        set master $larger
+    }
+    return $master
+}
+
+# Sets a cell's master, dont_touch or not; the cell keeps its mark
+proc set_master {name master} {
+    set inst [[ord::get_db_block] findInst $name]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    replace_cell $name $master
+    $inst setDoNotTouch $held
+}
+
+# Adds a round's changed cells to all_resized, each with its first master
+proc merge_resized {resized} {
+    dict for {name master} $resized {
+        if {![dict exists $::all_resized $name]} {
+            dict set ::all_resized $name $master
+        }
+    }
+}
+
 # A clone doubles the load on the net above, so it is made only for a
 # buffer or inverter whose net is over the limit itself (not only over
 # the ECO's aim), and whose own driver can still grow. With
@@ -366,9 +387,9 @@ proc size_round {max_passes} {
 # each takes the rule, grows, is cloned or gets a buffer, as above. Adds
 # the cells changed to the dict in resized_name, with their masters
 # before, and returns the count of changes.
-proc fix_pass {over resized_name} {
-    upvar 1 $resized_name resized
-    set block [ord::get_db_block]
+# The driving cells of the pins in over ({slew name} pairs), each with
+# the worst slew of its pins
+proc over_drivers {over} {
     set drivers [dict create]
     foreach item $over {
         set cell [driver_of [lindex $item 1]]
@@ -381,6 +402,13 @@ proc fix_pass {over resized_name} {
             dict set drivers $name [lindex $item 0]
         }
     }
+    return $drivers
+}
+
+proc fix_pass {over resized_name} {
+    upvar 1 $resized_name resized
+    set block [ord::get_db_block]
+    set drivers [over_drivers $over]
     set changed 0
     foreach name [dict keys $drivers] {
         set cell   [get_cells $name]
@@ -440,15 +468,7 @@ proc fix_pass {over resized_name} {
         }
         # The SRAM clock buffers are dont_touch against repair's
         # removal; a larger size keeps their place in the tree
-        set inst [$block findInst $name]
-        set held [$inst isDoNotTouch]
-        if {$held} {
-            $inst setDoNotTouch 0
-        }
-        replace_cell $name $larger
-        if {$held} {
-            $inst setDoNotTouch 1
-        }
+        set_master $name $larger
         if {![dict exists $resized $name]} {
             dict set resized $name $master
         }
@@ -543,10 +563,7 @@ if {$::env(CLOCK_TRUNK_GROW) && $main_pass} {
     foreach inst $trunk {
         set name   [$inst getName]
         set master [[$inst getMaster] getName]
-        set size   $master
-        while {[set larger [grow_size $size]] ne {}} {
-            set size $larger
-        }
+        set size   [largest_size $master]
         if {$size ne $master} {
             replace_cell $name $size
             dict set grown $name $master
@@ -572,11 +589,7 @@ for {set round 1} {$main_pass && $round <= $max_rounds} {incr round} {
         global_route -end_incremental
         break
     }
-    dict for {name master} $resized {
-        if {![dict exists $all_resized $name]} {
-            dict set all_resized $name $master
-        }
-    }
+    merge_resized $resized
     route_round $resized
     extract_wires
     set over [pins_over [tree_pins]]
@@ -626,18 +639,7 @@ proc input_nets_slew {name} {
 
 proc fill_pass {over resized_name} {
     upvar 1 $resized_name resized
-    set block [ord::get_db_block]
-    set drivers [dict create]
-    foreach item $over {
-        set cell [driver_of [lindex $item 1]]
-        if {$cell eq {}} {
-            continue
-        }
-        set name [get_full_name $cell]
-        if {![dict exists $drivers $name] || [dict get $drivers $name] < [lindex $item 0]} {
-            dict set drivers $name [lindex $item 0]
-        }
-    }
+    set drivers [over_drivers $over]
     foreach name [dict keys $drivers] {
         set master [get_property [get_cells $name] ref_name]
         if {$::env(CLOCK_SLEW_RULE) && ![dict exists $::ruled $name] && [give_rule $name]} {
@@ -659,10 +661,7 @@ proc fill_pass {over resized_name} {
                 if {$copy ne {}} {
                     set above_name   [get_full_name $above]
                     set above_master [get_property $above ref_name]
-                    set size $above_master
-                    while {[set next [grow_size $size]] ne {}} {
-                        set size $next
-                    }
+                    set size [largest_size $above_master]
                     set_master $above_name $size
                     dict set resized $copy new
                     if {![dict exists $resized $above_name]} {
@@ -688,15 +687,6 @@ proc fill_pass {over resized_name} {
             note [format "    %s: %s stays; as %s the net above it reads over the aim" $name $master $larger]
         }
     }
-}
-
-# Sets a cell's master, dont_touch or not
-proc set_master {name master} {
-    set inst [[ord::get_db_block] findInst $name]
-    set held [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    replace_cell $name $master
-    $inst setDoNotTouch $held
 }
 
 # Grows a buffer or inverter one size where the nets on its inputs stay
@@ -752,11 +742,7 @@ if {$fill_pass} {
             }
             break
         }
-        dict for {name master} $resized {
-            if {![dict exists $all_resized $name]} {
-                dict set all_resized $name $master
-            }
-        }
+        merge_resized $resized
         route_round $resized
         extract_wires
     }
@@ -810,11 +796,7 @@ if {$::env(TEST_SLEW_REPAIR) && $main_pass} {
             if {$larger ne {}} {
                 # The test trees' buffers are dont_touch against the
                 # repairs (test_net_repair.tcl); they keep the mark
-                set inst [[ord::get_db_block] findInst $name]
-                set held [$inst isDoNotTouch]
-                $inst setDoNotTouch 0
-                replace_cell $name $larger
-                $inst setDoNotTouch $held
+                set_master $name $larger
                 note "    $name: $master -> $larger"
             } else {
                 note "    $name: $master has no larger size; its nets are routed again"

@@ -1,9 +1,26 @@
 # ----------------------------------------------------------------
 # eco_common.tcl: procedures of the changes on routed databases
 # ----------------------------------------------------------------
-# Sourced by flow/eco_clock_slew.tcl and eco/revb.tcl. Settings come from
+# Sourced by flow/eco_clock_slew.tcl, eco_setup.tcl, eco_power.tcl,
+# power_recovery.tcl and eco/revb.tcl. Settings come from
 # the environment: PLATFORM_DIR, ECO_SPEF (scratch), MIN_ROUTING_LAYER,
 # MAX_ROUTING_LAYER and FILL_CELLS.
+
+# ================================================================
+# Report
+# ================================================================
+
+# A note goes to the caller's report (::report, open on ECO_REPORT) and
+# to the log
+proc note {text} {
+    puts $::report $text
+    puts "ECO: $text"
+}
+
+# The worst setup (max) or hold (min) slack, in ns
+proc worst {kind} {
+    return [format "%.3f ns" [expr {[sta::worst_slack_cmd $kind] * 1e9}]]
+}
 
 # ================================================================
 # Parasitics of the routed wires
@@ -21,8 +38,9 @@ proc extract_wires {} {
 # Sizes
 # ================================================================
 
-# The next drive strength of the same cell, or empty at the largest
-proc next_size {master} {
+# The nearest drive strength of the same cell above (direction 1) or
+# below (direction -1) its own, or empty at that end of the family
+proc step_size {master direction} {
     if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $master -> family size]} {
         return {}
     }
@@ -33,12 +51,23 @@ proc next_size {master} {
         if {![regexp "^${family}_(\[0-9\]+)\$" $name -> other]} {
             continue
         }
-        if {$other > $size && ($best eq {} || $other < $best_size)} {
+        if {$direction * ($other - $size) > 0
+            && ($best eq {} || $direction * ($other - $best_size) < 0)} {
             set best      $name
             set best_size $other
         }
     }
     return $best
+}
+
+# The next drive strength of the same cell, or empty at the largest
+proc next_size {master} {
+    return [step_size $master 1]
+}
+
+# The next smaller drive strength, or empty at the smallest
+proc smaller_size {master} {
+    return [step_size $master -1]
 }
 
 # ================================================================

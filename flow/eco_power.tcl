@@ -61,16 +61,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_thread_count $::env(NUM_CORES)
 
 set report [open $::env(ECO_REPORT) w]
-proc note {text} {
-    puts $::report $text
-    puts "ECO: $text"
-}
-
 source [file join [file dirname [info script]] eco_common.tcl]
-
-proc worst {kind} {
-    return [format "%.3f ns" [expr {[sta::worst_slack_cmd $kind] * 1e9}]]
-}
 
 proc area_um2 {} {
     return [format "%.0f" [expr {[rsz::design_area] * 1e12}]]

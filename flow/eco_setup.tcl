@@ -44,11 +44,6 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_thread_count $::env(NUM_CORES)
 
 set report [open $::env(ECO_REPORT) w]
-proc note {text} {
-    puts $::report $text
-    puts "ECO: $text"
-}
-
 source [file join [file dirname [info script]] eco_common.tcl]
 
 # Clock nets and the cells that drive them stay as the tree and the slew
@@ -97,10 +92,6 @@ if {$::env(HOLD_ECO_MARGIN) > 0 || $hold_profile} {
             incr port_nets
         }
     }
-}
-
-proc worst {kind} {
-    return [format "%.3f ns" [expr {[sta::worst_slack_cmd $kind] * 1e9}]]
 }
 
 extract_wires

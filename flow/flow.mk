@@ -181,7 +181,7 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(call content,$(CTS_SCRI
 # ================================================================
 
 ROUTE_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/, global_route.tcl global_route_repair.tcl clock_rule_relief.tcl lane_groups.tcl)
-ROUTE_SCRIPTS += $(if $(filter grt,$(POWER_RECOVERY)),$(PROJECT_ROOT)/flow/power_recovery.tcl)
+ROUTE_SCRIPTS += $(if $(filter grt,$(POWER_RECOVERY)),$(PROJECT_ROOT)/flow/power_recovery.tcl $(PROJECT_ROOT)/flow/eco_common.tcl)
 
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(call content,$(ROUTE_SCRIPTS))
 	$(ORFS) do-5_1_grt

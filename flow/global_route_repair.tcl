@@ -36,11 +36,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # left the clock slew ECO with 41 tree pins over its aim (R109).
 if {$::env(POWER_RECOVERY) eq "grt"} {
     source [file join [file dirname [info script]] power_recovery.tcl]
-    set ::power_report [open $::env(REPORTS_DIR)/5_1_power.txt w]
-    proc note {text} {
-        puts $::power_report $text
-        puts "POWER: $text"
-    }
+    set ::report [open $::env(REPORTS_DIR)/5_1_power.txt w]
     estimate_parasitics -global_routing
     note [format "before: setup %.3f ns, hold %.3f ns" [expr {[sta::worst_slack_cmd max] * 1e9}] \
         [expr {[sta::worst_slack_cmd min] * 1e9}]]
@@ -55,7 +51,7 @@ if {$::env(POWER_RECOVERY) eq "grt"} {
         puts $list $change
     }
     close $list
-    close $::power_report
+    close $::report
 }
 
 # ================================================================

@@ -21,28 +21,9 @@
 # revision B's port paths on global-route estimates once the profile
 # pins have moved, and with smaller cells on them it read out_ at
 # +0.261 ns against the 0.30 ns that it needs (R105 with B105). The
-# caller defines note, for the report.
+# caller opens the report (::report) that note writes to.
 
-# The next smaller drive strength of the same cell, or empty at the
-# smallest
-proc smaller_size {master} {
-    if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $master -> family size]} {
-        return {}
-    }
-    set best {}
-    set best_size 0
-    foreach lib_cell [get_lib_cells */${family}_*] {
-        set name [get_name $lib_cell]
-        if {![regexp "^${family}_(\[0-9\]+)\$" $name -> other]} {
-            continue
-        }
-        if {$other < $size && ($best eq {} || $other > $best_size)} {
-            set best      $name
-            set best_size $other
-        }
-    }
-    return $best
-}
+source [file join [file dirname [info script]] eco_common.tcl]
 
 # A number from a slack or slew property; a pin without a timed path
 # reads as empty
