@@ -5,7 +5,8 @@
 # Usage: signoff_excerpt.py REPORT_JSON TITLE > EXCERPT
 #
 # Writes, from the report.json that a sign-off run leaves, one line per
-# check with its verdict, items passed and seconds, the check's notes and
+# check with its verdict, items passed and seconds, the check's notes
+# (but for any that names a folder outside the repository) and
 # any item that did not pass, then the run's figures and verdict. TITLE
 # opens the excerpt and names the run.
 
@@ -34,6 +35,10 @@ def main():
             if item.get("status") not in ("pass", None):
                 print(f"        {item.get('status', '').upper()} {item.get('name', '')}: {item.get('text', '')}")
         for note in check.get("notes", []):
+            # A note that names a folder outside the repository says
+            # nothing about the design, and is left out by name only
+            if "../" in note:
+                note = "one note left out: it names a folder outside the repository"
             print(f"        note: {note}")
     for name in report.get("not_run", []):
         print(f"--    {name:12} not run")
