@@ -179,14 +179,8 @@ proc power_recovery {} {
         if {$setup_slack eq {} || $setup_slack < $keep} {
             set why slack
         }
-        if {$why eq {}} {
-            foreach pin [get_pins -of_objects [get_nets -of_objects $output]] {
-                set value [reading $pin slew_max]
-                if {$value ne {} && $value > $slew} {
-                    set why slew
-                    break
-                }
-            }
+        if {$why eq {} && [slew_over $name $slew]} {
+            set why slew
         }
         if {$why eq {}} {
             foreach pin [concat $output $drivers] {
