@@ -295,4 +295,8 @@ ports' slack after it on the change's own timer. SO39 and SO40 are sign-off's sl
 and R101; SO41 its slack, electrical, power and clocks groups on R115, stopped in its routing group, so its figures come
 from its timing tables; SO42 the same with the routing group on R119; SO44 the slack, electrical, power and clocks
 groups on R125; and SO43 and SO45 the slack, clocks and electrical groups on B119 and B125, SO45 with the frozen group
-as well. SO46 is a whole sign-off run on R125 without ``--record``.
+as well. SO46 is a whole sign-off run on R125 without ``--record``. B126 is ``make revb PLAN=1.1`` at commit b453825,
+which built plan 1.1's base again from the floorplan stage on (R125's final DEF once more) and gave B125's final DEF byte
+for byte (224f5c3f...). At commit 9521320, once the stages on the routed database shared their procedures, ``make
+route`` and ``make revb`` rebuilt both plans' final DEFs byte for byte again (1193d65f... and ab6f57b5...; 99ffa0f9...
+and 224f5c3f...).
