@@ -5,7 +5,7 @@
 # SLOW_LIB_FILES, FAST_LIB_FILES, SDC_FILE, REVB_SDC, PLATFORM_DIR,
 # SRAM_MASTER, FILL_CELLS, MIN_ROUTING_LAYER, MAX_ROUTING_LAYER,
 # DONT_USE_CELLS, ECO_REPAIR_TIMING_ARGS, NUM_CORES, ROUTED_REPAIR_TCL
-# (optional), and the outputs REVB_ODB, REVB_SDC_OUT,
+# and REVB_REPAIR_SCOPE (both optional), and the outputs REVB_ODB, REVB_SDC_OUT,
 # ECO_REPORT and ECO_SPEF (scratch).
 
 set report [open $::env(ECO_REPORT) w]
@@ -179,8 +179,60 @@ note "pins moved: in_ [slack_of in_*], out_ [slack_of out_*], profile [slack_of 
 # cells of failing paths alone (ECO_REPAIR_TIMING_ARGS), and hold repair
 # pads no endpoint that meets hold (a margin just under zero), so that the
 # change stays small.
+#
+# With REVB_REPAIR_SCOPE=moved (plan 1.1) the electrical repair is held to
+# the nets of the moved pins: every other net is the base's, signed off on
+# its extracted wires, and is marked dont_touch while the repair runs. On
+# the global-route estimates the repair otherwise read 153 slew and 29
+# capacitance violations and changed 301 cells, most of them on nets of
+# the base that the change does not touch; held to the 67 moved nets it
+# changed 154 (trials B127 and B129).
 global_route -start_incremental
+set scoped_nets  {}
+set scoped_sizes [dict create]
+if {[info exists ::env(REVB_REPAIR_SCOPE)] && $::env(REVB_REPAIR_SCOPE) eq "moved"} {
+    set keep [dict create]
+    foreach net $moved_nets {
+        dict set keep [$net getName] 1
+    }
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && ![$net isDoNotTouch] && ![dict exists $keep [$net getName]]} {
+            $net setDoNotTouch 1
+            lappend scoped_nets $net
+        }
+    }
+    foreach net $moved_nets {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$inst isDoNotTouch]} {
+                dict set scoped_sizes [$inst getName] [[$inst getMaster] getName]
+            }
+        }
+    }
+    note "repair scope: the [dict size $keep] moved nets, [llength $scoped_nets] other nets held"
+}
 repair_design -slew_margin 20 -cap_margin 20
+foreach net $scoped_nets {
+    $net setDoNotTouch 0
+}
+# The cells on the moved nets keep the base's sizes, and with them the
+# base's loads on their input nets: the repair only buffers the moved
+# nets, and the slew rounds below size a driver where its routed wires
+# need it. The repair had changed the sizes of 44 cells on the moved
+# nets, most of them down to the short wire left to the first buffer;
+# with those sizes given back the change disturbed 166 cells against 188,
+# and the profile ports ended 0.045 ns higher (trials B129 and B131, the
+# change's own count and timer).
+set restored 0
+dict for {name master} $scoped_sizes {
+    if {[[[$block findInst $name] getMaster] getName] ne $master} {
+        replace_cell $name $master
+        incr restored
+    }
+}
+if {[dict size $scoped_sizes]} {
+    note "repair scope: $restored cells on the moved nets given the base's sizes back"
+}
 repair_timing -setup -setup_margin 0.25 {*}$::env(ECO_REPAIR_TIMING_ARGS)
 repair_timing -hold -hold_margin -0.001
 note "repaired: in_ [slack_of in_*], out_ [slack_of out_*], profile [slack_of profile_*]"
@@ -257,6 +309,7 @@ proc changed_cells {} {
     return $changed
 }
 
+note "cells added or resized by the repair: [llength [changed_cells]]"
 set eco_nets [legalize_and_route [changed_cells] $moved_nets]
 
 # ================================================================
@@ -315,6 +368,7 @@ proc slew_rounds {eco_nets slew_aim} {
 }
 
 set eco_nets [slew_rounds $eco_nets 0.425]
+note "cells added or resized after the slew rounds: [llength [changed_cells]]"
 
 # ================================================================
 # Repair on the routed wires
@@ -334,6 +388,7 @@ if {[info exists ::env(ROUTED_REPAIR_TCL)] && $::env(ROUTED_REPAIR_TCL) ne ""} {
     routed_repair 0.25 0.0 $::env(ECO_REPAIR_TIMING_ARGS)
     extract_wires
     note "routed repair: in_ [slack_of in_*], out_ [slack_of out_*], profile [slack_of profile_*]"
+    note "cells added or resized after the routed repair: [llength [changed_cells]]"
 
     # The routed repair sizes and buffers on the change's nets again, and
     # sign-off's extraction read two of its profile nets at 0.511 ns (trial
@@ -357,6 +412,7 @@ if {[info exists ::env(ROUTED_REPAIR_TCL)] && $::env(ROUTED_REPAIR_TCL) ne ""} {
     }
     set eco_nets [slew_rounds [dict values $nets] 0.36]
     note "routed slew: in_ [slack_of in_*], out_ [slack_of out_*], profile [slack_of profile_*]"
+    note "cells added or resized after the routed slew rounds: [llength [changed_cells]]"
 }
 
 # ================================================================

@@ -29,12 +29,17 @@ PYTHON       ?= python3
 # stages that follow it: its rounds (CLOCK_SLEW_REPEAT=1) and its rounds
 # with the metal fill (CLOCK_SLEW_FILL_CHECK=1). Plan 1.1 takes run R125's
 # choice; config.mk holds the stages' other settings.
+# Revision B's change holds its electrical repair before routing to the
+# nets of the moved pins under plan 1.1 (REVB_REPAIR_SCOPE=moved,
+# eco/revb.tcl).
 ifeq ($(PLAN),1.1)
 export POWER_RECOVERY        ?= grt
 export CLOCK_SLEW_FILL_CHECK ?= 1
+export REVB_REPAIR_SCOPE     ?= moved
 else
 export POWER_RECOVERY        ?= 0
 export CLOCK_SLEW_FILL_CHECK ?= 0
+export REVB_REPAIR_SCOPE     ?= all
 endif
 export CLOCK_SLEW_REPEAT     ?= 0
 
