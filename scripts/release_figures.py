@@ -3,13 +3,21 @@
 # release_figures.py: main figures of both revisions' release runs
 # ----------------------------------------------------------------
 # Usage: release_figures.py BUILD TITLE > EXCERPT
-#        release_figures.py --port-hold REFERENCE REVISION RUN
+#        release_figures.py --port-hold REFERENCE REVISION PORT_HOLD
 #
 # BUILD is the build folder of the release checkout after make release.
 # Every figure is read from a file of that build, and a missing file,
 # row or line ends the script with exit 1. With --port-hold, each port
-# group's hold at the fast corner in the sign-off run folder RUN must be
-# no lower than the REFERENCE file's row of that revision and group.
+# group's hold at the fast corner in PORT_HOLD, the table that
+# scripts/port_hold.tcl writes from a sign-off run, must be no lower than
+# the REFERENCE file's row of that revision and group.
+#
+# Port groups' setup comes from the sign-off run's slack table, which
+# holds each endpoint's worst path only, so that a group reads as the
+# worst of the paths there that start or end at its ports. Their hold
+# comes from port_hold.tcl's table, over every path: a port whose hold
+# paths all end where another start is worse has no hold row in the
+# run's table (profile_ready in revision B of plan 1.1, run B131).
 
 import glob
 import json
@@ -86,11 +94,22 @@ def port_slacks(run, corner, kind):
     return worst
 
 
-def port_holds(run):
-    hold = port_slacks(run, "ff_n40C_1v95", "hold")
-    hold.update({key: value for key, value in port_slacks(run, "ff_n40C_1v95", "output hold").items()
-                 if key not in hold or value[0] < hold[key][0]})
-    require_groups(hold, f"{run} hold at ff_n40C_1v95")
+def port_holds(path):
+    """Each group's worst hold at ff from port_hold.tcl's table."""
+    hold = {}
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        fields = line.split("\t")
+        if len(fields) != 5 or fields[0] != "port_hold" or fields[2] not in ("in", "out"):
+            raise ReleaseError(f"{path}:{number}: not port_hold GROUP DIRECTION SLACK PORT")
+        try:
+            slack = float(fields[3])
+        except ValueError:
+            raise ReleaseError(f"{path}:{number}: slack '{fields[3]}'")
+        key = (fields[1], fields[2])
+        if key in hold:
+            raise ReleaseError(f"{path}:{number}: second row of {key[0]} {key[1]}puts")
+        hold[key] = (slack, fields[4])
+    require_groups(hold, f"{path} hold at ff_n40C_1v95")
     return hold
 
 
@@ -136,7 +155,7 @@ def revision(build, label, name, checks, views):
     setup = port_slacks(run, "ss_100C_1v60", "setup")
     setup.update({key: value for key, value in port_slacks(run, "ss_100C_1v60", "output setup").items()
                   if key not in setup or value[0] < setup[key][0]})
-    hold = port_holds(run)
+    hold = port_holds(os.path.join(checks, "checks", "targets", "port_hold.tsv"))
     require_groups(setup, f"{run} setup at ss_100C_1v60")
     lines.append("Port paths at the configuration's budgets (ns)   setup ss                 hold ff")
     for key in sorted(setup):
@@ -215,9 +234,9 @@ def read_reference(path, wanted):
     return rows
 
 
-def check_port_hold(reference_path, revision, run):
+def check_port_hold(reference_path, revision, table):
     reference = read_reference(reference_path, revision)
-    hold = port_holds(run)
+    hold = port_holds(table)
     missing = sorted(set(hold) - set(reference))
     if missing:
         raise ReleaseError(f"{reference_path}: no row of revision {revision} for " +
@@ -225,7 +244,7 @@ def check_port_hold(reference_path, revision, run):
     lower = []
     for key in sorted(reference):
         if key not in hold:
-            raise ReleaseError(f"{run}: no hold row of {key[0]} {key[1]}puts at ff_n40C_1v95")
+            raise ReleaseError(f"{table}: no hold row of {key[0]} {key[1]}puts at ff_n40C_1v95")
         slack, port = hold[key]
         bound, bound_port = reference[key]
         # Compared at the ps, the resolution of the reference figures
@@ -253,7 +272,7 @@ def main():
             return 1
     if len(sys.argv) != 3:
         print("usage: release_figures.py BUILD TITLE\n"
-              "       release_figures.py --port-hold REFERENCE REVISION RUN", file=sys.stderr)
+              "       release_figures.py --port-hold REFERENCE REVISION PORT_HOLD", file=sys.stderr)
         return 2
     build = sys.argv[1]
     try:

@@ -123,20 +123,37 @@ lane-placement-target-fault:
 # Port group hold at the fast corner against release 1.0
 # ================================================================
 
-port-hold-target:
-	python3 scripts/release_figures.py --port-hold $(PORT_HOLD_REFERENCE) $(REVISION) $(SIGNOFF_RUN)
+# scripts/port_hold.tcl times every hold path of each port group on the
+# sign-off run's own layout, fast-corner parasitics and effective
+# constraints, with the timer that the run used (PATH_TIMER, reports.mk).
+PORT_HOLD_TABLE = $(TARGETS_WORK)/port_hold.tsv
+PORT_HOLD_FAST  = $(SIGNOFF_RUN)/timing/func/ff_n40C_1v95
 
-# The same check on a copy of the run whose in_ hold slacks read negative
-# must fail on that group
+port-hold-target:
+	$(call require,$(SIGNOFF_RUN)/layout/final.def)
+	$(call require,$(SIGNOFF_RUN)/parasitics/ff_n40C_1v95.spef)
+	$(call require,$(PORT_HOLD_FAST)/effective.sdc)
+	mkdir -p $(TARGETS_WORK)
+	rm -f $(PORT_HOLD_TABLE)
+	LEF_FILES="$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+	           $(MACRO_VIEWS)/$(SRAM_MASTER).lef" \
+	LIB_FILES="$(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_KIT)/lib/$(SRAM_MASTER)_TT_1p8V_25C.lib" \
+	DEF_FILE=$(SIGNOFF_RUN)/layout/final.def SDC_FILE=$(PORT_HOLD_FAST)/effective.sdc \
+	SPEF_FILE=$(SIGNOFF_RUN)/parasitics/ff_n40C_1v95.spef OUTPUT_FILE=$(PORT_HOLD_TABLE) \
+	    $(PATH_TIMER) -exit -no_init -threads 4 scripts/port_hold.tcl > $(TARGETS_WORK)/port_hold.log 2>&1 || \
+	    { tail -n 5 $(TARGETS_WORK)/port_hold.log; echo "port-hold-target: FAIL the timer did not finish"; exit 1; }
+	python3 scripts/release_figures.py --port-hold $(PORT_HOLD_REFERENCE) $(REVISION) $(PORT_HOLD_TABLE)
+
+# The same check on a copy of the table whose in_ hold slack reads
+# negative must fail on that group
 PORT_HOLD_FAULT = $(TARGETS_WORK)/port_hold_fault
 
 port-hold-target-fault:
-	$(call require,$(SIGNOFF_RUN)/timing/func/ff_n40C_1v95/sta.tsv)
+	$(call require,$(PORT_HOLD_TABLE))
 	rm -rf $(PORT_HOLD_FAULT)
-	mkdir -p $(PORT_HOLD_FAULT)/timing/func/ff_n40C_1v95
-	sed -f tests/cases/port_hold_fault.sed $(SIGNOFF_RUN)/timing/func/ff_n40C_1v95/sta.tsv \
-	    > $(PORT_HOLD_FAULT)/timing/func/ff_n40C_1v95/sta.tsv
-	! python3 scripts/release_figures.py --port-hold $(PORT_HOLD_REFERENCE) $(REVISION) $(PORT_HOLD_FAULT) \
+	mkdir -p $(PORT_HOLD_FAULT)
+	sed -f tests/cases/port_hold_fault.sed $(PORT_HOLD_TABLE) > $(PORT_HOLD_FAULT)/port_hold.tsv
+	! python3 scripts/release_figures.py --port-hold $(PORT_HOLD_REFERENCE) $(REVISION) $(PORT_HOLD_FAULT)/port_hold.tsv \
 	    > $(PORT_HOLD_FAULT)/log.txt 2>&1
 	grep "^release_figures: FAIL hold at ff_n40C_1v95 below the reference .*in_ inputs -" $(PORT_HOLD_FAULT)/log.txt
 	@echo "port-hold-target-fault: the lowered in_ hold fails against release 1.0, as it must"
