@@ -9,17 +9,17 @@
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
-# Layout plan: release 1.0's by default, or PLAN=1.1 for the best trial of
-# release 1.1 (run R125: release 1.0's placement with the base repair
-# split between the tree stage and the setup stage on routed wires, the
-# reset line, the tree's rule where routing needs it, power recovery
-# before detailed routing, the port hold floors and the clock slew ECO's
-# further steps), which builds into a folder of its own. PLAN=1.1 with
-# LANE_FENCES=1 builds the lane fences and designed clk trunk of plan
-# sections 4.6 and 5.5 instead, into another (runs R25 to R60).
-export PLAN        ?= 1.0
+# Layout plan: release 1.1's by default (run R125: release 1.0's
+# placement with the base repair split between the tree stage and the
+# setup stage on routed wires, the reset line, the tree's rule where
+# routing needs it, power recovery before detailed routing, the port hold
+# floors and the clock slew ECO's further steps), into build/flow.
+# PLAN=1.0 builds release 1.0's layout, byte for byte, into a folder of
+# its own, and PLAN=1.1 LANE_FENCES=1 the lane fences and designed clk
+# trunk of plan sections 4.6 and 5.5 into another (runs R25 to R60).
+export PLAN        ?= 1.1
 export LANE_FENCES ?= 0
-FLOW_BUILD   ?= $(PROJECT_ROOT)/build/flow$(if $(filter 1.1,$(PLAN)),_1.1$(if $(filter 1,$(LANE_FENCES)),_fenced))
+FLOW_BUILD   ?= $(PROJECT_ROOT)/build/flow$(if $(filter 1.0,$(PLAN)),_1.0)$(if $(filter 1,$(LANE_FENCES)),_1.1_fenced)
 NUM_CORES    ?= 8
 SDC          ?= $(PROJECT_ROOT)/constraints/func.sdc
 PYTHON       ?= python3

@@ -19,9 +19,9 @@ the port change made by a script on revision A's routed database ([its layout](r
 **Main after release 1.0** carries the work toward release 1.1: the same frozen RTL and physical abstract, laid out again
 to recover power, area and margin, first with a placement fence for each lane and a designed `clk` trunk to six column
 taps (plan, sections 4.6, 5.5 and 5.6), then on release 1.0's placement. Release 1.1 is not made yet. The flow builds
-release 1.0's layout by default, byte for byte; `make route PLAN=1.1` builds the best release 1.1 trial (R125, below;
-R126 rebuilt it byte for byte; [its layout](runs/routed_1.1_r126.png)) into `build/flow_1.1`, and `make route PLAN=1.1 LANE_FENCES=1` the fenced plan into
-`build/flow_1.1_fenced`. No fenced release 1.1 trial has closed (runs R25 to R63, [runs/release_1.1_layout.rst](runs/release_1.1_layout.rst)): the fenced lanes route with
+plan 1.1, the best release 1.1 trial (R125, below; R126 rebuilt it byte for byte; [its layout](runs/routed_1.1_r126.png)),
+by default into `build/flow`; `make route PLAN=1.0` builds release 1.0's layout, byte for byte, into `build/flow_1.0`, and
+`make route PLAN=1.1 LANE_FENCES=1` the fenced plan into `build/flow_1.1_fenced`. No fenced release 1.1 trial has closed (runs R25 to R63, [runs/release_1.1_layout.rst](runs/release_1.1_layout.rst)): the fenced lanes route with
 no violation, but with longer wires (8.05 to 8.45 m against 6.85 m), a later clock (5.6 ns mean against 4.88 ns) and
 -3.3 ns of setup on paths that the fences draw away from the ports (R43, [its layout](runs/routed_1.1_trial.png)).
 Sign-off's power check on that layout (R47, SO15) read 113.3 mW of standard-cell power against release 1.0's 99.9 mW:
@@ -45,16 +45,16 @@ corner and mode (release 1.0: +0.1229 ns), 99.64 mW of standard-cell power (99.9
 4.865 ns at ss (4.884 ns) and every port group's hold at ff at or above release 1.0's (SO44); revision B +0.200 ns of
 setup with its port groups' hold passed (SO45); the routed tree at 0.147 ns after the fill (0.148 ns), 55 tracks of
 overflow (158), 1,267,402 um2 of cells and the base check passed (`in_` +0.410, `out_` +0.319, profile +0.536 ns,
-B125). The one figure above release 1.0's is revision B's disturbed cells, 344 of about 111,800 (0.31%, against 0.16%
-and the 4% bound), where under plan 1.1 the change also repairs setup and slew on its routed wires; and outside that table sign-off
+B125). Revision B's change, once its electrical repair before routing was held to the moved nets, disturbs 168 cells
+(0.15%, against release 1.0's 183, 0.16%) with +0.209 ns of setup (B131, SO48); outside that table sign-off
 reads some figures slightly worse, clock power (41.34 against 41.11 mW) and clock and port skew among them (trials'
 record, section 12). A whole sign-off run on R125 (SO46, recording nothing) passed every group that
 applies but `goals`, open on the listed power, area and wire targets, and `record`, which holds the figures to release
-1.0's recorded ones. Release 1.1 is therefore not made, and `make release` (about 3.3 hours from a clean
+1.0's recorded ones. Release 1.1 is not made yet, and `make release` (about 3.3 hours from a clean
 checkout) has not been run for it. Every figure in this README comes from release 1.0, commit 8afde6a, unless it names a later
 run, and that commit still rebuilds release 1.0 with its records. Release 1.1's targets stand in the sign-off
-configurations as goals and in `make signoff` as checks ([runs/targets.rst](runs/targets.rst)). Those that main's layout,
-still release 1.0's, misses are listed in `signoff/pending`, so main is not signed off at release 1.1's targets.
+configurations as goals and in `make signoff` as checks ([runs/targets.rst](runs/targets.rst)). Those that main's layout misses
+are listed in `signoff/pending`, so main is not signed off at release 1.1's targets.
 
 ## Targets and results
 
