@@ -235,6 +235,11 @@ both. Plan 1.1's base since run R126 (R125's settings) passes the check (``in_``
 ports +0.536 ns, B125) with revision A at +0.649 ns and hold +0.1237 ns (SO44) and revision B at +0.200 ns with its
 electrical group passed (SO45), all in partial sign-off runs; L2's check, run by hand on SO44's and SO45's folders,
 passes every port group of both revisions, with hold floors at the ports and at two registers read over revision B's
-budgets (Release 1.1 layout trials, section 12). That base is not signed off in a release run yet, so L2, L5 and L11
-stay open until release 1.1 is made. Runs R43 and R47 reached GDS with the
+budgets (Release 1.1 layout trials, section 12). With revision B's repair held to the moved nets, revision B reads
++0.209 ns with 168 cells disturbed (B131, SO48). L2's check now times every hold path of each group on the sign-off
+run's own data (``scripts/port_hold.tcl``), since the run's slack table holds each endpoint's worst path only and had
+no row from ``profile_ready`` on B131; so timed, release 1.0's revision B reads ``profile_ready`` at +0.442 ns, not the
++0.692 ns of its table, and R125 and B131 keep every group above release 1.0's (section 13). Since commit c6b2116 that
+base is the default plan; it is not signed off in a release run yet, so L2, L5 and L11 stay open until release 1.1 is
+made. Runs R43 and R47 reached GDS with the
 lanes fenced but missed setup by 3.3 ns, so no case that needs a signed-off base is closed.

@@ -776,7 +776,13 @@ margins, which keeps the check (``in_`` +0.410, ``out_`` +0.319, profile +0.536 
 output, the one register that revision B read under release 1.0's hold from ``profile_ready``, and the capturing
 register of the one path that sign-off read under release 1.0's worst hold. Every port group of both revisions then
 holds at least release 1.0's figure at ff, with revision B at +0.200 ns of setup (SO44, SO45), and revision B's slew
-rounds after its routed repair aim at 0.36 ns, since at 0.40 ns sign-off read three of their pins at 0.531 ns (SO38). The base is checked for it by the change itself: ``eco/revb.tcl`` times the routed base with revision B's port
+rounds after its routed repair aim at 0.36 ns, since at 0.40 ns sign-off read three of their pins at 0.531 ns (SO38).
+Under plan 1.1 the change's electrical repair before routing works on the moved nets alone, every other net held by
+``dont_touch`` while it runs, and the cells on those nets keep their base sizes: the repair otherwise changed 301 cells
+on global-route estimates, most on base nets that the change does not touch, and the change then disturbs 168 cells
+against release 1.0's 183, with revision B at +0.209 ns (B131, SO48; trials' record, section 13). The port groups'
+hold is timed over every path of each group (``scripts/port_hold.tcl``), since sign-off's slack table holds only each
+endpoint's worst path. The base is checked for it by the change itself: ``eco/revb.tcl`` times the routed base with revision B's port
 constraints once the profile pins stand on the south edge, before it repairs anything, and ``make revb-base-target``
 fails unless ``in_`` and ``out_`` have at least +0.30 ns at 4.5 and 5.0 ns and the profile ports, ``profile_ready``
 among them, at least +0.15 ns there. Release 1.0's base gives ``in_`` +0.486, ``out_`` +0.183 and the profile ports

@@ -205,6 +205,14 @@ R126  1.1             GDS        +0.740     0      +0.128 ff      55 tracks     
 SO46  R125, trial     sign-off   +0.649     --     +0.124         --            0    1.267        release_1.1_layout
 R127  1.0             GDS        +0.457     0      +0.105 ff      158 tracks    0    1.295        release_1.1_layout
 B126  1.1             GDS        +0.288 P   0      --             --            --   --           release_1.1_layout
+B127  R125, trial     GDS        +0.288 P   0      --             --            --   --           release_1.1_layout
+B129  R125, trial     GDS        +0.266 P   0      --             --            --   --           release_1.1_layout
+SO47  B129, trial     sign-off   +0.153 B   --     +0.124         --            --   --           release_1.1_layout
+B130  R125, trial     GDS        +0.279 P   0      --             --            --   --           release_1.1_layout
+B131  R125, trial     GDS        +0.311 P   0      --             --            --   --           release_1.1_layout
+SO48  B131, trial     sign-off   +0.209 B   --     +0.124         --            --   --           release_1.1_layout
+B132  R125, trial     GDS        +0.268 P   0      --             --            --   --           release_1.1_layout
+B133  1.1             GDS        +0.311 P   0      --             --            --   --           release_1.1_layout
 ====  ==============  =========  =========  =====  =============  ============  ===  ===========  ===================
 
 R1 to SO2 are of 2026-12-25 and R10 to SO14 of 2026-12-26. R10 to R16, R19 and R20 tried changes to the clock tree and R17 and R18 to
@@ -299,4 +307,9 @@ as well. SO46 is a whole sign-off run on R125 without ``--record``. B126 is ``ma
 which built plan 1.1's base again from the floorplan stage on (R125's final DEF once more) and gave B125's final DEF byte
 for byte (224f5c3f...). At commit 9521320, once the stages on the routed database shared their procedures, ``make
 route`` and ``make revb`` rebuilt both plans' final DEFs byte for byte again (1193d65f... and ab6f57b5...; 99ffa0f9...
-and 224f5c3f...).
+and 224f5c3f...). B127 to B132 are revision B's change on R125 in scratch folders with the
+change's script of the moment (section 13): B127 is B125 again with the cells counted after each step, B129 holds the
+change's repair before routing to the moved nets, B130 holds their cells as well, B131 gives those cells their base
+sizes back after the repair and B132 only the sizes that it made smaller. SO47 and SO48 are sign-off's slack, clocks,
+electrical and frozen groups on B129 and B131. B133 is ``make revb PLAN=1.1`` with the files of commit e0e2a4c, which gave B131's
+final DEF byte for byte (4fd8e542...); ``make revb`` under plan 1.0 with the same files gave ab6f57b5... once more.
