@@ -87,7 +87,9 @@ early: $(FLOW_BUILD)/placed.def
 	signoff run $(CONFIG) --early $< -j $(THREADS) --out $(BUILD)/signoff_early
 
 # The committed pictures: drawn large enough to show the cells, then
-# reduced with ImageMagick
+# reduced with ImageMagick. Plan 1.1's carry its name (runs/routed_1.1.png),
+# and release 1.0's keep theirs.
+PICTURE_TAG = $(if $(filter 1.1,$(PLAN)),_1.1)
 PICTURE = QT_QPA_PLATFORM=offscreen \
 	TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef \
 	CELL_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
@@ -96,13 +98,13 @@ PICTURE = QT_QPA_PLATFORM=offscreen \
 
 pictures: $(FLOW_BUILD)/placed.def $(FLOW_BUILD)/final.def
 	DEF_FILE=$(FLOW_BUILD)/placed.def IMAGE_FILE=$(FLOW_BUILD)/placed_large.png $(PICTURE) > $(FLOW_BUILD)/picture_large.log 2>&1
-	convert $(FLOW_BUILD)/placed_large.png -resize 1000x -colors 64 runs/placed.png
+	convert $(FLOW_BUILD)/placed_large.png -resize 1000x -colors 64 runs/placed$(PICTURE_TAG).png
 	DEF_FILE=$(FLOW_BUILD)/final.def IMAGE_FILE=$(FLOW_BUILD)/routed_large.png $(PICTURE) >> $(FLOW_BUILD)/picture_large.log 2>&1
-	convert $(FLOW_BUILD)/routed_large.png -resize 1000x -colors 64 runs/routed.png
+	convert $(FLOW_BUILD)/routed_large.png -resize 1000x -colors 64 runs/routed$(PICTURE_TAG).png
 
 pictures-revb: $(REVB_BUILD)/final.def
 	DEF_FILE=$< IMAGE_FILE=$(REVB_BUILD)/routed_large.png $(PICTURE) > $(REVB_BUILD)/picture_large.log 2>&1
-	convert $(REVB_BUILD)/routed_large.png -resize 1000x -colors 64 runs/routed_revb.png
+	convert $(REVB_BUILD)/routed_large.png -resize 1000x -colors 64 runs/routed_revb$(PICTURE_TAG).png
 
 # ================================================================
 # Floorplan and scan targets
