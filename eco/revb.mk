@@ -10,7 +10,11 @@
 REVB_RESULTS = $(FLOW_BUILD)/results/sky130hd/fold_engine/revb
 REVB_REPORTS = $(FLOW_BUILD)/reports/sky130hd/fold_engine/revb
 REVB_LOGS    = $(FLOW_BUILD)/logs/sky130hd/fold_engine/revb
-REVB_BUILD   = $(BUILD)/revb
+# Each plan's revision B has a folder of its own, as its revision A has, so
+# that the copies below never stand in for the other plan's: the default
+# plan's in build/revb, which sign-off reads, and PLAN=1.0's in
+# build/revb_1.0.
+REVB_BUILD   = $(BUILD)/revb$(if $(filter 1.0,$(PLAN)),_1.0)
 REVB_ORFS    = $(ORFS) FLOW_VARIANT=revb
 REVB_SCRIPTS = $(PROJECT_ROOT)/eco/revb.tcl $(PROJECT_ROOT)/flow/eco_common.tcl $(PROJECT_ROOT)/flow/global_route.tcl \
                $(PROJECT_ROOT)/constraints/func.sdc $(PROJECT_ROOT)/constraints/revb_ports.sdc \
