@@ -54,7 +54,8 @@ include $(PROJECT_ROOT)/scripts/targets.mk
 
 ci: function reset-unknown reset-unknown-fault place early check-floorplan check-floorplan-fault route check-route check-route-fault \
     scan-shift scan-shift-fault pass-latency pass-latency-fault check-clock-tree check-clock-tree-fault \
-    check-clock-slew check-clock-slew-fault equivalence views check-views-fault check-abstract check-abstract-fault ci-revb
+    check-clock-slew check-clock-slew-fault equivalence views check-views-fault check-abstract check-abstract-fault \
+    scan-order scan-order-fault ci-revb
 	@echo "ci: all steps passed"
 
 # Revision B's change on the routed database, its route check and its
@@ -303,7 +304,7 @@ SIGNOFF_CHECKS = check-route check-route-fault scan-shift scan-shift-fault pass-
 	check-clock-tree check-clock-tree-fault check-clock-slew check-clock-slew-fault equivalence views check-views-fault \
 	worst-paths worst-paths-fault clock-insertion clock-insertion-fault check-abstract check-abstract-fault \
 	clock-insertion-target clock-insertion-target-fault clock-slew-target clock-slew-target-fault \
-	lane-placement-target lane-placement-target-fault port-hold-target port-hold-target-fault
+	lane-placement-target lane-placement-target-fault port-hold-target port-hold-target-fault scan-order scan-order-fault
 ifeq ($(REVISION),b)
 SIGNOFF_CHECKS += revb-base-target revb-base-target-fault
 endif

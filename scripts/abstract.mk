@@ -48,3 +48,36 @@ check-abstract-fault:
 	grep "^  -STRAP [^ ]* met5 " $(ABSTRACT_WORK)/abstract_fault_strap.log
 	grep "^  +STRAP [^ ]* met5 " $(ABSTRACT_WORK)/abstract_fault_strap.log
 	@echo "check-abstract-fault: the moved pin and the shortened met5 strap both fail, as they must"
+
+# ================================================================
+# Scan order against release 1.0
+# ================================================================
+
+# The netlist view's scan chains, flop by flop, against release 1.0's
+# (runs/abstract/scan_order_release_1.0.txt, which scan_order.py --write
+# made from release 1.0's netlist view). Revision B's change leaves every
+# flop and its scan input as they were, so both revisions compare with the
+# same file. The fault swaps two flops of chain 0 in a copy of the view,
+# and the compare must fail on that chain alone.
+SCAN_ORDER_REFERENCE = runs/abstract/scan_order_release_1.0.txt
+SCAN_ORDER_NETLIST   = $(VIEWS_DIR)/fold_engine.v
+
+.PHONY: scan-order scan-order-fault
+
+scan-order:
+	test -s $(SCAN_ORDER_NETLIST) || { echo "scan-order: FAIL missing $(SCAN_ORDER_NETLIST)"; exit 1; }
+	mkdir -p $(ABSTRACT_WORK)
+	python3 scripts/scan_order.py $(SCAN_ORDER_REFERENCE) $(SCAN_ORDER_NETLIST) > $(ABSTRACT_WORK)/scan_order.log 2>&1 || \
+	    { cat $(ABSTRACT_WORK)/scan_order.log; exit 1; }
+	tail -n 1 $(ABSTRACT_WORK)/scan_order.log
+
+scan-order-fault:
+	test -s $(SCAN_ORDER_NETLIST) || { echo "scan-order-fault: FAIL missing $(SCAN_ORDER_NETLIST)"; exit 1; }
+	mkdir -p $(ABSTRACT_WORK)
+	python3 tests/cases/scan_order_fault.py $(SCAN_ORDER_NETLIST) > $(ABSTRACT_WORK)/scan_order_fault.v
+	python3 scripts/scan_order.py $(SCAN_ORDER_REFERENCE) $(ABSTRACT_WORK)/scan_order_fault.v \
+	    > $(ABSTRACT_WORK)/scan_order_fault.log 2>&1; test $$? -eq 1 || { cat $(ABSTRACT_WORK)/scan_order_fault.log; exit 1; }
+	grep "^chain  0: .* another order" $(ABSTRACT_WORK)/scan_order_fault.log
+	test $$(grep -c "another order" $(ABSTRACT_WORK)/scan_order_fault.log) -eq 1
+	rm -f $(ABSTRACT_WORK)/scan_order_fault.v
+	@echo "scan-order-fault: the two swapped flops of chain 0 fail the compare, as they must"

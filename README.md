@@ -191,7 +191,8 @@ and the layout flow at full size through routing and GDS, `signoff run --early` 
 scan check, the route check, a four-state simulation in which no control output may be unknown after reset, the scan
 shift and pass-through latency simulations of the final netlist, the clock balance and clock slew checks, the hand-off
 views and their check, the check that the physical abstract (outline, pins, SRAM places, power grid, LEF view) is release
-1.0's, each with a deliberate fault that it must catch, the equivalence proof of the final netlist against the RTL, and
+1.0's, the check that the netlist view's scan chains keep release 1.0's order, each with a deliberate fault that it must
+catch, the equivalence proof of the final netlist against the RTL, and
 revision B's change with its route check and equivalence proof. `.ci/run` checks the tools and calls it.
 
 `make signoff` (outside CI, about an hour) rebuilds the layout, runs the whole sign-off with `--record`, and
