@@ -32,7 +32,10 @@ worst-paths:
 	    --output runs/excerpts/worst_paths_$(REVISION).txt
 
 # The same script on a copy of the run whose setup slacks below 1 ns read
-# negative must fail on the database's slack
+# negative must fail on the database's slack; and on a copy whose hold
+# rows from profile_ready are taken out and whose hold rows at the profile
+# output unit read 90 ns higher, it must fail on the port path that it
+# then times from profile_ready
 WORST_PATHS_FAULT = $(REPORTS_WORK)/worst_paths_fault
 
 worst-paths-fault:
@@ -46,7 +49,14 @@ worst-paths-fault:
 	! $(WORST_PATHS) $(WORST_PATHS_FAULT) --work $(WORST_PATHS_FAULT)/work \
 	    --output $(WORST_PATHS_FAULT)/excerpt.txt > $(WORST_PATHS_FAULT)/log.txt 2>&1
 	grep "^worst_paths: FAIL .* slack at .*: database .*, sign-off -" $(WORST_PATHS_FAULT)/log.txt
-	@echo "worst-paths-fault: the altered sign-off slack disagrees with the database, as it must"
+	rm $(WORST_PATHS_FAULT)/timing/func/ss_100C_1v60/sta.tsv $(WORST_PATHS_FAULT)/timing/func/ff_n40C_1v95/sta.tsv
+	ln -s $(SIGNOFF_RUN)/timing/func/ss_100C_1v60/sta.tsv $(WORST_PATHS_FAULT)/timing/func/ss_100C_1v60/sta.tsv
+	sed -f tests/cases/worst_paths_absent_fault.sed $(SIGNOFF_RUN)/timing/func/ff_n40C_1v95/sta.tsv \
+	    > $(WORST_PATHS_FAULT)/timing/func/ff_n40C_1v95/sta.tsv
+	! $(WORST_PATHS) $(WORST_PATHS_FAULT) --work $(WORST_PATHS_FAULT)/work \
+	    --output $(WORST_PATHS_FAULT)/excerpt.txt > $(WORST_PATHS_FAULT)/log_absent.txt 2>&1
+	grep "^worst_paths: FAIL profile_in min path to .*, but the run's worst there is +9" $(WORST_PATHS_FAULT)/log_absent.txt
+	@echo "worst-paths-fault: the altered sign-off slack disagrees with the database, and so does the raised worst hold at the end of the port path timed from profile_ready, as they must"
 
 # ================================================================
 # Clock insertion

@@ -60,6 +60,16 @@ TITLES = {key: title for key, title, _ in KINDS}
 NO_SETUP = {"scan_ports"}
 NO_HOLD = {"cfg_clk_to_clk", "clk_to_cfg_clk"}
 
+# Kinds that start or end at ports, with the ports' direction and pattern.
+# The run's slack table holds each endpoint's worst path only, so a port
+# whose paths all end where another start is worse has no row there (hold
+# from profile_ready in revision B of release 1.1's layout). Such a kind
+# is timed from or to its ports on the database instead, and the run's
+# row at the path's end must be no higher than the path, as the worst of
+# all paths that end there.
+PORT_KINDS = {"in_ports": ("input", "in_*"), "profile_in": ("input", "profile_*"),
+              "out_ports": ("output", "out_*"), "profile_out": ("output", "profile_*")}
+
 LANE_UNITS = {"u_detector": "detector", "u_predictor": "predictor", "u_aligner": "aligner",
               "u_accumulator": "accumulator"}
 TOP_UNITS = {"u_sample_feed": "sample_feed", "u_coefficient_table": "coefficient_table",
@@ -428,8 +438,12 @@ def path_lines(path, threshold):
 def describe(path, row, kind):
     name = TITLES.get(kind, kind)
     check = "setup" if path["side"] == "max" else "hold"
-    lines = [f"-- {name} ({kind}), {check} slack {path['slack']:+.4f} ns "
-             f"(sign-off {row['slack']:+.6f}, {row['role']})",
+    if "table" in row:
+        figure = (f"no row in the run's table; its worst at this end {row['table']['slack']:+.6f}, "
+                  f"from {row['table']['start']}")
+    else:
+        figure = f"sign-off {row['slack']:+.6f}, {row['role']}"
+    lines = [f"-- {name} ({kind}), {check} slack {path['slack']:+.4f} ns ({figure})",
              f"    start {path['start']} ({path['start_clock'] or 'no clock'}), {clock_text(path['launch'])}",
              f"    end   {row['end']} ({path['end_clock'] or 'no clock'}), {clock_text(path['capture'])}"]
     if instance_of(row["start"]) != path["start"] and row["start"] != path["start"]:
@@ -469,9 +483,34 @@ def corner_worst(arguments, corner, side):
     worst = worst_by_kind(facts, side)
     check, unchecked = ("setup", NO_SETUP) if side == "max" else ("hold", NO_HOLD)
     missing = [key for key, _, _ in KINDS if key not in worst and key not in unchecked]
+    absent = [key for key in missing if key in PORT_KINDS]
+    missing = [key for key in missing if key not in PORT_KINDS]
     if missing:
         raise Failure(f"{files['facts']}: no {check} endpoint of kind {', '.join(missing)}")
-    return files, facts, worst
+    return files, facts, worst, absent
+
+
+def port_request(side, kind):
+    direction, pattern = PORT_KINDS[kind]
+    return (side, f"{direction}:{pattern}", 2)
+
+
+def verify_absent(path, kind, facts, side):
+    """A port kind with no row in the run's table, timed on the database."""
+    if path is None:
+        raise Failure(f"no database path of kind {kind}")
+    pins = [entry["pin"] for entry in path["data"] if entry.get("pin")]
+    if not pins:
+        raise Failure(f"{path['where']}: no data pin")
+    end = pins[-1]
+    rows = [row for row in facts.slacks if row["side"] == side and row["end"] == end]
+    if len(rows) != 1:
+        raise Failure(f"{kind}: the run has {len(rows)} {side} rows at {end}, where the database's path ends")
+    if rows[0]["slack"] > path["slack"] + TOLERANCE:
+        raise Failure(f"{kind} {side} path to {end}: database {path['slack']:+.4f} ns, but the run's worst "
+                      f"there is {rows[0]['slack']:+.6f} ns")
+    return {"side": side, "role": rows[0]["role"], "is_port": rows[0]["is_port"], "slack": path["slack"],
+            "end": end, "start": path["start"], "kind": kind, "table": rows[0]}
 
 
 def main():
@@ -493,23 +532,36 @@ def main():
         check_inputs(arguments)
 
         # Setup at the slow corner
-        setup_files, setup_facts, setup_worst = corner_worst(arguments, SETUP_CORNER, "max")
-        overall = min(row["slack"] for row in setup_worst.values())
-        printed = [key for key, _, full in KINDS if key in setup_worst and
-                   (full or setup_worst[key]["slack"] <= overall + PRINT_MARGIN)]
+        setup_files, setup_facts, setup_worst, setup_absent = corner_worst(arguments, SETUP_CORNER, "max")
         requests = [("max", row["end"], row["is_port"]) for row in setup_worst.values()]
+        requests += [port_request("max", key) for key in setup_absent]
         setup_paths = run_session(arguments, SETUP_CORNER, setup_files, requests)
         for key, row in setup_worst.items():
             verify(setup_paths.get(("max", row["end"])), row, key)
+        for key in setup_absent:
+            request = port_request("max", key)
+            row = verify_absent(setup_paths.get(request[:2]), key, setup_facts, "max")
+            setup_paths[("absent", key)] = setup_paths[request[:2]]
+            setup_worst[key] = row
+        overall = min(row["slack"] for row in setup_worst.values())
+        printed = [key for key, _, full in KINDS if key in setup_worst and
+                   (full or setup_worst[key]["slack"] <= overall + PRINT_MARGIN)]
 
         # Hold at the fast corner
-        hold_files, hold_facts, hold_worst = corner_worst(arguments, HOLD_CORNER, "min")
+        hold_files, hold_facts, hold_worst, hold_absent = corner_worst(arguments, HOLD_CORNER, "min")
         hold_rows = sorted((row for row in hold_facts.slacks if row["side"] == "min"), key=lambda row: row["slack"])
         hold_top = hold_rows[:HOLD_WORST]
         requests = {("min", row["end"], row["is_port"]) for row in list(hold_worst.values()) + hold_top}
+        requests |= {port_request("min", key) for key in hold_absent}
         hold_paths = run_session(arguments, HOLD_CORNER, hold_files, sorted(requests))
+        for key in hold_absent:
+            request = port_request("min", key)
+            row = verify_absent(hold_paths.get(request[:2]), key, hold_facts, "min")
+            hold_paths[("absent", key)] = hold_paths[request[:2]]
         for key, row in hold_worst.items():
             verify(hold_paths.get(("min", row["end"])), row, key)
+        for key in hold_absent:
+            hold_worst[key] = verify_absent(hold_paths[("absent", key)], key, hold_facts, "min")
         for row in hold_top:
             verify(hold_paths.get(("min", row["end"])), row, row["kind"])
     except Failure as failure:
@@ -532,7 +584,7 @@ def main():
               f"data lines under {SETUP_THRESHOLD:.2f} ns summed.", ""]
     for key in printed:
         row = setup_worst[key]
-        path = setup_paths[("max", row["end"])]
+        path = setup_paths.get(("absent", key)) or setup_paths[("max", row["end"])]
         lines += describe(path, row, key) + path_lines(path, SETUP_THRESHOLD) + [""]
 
     lines += [f"2 Hold at {HOLD_CORNER}, worst path of each kind", ""]
@@ -541,8 +593,18 @@ def main():
     for row in hold_top:
         path = hold_paths[("min", row["end"])]
         lines += describe(path, row, row["kind"]) + path_lines(path, HOLD_THRESHOLD) + [""]
-    checked = len(setup_worst) + len(set((row["end"]) for row in list(hold_worst.values()) + hold_top))
-    lines.append(f"worst_paths: PASS {checked} paths agree with the sign-off run")
+    if hold_absent:
+        lines += [f"Kinds with no hold row in the run's table, timed from or to their ports: "
+                  f"{', '.join(hold_absent)}.", ""]
+        for key in hold_absent:
+            row = hold_worst[key]
+            path = hold_paths[("absent", key)]
+            lines += describe(path, row, key) + path_lines(path, HOLD_THRESHOLD) + [""]
+    absent = len(setup_absent) + len(hold_absent)
+    checked = len(setup_worst) + len(set((row["end"]) for row in list(hold_worst.values()) + hold_top)) - absent
+    lines.append(f"worst_paths: PASS {checked} paths agree with the sign-off run"
+                 + (f", and {absent} of port kinds that have no row there are no lower than its worst at their ends"
+                    if absent else ""))
 
     os.makedirs(os.path.dirname(os.path.abspath(arguments.output)), exist_ok=True)
     with open(arguments.output, "w") as handle:
