@@ -240,6 +240,7 @@ budgets (Release 1.1 layout trials, section 12). With revision B's repair held t
 run's own data (``scripts/port_hold.tcl``), since the run's slack table holds each endpoint's worst path only and had
 no row from ``profile_ready`` on B131; so timed, release 1.0's revision B reads ``profile_ready`` at +0.442 ns, not the
 +0.692 ns of its table, and R125 and B131 keep every group above release 1.0's (section 13). Since commit c6b2116 that
-base is the default plan; it is not signed off in a release run yet, so L2, L5 and L11 stay open until release 1.1 is
-made. Runs R43 and R47 reached GDS with the
+base is the default plan. Its first release run (commit 1de39ef: SO49 to SO52) passed the checks of L2, L5 and L11 in
+both revisions, but failed on revision B's worst-path report, since mended, so release 1.1 is not made and the three
+cases stay open until it is. Runs R43 and R47 reached GDS with the
 lanes fenced but missed setup by 3.3 ns, so no case that needs a signed-off base is closed.

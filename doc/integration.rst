@@ -120,6 +120,64 @@ the wire delay plus the block's hold margins at the fast corner (``out_`` +0.36 
 A's budgets leave no time for that connection (4.72 ns against 3.6 ns), although revision A is laid out to meet the
 revision B figures.
 
+3.1 Release 1.1, not yet made
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The views handed to the top are release 1.0's, and the figures above are theirs. Main now builds release 1.1's layout
+(plan 1.1), which lays out the same RTL again on release 1.0's placement with a different clock tree, repair and power
+recovery, and whose first release run, at commit 1de39ef, did not make the release (its record in ``runs/``,
+``release_1.1_run1.rst``). It keeps release 1.0's physical abstract: the outline, every pin of both revisions (layer, shape and place), the
+SRAMs' places and orientations, the power grid with its met5 straps and the LEF view's pins and outline, as
+``make check-abstract`` shows for each revision, and the netlist view's sixteen scan chains keep release 1.0's order,
+flop by flop (``make scan-order``). Once it is made, the top keeps its floorplan, pin connections, supply feed and scan
+patterns' chain order, and times again with its new timing views:
+
+- The clock latency on every port arc of the Liberty views. From the recorded sign-off run of that release run on
+  revision A (SO49, ``make clock-insertion``), the reference latency of ``clk`` is 4.863, 2.758 and 1.887 ns at ss, tt
+  and ff, 18, 2 and 2 ps earlier than release 1.0's, and that of ``cfg_clk`` 1.519, 0.856 and 0.576 ns, 8 and 14 ps
+  later and 3 ps earlier.
+- The SDC views' reference register (``-reference_pin``), which is another register at each corner; the port delays
+  themselves are unchanged.
+- Every arc inside the block, since cells were resized and the tree rebuilt: the balance of the ``clk`` feed between
+  engines (above) is to be checked again with the new Liberty views, and hold at the top's ``out_`` to ``in_``
+  connection with the block's new hold margins at ff, ``out_`` +0.56 ns and ``in_`` +0.29 ns, timed over every path
+  of each group (``make port-hold-target``; +0.36 and +0.14 ns in release 1.0 timed so).
+
+The insertion and the port registers of that run (SO49), with release 1.0's reference latency beside them:
+
+================  ===========  ======  =============  ========  ========  =================  =================
+Corner            Clock        Sinks   Insertion min  Median    Max       Reference latency  Release 1.0's
+                                                                                             reference
+================  ===========  ======  =============  ========  ========  =================  =================
+``ss_100C_1v60``  ``clk``      22,851  4.692 ns       4.865 ns  5.035 ns  4.863 ns           4.881 ns
+``ss_100C_1v60``  ``cfg_clk``  85      1.486 ns       1.493 ns  1.767 ns  1.519 ns           1.511 ns
+``tt_025C_1v80``  ``clk``      22,851  2.670 ns       2.759 ns  2.844 ns  2.758 ns           2.760 ns
+``tt_025C_1v80``  ``cfg_clk``  85      0.830 ns       0.835 ns  0.998 ns  0.856 ns           0.842 ns
+``ff_n40C_1v95``  ``clk``      22,851  1.823 ns       1.887 ns  1.950 ns  1.887 ns           1.889 ns
+``ff_n40C_1v95``  ``cfg_clk``  85      0.563 ns       0.567 ns  0.685 ns  0.576 ns           0.579 ns
+================  ===========  ======  =============  ========  ========  =================  =================
+
+The port registers of that run lie close to the reference, as the next table shows for the slow and fast corners.
+One ``cfg_`` launch register reads 0.247 ns past the reference at ss (0.108 ns at ff), against 0.048 ns in release 1.0,
+inside the 20 ns budgets of that port.
+
+================  ====================  ===========  =========  =================  ===================
+Corner            Port registers        Clock        Registers  Latency            Against reference
+================  ====================  ===========  =========  =================  ===================
+``ss_100C_1v60``  ``in_`` capture       ``clk``      203        4.736 to 4.911 ns  -0.127 to +0.048 ns
+``ss_100C_1v60``  ``out_`` launch       ``clk``      202        4.765 to 4.930 ns  -0.099 to +0.067 ns
+``ss_100C_1v60``  ``profile_`` capture  ``clk``      11         4.698 to 4.847 ns  -0.165 to -0.016 ns
+``ss_100C_1v60``  ``profile_`` launch   ``clk``      66         4.726 to 4.813 ns  -0.137 to -0.050 ns
+``ss_100C_1v60``  ``cfg_`` capture      ``cfg_clk``  51         1.486 to 1.514 ns  -0.033 to -0.005 ns
+``ss_100C_1v60``  ``cfg_`` launch       ``cfg_clk``  33         1.506 to 1.767 ns  -0.013 to +0.247 ns
+``ff_n40C_1v95``  ``in_`` capture       ``clk``      203        1.837 to 1.904 ns  -0.050 to +0.018 ns
+``ff_n40C_1v95``  ``out_`` launch       ``clk``      202        1.858 to 1.903 ns  -0.029 to +0.016 ns
+``ff_n40C_1v95``  ``profile_`` capture  ``clk``      11         1.836 to 1.895 ns  -0.050 to +0.009 ns
+``ff_n40C_1v95``  ``profile_`` launch   ``clk``      66         1.853 to 1.888 ns  -0.033 to +0.001 ns
+``ff_n40C_1v95``  ``cfg_`` capture      ``cfg_clk``  51         0.563 to 0.576 ns  -0.014 to -0.000 ns
+``ff_n40C_1v95``  ``cfg_`` launch       ``cfg_clk``  33         0.574 to 0.685 ns  -0.002 to +0.108 ns
+================  ====================  ===========  =========  =================  ===================
+
 4 Supply
 --------
 

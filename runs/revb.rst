@@ -77,7 +77,7 @@ at ff_n40C_1v95. The change script's own count
 (176) leaves out moves of cells that it also resized, which sign-off counts in both columns.
 
 The ``profile_ready`` input keeps the least margin. Its pin now lies in the east corridor on the south edge, and after
-its 4.5 ns input delay the path takes 3.4 ns of buffers and logic to the credit register (``excerpts/worst_paths_b.txt``,
+its 4.5 ns input delay the path takes 3.4 ns of buffers and logic to the credit register (``excerpts/worst_paths_b_release_1.0.txt``,
 written by ``make worst-paths REVISION=b`` from SO9's reports). The ``in_`` and ``out_`` paths keep +0.357 ns and
 +0.360 ns at their revision B budgets. An earlier version of this record put the +0.118 ns on the ``out_`` paths. The
 figure is SO9's, but its endpoint was not read from the report then.

@@ -213,6 +213,12 @@ B131  R125, trial     GDS        +0.311 P   0      --             --            
 SO48  B131, trial     sign-off   +0.209 B   --     +0.124         --            --   --           release_1.1_layout
 B132  R125, trial     GDS        +0.268 P   0      --             --            --   --           release_1.1_layout
 B133  1.1             GDS        +0.311 P   0      --             --            --   --           release_1.1_layout
+R128  1de39ef         GDS        +0.740     0      +0.128 ff      55 tracks     0    1.267        release_1.1_run1
+SO49  R128            sign-off   +0.649     --     +0.124 ff      --            0    1.267        release_1.1_run1
+SO50  R128            sign-off   +0.649     --     +0.124 ff      --            0    1.267        release_1.1_run1
+B134  1de39ef         GDS        +0.311 P   0      --             --            --   --           release_1.1_run1
+SO51  B134            sign-off   +0.209 B   --     +0.124 ff      --            0    1.269        release_1.1_run1
+SO52  B134            sign-off   +0.209 B   --     +0.124 ff      --            0    1.269        release_1.1_run1
 ====  ==============  =========  =========  =====  =============  ============  ===  ===========  ===================
 
 R1 to SO2 are of 2026-12-25 and R10 to SO14 of 2026-12-26. R10 to R16, R19 and R20 tried changes to the clock tree and R17 and R18 to
@@ -312,4 +318,7 @@ change's script of the moment (section 13): B127 is B125 again with the cells co
 change's repair before routing to the moved nets, B130 holds their cells as well, B131 gives those cells their base
 sizes back after the repair and B132 only the sizes that it made smaller. SO47 and SO48 are sign-off's slack, clocks,
 electrical and frozen groups on B129 and B131. B133 is ``make revb PLAN=1.1`` with the files of commit e0e2a4c, which gave B131's
-final DEF byte for byte (4fd8e542...); ``make revb`` under plan 1.0 with the same files gave ab6f57b5... once more.
+final DEF byte for byte (4fd8e542...); ``make revb`` under plan 1.0 with the same files gave ab6f57b5... once more. R128, SO49 and SO50, B134, SO51 and SO52 are the first release run of
+release 1.1, ``make release`` from a clean checkout of commit 1de39ef: R128's final DEF is R125's byte for byte and
+B134's B131's; SO49 and SO51 are the recorded whole runs, SO50 and SO52 those with the release bars. The run is not the
+release, since revision B's ``worst-paths`` report failed (``release_1.1_run1.rst``, section 5).

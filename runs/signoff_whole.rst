@@ -122,8 +122,8 @@ seven can be caught through the ports as specified (``mutants.rst``).
 
 ``make worst-paths`` takes the worst setup path of each kind of endpoint at ss_100C_1v60 in ``func``, and the worst hold
 paths at ff_n40C_1v95, from a sign-off run's reports, times each again on the routed DEF with that run's parasitics and
-constraints, and fails unless every slack agrees with the run's within 1 ps. ``excerpts/worst_paths_a.txt`` is written
-from SO10's reports on R23 and ``excerpts/worst_paths_b.txt`` from SO9's on B5. The worst kinds are listed below.
+constraints, and fails unless every slack agrees with the run's within 1 ps. ``excerpts/worst_paths_a_release_1.0.txt`` is written
+from SO10's reports on R23 and ``excerpts/worst_paths_b_release_1.0.txt`` from SO9's on B5. The worst kinds are listed below.
 
 =============================================  =================  =================
 Kind of endpoint                               Revision A (SO10)  Revision B (SO9)

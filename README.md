@@ -17,44 +17,32 @@ Both layouts are byte for byte those of R23 and B5, and CI passed on the release
 the port change made by a script on revision A's routed database ([its layout](runs/routed_revb.png)).
 
 **Main after release 1.0** carries the work toward release 1.1: the same frozen RTL and physical abstract, laid out again
-to recover power, area and margin, first with a placement fence for each lane and a designed `clk` trunk to six column
-taps (plan, sections 4.6, 5.5 and 5.6), then on release 1.0's placement. Release 1.1 is not made yet. The flow builds
-plan 1.1, the best release 1.1 trial (R125, below; R126 rebuilt it byte for byte; [its layout](runs/routed_1.1_r126.png)),
-by default into `build/flow`; `make route PLAN=1.0` builds release 1.0's layout, byte for byte, into `build/flow_1.0`, and
-`make route PLAN=1.1 LANE_FENCES=1` the fenced plan into `build/flow_1.1_fenced`. No fenced release 1.1 trial has closed (runs R25 to R63, [runs/release_1.1_layout.rst](runs/release_1.1_layout.rst)): the fenced lanes route with
-no violation, but with longer wires (8.05 to 8.45 m against 6.85 m), a later clock (5.6 ns mean against 4.88 ns) and
--3.3 ns of setup on paths that the fences draw away from the ports (R43, [its layout](runs/routed_1.1_trial.png)).
-Sign-off's power check on that layout (R47, SO15) read 113.3 mW of standard-cell power against release 1.0's 99.9 mW:
-the fences add data buffers and leave the clock tree's 38 mW where it was. Two of release 1.1's targets were met in
-trials on release 1.0's flow, with steps that plan 1.1 now runs: revision B's setup, +0.194 ns with the change's repair
-on routed wires (B7, SO16), and the base check at revision B's budgets, with the base repaired for them, where revision
-B reached +0.338 ns but revision A's setup fell to +0.375 ns even after a setup repair on the routed base (R62, SO20,
-SO21). Trials R64 to R77 then kept release 1.0's placement and added a buffered reset line to a far clock gate, the
-tree's rule on the upper half of its levels with the slew ECO giving it where routing needs it, buffers after clock
-gates at their largest size, delay cells on scan inputs short of hold, and a setup stage on routed wires against the
-functional budgets (settings of the flow, off by default). R75 had more setup and hold than release 1.0 but 1.05 mW
-more standard-cell power, from the tree stage's repair under revision B's budgets. Trials R80 to R94 moved most of that
-repair to the routed setup stage, made the clock slew ECO and revision B's change robust, and tried the tree's rule on
-every level with the rule lifted where global routing overflows ([trials' record](runs/release_1.1_layout.rst), section
-11). Trials R99 to R125 added power recovery (cells with setup slack to spare a size down, on the global routes before
-detailed routing), the `clk` cells before the tree's first split grown to their largest size, the slew ECO's rounds
-run again last with the metal fill put in and out, and hold floors at the ports and at two registers, read over
-revision B's budgets (section 12). Plan 1.1 now builds R125's settings, and partial sign-off runs read no figure of
-release 1.1's targets table worse than release 1.0's but one: revision A +0.649 ns of setup, hold +0.1237 ns over every
-corner and mode (release 1.0: +0.1229 ns), 99.64 mW of standard-cell power (99.92 mW), a median `clk` insertion of
-4.865 ns at ss (4.884 ns) and every port group's hold at ff at or above release 1.0's (SO44); revision B +0.200 ns of
-setup with its port groups' hold passed (SO45); the routed tree at 0.147 ns after the fill (0.148 ns), 55 tracks of
-overflow (158), 1,267,402 um2 of cells and the base check passed (`in_` +0.410, `out_` +0.319, profile +0.536 ns,
-B125). Revision B's change, once its electrical repair before routing was held to the moved nets, disturbs 168 cells
-(0.15%, against release 1.0's 183, 0.16%) with +0.209 ns of setup (B131, SO48); outside that table sign-off
-reads some figures slightly worse, clock power (41.34 against 41.11 mW) and clock and port skew among them (trials'
-record, section 12). A whole sign-off run on R125 (SO46, recording nothing) passed every group that
-applies but `goals`, open on the listed power, area and wire targets, and `record`, which holds the figures to release
-1.0's recorded ones. Release 1.1 is not made yet, and `make release` (about 3.3 hours from a clean
-checkout) has not been run for it. Every figure in this README comes from release 1.0, commit 8afde6a, unless it names a later
-run, and that commit still rebuilds release 1.0 with its records. Release 1.1's targets stand in the sign-off
-configurations as goals and in `make signoff` as checks ([runs/targets.rst](runs/targets.rst)). Those that main's layout misses
-are listed in `signoff/pending`, so main is not signed off at release 1.1's targets.
+to recover power, area and margin. Fenced lanes with a designed `clk` trunk (plan, sections 4.6, 5.5 and 5.6) routed
+cleanly but closed no layout (runs R25 to R63); plan 1.1 keeps release 1.0's placement and changes the stages after it
+([trials' record](runs/release_1.1_layout.rst), sections 10 to 13): the tree's rule where routing needs it, the base
+repair split between the tree stage and a setup stage on routed wires, power recovery before detailed routing, hold
+floors at the ports, the clock slew ECO run again with the metal fill, and revision B's repair held to the nets that it
+moves. Since commit c6b2116 the flow builds plan 1.1 by default into `build/flow` ([its layout](runs/routed_1.1.png),
+[revision B](runs/routed_revb_1.1.png)); `make route PLAN=1.0` builds release 1.0's layout, byte for byte, into
+`build/flow_1.0`, and `make route PLAN=1.1 LANE_FENCES=1` the fenced plan.
+
+**Release 1.1 is not made.** Its first release run, `make release` from a clean checkout of commit 1de39ef
+([its record](runs/release_1.1_run1.rst)), rebuilt plan 1.1's layouts byte for byte (R128, B134) and read revision A
+at +0.649 ns of setup and +0.124 ns of hold over every corner and mode, with 99.64 mW of standard-cell power, 1,267,402
+um2 of cells, 6.844 m of wire, a median `clk` insertion of 4.865 ns at ss and 55 tracks of global-route overflow (SO49,
+SO50), and revision B at +0.209 ns with 168 cells disturbed (0.15%; SO51, SO52). No figure of release 1.1's targets
+table is worse there than release 1.0's, and every port group holds more at ff than release 1.0's. But the run failed
+on one project check besides the release 1.1 targets that `signoff/pending` lists: `worst-paths` found no hold path
+from `profile_ready` in revision B's sign-off table, where no such path is the worst at its end. Commit 1dd3055 mends
+the report, and release 1.1 needs `make release` again (about three hours) from a commit with the mend. The targets
+that plan 1.1 misses stay in `signoff/pending` with their attempts and causes: standard-cell power (90 mW), cell area
+(1,230,000 um2), wire length (6.2 m), `clk` insertion (3.9 ns), the routed tree's slew (0.14 ns), global-route overflow
+(0) and the lanes' registers in their columns (80%). Outside that table sign-off reads some figures of plan 1.1 slightly
+worse than release 1.0's, each well inside its limit: clock power, clock and port skew, `cfg_clk`'s arrival, hold at
+ss and tt and setup in the shift mode (the run's record, section 6). Every figure in this README comes from release
+1.0, commit 8afde6a, unless it names a later run, and that commit still rebuilds release 1.0 with its records. Release
+1.1's targets stand in the sign-off configurations as goals and in `make signoff` as checks
+([runs/targets.rst](runs/targets.rst)), so main is not signed off at release 1.1's targets.
 
 ## Targets and results
 
@@ -123,8 +111,9 @@ Closed:
 
 Open, and known weaknesses:
 
-- Margins under 150 ps: revision B's `profile_ready` input keeps +0.118 ns at the slow corner, and the clock slew ECO
-  leaves 2 ps under the flow's 0.15 ns ([runs/clock_slew.rst](runs/clock_slew.rst)).
+- Margins under 150 ps: in release 1.0 revision B's `profile_ready` input keeps +0.118 ns at the slow corner, and the
+  clock slew ECO leaves 2 ps under the flow's 0.15 ns ([runs/clock_slew.rst](runs/clock_slew.rst)); on main's plan 1.1
+  revision B keeps +0.209 ns and the tree 3 ps (SO51).
 - Seven mutants survive (27 of 30 and 16 of 20 caught, above the limits). None can be caught through the ports as the
   interface specifies them ([runs/mutants.rst](runs/mutants.rst)), and the testbench may not look inside the design.
 - The SRAMs are black boxes in DRC and LVS, and their timing rests on the kit's typical view, so SRAM path slack is an
@@ -142,23 +131,24 @@ Open, and known weaknesses:
 - The project's port budget check times with the layout tool's own timer, which reads some port paths slower than the
   sign-off's timer ([tools/README.rst](tools/README.rst), section 4); its figures are the more cautious ones.
 - Release 1.1 is open. Its plan and review (plan, sections 4.6, 5.5, 5.6 and 8; review cases L1 to L13), the
-  synthesis that names every cell by module, the lane fences, the designed trunk, the target checks and the check that
-  the physical abstract is release 1.0's are in place. Plan 1.1's layout (R125) is closed in the partial sign-off runs
-  and no worse than release 1.0 in the targets table's figures but revision B's disturbed cells (0.31% against 0.16%),
-  but release 1.1 has not been made from it ([runs/release_1.1_layout.rst](runs/release_1.1_layout.rst), sections 10 to
-  13). Its missed targets stand in `signoff/pending` with main's
-  figures, which are release 1.0's: standard-cell power, cell area and wire length, revision B's setup, clock insertion,
-  routed clock slew, global-route overflow, the lane placement, and the base at revision B's budgets
-  (`make revb-base-target`). Each row names the attempts made and their best figure. The power, area, wire and
-  insertion targets each had three or more different attempts, and the records give causes that make them unlikely on
-  this floorplan: the registers, gates and logic take 56.2 mW set by the frozen RTL, the clock tree's power follows its
-  sinks, and the trunk and a gate alone take about 3.86 ns against the 3.9 ns median (sections 4 to 6 of the trials'
-  record).
+  synthesis that names every cell by module, the lane fences, the designed trunk, the target checks, the check that
+  the physical abstract is release 1.0's and the check of the scan order are in place. Plan 1.1 is main's default
+  layout, and its first release run (commit 1de39ef, [its record](runs/release_1.1_run1.rst)) failed on the
+  `worst-paths` report of revision B, since mended, besides the seven targets that `signoff/pending` lists with their
+  attempts and best figures: standard-cell power, cell area, wire length, `clk` insertion, the routed tree's slew,
+  global-route overflow and the lane placement. The power, area, wire and insertion targets each had three or more
+  different attempts, and the records give causes that make them unlikely on this floorplan: the registers, gates and
+  logic take 56.2 mW set by the frozen RTL, the clock tree's power follows its sinks, and the trunk and a gate alone
+  take about 3.86 ns against the 3.9 ns median (sections 4 to 6 of the trials' record).
+- Port groups' hold is timed over every path of each group (`make port-hold-target`), since sign-off's slack table
+  holds only each endpoint's worst path; timed so, release 1.0's revision B reads `profile_ready` at +0.442 ns where
+  its release record reads the table's +0.692 ns (trials' record, section 13).
 - Revision B's change keeps the nets that it routes under 0.425 ns of slew on the flow's extraction, reading the cells'
   pins only. On the trial bases R70 and R75 sign-off, which times the slow corner with maximum RC, read two to five
   profile output nets to the south edge over its 0.5 ns limit (SO24, SO28), on nets of the repair that plan 1.1 runs
   after the change's routing. Under plan 1.1 the change now repeats its slew rounds after that repair, and
-  sign-off's electrical group passed on B20, B21, B119 and B125 (SO33, SO35, SO43, SO45); release 1.0's revision B,
+  sign-off's electrical group passed on B20, B21, B119, B125, B131 and B134 (SO33, SO35, SO43, SO45, SO48, SO51); release
+  1.0's revision B,
   which has no such repair, is rebuilt byte for byte. The aim is still read on the flow's extraction, not at maximum
   RC: at 0.40 ns sign-off read three pins of the change's nets at 0.531 ns on the base with hold floors at the ports
   (R97, SO38), so the rounds now aim at 0.36 ns.
@@ -205,7 +195,7 @@ hand-off views into `build/views` ([Fold engine: integration notes](doc/integrat
 `make check-port-budgets`, `make reset-unknown`, `make scan-shift`, `make pass-latency`, `make equivalence` and
 `make pictures`, and reports that read the layout or the last sign-off run: `make worst-paths`, `make clock-insertion`,
 `make grt-overflow`, `make grt-slack` and `make lane-placement`. `make release` makes both revisions' recorded and
-release runs one after the other (3.5 hours for release 1.0). Layout stages are redone when the content of their source files
+release runs one after the other (3.5 hours for release 1.0; 2.9 hours with `THREADS=14` for release 1.1's first release run). Layout stages are redone when the content of their source files
 changes.
 
 Required tools, installed on the build machine: the `signoff` command (the project's sign-off), OpenROAD and
