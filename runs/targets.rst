@@ -64,14 +64,18 @@ Check                          Input and script                                 
 ``lane-placement-target``      the revision's ``final.def``, flip-flops named by      ``lane_placement_fault.sed`` swaps the names of
                                lane, ``lane_placement.py --registers                  lane 0's and lane 5's cells
                                --min-in-column 80``
-``port-hold-target``           the sign-off run's ``timing/func/ff_n40C_1v95/``       ``port_hold_fault.sed`` turns the hold slack of
-                               ``sta.tsv``, ``release_figures.py --port-hold`` with   every path from an ``in_`` port negative
+``port-hold-target``           the sign-off run's layout, ff parasitics and           ``port_hold_fault.sed`` turns the ``in_``
+                               effective constraints, timed over every path of each   group's hold slack negative in the timed
+                               group by ``port_hold.tcl``; ``release_figures.py       table
+                               --port-hold`` with
                                ``tests/cases/port_hold_release_1.0.txt``
 =============================  =====================================================  ===============================================
 
 The existing ``check-clock-slew`` keeps the flow's 0.15 ns clock-path limit at every corner. The port group reference
 holds the worst hold slack of every port group at ff_n40C_1v95 of release 1.0, from SO11 (revision A) and SO13
-(revision B), ``cfg_`` included, and is compared at the ps.
+(revision B), ``cfg_`` included, and is compared at the ps. Since commit 8e64bda both the reference and the check time
+every path of each group, where they read sign-off's slack table before, which holds each endpoint's worst path only
+(Release 1.1 layout trials, section 13).
 
 3 Reading on release 1.0
 ------------------------
