@@ -219,6 +219,8 @@ SO50  R128            sign-off   +0.649     --     +0.124 ff      --            
 B134  1de39ef         GDS        +0.311 P   0      --             --            --   --           release_1.1_run1
 SO51  B134            sign-off   +0.209 B   --     +0.124 ff      --            0    1.269        release_1.1_run1
 SO52  B134            sign-off   +0.209 B   --     +0.124 ff      --            0    1.269        release_1.1_run1
+R129  1.0             GDS        +0.457     0      +0.105 ff      158 tracks    0    1.295        release_1.1_layout
+B135  1.0             GDS        --         --     --             --            --   --           release_1.1_layout
 ====  ==============  =========  =========  =====  =============  ============  ===  ===========  ===================
 
 R1 to SO2 are of 2026-12-25 and R10 to SO14 of 2026-12-26. R10 to R16, R19 and R20 tried changes to the clock tree and R17 and R18 to
@@ -321,4 +323,6 @@ electrical and frozen groups on B129 and B131. B133 is ``make revb PLAN=1.1`` wi
 final DEF byte for byte (4fd8e542...); ``make revb`` under plan 1.0 with the same files gave ab6f57b5... once more. R128, SO49 and SO50, B134, SO51 and SO52 are the first release run of
 release 1.1, ``make release`` from a clean checkout of commit 1de39ef: R128's final DEF is R125's byte for byte and
 B134's B131's; SO49 and SO51 are the recorded whole runs, SO50 and SO52 those with the release bars. The run is not the
-release, since revision B's ``worst-paths`` report failed (``release_1.1_run1.rst``, section 5).
+release, since revision B's ``worst-paths`` report failed (``release_1.1_run1.rst``, section 5). R129 and B135 are
+``make route revb PLAN=1.0`` from an empty build folder at commit 7b4df77, into ``build/flow_1.0`` and
+``build/revb_1.0``, and their final DEFs are release 1.0's byte for byte (1193d65f... and ab6f57b5...).
