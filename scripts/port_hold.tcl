@@ -13,25 +13,7 @@
 # with the timer that the run used, and writes one line per group:
 #   port_hold <tab> group <tab> in|out <tab> slack (ns) <tab> port
 
-foreach lef $::env(LEF_FILES) {
-    read_lef $lef
-}
-foreach lib $::env(LIB_FILES) {
-    read_liberty $lib
-}
-read_def $::env(DEF_FILE)
-
-# The sign-off run writes its effective constraints in fF, with no unit
-# line, so the loads would read as pF without this
-set_cmd_units -time ns -capacitance fF
-read_sdc $::env(SDC_FILE)
-
-# Analysis settings of the sign-off run
-set_operating_conditions -analysis_type on_chip_variation
-set sta_recovery_removal_checks_enabled 1
-set sta_gated_clock_checks_enabled 1
-
-read_spef $::env(SPEF_FILE)
+source [file join [file dirname [info script]] signoff_session.tcl]
 
 set output [open $::env(OUTPUT_FILE) w]
 foreach group {in_ out_ profile_ cfg_} {

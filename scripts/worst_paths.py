@@ -495,6 +495,17 @@ def port_request(side, kind):
     return (side, f"{direction}:{pattern}", 2)
 
 
+def absent_rows(paths, kinds, facts, side):
+    """Rows of the port kinds timed from or to their ports, checked first;
+    each path is also kept under ("absent", kind) for the excerpt."""
+    rows = {}
+    for kind in kinds:
+        request = port_request(side, kind)
+        rows[kind] = verify_absent(paths.get(request[:2]), kind, facts, side)
+        paths[("absent", kind)] = paths[request[:2]]
+    return rows
+
+
 def verify_absent(path, kind, facts, side):
     """A port kind with no row in the run's table, timed on the database."""
     if path is None:
@@ -536,13 +547,10 @@ def main():
         requests = [("max", row["end"], row["is_port"]) for row in setup_worst.values()]
         requests += [port_request("max", key) for key in setup_absent]
         setup_paths = run_session(arguments, SETUP_CORNER, setup_files, requests)
+        setup_extra = absent_rows(setup_paths, setup_absent, setup_facts, "max")
         for key, row in setup_worst.items():
             verify(setup_paths.get(("max", row["end"])), row, key)
-        for key in setup_absent:
-            request = port_request("max", key)
-            row = verify_absent(setup_paths.get(request[:2]), key, setup_facts, "max")
-            setup_paths[("absent", key)] = setup_paths[request[:2]]
-            setup_worst[key] = row
+        setup_worst.update(setup_extra)
         overall = min(row["slack"] for row in setup_worst.values())
         printed = [key for key, _, full in KINDS if key in setup_worst and
                    (full or setup_worst[key]["slack"] <= overall + PRINT_MARGIN)]
@@ -554,14 +562,10 @@ def main():
         requests = {("min", row["end"], row["is_port"]) for row in list(hold_worst.values()) + hold_top}
         requests |= {port_request("min", key) for key in hold_absent}
         hold_paths = run_session(arguments, HOLD_CORNER, hold_files, sorted(requests))
-        for key in hold_absent:
-            request = port_request("min", key)
-            row = verify_absent(hold_paths.get(request[:2]), key, hold_facts, "min")
-            hold_paths[("absent", key)] = hold_paths[request[:2]]
+        hold_extra = absent_rows(hold_paths, hold_absent, hold_facts, "min")
         for key, row in hold_worst.items():
             verify(hold_paths.get(("min", row["end"])), row, key)
-        for key in hold_absent:
-            hold_worst[key] = verify_absent(hold_paths[("absent", key)], key, hold_facts, "min")
+        hold_worst.update(hold_extra)
         for row in hold_top:
             verify(hold_paths.get(("min", row["end"])), row, row["kind"])
     except Failure as failure:
