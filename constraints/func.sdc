@@ -100,18 +100,21 @@ set_output_delay {*}$cfg_edge -min 0.0  $port_outputs
 # Resets
 # ================================================================
 
-# rst_n asserts asynchronously at the two flops of its synchronizer, which
-# release it on clk. Assertion is bounded to one sample clock period.
+# rst_n asserts asynchronously at the two flops of each of its
+# synchronizers, which release it on clk and, for the register port's
+# acknowledge synchronizer, on cfg_clk. Assertion is bounded to one sample
+# clock period.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 
-# No hold check on rst_n, because its release is resynchronized to clk
+# No hold check on rst_n, because its release is resynchronized
 set_false_path -hold -from [get_ports rst_n]
 
-# cfg_rst_n asserts asynchronously at the two flops of its synchronizer,
-# which release it on cfg_clk. Assertion is bounded to one port clock period.
+# cfg_rst_n asserts asynchronously at the two flops of each of its
+# synchronizers, which release it on cfg_clk and, for the register port's
+# request synchronizer, on clk. Assertion is bounded to one port clock period.
 set_max_delay $cfg_clk_period -ignore_clock_latency -from [get_ports cfg_rst_n]
 
-# No hold check on cfg_rst_n, because its release is resynchronized to cfg_clk
+# No hold check on cfg_rst_n, because its release is resynchronized
 set_false_path -hold -from [get_ports cfg_rst_n]
 
 # ================================================================

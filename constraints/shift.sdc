@@ -122,14 +122,16 @@ set_output_delay {*}$cfg_edge -min 0.0  $port_outputs
 # ================================================================
 
 # With the synchronizers bypassed, rst_n reaches every reset pin of the clk
-# domain directly. Assertion is bounded to one shift clock period.
+# domain and the register port's acknowledge synchronizer directly.
+# Assertion is bounded to one shift clock period.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 
 # No hold check on rst_n, because it stays inactive while the chains shift
 set_false_path -hold -from [get_ports rst_n]
 
 # With the synchronizers bypassed, cfg_rst_n reaches every reset pin of the
-# cfg_clk domain directly. Assertion is bounded to one shift clock period.
+# cfg_clk domain and the register port's request synchronizer directly.
+# Assertion is bounded to one shift clock period.
 set_max_delay $cfg_clk_period -ignore_clock_latency -from [get_ports cfg_rst_n]
 
 # No hold check on cfg_rst_n, because it stays inactive while the chains shift

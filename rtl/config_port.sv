@@ -4,6 +4,7 @@
 module config_port (
   input  logic        cfg_clk,
   input  logic        cfg_rst_sync_n,
+  input  logic        rst_port_sync_n,
   input  logic        test_mode,
 
   // Register port
@@ -26,14 +27,20 @@ module config_port (
 );
 
   logic acknowledge_seen;
+  logic acknowledge_sync_rst_n;
   logic start;
   logic finish;
   logic holding_clk;
   logic read_clk;
 
+  // Cleared by either reset. An acknowledge from before a sample-domain
+  // reset must not finish the access, which the sample domain takes again
+  // on its reset state because the request stays high.
+  assign acknowledge_sync_rst_n = cfg_rst_sync_n & rst_port_sync_n;
+
   bit_synchronizer u_acknowledge_sync (
     .clk      (cfg_clk),
-    .rst_n    (cfg_rst_sync_n),
+    .rst_n    (acknowledge_sync_rst_n),
     .data_in  (access_acknowledge),
     .data_out (acknowledge_seen)
   );

@@ -74,6 +74,26 @@ module fold_engine #(
     .rst_n_out (cfg_rst_sync_n)
   );
 
+  // Each side of the register port crossing also clears its synchronizer
+  // with the other domain's reset, so that no level from before a reset
+  // of the sending domain is taken after it.
+  logic rst_port_sync_n;
+  logic cfg_rst_sample_sync_n;
+
+  reset_synchronizer u_reset_port_sync (
+    .clk       (cfg_clk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (rst_port_sync_n)
+  );
+
+  reset_synchronizer u_cfg_reset_sample_sync (
+    .clk       (clk),
+    .rst_n_in  (cfg_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (cfg_rst_sample_sync_n)
+  );
+
   // Chains are stitched in the layout
   assign scan_out = 16'h0000;
 
@@ -90,6 +110,7 @@ module fold_engine #(
   config_port u_config_port (
     .cfg_clk            (cfg_clk),
     .cfg_rst_sync_n     (cfg_rst_sync_n),
+    .rst_port_sync_n    (rst_port_sync_n),
     .test_mode          (test_mode),
     .cfg_req            (cfg_req),
     .cfg_write          (cfg_write),
@@ -223,6 +244,7 @@ module fold_engine #(
   ) u_register_bus (
     .clk                    (clk),
     .rst_sync_n             (rst_sync_n),
+    .cfg_rst_sync_n         (cfg_rst_sample_sync_n),
     .test_mode              (test_mode),
     .access_request         (access_request),
     .access_write           (access_write),

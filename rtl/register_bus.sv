@@ -6,6 +6,7 @@ module register_bus #(
 ) (
   input  logic                   clk,
   input  logic                   rst_sync_n,
+  input  logic                   cfg_rst_sync_n,
   input  logic                   test_mode,
 
   // Crossing from the port clock
@@ -75,9 +76,15 @@ module register_bus #(
   logic [15:2]   operation_address;
   logic [31:0]   operation_data;
 
+  // Cleared by either reset. A request level from before a port reset
+  // must not open an access after it.
+  logic request_sync_rst_n;
+
+  assign request_sync_rst_n = rst_sync_n & cfg_rst_sync_n;
+
   bit_synchronizer u_request_sync (
     .clk      (clk),
-    .rst_n    (rst_sync_n),
+    .rst_n    (request_sync_rst_n),
     .data_in  (access_request),
     .data_out (request_seen)
   );

@@ -104,7 +104,7 @@ reason = "The SRAM's Liberty limits these pins to 0.04 ns, its largest character
 scheme = "reset"
 from   = ["rst_n", "cfg_rst_n"]
 modes  = ["func"]
-reason = "Outside resets, asserted asynchronously and released by a two-flop reset synchronizer on their own clock. In test, test_mode bypasses the synchronizers."
+reason = "Outside resets, asserted asynchronously and released by two-flop reset synchronizers, one on their own clock and one on the other clock for the register port crossing. In test, test_mode bypasses the synchronizers."
 
 [[crossing]]
 scheme = "synchroniser"
