@@ -173,7 +173,7 @@ CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 ROUTED_TIMING = \
 	SLOW_LIB_FILES="$(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(MACRO_VIEWS)/$(SRAM_MASTER).lib" \
 	FAST_LIB_FILES="$(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(MACRO_VIEWS)/$(SRAM_MASTER).lib" \
-	ODB_FILE=$(LAYOUT_RESULTS)/6_final.odb SDC_FILE=constraints/func.sdc PLATFORM_DIR=$(PLATFORM_DIR)
+	ODB_FILE=$(LAYOUT_RESULTS)/6_final.odb SDC_FILE=constraints/func.sdc PROJECT_ROOT=$(PROJECT_ROOT) RC_RULES=$(RC_RULES)
 
 CLOCK_TREE_CHECK = $(ROUTED_TIMING) SPEF_FILE=$(CHECK_BUILD)/checks/clock_tree.spef \
 	$(OPENROAD_EXE) -exit -no_init -threads 8 scripts/check_clock_tree.tcl
@@ -211,7 +211,8 @@ check-port-budgets-fault: $(LAYOUT_RESULTS)/6_final.odb
 CLOCK_SLEW_CHECK = \
 	LIB_FILES="$(CELL_LIBS)/sky130_fd_sc_hd__$(2).lib $(MACRO_VIEWS)/$(SRAM_MASTER).lib" CORNER=$(2) \
 	MODE=$(1) SDC_FILE=constraints/$(1).sdc CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
-	ODB_FILE=$(LAYOUT_RESULTS)/6_final.odb PLATFORM_DIR=$(PLATFORM_DIR) SPEF_FILE=$(CHECK_BUILD)/checks/clock_slew_$(1)_$(2).spef \
+	ODB_FILE=$(LAYOUT_RESULTS)/6_final.odb PROJECT_ROOT=$(PROJECT_ROOT) RC_RULES=$(RC_RULES) \
+	SPEF_FILE=$(CHECK_BUILD)/checks/clock_slew_$(1)_$(2).spef \
 	$(OPENROAD_EXE) -exit -no_init -threads 8 scripts/check_clock_slew.tcl
 
 .PHONY: check-clock-slew check-clock-slew-fault
@@ -247,7 +248,6 @@ check-clock-slew-fault: $(LAYOUT_RESULTS)/6_final.odb
 # views are the modes' constraints as read on the built tree, with the
 # revision's own sample bus budgets.
 VIEWS_DIR  = $(CHECK_BUILD)/views
-RC_RULES   = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 SRAM_LIB   = $(MACRO_VIEWS)/$(SRAM_MASTER).lib
 VIEW_CHECK = python3 scripts/check_views.py --sample-budgets $(SAMPLE_BUDGETS)
 

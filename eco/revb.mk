@@ -16,7 +16,7 @@ REVB_LOGS    = $(FLOW_BUILD)/logs/sky130hd/fold_engine/revb
 # build/revb_1.0.
 REVB_BUILD   = $(BUILD)/revb$(if $(filter 1.0,$(PLAN)),_1.0)
 REVB_ORFS    = $(ORFS) FLOW_VARIANT=revb
-REVB_SCRIPTS = $(PROJECT_ROOT)/eco/revb.tcl $(PROJECT_ROOT)/flow/eco_common.tcl $(PROJECT_ROOT)/flow/global_route.tcl \
+REVB_SCRIPTS = $(PROJECT_ROOT)/eco/revb.tcl $(PROJECT_ROOT)/flow/eco_common.tcl $(PROJECT_ROOT)/flow/extract_wires.tcl $(PROJECT_ROOT)/flow/global_route.tcl \
                $(PROJECT_ROOT)/constraints/func.sdc $(PROJECT_ROOT)/constraints/revb_ports.sdc \
                $(ROUTED_REPAIR_TCL)
 
@@ -65,5 +65,5 @@ $(REVB_BUILD)/start.def: $(FLOW_BUILD)/final.def
 # them. Its global-route overflow is revision A's, and its router reports
 # are revision A's two and the change's own.
 $(REVB_BUILD)/routed_report.txt: $(REVB_RESULTS)/6_final.def $(call content,$(REPORT_SCRIPTS))
-	$(call route_report,6_final,SPEF_FILE=$(REVB_RESULTS)/6_final.spef \
+	$(call route_report,6_final,SPEF_FILE=$(REVB_RESULTS)/6_final_report.spef \
 	    DRC_REPORT="$(FLOW_REPORTS)/5_route_drc.rpt $$(test -e $(ECO_DRC) && echo $(ECO_DRC)) $(REVB_REPORTS)/5_5_revb_drc.rpt",$(REVB_RESULTS),$(REVB_RESULTS)/5_route.sdc)

@@ -3,8 +3,8 @@
 # ----------------------------------------------------------------
 # Sourced by flow/eco_clock_slew.tcl, eco_setup.tcl, eco_power.tcl,
 # power_recovery.tcl and eco/revb.tcl. Settings come from
-# the environment: PLATFORM_DIR, ECO_SPEF (scratch), MIN_ROUTING_LAYER,
-# MAX_ROUTING_LAYER and FILL_CELLS.
+# the environment: PLATFORM_DIR, RC_RULES, ECO_SPEF (scratch),
+# MIN_ROUTING_LAYER, MAX_ROUTING_LAYER and FILL_CELLS.
 
 # ================================================================
 # Report
@@ -26,12 +26,10 @@ proc worst {kind} {
 # Parasitics of the routed wires
 # ================================================================
 
+source [file join [file dirname [info script]] extract_wires.tcl]
+
 proc extract_wires {} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $::env(ECO_SPEF)
-    read_spef $::env(ECO_SPEF)
-    file delete $::env(ECO_SPEF)
+    extract_corners $::env(ECO_SPEF)
 }
 
 # ================================================================

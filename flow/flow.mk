@@ -21,6 +21,10 @@ export PLAN        ?= 1.1
 export LANE_FENCES ?= 0
 FLOW_BUILD   ?= $(PROJECT_ROOT)/build/flow$(if $(filter 1.0,$(PLAN)),_1.0)$(if $(filter 1,$(LANE_FENCES)),_1.1_fenced)
 NUM_CORES    ?= 8
+
+# The kit's wire rules for extraction, less their ending (.max.calibre,
+# .nom.calibre, .min.calibre): each corner is extracted with its own
+export RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 SDC          ?= $(PROJECT_ROOT)/constraints/func.sdc
 PYTHON       ?= python3
 
@@ -186,7 +190,7 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(call content,$(CTS_SCRI
 # ================================================================
 
 ROUTE_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/, global_route.tcl global_route_repair.tcl clock_rule_relief.tcl lane_groups.tcl)
-ROUTE_SCRIPTS += $(if $(filter grt,$(POWER_RECOVERY)),$(PROJECT_ROOT)/flow/power_recovery.tcl $(PROJECT_ROOT)/flow/eco_common.tcl)
+ROUTE_SCRIPTS += $(if $(filter grt,$(POWER_RECOVERY)),$(PROJECT_ROOT)/flow/power_recovery.tcl $(PROJECT_ROOT)/flow/eco_common.tcl $(PROJECT_ROOT)/flow/extract_wires.tcl)
 
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(call content,$(ROUTE_SCRIPTS))
 	$(ORFS) do-5_1_grt
@@ -207,7 +211,7 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb
 # follows.
 CLOCK_SLEW_LIMIT = $(shell sed -n 's/^set_max_transition \([0-9.]*\) -clock_path.*/\1/p' $(PROJECT_ROOT)/flow/cts_setup.tcl)
 ECO_DRC     = $(FLOW_REPORTS)/5_4_eco_drc.rpt
-ECO_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/, eco_clock_slew.tcl eco_common.tcl test_trees.tcl global_route.tcl \
+ECO_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/, eco_clock_slew.tcl eco_common.tcl extract_wires.tcl test_trees.tcl global_route.tcl \
     cts_setup.tcl lane_groups.tcl) $(if $(ROUTED_REPAIR_TCL),$(PROJECT_ROOT)/flow/eco_setup.tcl $(ROUTED_REPAIR_TCL) \
     $(PROJECT_ROOT)/constraints/base_repair.sdc $(PROJECT_ROOT)/constraints/port_hold.sdc)
 ECO_SCRIPTS += $(if $(filter-out 0,$(POWER_RECOVERY)),$(PROJECT_ROOT)/flow/eco_power.tcl $(PROJECT_ROOT)/flow/power_recovery.tcl)
@@ -306,11 +310,11 @@ define route_report
 	cat $@
 endef
 
-REPORT_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/, route_report.tcl clock_summary.tcl test_trees.tcl)
+REPORT_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/, route_report.tcl extract_wires.tcl clock_summary.tcl test_trees.tcl)
 
 $(FLOW_BUILD)/grt_report.txt: $(FLOW_RESULTS)/5_1_grt.odb $(call content,$(REPORT_SCRIPTS))
 	$(call route_report,5_1_grt,)
 
 $(FLOW_BUILD)/routed_report.txt: $(FLOW_RESULTS)/6_final.def $(call content,$(REPORT_SCRIPTS))
-	$(call route_report,6_final,SPEF_FILE=$(FLOW_RESULTS)/6_final.spef \
+	$(call route_report,6_final,SPEF_FILE=$(FLOW_RESULTS)/6_final_report.spef \
 	    DRC_REPORT="$(FLOW_REPORTS)/5_route_drc.rpt $$(test -e $(ECO_DRC) && echo $(ECO_DRC))")

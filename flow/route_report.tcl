@@ -3,8 +3,9 @@
 # ----------------------------------------------------------------
 # Times a routed database at the slow (ss_100C_1v60) and fast
 # (ff_n40C_1v95) corners, with the constraints read again on the built
-# tree: with its extracted parasitics where SPEF_FILE names them, else on
-# the global routes. Summary lines begin with "Report:".
+# tree: on its wires extracted with each corner's rules where SPEF_FILE
+# names a scratch file, else on the global routes. Summary lines begin
+# with "Report:".
 
 source [file join [file dirname [info script]] clock_summary.tcl]
 
@@ -19,7 +20,8 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(SPEF_FILE)]} {
-    read_spef $::env(SPEF_FILE)
+    source [file join [file dirname [info script]] extract_wires.tcl]
+    extract_corners $::env(SPEF_FILE)
     set parasitics "extracted"
 } else {
     estimate_parasitics -global_routing

@@ -2,7 +2,8 @@
 # check_clock_slew.tcl: slew at every clock tree pin, routed
 # ----------------------------------------------------------------
 # Settings come from the environment: LIB_FILES and CORNER (one corner a
-# run), ODB_FILE, SDC_FILE, MODE, PLATFORM_DIR, SPEF_FILE (scratch),
+# run), ODB_FILE, SDC_FILE, MODE, PROJECT_ROOT, RC_RULES,
+# SPEF_FILE (scratch),
 # CLOCK_SLEW_LIMIT and, for the deliberate fault, FAULT_SCRIPT.
 
 set slew_limit $::env(CLOCK_SLEW_LIMIT)
@@ -17,11 +18,10 @@ foreach lib $::env(LIB_FILES) {
 }
 read_db $::env(ODB_FILE)
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(SPEF_FILE)
-read_spef $::env(SPEF_FILE)
-file delete $::env(SPEF_FILE)
+# The corner's own wires: maximum at ss, nominal at tt, minimum at ff
+source $::env(PROJECT_ROOT)/flow/extract_wires.tcl
+set rules [dict get {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} $::env(CORNER)]
+extract_corners $::env(SPEF_FILE) $rules
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

@@ -2,7 +2,7 @@
 # check_clock_tree.tcl: SRAM clock pins against the flops, routed
 # ----------------------------------------------------------------
 # Settings come from the environment: SLOW_LIB_FILES, FAST_LIB_FILES,
-# ODB_FILE, SDC_FILE, PLATFORM_DIR, SPEF_FILE (scratch) and, for the
+# ODB_FILE, SDC_FILE, PROJECT_ROOT, RC_RULES, SPEF_FILE (scratch) and, for the
 # deliberate fault, FAULT_SCRIPT.
 
 set offset_limit     [expr {[info exists ::env(SRAM_CLOCK_OFFSET)] ? $::env(SRAM_CLOCK_OFFSET) : 0.30}]
@@ -21,9 +21,8 @@ foreach corner {slow fast} {
 }
 read_db $::env(ODB_FILE)
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(SPEF_FILE)
+source $::env(PROJECT_ROOT)/flow/extract_wires.tcl
+set spef_files [write_corner_spefs $::env(SPEF_FILE)]
 
 # A deliberate fault in the netlist goes in after the extraction, which
 # refuses a net whose metal no longer reaches its pins. The timer still
@@ -32,8 +31,7 @@ if {[info exists ::env(FAULT_SCRIPT)]} {
     source $::env(FAULT_SCRIPT)
 }
 
-read_spef $::env(SPEF_FILE)
-file delete $::env(SPEF_FILE)
+read_corner_spefs $spef_files
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

@@ -2,7 +2,7 @@
 # check_port_budgets.tcl: revision B port budgets on the routed layout
 # ----------------------------------------------------------------
 # Settings come from the environment: SLOW_LIB_FILES, FAST_LIB_FILES,
-# ODB_FILE, SDC_FILE, PLATFORM_DIR, SPEF_FILE (scratch) and, for the
+# ODB_FILE, SDC_FILE, PROJECT_ROOT, RC_RULES, SPEF_FILE (scratch) and, for the
 # deliberate fault, FAULT_SCRIPT.
 
 set input_delay  4.5
@@ -20,11 +20,8 @@ foreach corner {slow fast} {
 }
 read_db $::env(ODB_FILE)
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(SPEF_FILE)
-read_spef $::env(SPEF_FILE)
-file delete $::env(SPEF_FILE)
+source $::env(PROJECT_ROOT)/flow/extract_wires.tcl
+extract_corners $::env(SPEF_FILE)
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

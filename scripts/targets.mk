@@ -52,7 +52,7 @@ clock-insertion-target-fault:
 CLOCK_SLEW_TARGET_CHECK = \
 	LIB_FILES="$(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(MACRO_VIEWS)/$(SRAM_MASTER).lib" \
 	CORNER=ss_100C_1v60 MODE=$(1) SDC_FILE=constraints/$(1).sdc CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_TARGET) \
-	ODB_FILE=$(LAYOUT_RESULTS)/6_final.odb PLATFORM_DIR=$(PLATFORM_DIR) SPEF_FILE=$(TARGETS_WORK)/clock_slew_$(1).spef \
+	ODB_FILE=$(LAYOUT_RESULTS)/6_final.odb PROJECT_ROOT=$(PROJECT_ROOT) RC_RULES=$(RC_RULES) SPEF_FILE=$(TARGETS_WORK)/clock_slew_$(1).spef \
 	$(OPENROAD_EXE) -exit -no_init -threads 4 scripts/check_clock_slew.tcl
 
 clock-slew-target:
