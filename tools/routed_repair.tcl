@@ -11,6 +11,11 @@
 # place while it runs: its legalization otherwise moved a register and a
 # clock buffer that revision B's change had frozen.
 #
+# repair_routed_timing extracts one set of wires for every corner. It
+# takes the kit's maximum rules, those of the slow corner, where its setup
+# repair binds. The fast corner's hold is timed on them too inside the
+# command, and on the kit's minimum rules by the caller after it.
+#
 # setup_margin and hold_margin in ns; repair_args go to its setup repair,
 # and options to repair_routed_timing itself (the base's setup stage
 # passes SETUP_ECO_OPTIONS, tools/flow.mk).
@@ -26,7 +31,7 @@ proc routed_repair {setup_margin hold_margin repair_args {options {}}} {
     repair_routed_timing \
         -setup_margin $setup_margin \
         -hold_margin $hold_margin \
-        -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
+        -extract_args [list -ext_model_file $::env(RC_RULES).max.calibre] \
         -repair_args $repair_args \
         {*}$options \
         -route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
