@@ -61,7 +61,7 @@
       "+test=datapath +seed=2",
       "+test=backpressure +seed=3",
       "+test=registers +seed=4",
-      "+test=reset_sample +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=reset_sample,reset_access +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=reset_port +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
       "+test=reset_both +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
       "+test=slot_commit +seed=8",

@@ -135,7 +135,7 @@ module fold_engine_tb;
   bit      sample_reset_seen     = 1'b0;
   int      sample_fall_count     = 0;
   realtime sample_accept_time    = 0;
-  int      port_edges_since_sample_fall = 0;
+  realtime sample_fall_time      = 0;
 
   // Port-domain state
   int      port_edges_since_release = 0;
@@ -143,6 +143,12 @@ module fold_engine_tb;
   int      port_reset_count      = 0;
   bit      port_ack_previous     = 1'b0;
   bit      port_req_previous     = 1'b0;
+
+  // Last rise of cfg_ack
+  realtime ack_rise_time         = 0;
+  realtime ack_rise_after_fall   = 0;
+  bit      ack_rise_out_of_reset = 1'b0;
+  bit      ack_rise_rst_n        = 1'b0;
 
   // Pass-through history, newest first
   sample_t pass_history[4];
@@ -178,7 +184,7 @@ module fold_engine_tb;
     if (verbose)
       $display("%0.1f ns: rst_n falls", $realtime);
     sample_fall_count++;
-    port_edges_since_sample_fall = 0;
+    sample_fall_time = $realtime;
     sample_reset_seen = 1'b1;
     for (int i = 0; i < 4; i++)
       pass_history[i] = '0;
@@ -483,8 +489,6 @@ module fold_engine_tb;
       port_edges_since_release = 0;
     else if (port_edges_since_release < 1000000)
       port_edges_since_release++;
-    if (port_edges_since_sample_fall < 1000000)
-      port_edges_since_sample_fall++;
     if (port_reset_seen) begin
       if ($isunknown(cfg_ack))
         error("cfg_ack unknown after reset");
@@ -496,6 +500,18 @@ module fold_engine_tb;
     port_ack_previous = cfg_ack === 1'b1;
     port_req_previous = cfg_req === 1'b1;
   end
+
+  // The sample domain has left reset once the third clk edge after the last rise of rst_n has
+  // passed, and no later fall has come
+  function automatic void note_ack_rise();
+    ack_rise_time         = $realtime;
+    ack_rise_after_fall   = $realtime - sample_fall_time;
+    ack_rise_out_of_reset = sample_accept_time > sample_fall_time;
+    ack_rise_rst_n        = rst_n === 1'b1;
+  endfunction
+
+  always @(posedge cfg_ack)
+    note_ack_rise();
 
   // ----------------------------------------------------------------
   // Host of the register port
@@ -543,6 +559,7 @@ module fold_engine_tb;
     int      sample_falls_at_start;
     int      port_resets_at_start;
     bit      abandoned;
+    realtime request_time;
 
     read_data = '0;
     outcome   = CLOSE_NORMAL;
@@ -565,6 +582,7 @@ module fold_engine_tb;
     // Phase 1
     sample_falls_at_start = sample_fall_count;
     port_resets_at_start  = port_reset_count;
+    request_time          = $realtime;
     if (tracking)
       scoreboard.open_access(write, address, data, sample_accepting);
     cfg_write      = write;
@@ -599,6 +617,11 @@ module fold_engine_tb;
       return;
     end
     read_data = cfg_read_data;
+
+    // Whether this edge shows cfg_ack before or after its rise is a race, so the outcome is
+    // decided by the time of the rise. A rise at this very edge may not have been noted yet.
+    if (ack_rise_time <= request_time)
+      note_ack_rise();
     if (sample_fall_count == sample_falls_at_start) begin
       outcome = CLOSE_NORMAL;
       access_count++;
@@ -606,12 +629,14 @@ module fold_engine_tb;
         access_cycles_least = cycles;
       if (cycles > access_cycles_most)
         access_cycles_most = cycles;
-    end else if (port_edges_since_sample_fall <= 4)
+    end else if (ack_rise_time < sample_fall_time)
       outcome = CLOSE_BEFORE_RESET;
     else
       outcome = CLOSE_AFTER_RESET;
-    if (outcome != CLOSE_BEFORE_RESET && (!sample_accepting || $realtime - cfg_period_ns < sample_accept_time))
-      error($sformatf("register port: access to %h acknowledged before the sample domain left reset", address));
+    if (!ack_rise_out_of_reset)
+      error($sformatf("register port: access to %h acknowledged before the sample domain left reset %s",
+                      address, $sformatf("(cfg_ack rose %0.1f ns after rst_n fell%s)", ack_rise_after_fall,
+                                         ack_rise_rst_n ? "" : ", with rst_n low")));
     if (sample_fall_count > sample_falls_at_start + 1)
       error("testbench: two sample-domain resets inside one access");
     if (verbose)
@@ -1663,6 +1688,145 @@ module fold_engine_tb;
   endtask
 
   // ----------------------------------------------------------------
+  // Run: rst_n over the end of a register access
+  // ----------------------------------------------------------------
+  // rst_n falls, at its minimum length, in each clk cycle from before the sample domain does the
+  // access until after cfg_ack has risen. A fall between the two must leave the access to be done
+  // again on the reset state after the release.
+  int reset_access_count   = 0;
+  int reset_access_before  = 0;
+  int reset_access_after   = 0;
+  int reset_access_between = 0;
+
+  task automatic access_with_sample_reset(bit write, bit [15:0] address, bit [31:0] data, int offset,
+                                          output bit [31:0] value, output close_t outcome);
+    hold_markers();
+    fork
+      register_access(write, address, data, value, outcome, 0);
+      begin
+        @(posedge cfg_req);
+        repeat (offset)
+          @(posedge clk);
+        @(negedge clk);
+        reset_now(1'b1, 1'b0);
+      end
+    join
+    reset_access_count++;
+    if (outcome == CLOSE_BEFORE_RESET)
+      reset_access_before++;
+    if (outcome == CLOSE_AFTER_RESET)
+      reset_access_after++;
+    if (verbose)
+      $display("%0.1f ns: rst_n %0d clk cycles after the request to %h, outcome %0d", $realtime, offset, address,
+               outcome);
+  endtask
+
+  // Reads of BOUNDARY_COUNT, folding with a boundary in every spectrum
+  task automatic boundary_count_reads();
+    bit [31:0] value;
+    close_t    outcome;
+    int        first;
+    first = execution_offset > 2 ? execution_offset - 2 : 0;
+    gen_subintegration_cycles = 1;
+    for (int offset = first; offset <= access_cycles_estimate + 6; offset++) begin
+      int waited;
+      waited = 0;
+      while (!(model().folding && model().boundary_count >= 12)) begin
+        @(posedge clk);
+        waited++;
+        if (waited > 20000) begin
+          error("testbench: no folding with BOUNDARY_COUNT at 12 or more");
+          return;
+        end
+      end
+      read_register(ADDRESS_BOUNDARY_COUNT);
+      access_with_sample_reset(1'b0, ADDRESS_BOUNDARY_COUNT, '0, offset, value, outcome);
+      if (offset > execution_offset && offset + 1 < access_cycles_estimate)
+        reset_access_between++;
+
+      // No boundary reaches the engine between the release and the access
+      if (outcome == CLOSE_AFTER_RESET && value != 0)
+        error($sformatf("reset_access: BOUNDARY_COUNT read %0d after the reset", value));
+    end
+    gen_subintegration_cycles = 0;
+  endtask
+
+  // Lane and its partner in the flush pair fold slot 0, from settings applied after the reset
+  task automatic fold_pair(int lane);
+    settings.queue_lane(lane, 1'b0);
+    settings.queue_lane(lane ^ 1, 1'b0);
+    settings.queue_coefficients();
+    write_queued();
+    commit_next();
+    wait_clear_done();
+    boundary_accepted();
+    next_subintegration(200);
+    wait_flush_done();
+  endtask
+
+  // BLANK = 3 written with the reset, then an apply and a flush. The lane must fold nothing unless
+  // the write was acknowledged before rst_n fell, because the reset clears its written flag.
+  task automatic blank_writes(int lane);
+    bit [31:0] value;
+    close_t    outcome;
+    longint    start;
+    int        latency;
+    settings.randomize_all(DERIVATIVE_SMALL);
+    settings.loud_and_open();
+    settings.light(1, gen_channel_count);
+
+    // Latency of this write, BLANK kept at its reset value
+    fork
+      write_register(lane_address(lane, OFFSET_BLANK), 32'h0);
+      begin
+        @(posedge cfg_req);
+        start = edge_count;
+        @(posedge cfg_ack);
+        latency = int'(edge_count - start);
+      end
+    join
+    $display("write of BLANK in lane %0d takes about %0d clk cycles", lane, latency);
+    fold_pair(lane);
+
+    for (int offset = latency - 11; offset <= latency + 3; offset++) begin
+      access_with_sample_reset(1'b1, lane_address(lane, OFFSET_BLANK), 32'h3, offset, value, outcome);
+      fold_pair(lane);
+      if (outcome == CLOSE_AFTER_RESET && lane_sum[lane] != 0)
+        error($sformatf("reset_access: lane %0d folded %0d with BLANK = 3 written after the reset", lane,
+                        lane_sum[lane]));
+      if (outcome != CLOSE_AFTER_RESET && lane_sum[lane] == 0)
+        error($sformatf("reset_access: lane %0d folded nothing with BLANK = 3 written before the reset", lane));
+      if (lane_sum[lane ^ 1] == 0)
+        error($sformatf("reset_access: lane %0d folded nothing", lane ^ 1));
+    end
+  endtask
+
+  task automatic run_reset_access();
+    gen_channel_mode          = CHANNEL_RANDOM;
+    gen_channel_count         = 4;
+    gen_data_mode             = DATA_RANDOM;
+    gen_valid_percent         = 100;
+    gen_spectrum_length       = 64;
+    gen_marker_channel        = 0;
+    gen_cal_percent           = 30;
+    gen_stray_percent         = 0;
+    gen_ready_percent         = 100;
+    gen_loud_boundary         = 1'b0;
+    gen_subintegration_cycles = 0;
+    bring_up();
+    measure_execution();
+    measure_access();
+    boundary_count_reads();
+    blank_writes(LANES - 1);
+    finish_flushes();
+    $display("reset_access: %0d accesses with rst_n, %0d acknowledged before it fell, %0d done after it",
+             reset_access_count, reset_access_before, reset_access_after);
+    $display("reset_access: %0d falls between the read in the sample domain and cfg_ack", reset_access_between);
+    if (reset_access_before == 0 || reset_access_after == 0 || reset_access_between < 4)
+      error("testbench: the rst_n sweep missed the end of the access");
+  endtask
+
+  // ----------------------------------------------------------------
   // Summary
   // ----------------------------------------------------------------
   function automatic void report_summary();
@@ -1678,7 +1842,9 @@ module fold_engine_tb;
   // Main
   // ----------------------------------------------------------------
   initial begin
-    real reset_ns;
+    real   reset_ns;
+    string test_names[$];
+    int    name_start;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -1708,21 +1874,30 @@ module fold_engine_tb;
       end
     join_none
 
-    case (test_name)
-      "workload":      run_workload();
-      "datapath":      run_datapath();
-      "backpressure":  run_backpressure();
-      "registers":     run_registers();
-      "reset_sample":  run_reset_sample();
-      "reset_port":    run_reset_port();
-      "reset_both":    run_reset_both();
-      "slot_commit":   run_slot_commit();
-      "derivative":    run_derivative();
-      "coefficient":   run_coefficient();
-      "apply_missed":  run_apply_missed();
-      "reset_marker":  run_reset_marker();
-      default:         error($sformatf("unknown test %s", test_name));
-    endcase
+    // A run may name several tests, separated by commas, which follow one another
+    name_start = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        test_names.push_back(test_name.substr(name_start, i - 1));
+        name_start = i + 1;
+      end
+    foreach (test_names[i])
+      case (test_names[i])
+        "workload":      run_workload();
+        "datapath":      run_datapath();
+        "backpressure":  run_backpressure();
+        "registers":     run_registers();
+        "reset_sample":  run_reset_sample();
+        "reset_port":    run_reset_port();
+        "reset_both":    run_reset_both();
+        "slot_commit":   run_slot_commit();
+        "derivative":    run_derivative();
+        "coefficient":   run_coefficient();
+        "apply_missed":  run_apply_missed();
+        "reset_marker":  run_reset_marker();
+        "reset_access":  run_reset_access();
+        default:         error($sformatf("unknown test %s", test_names[i]));
+      endcase
     take_scoreboard_errors();
     if (tracking && scoreboard.alternatives.size() > 1)
       $display("note: %0d model alternatives still open at the end", scoreboard.alternatives.size());
