@@ -214,8 +214,8 @@ The reset rules for the top are these:
 - A domain leaves reset at the second rising edge of its clock after its reset rises, and accepts its first transfer at the
   third.
 - While ``rst_n`` is low the block passes no samples through (``out_valid`` stays low), so the engines behind it in the
-  chain see no samples either. After ``rst_n`` the block clears its banks for 512 cycles and folds from the first accepted
-  boundary after that.
+  chain see no samples either. After ``rst_n`` the block clears its banks (Fold engine: interface, section 5.1) and
+  folds from the first accepted boundary after the clear.
 - With ``test_mode`` high the reset synchronizers are bypassed, and the reset pins drive the registers directly. Both
   resets must be held high during a scan shift.
 
@@ -227,20 +227,20 @@ A beat is transferred at a rising edge of ``clk`` at which ``profile_valid`` and
 ``profile_ready`` may take any value in any cycle and may depend on ``profile_valid`` within the cycle, because no output
 of the block depends on ``profile_ready`` within the cycle.
 
-A flush sends 1,536 beats (512 for each lane pair, with an odd ``LANES`` rounded up), the last with ``profile_last`` high,
-in the order and format of Fold engine: interface, section 5.7. With ``profile_ready`` held high it takes 1,536 cycles.
-Back-pressure slows the flush, and a boundary that arrives while a flush is still pending is refused and counted as an
-overrun. With ``profile_ready`` held high, sub-integrations of 25 spectra or more never overrun. A reset of the sample
-domain withdraws a beat that is waiting and abandons the flush, so the receiver must discard a flush that has not ended
-with ``profile_last``.
+A flush sends 1,536 beats (512 for each lane pair, with an odd ``LANES`` rounded up), the last with ``profile_last``
+high, in the order and format of Fold engine: interface, section 5.7. With ``profile_ready`` held high it takes 1,536
+cycles. Back-pressure slows the flush, and a boundary that arrives while a flush is still pending is refused and counted
+as an overrun. With ``profile_ready`` held high, sub-integrations of 1,600 cycles (25 spectra of 64 samples) or more
+never overrun (Fold engine: plan, section 3.4). A reset of the sample domain withdraws a beat that is waiting and
+abandons the flush, so the receiver must discard a flush that has not ended with ``profile_last``.
 
 7 Register port
 ---------------
 
 The register port is a four-phase request and acknowledge handshake on ``cfg_clk``, with a 16-bit byte address and 32-bit
 data. The host raises ``cfg_req`` only while ``cfg_ack`` is low, holds address, write flag and data until it sees
-``cfg_ack`` high, and then lowers ``cfg_req``. An access takes about 10 cycles of ``cfg_clk``. The handshake and the
-register map are given in Fold engine: interface, sections 6 and 7.
+``cfg_ack`` high, and then lowers ``cfg_req``. The handshake, the access time and the register map are given in Fold
+engine: interface, sections 6 and 7.
 
 8 Scan and test
 ---------------

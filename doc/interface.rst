@@ -69,10 +69,12 @@ Bits       Field         Meaning
 31:24      ``y_imag``    Polarization Y, imaginary part
 =========  ============  ================================
 
-A sample is a rising edge of ``clk`` with ``in_valid`` high while the sample domain is out of reset. ``in_spectrum`` marks
-the first sample of a spectrum (channel 0). ``in_boundary`` marks the first sample of a sub-integration and is honoured only
-together with ``in_spectrum``. A sample with ``in_valid``, ``in_spectrum`` and ``in_boundary`` high is called a boundary.
-``in_channel`` selects the dispersion coefficient. The block places no rule on the order of channels.
+A sample is a rising edge of ``clk`` with ``in_valid`` high while the sample domain is out of reset. ``in_spectrum``
+marks the first sample of a spectrum (channel 0). ``in_boundary`` marks the first sample of a sub-integration and is
+honoured only together with ``in_spectrum``. A sample with ``in_valid``, ``in_spectrum`` and ``in_boundary`` high is
+called a boundary. ``in_channel`` selects the dispersion coefficient. The block places no rule on the order of channels
+or on the spacing of spectrum markers. Lane *L* folds beam *L*. With fewer than six lanes the beams from ``LANES`` up
+are only passed through.
 
 3 Clocks and resets
 -------------------
@@ -80,7 +82,8 @@ together with ``in_spectrum``. A sample with ``in_valid``, ``in_spectrum`` and `
 3.1 Clocks
 ~~~~~~~~~~
 
-``clk`` and ``cfg_clk`` are asynchronous to each other. Both must run during and after each reset.
+``clk`` and ``cfg_clk`` are asynchronous to each other. Each clock runs at its nominal period (section 2.1) or up to 10%
+longer. Other frequencies are not specified. Both clocks must run during and after each reset.
 
 3.2 Resets
 ~~~~~~~~~~
@@ -105,8 +108,9 @@ Reset             Effect
                   bounds, scale, coefficients) are unknown until they are next applied, because a reset can stop a
                   spectrum marker or an apply part-way along the lanes. After release both banks of every lane are cleared (section 5.1).
                   An access of the register port that is open is not acknowledged until the domain is out of reset.
-``cfg_rst_n``     Register-port domain to its reset state: ``cfg_ack`` low. An access in progress is abandoned. Its
-                  write is either done once, in full, or not at all. The sample domain is not affected.
+``cfg_rst_n``     Register-port domain to its reset state: ``cfg_ack`` low. An access in progress is abandoned, and a
+                  request that is high after the release is taken as given in section 7.2. The sample domain is not
+                  affected.
 ================  ==================================================================================================
 
 No port accepts a transfer while the logic behind it is in reset: samples are ignored (and not passed through),
@@ -136,7 +140,8 @@ boundary switches every lane to the other bank and starts a flush of the bank ju
 accepted boundary are passed through but not folded.
 
 A boundary is accepted when the clear has finished and no flush is pending. A flush is pending from the boundary that
-starts it until its last word has been read and cleared. A boundary that arrives while a flush is pending is refused. The
+starts it until its last word has been read and cleared. It stops being pending before its last beat is transferred,
+with at most 2 x ``LANES`` + 7 beats still to go. A boundary that arrives while a flush is pending is refused. The
 sub-integration then goes on in the same bank, the boundary applies nothing, ``STATUS.OVERRUN`` is set and
 ``OVERRUN_COUNT`` is incremented.
 
@@ -164,9 +169,10 @@ values. One spectrum is 64 samples of ``clk`` at 9.09 ns, or 581.8 ns. A frequen
 5.4 Schedule
 ~~~~~~~~~~~~
 
-Each lane's ``SCHEDULE`` holds eight entries of a slot number and a length *n* + 1 (1 to 8). A pointer *q* selects the entry
-that owns the current spectrum. An accepted boundary sets *q* to 0. Every other spectrum marker advances *q* by one, and
-from *n* back to 0. A refused boundary counts as a plain marker. After reset *q* is 0, every entry is slot 0 and *n* is 0.
+Each lane's ``SCHEDULE`` holds eight entries of a slot number and a length *n* + 1 (1 to 8). A pointer *q* selects the
+entry that owns the current spectrum. An accepted boundary sets *q* to 0. Every spectrum marker that is not an accepted
+boundary advances *q* by one, and from *n* back to 0. A refused boundary counts as a plain marker. After reset *q* is 0,
+every entry is slot 0 and *n* is 0.
 
 5.5 Aligner and gate windows
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -199,9 +205,10 @@ zero after it is read, so the bank starts the next sub-integration empty.
 
 A beat is transferred at a rising edge of ``clk`` with both ``profile_valid`` and ``profile_ready`` high. Once
 ``profile_valid`` is high it stays high, with ``profile_data`` and ``profile_last`` unchanged, until the beat is
-transferred, or until ``rst_n`` withdraws it. ``profile_ready`` may take any value in any cycle. With ``profile_ready`` held high, a flush sends one beat in
-every cycle, 1,536 cycles from its first beat to its last, both included. Back-pressure delays the flush, and with it the
-next accepted boundary.
+transferred, or until ``rst_n`` withdraws it. ``profile_ready`` may take any value in any cycle. With ``profile_ready``
+held high the first beat is offered within 32 cycles of the boundary, and the flush sends one beat in every cycle, 1,536
+cycles from its first beat to its last, both included. Back-pressure delays the flush, and with it the next accepted
+boundary.
 
 6 Registers
 -----------
@@ -252,7 +259,7 @@ below.
 Address  Register            Type  Reset       Fields
 =======  ==================  ====  ==========  ==============================================================
 0x0000   ``ID``              RO    0x464F0006  [31:8] 0x464F00, [7:0] ``LANES``
-0x0004   ``STATUS``          RO    0           [0] ``APPLY_ARMED``, [1] ``APPLY_MISSED`` (W1C), [2] ``OVERRUN``
+0x0004   ``STATUS``          RO    0x08        [0] ``APPLY_ARMED``, [1] ``APPLY_MISSED`` (W1C), [2] ``OVERRUN``
                              W1C               (W1C), [3] ``CLEARING``, [4] ``FLUSHING`` (a flush is pending),
                                                [5] ``FOLDING`` (folding has started)
 0x0008   ``COMMIT``          WO    --          [15:0] target boundary *T*, reads as 0
@@ -262,14 +269,16 @@ Address  Register            Type  Reset       Fields
 0x0100   ``COEFFICIENT[c]``  RW    --          at 0x0100 + 4 *c*, *c* = 0 to 63, [15:0] staged coefficient
 =======  ==================  ====  ==========  ==============================================================
 
-Writing 1 to ``STATUS[1]`` or ``STATUS[2]`` clears that bit. The other ``STATUS`` bits ignore writes.
+``STATUS`` resets to 0x08 because ``CLEARING`` stays set until the clear ends (section 5.1). Writing 1 to ``STATUS[1]``
+or ``STATUS[2]`` clears that bit. The other ``STATUS`` bits ignore writes. The ``STATUS`` bits and counters that a
+boundary changes do so at the first rising edge of ``clk`` after the edge that takes the boundary.
 
 6.3 Lane registers
 ~~~~~~~~~~~~~~~~~~
 
-Lane *L* occupies 0x1000 + 0x200 *L* to 0x11FF + 0x200 *L*. Its registers are listed below with their offsets. Slot *s*
-(0 to 3) occupies offsets 0x040 + 0x40 *s* to 0x07F + 0x40 *s*. Every lane register is RW and reads its staged copy.
-Staged copies are not reset.
+Lane *L* occupies 0x1000 + 0x200 *L* to 0x11FF + 0x200 *L*. Lanes from ``LANES`` up are addresses that are not listed
+(section 6.2). The registers of a lane are listed below with their offsets. Slot *s* (0 to 3) occupies offsets
+0x040 + 0x40 *s* to 0x07F + 0x40 *s*. Every lane register is RW and reads its staged copy. Staged copies are not reset.
 
 ==============  =====================  ==============================================================================
 Offset          Register               Fields
@@ -314,8 +323,15 @@ Internally the request crosses to the ``clk`` domain as a level through a two-fl
 the same way. The ``cfg_clk`` side lowers its internal request as soon as it sees the internal acknowledge, and raises
 ``cfg_ack`` in the same cycle, so the sample domain never sees one host request twice. It starts a new access only while
 the returned acknowledge is low. The ``clk`` side performs an access once per rising edge of its synchronized request, and
-returns the acknowledge only if the synchronized request stayed high for the whole access. An access whose request falls before it is done is finished without an acknowledge. An access takes about 10 cycles of
-``cfg_clk`` from ``cfg_req`` to ``cfg_ack``. The exact number is free.
+returns the acknowledge only if the synchronized request stayed high for the whole access. An access whose request falls
+before it is done is finished without an acknowledge.
+
+A read returns the value that the register holds in one cycle of ``clk`` between the rise of ``cfg_req`` and the rise of
+``cfg_ack``, and a write takes effect in one such cycle. At the nominal clocks and with both domains out of reset,
+``cfg_ack`` rises at the third to seventh rising edge of ``cfg_clk`` after the first edge that sees ``cfg_req`` high, when
+``cfg_req`` was low at the two edges before that one. A global register or a coefficient takes 3 edges, a lane register
+4 to 6, and a staging write held behind an apply (section 7.2) at most 7. A request raised sooner after ``cfg_ack``
+falls can be taken one edge later.
 
 7.2 Outcomes where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -350,7 +366,10 @@ The cases below are where two requests can meet on one register or resource. Eac
 | Access during ``rst_n``                          | Not answered until the sample domain is out of reset, then done on the     |
 |                                                  | reset state                                                                |
 +--------------------------------------------------+----------------------------------------------------------------------------+
-| Access during ``cfg_rst_n``                      | Abandoned. Its write is done once or not at all, and ``cfg_ack`` stays low |
+| Access during ``cfg_rst_n``                      | Abandoned. Its write is done once or not at all, and ``cfg_ack`` stays     |
+|                                                  | low. A request still high at the third rising edge of ``cfg_clk`` after    |
+|                                                  | the release is a new access, done and answered, even if the host had seen  |
+|                                                  | ``cfg_ack`` for it before the reset                                        |
 +--------------------------------------------------+----------------------------------------------------------------------------+
 | ``rst_n`` while ``cfg_ack`` is high and          | The sample domain never repeats the access, because the request that it    |
 | ``cfg_req`` has not yet fallen                   | had seen was already lowered                                               |

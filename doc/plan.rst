@@ -218,15 +218,15 @@ cycle, 1,536 beats in 1,536 cycles.
 
 A flush is pending from its boundary until its last word has been read and cleared. Beyond its 1,536 read cycles that time
 holds the drain of the slowest lane and the trip of the last request along the columns, which the design keeps under 64
-cycles, one spectrum. A sub-integration of 25 spectra (1,600 cycles at one sample per cycle) or more then never
-overruns while ``profile_ready`` stays high.
+cycles, one spectrum. A sub-integration of 1,600 cycles (25 spectra of 64 samples) or more then never overruns while
+``profile_ready`` stays high.
 
 3.5 Register access
 ~~~~~~~~~~~~~~~~~~~
 
 A host access crosses to ``clk`` in two to three cycles, runs in ``register_bus`` and returns through the acknowledge's
-synchronizer, about 10 cycles of ``cfg_clk`` in all. A lane register is reached over the lane bus, one stage a column, and
-answers with registered read data in the cycle after ``reg_read``, held until the next read.
+synchronizer, in the time given in Fold engine: interface, section 7.1. A lane register is reached over the lane bus,
+one stage a column, and answers with registered read data in the cycle after ``reg_read``, held until the next read.
 
 The apply is marked at S1 and each lane copies its flagged fields when the marked sample reaches its tap, up to three
 cycles later. A staging write in those cycles would race the copy, so ``register_bus`` holds staging writes to lanes and
