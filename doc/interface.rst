@@ -90,7 +90,9 @@ longer. Other frequencies are not specified. Both clocks must run during and aft
 
 Each reset is asserted asynchronously and released through a two-flop synchronizer on its own clock. A domain leaves
 reset at the second rising edge of its clock after its reset input rises. The first transfer that the domain can accept is
-at the third rising edge. With ``test_mode`` high the synchronizers are bypassed.
+at the third rising edge. Each reset also clears the register port's handshake synchronizer in the other domain at once,
+through a second reset synchronizer on that domain's clock, so that no handshake level from before the reset is taken
+after it. With ``test_mode`` high the synchronizers are bypassed.
 
 Each reset must be held low for at least 4 cycles of ``cfg_clk`` and 16 cycles of ``clk`` (160 ns at the nominal clocks).
 That is long enough for the other domain's synchronizers to see the register-port handshake signals of the reset domain

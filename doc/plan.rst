@@ -271,7 +271,11 @@ estimates.
 ~~~~~~~~~~
 
 Each domain has one ``reset_synchronizer``. Its reset input is asserted asynchronously and released at the second rising
-edge of the domain's clock, and the first transfer that the domain can accept is at the third. All control registers and
+edge of the domain's clock, and the first transfer that the domain can accept is at the third. A second
+``reset_synchronizer`` of each reset, on the other domain's clock, clears the register port's synchronizer in that
+domain: ``rst_n`` the acknowledge synchronizer on ``cfg_clk``, and ``cfg_rst_n`` the request synchronizer on ``clk``. An
+acknowledge that the sample domain raised just before ``rst_n`` fell then never finishes the access, which the sample
+domain takes again after its release, because the port side keeps its request through the reset. All control registers and
 valid bits of a domain reset from the synchronizer's output, and datapath registers have no reset. With ``test_mode`` high
 the synchronizers pass the reset inputs straight through. The reset inputs are bounded to one period of their own clock on
 the way to their synchronizers, with no hold check, because their release is synchronized again.
@@ -816,7 +820,10 @@ Apply runs              One slot committed while the others fold, a ``GATE`` wri
                         an overrun while an apply is armed                                                        C2
 Reset runs              Each reset alone at its minimum length in mid-traffic and in each cycle of a transfer     R3, C3
                         between the clocks, both together, from a random start state, an access in the first
-                        cycle after each reset ends, ``rst_n`` while ``cfg_ack`` and ``cfg_req`` are high
+                        cycle after each reset ends, ``rst_n`` while ``cfg_ack`` and ``cfg_req`` are high,
+                        ``rst_n`` swept in steps of one ``clk`` cycle over the end of reads of
+                        ``BOUNDARY_COUNT`` and of ``BLANK`` writes, each write followed by an apply and a flush
+                        checked word by word
 Back-pressure           Random ``profile_ready``, flushes under pressure, overruns and their counter
 Derivative              A non-zero derivative held over many spectra                                              R6
 Registers               Reset values, read-back of staged copies, unmapped addresses, write-one-to-clear
