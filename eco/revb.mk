@@ -18,7 +18,7 @@ REVB_BUILD   = $(BUILD)/revb$(if $(filter 1.0,$(PLAN)),_1.0)
 REVB_ORFS    = $(ORFS) FLOW_VARIANT=revb
 REVB_SCRIPTS = $(PROJECT_ROOT)/eco/revb.tcl $(PROJECT_ROOT)/flow/eco_common.tcl $(PROJECT_ROOT)/flow/extract_wires.tcl $(PROJECT_ROOT)/flow/global_route.tcl \
                $(PROJECT_ROOT)/constraints/func.sdc $(PROJECT_ROOT)/constraints/revb_ports.sdc \
-               $(ROUTED_REPAIR_TCL)
+               $(ROUTED_REPAIR_TCL) $(CLOCK_LAYERS_TCL)
 
 .PHONY: revb
 

@@ -205,7 +205,9 @@ export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
 # and test_mode trees under 0.45 ns of slew, read with their case analysis
 # lifted. CLOCK_TRUNK_GROW=1 grows the cells from the clk port to the
 # tree's first split to their largest size; CLOCK_SLEW_CLONE_AT_DRIVER=1
-# places a copy beside the cell that it copies (flow.mk sets whether the
+# places a copy beside the cell that it copies, and CLOCK_SLEW_REPEATER=1
+# puts a buffer halfway along a net of up to four loads whose driver can
+# neither grow nor be cloned (flow.mk sets whether the
 # ECO runs again after the stages that follow it). Plan 1.0 keeps release
 # 1.0's values; plan 1.1 takes run R125's.
 ifeq ($(PLAN),1.1)
@@ -216,6 +218,7 @@ export CLOCK_SLEW_ROUNDS      ?= 12
 export CLOCK_SLEW_CLONE_CHAIN ?= 1
 export CLOCK_TRUNK_GROW       ?= 1
 export CLOCK_SLEW_CLONE_AT_DRIVER ?= 1
+export CLOCK_SLEW_REPEATER    ?= 1
 export TEST_SLEW_REPAIR       ?= 1
 else
 export RESET_LINE             ?= 0
@@ -225,6 +228,7 @@ export CLOCK_SLEW_ROUNDS      ?= 6
 export CLOCK_SLEW_CLONE_CHAIN ?= 0
 export CLOCK_TRUNK_GROW       ?= 0
 export CLOCK_SLEW_CLONE_AT_DRIVER ?= 0
+export CLOCK_SLEW_REPEATER    ?= 0
 export TEST_SLEW_REPAIR       ?= 0
 endif
 export CLOCK_SLEW_MARGIN ?= 0.003

@@ -14,7 +14,7 @@
 # REPORTS_DIR, PLATFORM_DIR, SLOW_LIB_FILES, FILL_CELLS, MIN_ROUTING_LAYER,
 # MAX_ROUTING_LAYER, NUM_CORES, FILL_CONFIG) and from CLOCK_SLEW_LIMIT,
 # CLOCK_SLEW_MARGIN, CLOCK_SLEW_ROUNDS, CLOCK_SLEW_CLONE_CHAIN,
-# CLOCK_SLEW_CLONE_AT_DRIVER, CLOCK_SLEW_PASS, CLOCK_TRUNK_GROW, CLOCK_GATE_BUFFER,
+# CLOCK_SLEW_CLONE_AT_DRIVER, CLOCK_SLEW_PASS, CLOCK_TRUNK_GROW, CLOCK_GATE_BUFFER, CLOCK_SLEW_REPEATER,
 # CLOCK_SLEW_RULE, TEST_SLEW_REPAIR, ECO_START, ECO_REPORT and ECO_SPEF
 # (scratch file). Only the slow corner is loaded, where the limit binds,
 # as in the clock slew check of the routed layout.
@@ -118,7 +118,20 @@ proc driver_of {pin_name} {
 # not a wire: placed amid its loads, a copy of a clkinv_16 took the net
 # above it from under 0.15 to 0.522 ns, and the rounds then cloned up the
 # tree behind it (R107).
-set clones 0
+# The copies are numbered on from those of an earlier run of this ECO on
+# the same database: the flow runs it again after the setup stage, and a
+# copy made there under a name already taken moved the earlier copy 1 mm
+# away from its loads instead (R131, R132)
+proc last_number {prefix} {
+    set last 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp "^${prefix}(\\d+)\$" [$inst getName] -> number] && $number > $last} {
+            set last $number
+        }
+    }
+    return $last
+}
+set clones [last_number eco_clock_slew_]
 proc clone_driver {name} {
     set block  [ord::get_db_block]
     set inst   [$block findInst $name]
@@ -178,7 +191,52 @@ proc clone_driver {name} {
         $copy setLocation [expr {$sx / [llength $moved]}] [expr {$sy / [llength $moved]}]
     }
     $copy setPlacementStatus PLACED
+    dict set ::clone_source $copy_name $name
     return $copy_name
+}
+
+# A copy that legalization puts far from the cell that it copies lengthens
+# the nets on both sides of it: one went 1 mm away, and the cell after it
+# read 0.402 ns (R132). Such a copy is taken back after legalization and
+# its loads return to the cell that it copied.
+set clone_source  [dict create]
+set clone_refused [dict create]
+set clone_reach   20.0
+proc check_legalized {names} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set kept {}
+    foreach name $names {
+        if {![dict exists $::clone_source $name] || [$block findInst $name] eq "NULL"} {
+            lappend kept $name
+            continue
+        }
+        set source [dict get $::clone_source $name]
+        lassign [[$block findInst $name] getLocation] x y
+        lassign [[$block findInst $source] getLocation] source_x source_y
+        set distance [expr {(abs($x - $source_x) + abs($y - $source_y)) / double($units)}]
+        if {$distance <= $::clone_reach} {
+            lappend kept $name
+            continue
+        }
+        set source_net [get_nets -of_objects [get_pins -of_objects [get_cells $source] -filter "direction == output"]]
+        set copy_output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+        set copy_net [get_nets -of_objects $copy_output]
+        foreach pin [get_pins -of_objects $copy_net -filter "direction == input"] {
+            disconnect_pin $copy_net $pin
+            connect_pin $source_net $pin
+        }
+        foreach pin [get_pins -of_objects [get_cells $name]] {
+            disconnect_pin [get_nets -of_objects $pin] $pin
+        }
+        delete_instance [get_cells $name]
+        delete_net $copy_net
+        dict unset ::clone_source $name
+        dict unset ::all_resized $name
+        dict set ::clone_refused $source 1
+        note [format "    %s: legalized %.0f um from %s, taken back" $name $distance $source]
+    }
+    return $kept
 }
 
 # A clock gate at its largest size can't be sized or cloned. Where it is
@@ -188,7 +246,7 @@ proc clone_driver {name} {
 # input takes a fraction of that load, to drive that first cell. The
 # gates' first tree cells were the pins left over the limit after the ECO
 # (R54, R62, R64: 0.195 ns into an inv_16 beside its sdlclkp_4).
-set gate_buffers 0
+set gate_buffers [last_number eco_clock_gate_]
 proc gate_buffer {name} {
     set block [ord::get_db_block]
     set inst  [$block findInst $name]
@@ -230,6 +288,64 @@ proc gate_buffer {name} {
         -buffer_name $buffer_name -net_name "${buffer_name}_net"]]
     set buffer [$block findInst $buffer_name]
     foreach iterm [$buffer getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set new_net [$iterm getNet]
+            $new_net setSigType CLOCK
+            if {[$net getNonDefaultRule] ne "NULL"} {
+                $new_net setNonDefaultRule [$net getNonDefaultRule]
+            }
+        }
+    }
+    return $buffer_name
+}
+
+# A driver at its largest size that can't be cloned, whose net over the
+# limit runs to four loads at most, gets a clkbuf_16 halfway between
+# itself and its loads under CLOCK_SLEW_REPEATER=1, which then drives
+# them all. On the slow corner's wires such nets of a few hundred microns
+# read up to 0.201 ns at their loads behind a clkinv_16 (R131), where the
+# wire, not the driver, sets the slew. Once a net.
+set repeaters [last_number eco_clock_repeat_]
+set repeated  [dict create]
+proc wire_repeater {name} {
+    set block [ord::get_db_block]
+    set inst  [$block findInst $name]
+    if {[dict exists $::repeated $name] || ![regexp {__(clk)?(buf|inv)_} [[$inst getMaster] getName]]} {
+        return {}
+    }
+    set net {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set net [$iterm getNet]
+        }
+    }
+    set load_pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lappend load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set count [llength $load_pins]
+    if {$count < 1 || $count > 4} {
+        return {}
+    }
+    dict set ::repeated $name 1
+    incr ::repeaters
+    set units [$block getDbUnitsPerMicron]
+    lassign [$inst getLocation] x y
+    set middle_x [expr {($x + double($sum_x) / $count) / 2.0 / $units}]
+    set middle_y [expr {($y + double($sum_y) / $count) / 2.0 / $units}]
+    set buffer_name "eco_clock_repeat_$::repeaters"
+    set buffer_name [get_full_name [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+        -load_pins $load_pins -location [list $middle_x $middle_y] \
+        -buffer_name $buffer_name -net_name "${buffer_name}_net"]]
+    foreach iterm [[$block findInst $buffer_name] getITerms] {
         if {[$iterm isOutputSignal]} {
             set new_net [$iterm getNet]
             $new_net setSigType CLOCK
@@ -329,6 +445,9 @@ proc merge_resized {resized} {
 # themselves are not cloned: a copy of a copy took its net to 0.33 ns
 # (R83).
 proc clone_allowed {name slew} {
+    if {[dict exists $::clone_refused $name]} {
+        return 0
+    }
     set master [get_property [get_cells $name] ref_name]
     if {![regexp {__(clk)?(buf|inv)_} $master] || $slew <= $::env(CLOCK_SLEW_LIMIT)} {
         return 0
@@ -445,6 +564,15 @@ proc fix_pass {over resized_name} {
                 continue
             }
         }
+        if {$larger eq {} && $::env(CLOCK_SLEW_REPEATER) && [dict get $drivers $name] > $::env(CLOCK_SLEW_LIMIT)} {
+            set buffer [wire_repeater $name]
+            if {$buffer ne {}} {
+                dict set resized $buffer new
+                note "    $name: $master has no larger size; $buffer put in halfway along its net"
+                incr changed
+                continue
+            }
+        }
         if {$larger eq {} && $::env(CLOCK_SLEW_RULE) && [dict exists $::rule_given $name]
             && ![dict exists $::rule_taken_back $name]
             && [dict get $drivers $name] > $::env(CLOCK_SLEW_LIMIT)} {
@@ -496,6 +624,10 @@ proc setup_slack {} {
 # Legalizes the round's resized and added cells and reroutes their nets
 # (route_new_cells, eco_common.tcl)
 proc route_round {resized} {
+    # The copies' new nets keep to the upper trees' layers as well
+    if {[info exists ::env(CLOCK_LAYERS_TCL)] && $::env(CLOCK_LAYERS_TCL) ne ""} {
+        source $::env(CLOCK_LAYERS_TCL)
+    }
     lassign [route_new_cells [dict keys $resized] $::env(REPORTS_DIR)/5_4_eco_drc.rpt] moved nets
     note [format "  legalization moved %d cells; %d nets rerouted" $moved $nets]
 }

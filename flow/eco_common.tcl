@@ -89,7 +89,8 @@ proc route_changed_nets {drc_report} {
 
 # Legalizes the named new or changed cells, reroutes every net on them and
 # on any cell that legalization moved, and repairs antennas that the new
-# wires break. Legalization may shift a cell's neighbours by a few sites,
+# wires break. A caller's ::check_legalized, where defined, may take cells
+# back after legalization and returns the names that stay. Legalization may shift a cell's neighbours by a few sites,
 # and each cell that moves joins the named ones; holding the other cells
 # LOCKED instead left a grown clock gate overlapping its neighbour.
 # Incremental global routing must have been started before the changes.
@@ -104,6 +105,9 @@ proc route_new_cells {names drc_report} {
     }
     global_connect
     detailed_placement
+    if {[llength [info procs ::check_legalized]]} {
+        set names [::check_legalized $names]
+    }
     check_placement -verbose
     set touched [dict create]
     foreach name $names {
@@ -111,7 +115,8 @@ proc route_new_cells {names drc_report} {
     }
     set moved 0
     dict for {name location} $before {
-        if {[[$block findInst $name] getLocation] ne $location} {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [$inst getLocation] ne $location} {
             incr moved
             dict set touched $name 1
         }

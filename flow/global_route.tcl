@@ -17,6 +17,12 @@ set_global_routing_layer_adjustment met4 0.00
 # the detours of detailed routing, which no later repair sees
 set ::env(SLEW_MARGIN) 20
 
+# The trees' nets above their leaves keep to the low-resistance layers
+# (CLOCK_LAYERS_TCL)
+if {[info exists ::env(CLOCK_LAYERS_TCL)] && $::env(CLOCK_LAYERS_TCL) ne ""} {
+    source $::env(CLOCK_LAYERS_TCL)
+}
+
 # conb_1 beside some cells (o21ai_0, and3_1) breaks npc.2, so tie cells
 # keep one site clear on either side
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

@@ -21,7 +21,8 @@ read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(SPEF_FILE)]} {
     source [file join [file dirname [info script]] extract_wires.tcl]
-    extract_corners $::env(SPEF_FILE)
+    set spef_files [write_corner_spefs $::env(SPEF_FILE)]
+    read_corner_spefs $spef_files 1
     set parasitics "extracted"
 } else {
     estimate_parasitics -global_routing
@@ -106,7 +107,7 @@ clock_summary "Report: clock"
 # analysis lifted, which the timer's own checks leave out
 unset_case_analysis [get_ports {scan_en test_mode}]
 if {$parasitics eq "extracted"} {
-    read_spef $::env(SPEF_FILE)
+    read_corner_spefs $spef_files
 } else {
     estimate_parasitics -global_routing
 }
