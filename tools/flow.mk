@@ -15,6 +15,10 @@ export OPENROAD_EXE ?= $(shell command -v laypnr)
 # stock repair gives them their buffer trees.
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/tools/resize_case_ports.tcl
 
+# The trees' nets above their leaves keep to met3 and met4 from global
+# routing on (flow/global_route.tcl)
+export CLOCK_LAYERS_TCL = $(PROJECT_ROOT)/tools/clock_layers.tcl
+
 # ================================================================
 # Synthesis
 # ================================================================
