@@ -196,9 +196,8 @@ proc clone_driver {name} {
 }
 
 # A copy that legalization puts far from the cell that it copies lengthens
-# the nets on both sides of it: one went 1 mm away, and the cell after it
-# read 0.402 ns (R132). Such a copy is taken back after legalization and
-# its loads return to the cell that it copied.
+# the nets on both sides of it, so a copy over 20 um away is taken back
+# after legalization and its loads return to the cell that it copied
 set clone_source  [dict create]
 set clone_refused [dict create]
 set clone_reach   20.0
