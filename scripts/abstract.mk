@@ -50,16 +50,19 @@ check-abstract-fault:
 	@echo "check-abstract-fault: the moved pin and the shortened met5 strap both fail, as they must"
 
 # ================================================================
-# Scan order against release 1.0
+# Scan order against the recorded layout
 # ================================================================
 
-# The netlist view's scan chains, flop by flop, against release 1.0's
-# (runs/abstract/scan_order_release_1.0.txt, which scan_order.py --write
-# made from release 1.0's netlist view). Revision B's change leaves every
+# The netlist view's scan chains, flop by flop, against those of the
+# recorded layout (runs/abstract/scan_order.txt, which scan_order.py
+# --write made from its netlist view). Revision B's change leaves every
 # flop and its scan input as they were, so both revisions compare with the
 # same file. The fault swaps two flops of chain 0 in a copy of the view,
-# and the compare must fail on that chain alone.
-SCAN_ORDER_REFERENCE = runs/abstract/scan_order_release_1.0.txt
+# and the compare must fail on that chain alone. Release 1.0's chains
+# stay in runs/abstract/scan_order_release_1.0.txt; the register port's
+# reset synchronizers added four flops and the layout was made again, so
+# its order no longer holds.
+SCAN_ORDER_REFERENCE = runs/abstract/scan_order.txt
 SCAN_ORDER_NETLIST   = $(VIEWS_DIR)/fold_engine.v
 
 .PHONY: scan-order scan-order-fault
