@@ -182,6 +182,31 @@ proc driver_of {net} {
     return NULL
 }
 
+# The clock port behind a flop's clock pin, through clock gates, buffers
+# and inverters, or empty where none is reached
+proc clock_port_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set step 0} {$step < 100 && $net ne "NULL"} {incr step} {
+        set source [driver_of $net]
+        if {$source eq "NULL"} {
+            foreach port [$net getBTerms] {
+                return [$port getName]
+            }
+            return ""
+        }
+        set cell  [$source getInst]
+        set input [$cell findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$cell findITerm A]
+        }
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
 set plain_flops 0
 set scan_flops  {}
 foreach inst [$block getInsts] {
@@ -221,7 +246,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
             set next [$inst findITerm A]
         } else {
             incr length
-            lappend domains [expr {[string match u_config_port* [$inst getName]] || [string match u_cfg_reset_sync* [$inst getName]] ? "cfg_clk" : "clk"}]
+            lappend domains [clock_port_of $inst]
         }
         if {$next eq "NULL" || $length > 5000} {
             break
