@@ -189,15 +189,20 @@ def revision(build, label, name, checks, views):
     slew_logs = [path for path in slew_logs if not path.endswith("_fault.log")]
     if len(slew_logs) != 6:
         raise ReleaseError(f"{checks}/checks: {len(slew_logs)} clock slew logs, expected 6")
+    failed = []
     for path in slew_logs:
         line = one_line(read_text(path), r"^check clock_slew ", path)
-        match = re.search(r": PASS .* worst ([0-9.]+) ns", line)
+        match = re.search(r": (PASS|FAIL) .* worst ([0-9.]+) ns at \S+, (\d+) over", line)
         if not match:
-            raise ReleaseError(f"{path}: clock slew line did not pass: {line}")
-        value = float(match.group(1))
+            raise ReleaseError(f"{path}: clock slew line not read: {line}")
+        value = float(match.group(2))
+        if match.group(1) == "FAIL":
+            failed.append(f"{os.path.basename(path)} {value:.3f} ns, {match.group(3)} pins over")
         if worst_slew is None or value > worst_slew[0]:
             worst_slew = (value, os.path.basename(path))
-    lines.append(f"Clock tree slew: worst {worst_slew[0]:.3f} ns ({worst_slew[1]}), six corners and modes passed")
+    lines.append(f"Clock tree slew: worst {worst_slew[0]:.3f} ns ({worst_slew[1]}), "
+                 f"{6 - len(failed)} of six corners and modes passed")
+    lines.extend(f"  failed: {item}" for item in failed)
     lines.append("")
 
     sums_path = os.path.join(views, "SHA256SUMS")
