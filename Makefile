@@ -53,7 +53,7 @@ include $(PROJECT_ROOT)/scripts/targets.mk
 .PHONY: check-route check-route-fault pictures pictures-revb signoff release clean
 
 ci: function reset-unknown reset-unknown-fault place early check-floorplan check-floorplan-fault route check-route check-route-fault \
-    scan-shift scan-shift-fault pass-latency pass-latency-fault check-clock-tree check-clock-tree-fault \
+    scan-shift scan-shift-fault pass-latency pass-latency-fault listed-check-clock-tree check-clock-tree-fault \
     listed-check-clock-slew check-clock-slew-fault equivalence views check-views-fault check-abstract check-abstract-fault \
     scan-order scan-order-fault ci-revb
 	@echo "ci: all steps passed"
