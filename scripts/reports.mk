@@ -55,8 +55,9 @@ worst-paths-fault:
 	    > $(WORST_PATHS_FAULT)/timing/func/ff_n40C_1v95/sta.tsv
 	! $(WORST_PATHS) $(WORST_PATHS_FAULT) --work $(WORST_PATHS_FAULT)/work \
 	    --output $(WORST_PATHS_FAULT)/excerpt.txt > $(WORST_PATHS_FAULT)/log_absent.txt 2>&1
-	grep "^worst_paths: FAIL profile_in min path to .*, but the run's worst there is +9" $(WORST_PATHS_FAULT)/log_absent.txt
-	@echo "worst-paths-fault: the altered sign-off slack disagrees with the database, and so does the raised worst hold at the end of the port path timed from profile_ready, as they must"
+	grep -E "^worst_paths: FAIL profile_in(: the run has 0 min rows at | min path to .*, but the run's worst there is \+9)" \
+	    $(WORST_PATHS_FAULT)/log_absent.txt
+	@echo "worst-paths-fault: the altered sign-off slack disagrees with the database, and the port path timed from profile_ready finds the run's worst hold at its end raised or gone, as they must"
 
 # ================================================================
 # Clock insertion

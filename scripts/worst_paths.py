@@ -75,7 +75,8 @@ LANE_UNITS = {"u_detector": "detector", "u_predictor": "predictor", "u_aligner":
 TOP_UNITS = {"u_sample_feed": "sample_feed", "u_coefficient_table": "coefficient_table",
              "u_register_bus": "register_bus", "u_config_port": "config_port",
              "u_flush_sequencer": "flush_sequencer", "u_profile_output": "profile_output",
-             "u_reset_sync": "reset", "u_cfg_reset_sync": "reset"}
+             "u_reset_sync": "reset", "u_cfg_reset_sync": "reset", "u_reset_port_sync": "reset",
+             "u_cfg_reset_sample_sync": "reset"}
 
 
 class Failure(Exception):
