@@ -68,7 +68,7 @@ listed-%:
 # Revision B's change on the routed database, its route check and its
 # equivalence with the RTL
 ci-revb: route
-	$(MAKE) --no-print-directory REVISION=b revb check-route equivalence
+	$(MAKE) --no-print-directory REVISION=b revb listed-check-route equivalence
 
 # ================================================================
 # Function: bench on the RTL
