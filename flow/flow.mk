@@ -9,13 +9,13 @@
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
-# Layout plan: release 1.1's by default (run R125: release 1.0's
-# placement with the base repair split between the tree stage and the
-# setup stage on routed wires, the reset line, the tree's rule where
-# routing needs it, power recovery before detailed routing, the port hold
-# floors and the clock slew ECO's further steps), into build/flow.
-# PLAN=1.0 builds release 1.0's layout, byte for byte, into a folder of
-# its own, and PLAN=1.1 LANE_FENCES=1 the lane fences and designed clk
+# Layout plan: release 1.1's by default (the base repair split between
+# the tree stage and the setup stage on routed wires, the reset line, the
+# tree's rule where routing needs it, power recovery before detailed
+# routing, the port hold floors and the clock slew ECO's further steps;
+# run R136), into build/flow. PLAN=1.0 builds release 1.0's plan into a
+# folder of its own (release 1.0's own layout rebuilds from its commit,
+# 8afde6a), and PLAN=1.1 LANE_FENCES=1 the lane fences and designed clk
 # trunk of plan sections 4.6 and 5.5 into another (runs R25 to R60).
 export PLAN        ?= 1.1
 export LANE_FENCES ?= 0
