@@ -221,6 +221,17 @@ SO51  B134            sign-off   +0.209 B   --     +0.124 ff      --            
 SO52  B134            sign-off   +0.209 B   --     +0.124 ff      --            0    1.269        release_1.1_run1
 R129  1.0             GDS        +0.457     0      +0.105 ff      158 tracks    0    1.295        release_1.1_layout
 B135  1.0             GDS        --         --     --             --            --   --           release_1.1_layout
+R130  f2e225b         GDS        +0.740     0      +0.128 ff      55 tracks     0    1.267        port_reset_layout
+R131  b276868, trial  GDS        +0.090     0      -0.114 ff      2 tracks      0    1.271        port_reset_layout
+R132  trial           GDS        -5.653     -7717  -0.531 ff      37 tracks     0    1.330        port_reset_layout
+R133  trial           GDS        -0.065     -0.2   +0.102 ff      37 tracks     0    1.330        port_reset_layout
+R134  trial           GDS        +0.407     0      +0.015 ff      2 tracks      0    1.271        port_reset_layout
+R135  trial           GDS        +0.353     0      +0.095 ff      2 tracks      0    1.270        port_reset_layout
+R136  8f799f2         GDS        +0.417     0      +0.099 ff      2 tracks      0    1.271        port_reset_layout
+R137  trial           GDS        +0.345     0      +0.082 ff      2 tracks      0    1.273        port_reset_layout
+SO53  R136            sign-off   +0.360     --     +0.090 ff      --            0    1.271        port_reset_layout
+B136  fbfff40         GDS        +0.195 P   0      --             --            --   --           port_reset_layout
+SO54  B136            sign-off   -0.554 B   --     +0.090 ff      --            0    1.272        port_reset_layout
 ====  ==============  =========  =========  =====  =============  ============  ===  ===========  ===================
 
 R1 to SO2 are of 2026-12-25 and R10 to SO14 of 2026-12-26. R10 to R16, R19 and R20 tried changes to the clock tree and R17 and R18 to
@@ -326,3 +337,14 @@ B134's B131's; SO49 and SO51 are the recorded whole runs, SO50 and SO52 those wi
 release, since revision B's ``worst-paths`` report failed (``release_1.1_run1.rst``, section 5). R129 and B135 are
 ``make route revb PLAN=1.0`` from an empty build folder at commit 7b4df77, into ``build/flow_1.0`` and
 ``build/revb_1.0``, and their final DEFs are release 1.0's byte for byte (1193d65f... and ab6f57b5...).
+R130 is ``make route`` at commit f2e225b, main's layout before the register port's reset mend, rebuilt in a build folder
+of its own (R125's final DEF byte for byte). R131 to R137 lay out the mended RTL with each corner extracted on its own
+rules, and their slack is read on those wires, the slow corner on the kit's maximum rules (``port_reset_layout.rst``,
+section 3): R131 at commit b276868 with the routed report's mend, R132 and R133 with the tree priced on the maximum
+rules, R134 and R135 with the slew ECO's copies numbered on, R136 with a repeater on nets whose driver can't grow, and
+R137 with the ECO's main rounds aiming 8 ps lower. R136 is ``make route`` at commit 8f799f2, and its final DEF
+(5815dd64...) was built twice from the same files. SO53 and SO54 are the recorded whole runs of
+``make signoff`` on R136 and of ``make signoff REVISION=b`` on B136, from commit fbfff40 in the build that made R136:
+SO53 fails on release 1.1's goals alone, SO54 on setup at revision B's ``in_`` budget as well. No run with the release
+bars was made on them.
+
