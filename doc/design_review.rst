@@ -244,3 +244,28 @@ base is the default plan. Its first release run (commit 1de39ef: SO49 to SO52) p
 both revisions, but failed on revision B's worst-path report, since mended, so release 1.1 is not made and the three
 cases stay open until it is. Runs R43 and R47 reached GDS with the
 lanes fenced but missed setup by 3.3 ns, so no case that needs a signed-off base is closed.
+
+5 Cases after release 1.0
+-------------------------
+
+The two cases below were found on main after release 1.0. The first is a fault of the RTL, the second of a layout
+check, and both changed the layout (records in ``runs/``, ``port_reset_layout.rst``).
+
+====  ==========================================  ========  ====================================  ============================
+Case  Failing case                                Severity  Fix, or reason for none               Covered by
+====  ==========================================  ========  ====================================  ============================
+C7    The host reads ``BOUNDARY_COUNT`` while     High      Each synchronizer of the register     The ``reset_access`` test,
+      folding, and ``rst_n`` falls after the                port's crossing is also cleared by    which sweeps ``rst_n`` over
+      sample domain has acknowledged but before             the other domain's reset, through a   the end of reads and
+      ``cfg_ack`` rises. The acknowledge                    reset synchronizer on its own clock.  ``BLANK`` writes, and the
+      synchronizer on ``cfg_clk`` keeps its 1,              The port side keeps its request, so   driver's check that no
+      so ``cfg_ack`` rises while ``rst_n`` is               the access is done again on the       ``cfg_ack`` rises while
+      low with the count from before the reset,             reset state after the release         ``rst_n`` is low or before
+      and a staging write answered so is lost               (interface 3.2, plan 4.2)             the domain leaves reset
+C8    The clock slew check read ss on the         Medium    Each corner is extracted with its     ``make check-clock-slew``
+      platform's typical rules, and the slew                own rules in the checks and in the    at every corner and mode,
+      ECO aimed on them. On the kit's maximum               changes on the routed database. The   listed in
+      rules, which sign-off and the views use               tree misses the limit at 7 pins       ``signoff/pending`` while it
+      at ss, the layout's tree read 0.165 ns                (0.168 ns) after seven trials         misses
+      against the flow's 0.15 ns limit
+====  ==========================================  ========  ====================================  ============================

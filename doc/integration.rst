@@ -120,62 +120,56 @@ the wire delay plus the block's hold margins at the fast corner (``out_`` +0.36 
 A's budgets leave no time for that connection (4.72 ns against 3.6 ns), although revision A is laid out to meet the
 revision B figures.
 
-3.1 Release 1.1, not yet made
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+3.1 Main's layout
+~~~~~~~~~~~~~~~~~
 
-The views handed to the top are release 1.0's, and the figures above are theirs. Main now builds release 1.1's layout
-(plan 1.1), which lays out the same RTL again on release 1.0's placement with a different clock tree, repair and power
-recovery, and whose first release run, at commit 1de39ef, did not make the release (its record in ``runs/``,
-``release_1.1_run1.rst``). It keeps release 1.0's physical abstract: the outline, every pin of both revisions (layer, shape and place), the
-SRAMs' places and orientations, the power grid with its met5 straps and the LEF view's pins and outline, as
-``make check-abstract`` shows for each revision, and the netlist view's sixteen scan chains keep release 1.0's order,
-flop by flop (``make scan-order``). Once it is made, the top keeps its floorplan, pin connections, supply feed and scan
-patterns' chain order, and times again with its new timing views:
+The views handed to the top are release 1.0's, and the figures above are theirs. Main differs in one RTL mend of the
+register port's reset (section 5 and Fold engine: interface, section 3.2) and lays the block out again (layout R136,
+records in ``runs/``, ``port_reset_layout.rst``). It keeps release 1.0's physical abstract: the outline, every pin of both
+revisions (layer, shape and place), the SRAMs' places and orientations, the power grid with its met5 straps and the LEF
+view's pins and outline, as ``make check-abstract`` shows. The netlist has four flops more and a new scan order
+(section 8). Revision A of R136 meets every limit of the specification in sign-off (SO53). Revision B on it misses setup
+at its ``in_`` budget of 4.5 ns by 0.554 ns (SO54), so main's revision B views are not for hand-off, and no view of main
+replaces release 1.0's until both revisions are signed off.
 
-- The clock latency on every port arc of the Liberty views. From the recorded sign-off run of that release run on
-  revision A (SO49, ``make clock-insertion``), the reference latency of ``clk`` is 4.863, 2.758 and 1.887 ns at ss, tt
-  and ff, 18, 2 and 2 ps earlier than release 1.0's, and that of ``cfg_clk`` 1.519, 0.856 and 0.576 ns, 8 and 14 ps
-  later and 3 ps earlier.
-- The SDC views' reference register (``-reference_pin``), which is another register at each corner; the port delays
-  themselves are unchanged.
-- Every arc inside the block, since cells were resized and the tree rebuilt: the balance of the ``clk`` feed between
-  engines (above) is to be checked again with the new Liberty views, and hold at the top's ``out_`` to ``in_``
-  connection with the block's new hold margins at ff, ``out_`` +0.56 ns and ``in_`` +0.29 ns, timed over every path
-  of each group (``make port-hold-target``; +0.36 and +0.14 ns in release 1.0 timed so).
+Revision A's insertion and port registers on R136, from SO53 (``make clock-insertion``), are given below. Against
+release 1.0, the reference latency of ``clk`` is 0.29, 0.18 and 0.11 ns later at ss, tt and ff, and that of
+``cfg_clk`` 0.47, 0.28 and 0.17 ns later.
 
-The insertion and the port registers of that run (SO49), with release 1.0's reference latency beside them:
+================  ===========  ======  =============  ========  ========  =================
+Corner            Clock        Sinks   Insertion min  Median    Max       Reference latency
+================  ===========  ======  =============  ========  ========  =================
+``ss_100C_1v60``  ``clk``      22,853  4.914 ns       5.164 ns  5.876 ns  5.167 ns
+``ss_100C_1v60``  ``cfg_clk``  87      1.946 ns       1.958 ns  2.033 ns  1.978 ns
+``tt_025C_1v80``  ``clk``      22,853  2.802 ns       2.931 ns  3.337 ns  2.935 ns
+``tt_025C_1v80``  ``cfg_clk``  87      1.101 ns       1.106 ns  1.138 ns  1.118 ns
+``ff_n40C_1v95``  ``clk``      22,853  1.904 ns       1.994 ns  2.278 ns  2.000 ns
+``ff_n40C_1v95``  ``cfg_clk``  87      0.739 ns       0.747 ns  0.765 ns  0.750 ns
+================  ===========  ======  =============  ========  ========  =================
 
-================  ===========  ======  =============  ========  ========  =================  =================
-Corner            Clock        Sinks   Insertion min  Median    Max       Reference latency  Release 1.0's
-                                                                                             reference
-================  ===========  ======  =============  ========  ========  =================  =================
-``ss_100C_1v60``  ``clk``      22,851  4.692 ns       4.865 ns  5.035 ns  4.863 ns           4.881 ns
-``ss_100C_1v60``  ``cfg_clk``  85      1.486 ns       1.493 ns  1.767 ns  1.519 ns           1.511 ns
-``tt_025C_1v80``  ``clk``      22,851  2.670 ns       2.759 ns  2.844 ns  2.758 ns           2.760 ns
-``tt_025C_1v80``  ``cfg_clk``  85      0.830 ns       0.835 ns  0.998 ns  0.856 ns           0.842 ns
-``ff_n40C_1v95``  ``clk``      22,851  1.823 ns       1.887 ns  1.950 ns  1.887 ns           1.889 ns
-``ff_n40C_1v95``  ``cfg_clk``  85      0.563 ns       0.567 ns  0.685 ns  0.576 ns           0.579 ns
-================  ===========  ======  =============  ========  ========  =================  =================
-
-The port registers of that run lie close to the reference, as the next table shows for the slow and fast corners.
-One ``cfg_`` launch register reads 0.247 ns past the reference at ss (0.108 ns at ff), against 0.048 ns in release 1.0,
-inside the 20 ns budgets of that port.
+The port registers lie close to the reference, as the next table shows.
 
 ================  ====================  ===========  =========  =================  ===================
 Corner            Port registers        Clock        Registers  Latency            Against reference
 ================  ====================  ===========  =========  =================  ===================
-``ss_100C_1v60``  ``in_`` capture       ``clk``      203        4.736 to 4.911 ns  -0.127 to +0.048 ns
-``ss_100C_1v60``  ``out_`` launch       ``clk``      202        4.765 to 4.930 ns  -0.099 to +0.067 ns
-``ss_100C_1v60``  ``profile_`` capture  ``clk``      11         4.698 to 4.847 ns  -0.165 to -0.016 ns
-``ss_100C_1v60``  ``profile_`` launch   ``clk``      66         4.726 to 4.813 ns  -0.137 to -0.050 ns
-``ss_100C_1v60``  ``cfg_`` capture      ``cfg_clk``  51         1.486 to 1.514 ns  -0.033 to -0.005 ns
-``ss_100C_1v60``  ``cfg_`` launch       ``cfg_clk``  33         1.506 to 1.767 ns  -0.013 to +0.247 ns
-``ff_n40C_1v95``  ``in_`` capture       ``clk``      203        1.837 to 1.904 ns  -0.050 to +0.018 ns
-``ff_n40C_1v95``  ``out_`` launch       ``clk``      202        1.858 to 1.903 ns  -0.029 to +0.016 ns
-``ff_n40C_1v95``  ``profile_`` capture  ``clk``      11         1.836 to 1.895 ns  -0.050 to +0.009 ns
-``ff_n40C_1v95``  ``profile_`` launch   ``clk``      66         1.853 to 1.888 ns  -0.033 to +0.001 ns
-``ff_n40C_1v95``  ``cfg_`` capture      ``cfg_clk``  51         0.563 to 0.576 ns  -0.014 to -0.000 ns
-``ff_n40C_1v95``  ``cfg_`` launch       ``cfg_clk``  33         0.574 to 0.685 ns  -0.002 to +0.108 ns
+``ss_100C_1v60``  ``in_`` capture       ``clk``      203        5.035 to 5.224 ns  -0.133 to +0.057 ns
+``ss_100C_1v60``  ``out_`` launch       ``clk``      202        5.047 to 5.310 ns  -0.121 to +0.142 ns
+``ss_100C_1v60``  ``profile_`` capture  ``clk``      11         4.995 to 5.159 ns  -0.172 to -0.009 ns
+``ss_100C_1v60``  ``profile_`` launch   ``clk``      66         5.073 to 5.119 ns  -0.094 to -0.049 ns
+``ss_100C_1v60``  ``cfg_`` capture      ``cfg_clk``  51         1.946 to 1.978 ns  -0.032 to +0.000 ns
+``ss_100C_1v60``  ``cfg_`` launch       ``cfg_clk``  33         1.969 to 2.033 ns  -0.009 to +0.055 ns
+``tt_025C_1v80``  ``in_`` capture       ``clk``      203        2.846 to 2.979 ns  -0.089 to +0.044 ns
+``tt_025C_1v80``  ``out_`` launch       ``clk``      202        2.848 to 3.037 ns  -0.087 to +0.102 ns
+``tt_025C_1v80``  ``profile_`` capture  ``clk``      11         2.844 to 2.934 ns  -0.091 to -0.001 ns
+``tt_025C_1v80``  ``profile_`` launch   ``clk``      66         2.875 to 2.904 ns  -0.060 to -0.031 ns
+``tt_025C_1v80``  ``cfg_`` capture      ``cfg_clk``  51         1.101 to 1.121 ns  -0.017 to +0.003 ns
+``tt_025C_1v80``  ``cfg_`` launch       ``cfg_clk``  33         1.118 to 1.138 ns  +0.000 to +0.019 ns
+``ff_n40C_1v95``  ``in_`` capture       ``clk``      203        1.932 to 2.039 ns  -0.068 to +0.040 ns
+``ff_n40C_1v95``  ``out_`` launch       ``clk``      202        1.931 to 2.079 ns  -0.069 to +0.079 ns
+``ff_n40C_1v95``  ``profile_`` capture  ``clk``      11         1.935 to 2.002 ns  -0.065 to +0.002 ns
+``ff_n40C_1v95``  ``profile_`` launch   ``clk``      66         1.965 to 1.983 ns  -0.035 to -0.016 ns
+``ff_n40C_1v95``  ``cfg_`` capture      ``cfg_clk``  51         0.739 to 0.753 ns  -0.010 to +0.003 ns
+``ff_n40C_1v95``  ``cfg_`` launch       ``cfg_clk``  33         0.746 to 0.765 ns  -0.004 to +0.015 ns
 ================  ====================  ===========  =========  =================  ===================
 
 4 Supply
@@ -256,7 +250,9 @@ shift      1            1              40 ns both           Scan shift at 25 MHz
 
 There are 16 chains, chain *i* from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 hold the ``clk`` domain and shift on
 ``clk``, and chain 15 holds the ``cfg_clk`` domain and shifts on ``cfg_clk``. Chains 0 to 14 hold 1,523 or 1,524 flops each and chain
-15 holds 85, 22,936 in all (run R9), and the netlist view gives their order. With ``test_mode`` high every clock gate is open. In
+15 holds 85, 22,936 in all (run R9), and the netlist view gives their order. On main's layout (section 3.1) chain 15
+holds 87, 22,940 in all, in another order, since the register port's reset mend added four flops and the block was
+placed again. With ``test_mode`` high every clock gate is open. In
 functional use the top holds ``scan_en`` and ``test_mode`` at 0.
 
 9 Hand-off views
