@@ -178,6 +178,13 @@ repairs only the nets that it moves. SO54 fails its slack check on that and rele
 Every other check passed, ``frozen`` with no change outside the moved pins. ``profile_ready`` keeps +0.120 ns at ss and
 the profile outputs +1.524 ns; ``out_`` +0.293 ns. The three misses are listed in ``signoff/pending`` since.
 
+Revision B's project checks ran after SO54. Passed: route faults, scan shift, pass-through latency, equivalence, views,
+worst paths (46 paths), clock insertion, physical abstract (release 1.0's), port group hold (every group above release
+1.0's), scan order and every fault. Open under their rows: route (the setup miss), clock tree, clock slew, and the
+release 1.1 targets of insertion, slew and lane placement. Missed, and listed since: the base check
+(``revb-base-target``), ``in_`` +0.005 ns against its 0.30 ns bound. The views' checksums of both revisions are in
+``excerpts/views_r136_b136.txt``.
+
 
 5 Not checked, or open
 ----------------------

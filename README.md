@@ -76,7 +76,7 @@ B136. Release 1.0's figures, all met, stand in its [record](runs/release_1.0.rst
 | Equivalence of the layout netlist with the RTL | proved | proved | proved | SO53, SO54, CI |
 | Revision B: profile bus moved, other pins, clock trees and logic frozen | 67 pins moved, no other change | | 33 pins at the last south gap, 34 at the east corridor; 0 other changes | SO54 frozen |
 | Revision B: disturbed standard cells | at most 4% | | 95 added, 38 resized, 49 moved: 182 cells, 0.161% | SO54 frozen |
-| Hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC | built and consistent | three corners, two modes | B_VIEWS2 | make views |
+| Hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC | built and consistent | three corners, two modes | three corners, two modes | make views |
 
 The run names are those of [runs/runs.rst](runs/runs.rst). `check-*`, `pass-latency`, `clock-insertion` and
 `scan-shift` are the project's checks in `make signoff`. "bench" is the testbench run inside the sign-off run. Figures
