@@ -108,20 +108,30 @@ Closed:
   port budgets, the hand-off views with each revision's budgets, the worst paths against the sign-off run, and clock
   insertion.
 - The register port's reset mend with the test that failed before it, every check and change on the routed database
-  reading each corner on its own wire rules, and both revisions laid out again (R136, B136), with revision A meeting every limit of the specification
-  in sign-off (SO53, which fails release 1.1's goals only) and both revisions' views rebuilt and checked.
+  reading each corner on its own wire rules, and both revisions laid out again (R136, B136), with revision A meeting
+  every limit of the specification in sign-off (SO53, which fails release 1.1's goals only) and both revisions' views
+  rebuilt and checked.
 - Closure records: the global-route overflow by place and its causes, the slack from global route to sign-off
   ([runs/routing.rst](runs/routing.rst)), and the worst path of each kind of endpoint
   ([runs/signoff_whole.rst](runs/signoff_whole.rst), section 7).
 
 Open, and known weaknesses:
 
+- Revision B on main's layout is not signed off: setup -0.554 ns at ss at its 4.5 ns `in_` budget (SO54), and its
+  base check, route check and release 1.1's setup and hold goals miss with it. The `in_` paths to the feed's clock
+  gates take 3.32 ns through the input buffer tree against 2.45 ns on main's layout before the mend; the routed setup
+  stage, now reading the slow corner on the maximum rules, repaired the base only to -0.724 ns at revision B's budgets.
+  Which stage lengthened the path was not found ([record](runs/port_reset_layout.rst), section 4). Revision A's setup
+  (+0.360 ns) and hold (+0.090 ns) now miss release 1.1's goals of +0.50 and +0.10 ns, with the clock skew at 0.961 ns
+  against 0.344 ns before.
+- One SRAM clock pin (lane 1, north) arrives 0.440 ns after the flops' median at ss, against the clock tree check's
+  0.30 ns, behind a repeater that the slew ECO put on its path after the SRAM clock delays were aimed.
 - The routed tree misses the flow's 0.15 ns clock-path slew limit at the slow corner on the kit's maximum rules: 0.168
   ns at 7 pins of three gated trees, with tt and ff inside it (R136; `check-clock-slew` in `signoff/pending`). Release
   1.0's 0.148 ns was read on the platform's typical rules, on which main's layout before the mend read 0.147 ns and the
   maximum rules 0.165 ns. Sign-off's own limit, 0.15 ns at the registers at the typical corner, is met.
-- Margins under 150 ps: in release 1.0 revision B's `profile_ready` input keeps +0.118 ns at the slow corner.
-  On main's layout revision A keeps +0.360 ns at ss (SO53), and revision B misses (above).
+- Margins under 150 ps: in release 1.0 revision B's `profile_ready` input keeps +0.118 ns at the slow corner, and on
+  main's layout +0.120 ns (SO54); revision A's hold keeps +0.090 ns at ff (SO53).
 - The request synchronizer's half of the reset mend (cleared by `cfg_rst_n`) is caught by no test: at the 160 ns
   minimum reset that level clears long before the port can raise a new request, so the ports do not show it.
 - Synthesis warns that each synchronizer flop of the register port is cleared by the AND of two reset synchronizers'
@@ -133,7 +143,8 @@ Open, and known weaknesses:
   estimate. Their power is counted twice over: sign-off adds the specification's assumed 8 mW to each instance on top of
   the power that the SRAM's own Liberty gives at the workload's activity, 14.1 mW a macro and 169.3 mW in all (SO11). The
   power and IR drop figures are therefore more cautious than the specification's assumption of 8 mW a macro.
-- Global routing leaves 158 tracks over capacity in 154 gcells, which the detailed router clears with no violation.
+- In release 1.0 global routing leaves 158 tracks over capacity in 154 gcells (main's R136: 2 tracks), which the
+  detailed router clears with no violation.
   The cause-level fix (the clock rule on the longer tree nets only) was not taken for release 1.0
   ([runs/routing.rst](runs/routing.rst), section 5). Two slack figures quoted by the review of the signed-off layouts
   (+0.056 ns and +0.498 ns) are in none of R23's reports and stay unexplained (section 6 there).
