@@ -164,7 +164,7 @@ port-hold-target-fault:
 
 # The revision B change times the base with revision B's port constraints
 # once the profile pins stand on the south edge, before it repairs
-# anything (the "pins moved" line of its report, laypnr's timer). The base
+# anything (the "pins moved" line of its report, the layout tool's timer). The base
 # must give in_ and out_ 0.30 ns and the profile ports 0.15 ns there.
 REVB_BASE_REPORT      = $(REVB_REPORTS)/5_5_revb.txt
 REVB_BASE_SAMPLE_MIN  = 0.30
