@@ -189,6 +189,10 @@ release 1.1 targets of insertion, slew and lane placement. Missed, and listed si
 5 Not checked, or open
 ----------------------
 
+``.ci/run`` from a clean clone of commit 26bc009, with an empty build folder and an empty HOME, passed in 34.6 minutes.
+It rebuilt R136 and B136 byte for byte (5815dd64... and 99722797...) and ran ``check-clock-tree``, ``check-clock-slew``
+and revision B's ``check-route`` as listed items, each printed as open.
+
 The list below gives what is open or was not checked.
 
 - Revision B is not signed off: it misses setup at its ``in_`` budget (section 4). Neither revision was run with the
