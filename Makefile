@@ -61,9 +61,11 @@ ci: function reset-unknown reset-unknown-fault place early check-floorplan check
 # A check that fails under a row of its own in signoff/pending is open, as
 # make signoff and the sign-off run treat their listed items: it still
 # runs and prints its figure, and CI goes on
+listed = grep -q "^$(1)[[:space:]]" signoff/pending
+
 listed-%:
 	@$(MAKE) --no-print-directory $* || \
-	    { grep -q "^$*[[:space:]]" signoff/pending && echo "$*: open, listed in signoff/pending"; }
+	    { $(call listed,$*) && echo "$*: open, listed in signoff/pending"; }
 
 # Revision B's change on the routed database, its route check and its
 # equivalence with the RTL
@@ -332,7 +334,7 @@ signoff: $(LAYOUT_TARGET)
 	signoff run $(CONFIG) -j $(THREADS) --record || echo "signoff run" >> $(SIGNOFF_MISSES)
 	for check in $(SIGNOFF_CHECKS); do \
 	    $(MAKE) --no-print-directory REVISION=$(REVISION) $$check || \
-	    if grep -q "^$$check[[:space:]]" signoff/pending; then echo "$$check" >> $(SIGNOFF_OPEN); \
+	    if $(call listed,$$check); then echo "$$check" >> $(SIGNOFF_OPEN); \
 	    else echo "$$check" >> $(SIGNOFF_MISSES); fi; \
 	done
 	@if [ -s $(SIGNOFF_OPEN) ]; then echo "signoff: open, listed in signoff/pending:"; cat $(SIGNOFF_OPEN); fi

@@ -136,13 +136,7 @@ proc clone_driver {name} {
     set block  [ord::get_db_block]
     set inst   [$block findInst $name]
     set master [$inst getMaster]
-    set output {}
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set output $iterm
-        }
-    }
-    set net [$output getNet]
+    set net    [output_net $inst]
     set loads {}
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
@@ -238,6 +232,30 @@ proc check_legalized {names} {
     return $kept
 }
 
+# The net that a cell's output drives
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return {}
+}
+
+# A clkbuf_16 at location (um) that takes load_pins off net and drives
+# them on a clock net of its own with net's rule; returns its name, which
+# is the given one with a number after it
+proc clock_buffer {net load_pins location name} {
+    set name [get_full_name [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+        -load_pins $load_pins -location $location -buffer_name $name -net_name "${name}_net"]]
+    set new_net [output_net [[ord::get_db_block] findInst $name]]
+    $new_net setSigType CLOCK
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $new_net setNonDefaultRule [$net getNonDefaultRule]
+    }
+    return $name
+}
+
 # A clock gate at its largest size can't be sized or cloned. Where it is
 # over the limit into the single buffer or inverter that starts the tree
 # behind it, which the passes may have sized up for that tree's own
@@ -252,12 +270,7 @@ proc gate_buffer {name} {
     if {![string match "sky130_fd_sc_hd__sdlclkp_*" [[$inst getMaster] getName]]} {
         return {}
     }
-    set net {}
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set net [$iterm getNet]
-        }
-    }
+    set net [output_net $inst]
     set loads {}
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
@@ -277,25 +290,10 @@ proc gate_buffer {name} {
         lappend load_pins [get_pins [$load getName]/[[$iterm getMTerm] getName]]
     }
     incr ::gate_buffers
-    set buffer_name "eco_clock_gate_$::gate_buffers"
     set units [$block getDbUnitsPerMicron]
     lassign [$inst getLocation] x y
-    # The new cell's name is the given one with a number after it
-    set buffer_name [get_full_name [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
-        -load_pins $load_pins \
-        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
-        -buffer_name $buffer_name -net_name "${buffer_name}_net"]]
-    set buffer [$block findInst $buffer_name]
-    foreach iterm [$buffer getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set new_net [$iterm getNet]
-            $new_net setSigType CLOCK
-            if {[$net getNonDefaultRule] ne "NULL"} {
-                $new_net setNonDefaultRule [$net getNonDefaultRule]
-            }
-        }
-    }
-    return $buffer_name
+    return [clock_buffer $net $load_pins [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+        "eco_clock_gate_$::gate_buffers"]
 }
 
 # A driver at its largest size that can't be cloned, whose net over the
@@ -312,12 +310,7 @@ proc wire_repeater {name} {
     if {[dict exists $::repeated $name] || ![regexp {__(clk)?(buf|inv)_} [[$inst getMaster] getName]]} {
         return {}
     }
-    set net {}
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set net [$iterm getNet]
-        }
-    }
+    set net [output_net $inst]
     set load_pins {}
     set sum_x 0
     set sum_y 0
@@ -340,20 +333,7 @@ proc wire_repeater {name} {
     lassign [$inst getLocation] x y
     set middle_x [expr {($x + double($sum_x) / $count) / 2.0 / $units}]
     set middle_y [expr {($y + double($sum_y) / $count) / 2.0 / $units}]
-    set buffer_name "eco_clock_repeat_$::repeaters"
-    set buffer_name [get_full_name [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
-        -load_pins $load_pins -location [list $middle_x $middle_y] \
-        -buffer_name $buffer_name -net_name "${buffer_name}_net"]]
-    foreach iterm [[$block findInst $buffer_name] getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set new_net [$iterm getNet]
-            $new_net setSigType CLOCK
-            if {[$net getNonDefaultRule] ne "NULL"} {
-                $new_net setNonDefaultRule [$net getNonDefaultRule]
-            }
-        }
-    }
-    return $buffer_name
+    return [clock_buffer $net $load_pins [list $middle_x $middle_y] "eco_clock_repeat_$::repeaters"]
 }
 
 # Under CLOCK_SLEW_RULE=1 a tree net over the limit that has no
