@@ -249,6 +249,18 @@ export SCAN_HOLD_MIN        ?= 0
 export SETUP_ECO_FUNCTIONAL ?= 0
 endif
 
+# PORT_TREE_SHORTCUTS=1 has that stage move each sink of an in_ port's
+# buffer tree that a shorter way through the tree would bring more than
+# PORT_TREE_SAVING (um of weighted wire) nearer the pin onto a buffer of
+# its own there (port_trees.tcl). On R136 five sinks of in_valid hung
+# 4.7 mm of chain behind their pin and missed revision B's budget (SO54).
+ifeq ($(PLAN),1.1)
+export PORT_TREE_SHORTCUTS ?= 1
+else
+export PORT_TREE_SHORTCUTS ?= 0
+endif
+export PORT_TREE_SAVING ?= 500
+
 # ================================================================
 # Timing repair
 # ================================================================

@@ -16,6 +16,7 @@
 # PLATFORM_DIR, SLOW_LIB_FILES, FAST_LIB_FILES, MIN_ROUTING_LAYER,
 # MAX_ROUTING_LAYER, NUM_CORES, FILL_CELLS) and from ROUTED_REPAIR_TCL,
 # SETUP_ECO_MARGIN, HOLD_ECO_MARGIN, SETUP_ECO_OPTIONS, SETUP_ECO_FUNCTIONAL,
+# PORT_TREE_SHORTCUTS, PORT_TREE_SAVING,
 # BASE_REPAIR, BASE_REPAIR_STAGE, BASE_REPAIR_SDC, BASE_REPAIR_MARGIN,
 # PORT_HOLD_FLOOR, PORT_HOLD_SDC, HOLD_ECO_FLOOR, SCAN_HOLD_MIN,
 # CONSTRAINTS_SDC, ECO_REPORT, ECO_DRC and ECO_SPEF.
@@ -131,6 +132,25 @@ if {$::env(SCAN_HOLD_MIN) > 0} {
     set moved [lindex [route_new_cells $guards $::env(ECO_DRC)] 0]
     extract_wires
     note "scan inputs: [llength $guards] delay cells under $::env(SCAN_HOLD_MIN) ns of hold, $moved cells moved"
+    note "after them: setup [worst max], hold [worst min]"
+}
+
+# PORT_TREE_SHORTCUTS=1 gives the sinks of the sample inputs' buffer
+# trees that hang behind a detour a buffer of their own nearer the pin
+# (port_trees.tcl), before the port budgets are repaired
+if {$::env(PORT_TREE_SHORTCUTS)} {
+    source [file join [file dirname [info script]] port_trees.tcl]
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    source [file join [file dirname [info script]] global_route.tcl]
+    global_route -start_incremental
+    set inputs {}
+    foreach port [get_ports in_*] {
+        lappend inputs [get_full_name $port]
+    }
+    set shortcuts [port_tree_shortcuts [lsort $inputs] $::env(PORT_TREE_SAVING)]
+    lassign [route_new_cells $shortcuts $::env(ECO_DRC)] moved rerouted
+    extract_wires
+    note "port trees: $moved cells moved, $rerouted nets rerouted"
     note "after them: setup [worst max], hold [worst min]"
 }
 

@@ -213,7 +213,7 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb
 CLOCK_SLEW_LIMIT = $(shell sed -n 's/^set_max_transition \([0-9.]*\) -clock_path.*/\1/p' $(PROJECT_ROOT)/flow/cts_setup.tcl)
 ECO_DRC     = $(FLOW_REPORTS)/5_4_eco_drc.rpt
 ECO_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/, eco_clock_slew.tcl eco_common.tcl extract_wires.tcl test_trees.tcl global_route.tcl \
-    cts_setup.tcl lane_groups.tcl) $(CLOCK_LAYERS_TCL) $(if $(ROUTED_REPAIR_TCL),$(PROJECT_ROOT)/flow/eco_setup.tcl $(ROUTED_REPAIR_TCL) \
+    cts_setup.tcl lane_groups.tcl) $(CLOCK_LAYERS_TCL) $(if $(ROUTED_REPAIR_TCL),$(PROJECT_ROOT)/flow/eco_setup.tcl $(PROJECT_ROOT)/flow/port_trees.tcl $(ROUTED_REPAIR_TCL) \
     $(PROJECT_ROOT)/constraints/base_repair.sdc $(PROJECT_ROOT)/constraints/port_hold.sdc)
 ECO_SCRIPTS += $(if $(filter-out 0,$(POWER_RECOVERY)),$(PROJECT_ROOT)/flow/eco_power.tcl $(PROJECT_ROOT)/flow/power_recovery.tcl)
 
