@@ -36,16 +36,25 @@ PYTHON       ?= python3
 # Revision B's change holds its electrical repair before routing to the
 # nets of the moved pins under plan 1.1 (REVB_REPAIR_SCOPE=moved,
 # eco/revb.tcl).
+# HOLD_GUARD_MIN above 0 puts a delay cell beside each register whose data
+# or scan data input has less hold than that at ff (ns), where its setup
+# at ss keeps HOLD_GUARD_SETUP (ns), as the last change on the routed
+# base (eco_hold.tcl). Sign-off read R136's worst hold at +0.090 ns
+# (SO53), under release 1.1's goal of 0.10 ns, where the layout's timer
+# read +0.099 ns.
 ifeq ($(PLAN),1.1)
 export POWER_RECOVERY        ?= grt
 export CLOCK_SLEW_FILL_CHECK ?= 1
 export REVB_REPAIR_SCOPE     ?= moved
+export HOLD_GUARD_MIN        ?= 0.12
 else
 export POWER_RECOVERY        ?= 0
 export CLOCK_SLEW_FILL_CHECK ?= 0
+export HOLD_GUARD_MIN        ?= 0
 export REVB_REPAIR_SCOPE     ?= all
 endif
 export CLOCK_SLEW_REPEAT     ?= 0
+export HOLD_GUARD_SETUP      ?= 1.0
 
 RTL_FILES := $(addprefix $(PROJECT_ROOT)/, $(shell cd $(PROJECT_ROOT) && $(PYTHON) -c \
     'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
@@ -216,6 +225,7 @@ ECO_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/, eco_clock_slew.tcl eco_common.t
     cts_setup.tcl lane_groups.tcl) $(CLOCK_LAYERS_TCL) $(if $(ROUTED_REPAIR_TCL),$(PROJECT_ROOT)/flow/eco_setup.tcl $(PROJECT_ROOT)/flow/port_trees.tcl $(ROUTED_REPAIR_TCL) \
     $(PROJECT_ROOT)/constraints/base_repair.sdc $(PROJECT_ROOT)/constraints/port_hold.sdc)
 ECO_SCRIPTS += $(if $(filter-out 0,$(POWER_RECOVERY)),$(PROJECT_ROOT)/flow/eco_power.tcl $(PROJECT_ROOT)/flow/power_recovery.tcl)
+ECO_SCRIPTS += $(if $(filter-out 0,$(HOLD_GUARD_MIN)),$(PROJECT_ROOT)/flow/eco_hold.tcl)
 
 CLOCK_SLEW_LAST_PASS = $(if $(filter 1,$(CLOCK_SLEW_REPEAT)),$(if $(filter 1,$(CLOCK_SLEW_FILL_CHECK)),both,main),$(if $(filter 1,$(CLOCK_SLEW_FILL_CHECK)),fill))
 
@@ -243,6 +253,10 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(call content,$(E
 	ECO_SPEF=$(FLOW_RESULTS)/5_4_eco_scratch.spef \
 	    $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_clock_slew.tcl RUN_LOG_NAME_STEM=5_4_last_eco > /dev/null)
 	$(if $(CLOCK_SLEW_LAST_PASS),grep "^fill round\|^result:" $(FLOW_REPORTS)/5_4_last_eco.txt)
+	$(if $(filter-out 0,$(HOLD_GUARD_MIN)),ECO_REPORT=$(FLOW_REPORTS)/5_4_hold_eco.txt ECO_DRC=$(FLOW_REPORTS)/5_4_hold_eco_drc.rpt \
+	ECO_SPEF=$(FLOW_RESULTS)/5_4_eco_scratch.spef \
+	    $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_hold_eco > /dev/null)
+	$(if $(filter-out 0,$(HOLD_GUARD_MIN)),grep "^hold guards:\|^result:" $(FLOW_REPORTS)/5_4_hold_eco.txt)
 	cp $(FLOW_RESULTS)/5_4_eco.odb $@
 	$(ORFS) do-5_route.sdc
 	grep "^result:" $(FLOW_REPORTS)/5_4_eco.txt
