@@ -124,15 +124,15 @@ revision B figures.
 ~~~~~~~~~~~~~~~~~
 
 The views handed to the top are release 1.0's, and the figures above are theirs. Main differs in one RTL mend of the
-register port's reset (section 5 and Fold engine: interface, section 3.2) and lays the block out again (layout R136,
+register port's reset (section 5 and Fold engine: interface, section 3.2) and lays the block out again (layout R139,
 records in ``runs/``, ``port_reset_layout.rst``). It keeps release 1.0's physical abstract: the outline, every pin of both
 revisions (layer, shape and place), the SRAMs' places and orientations, the power grid with its met5 straps and the LEF
 view's pins and outline, as ``make check-abstract`` shows. The netlist has four flops more and a new scan order
-(section 8). Revision A of R136 meets every limit of the specification in sign-off (SO53). Revision B on it misses setup
-at its ``in_`` budget of 4.5 ns by 0.554 ns (SO54), so main's revision B views are not for hand-off, and no view of main
-replaces release 1.0's until both revisions are signed off.
+(section 8). Revision A of R139 meets every limit of the specification in sign-off (SO55) and misses release 1.1's
+power, area and wire goals; revision B on it (B138) is signed off (SO56, SIGNOFF PASS). Neither revision's run with the
+release bars was finished, so no view of main replaces release 1.0's.
 
-Revision A's insertion and port registers on R136, from SO53 (``make clock-insertion``), are given below. Against
+Revision A's insertion and port registers on R136, from SO53 (R139's, in SO55, are within 0.02 ns of them) (``make clock-insertion``), are given below. Against
 release 1.0, the reference latency of ``clk`` is 0.29, 0.18 and 0.11 ns later at ss, tt and ff, and that of
 ``cfg_clk`` 0.47, 0.28 and 0.17 ns later.
 

@@ -102,8 +102,8 @@ grow nor be cloned (``CLOCK_SLEW_REPEATER``) brought the main rounds to the limi
 ``check-clock-slew`` is listed in ``signoff/pending`` with these figures. ``make ci`` runs it as a listed item: it
 prints its figure and CI goes on.
 
-4 The layout
-------------
+4 The first layout: R136 and B136
+---------------------------------
 
 R136 is ``make route`` at commit 8f799f2, and its final DEF (5815dd64...) came out the same from the first build of those
 settings and from a clean checkout of commit fbfff40 with an empty build folder (CI's build). Its routed report:
@@ -186,7 +186,66 @@ release 1.1 targets of insertion, slew and lane placement. Missed, and listed si
 ``excerpts/views_r136_b136.txt``.
 
 
-5 Not checked, or open
+5 Revision B's input paths and the hold goal
+--------------------------------------------
+
+Revision B's miss was traced in R136's databases stage by stage, by walking the buffer tree of ``in_valid`` from its
+pin. At the end of placement the tree was short: the input buffer at 208 um from the west pin, the sinks near the pin
+first, the east beams' clock gates last. The tree stage moves each clock gate to the centre of its registers
+(``flow/clock_trunk.tcl``), which spreads the feed's six beam gates from x = 315 um to x = 3,476 um, and its timing
+repair then grew the tree as one chain: 2.4 mm east along y = 1,240 um to the gate of beam 3, and from there 2.3 mm
+back west to six sinks near the pin (the clock gates of beams 0, 1 and 2, the side gate, ``s1_valid`` and the logic of
+``s1_apply``). Those six were the five endpoints that SO54 read under zero, and the worst, beam 0's gate at x = 315 um,
+hung 4.7 mm of chain behind a pin 0.7 mm away. No later stage changes a tree's shape: the routed setup stage could only
+size its cells, from -0.826 to -0.724 ns at revision B's budgets.
+
+The routed setup stage now first walks each ``in_`` port's tree (``flow/port_trees.tcl``, ``PORT_TREE_SHORTCUTS``),
+prices each sink by the tree's wire length from the pin to a cell that could drive it plus twice the distance from that
+cell to the sink, and moves a sink that a cell of the same polarity would bring more than 500 um nearer onto a
+``buf_8`` of its own beside that cell. Tree cells left without a load are taken out. The clock slew ECO's last pass
+then resizes tree cells after that stage's hold repair, and sign-off had read R136's worst hold at ff at +0.090 ns
+(SO53), under release 1.1's goal of 0.10 ns, where the layout's timer read +0.099 ns. A last stage
+(``flow/eco_hold.tcl``, ``HOLD_GUARD_MIN``) puts a ``dlygate4sd1_1`` beside each register whose D or SCD input keeps
+under 0.12 ns of hold at ff, where its setup at ss keeps at least 1.0 ns.
+
+R138 is the first of these on R136's routed database (a worktree of commit c7d1e3b with the scripts of commit 12210ab, run from the
+slew ECO's main rounds), and B137 its revision B change. R139 is ``make route`` at commit 5d88745, with both stages,
+and B138 ``make revb`` on it. The routed setup stage's report, at revision B's budgets with the base check's margins
+(``in_`` 4.8 ns, ``out_`` 5.3 ns) and then at the functional ones:
+
+======  ===============================  ======================  ===================  ==========  ===========
+Run     Port trees                       Base budgets, before    After their repair   Setup       Hold ff
+======  ===============================  ======================  ===================  ==========  ===========
+R136    none                             -0.835 ns               -0.756 ns            +0.436 ns   +0.060 ns
+R138    6 sinks, 3 buffers, 14 cells     -0.373 ns               -0.003 ns            +0.686 ns   +0.060 ns
+R139    the same as R138                 -0.373 ns               -0.003 ns            +0.686 ns   +0.060 ns
+======  ===============================  ======================  ===================  ==========  ===========
+
+The hold column is the stage's own, before the slew ECO's last pass. On the routed report R138 reads setup +0.675 ns
+and hold +0.099 ns at ff, and R139, whose hold stage put 16 delay cells in (setup 7.3 to 7.7 ns at each, none left
+for want of setup), +0.675 ns and +0.120 ns. The base check passes on both (``in_`` +0.350 ns, ``out_`` +0.284 ns at
+revision B's budgets, against -0.522 and -0.104 ns on R136). Revision B's change read the base at ``in_`` +0.789 ns,
+``out_`` +0.514 ns and profile +0.491 ns once its pins moved (B136: +0.005, +0.365, +0.405 ns), and its route check
+passed on B137 with setup +0.192 ns.
+
+6 Sign-off of R139 and B138
+---------------------------
+
+SO55 (``make signoff`` on R139, commit 5d88745) meets every limit of the specification: setup +0.660 ns at ss
+(``u_reset_sync`` to the profile output's pin gate), hold +0.105 ns at ff, DRC 0, LVS clean, 269.8 mW, IR drop 0.61%.
+Its goals check failed on release 1.1's listed power (100.53 mW), cell area (1,273,065 um2) and wire length (6.923 m),
+and on the rows of the setup and hold goals, which now pass (``nothing fails under the pending row``); those rows were
+taken out after it (commit 0c393da). Every project check passed but the listed ones: clock tree (the SRAM pin, +0.440
+ns), clock slew (0.168 ns, 5 pins), and the targets of insertion, slew, lane placement and overflow. The base check
+passed (``in_`` +0.350 ns, ``out_`` +0.284 ns at revision B's budgets). Excerpt: ``excerpts/signoff_so55_a.txt``.
+
+SO56 (``make signoff REVISION=b`` on B138, commit 0c393da) gives SIGNOFF PASS with nothing pending: setup +0.259 ns at
+ss (``profile_ready``), ``in_`` +0.426 ns, ``out_`` +0.661 ns, hold +0.105 ns at ff, 121 cells added, 52 resized and 52
+moved (0.199%), ``frozen`` passed. Its project checks passed but the listed clock tree, clock slew, insertion, slew and
+lane placement targets; the base target passed (``in_`` +0.789 ns). Excerpt: ``excerpts/signoff_so56_b.txt``; views:
+``excerpts/views_r139_b138.txt``.
+
+7 Not checked, or open
 ----------------------
 
 ``.ci/run`` from a clean clone of commit 26bc009, with an empty build folder and an empty HOME, passed in 34.6 minutes.
@@ -195,9 +254,9 @@ and revision B's ``check-route`` as listed items, each printed as open.
 
 The list below gives what is open or was not checked.
 
-- Revision B is not signed off: it misses setup at its ``in_`` budget (section 4). Neither revision was run with the
-  release bars.
-- The clock tree misses the flow's 0.15 ns limit at ss on the maximum rules (7 pins, 0.168 ns), and one SRAM clock
+- Neither revision was run to the end with the release bars: revision B's release run was started after SO56 and
+  stopped unfinished when the session's time ran out; revision A's would fail on its listed goals.
+- The clock tree misses the flow's 0.15 ns limit at ss on the maximum rules (R139: 5 pins, 0.168 ns), and one SRAM clock
   pin lies 0.440 ns after the flops' median at ss against the clock tree check's 0.30 ns. Both are listed.
 - No test fails without the request synchronizer's half of the RTL mend (section 1).
 - Synthesis warns (SV-265) that the two synchronizer flops of each side of the crossing are cleared by the AND of two

@@ -232,6 +232,12 @@ R137  trial           GDS        +0.345     0      +0.082 ff      2 tracks      
 SO53  R136            sign-off   +0.360     --     +0.090 ff      --            0    1.271        port_reset_layout
 B136  fbfff40         GDS        +0.195 P   0      --             --            --   --           port_reset_layout
 SO54  B136            sign-off   -0.554 B   --     +0.090 ff      --            0    1.272        port_reset_layout
+R138  c7d1e3b, trial  GDS        +0.675     0      +0.099 ff      2 tracks      0    1.273        port_reset_layout
+B137  trial           GDS        +0.192 B   0      +0.099 ff      --            0    --           port_reset_layout
+R139  5d88745         GDS        +0.675     0      +0.120 ff      2 tracks      0    1.273        port_reset_layout
+B138  5d88745         GDS        +0.192 B   0      +0.121 ff      --            0    --           port_reset_layout
+SO55  R139            sign-off   +0.660     --     +0.105 ff      --            0    1.273        port_reset_layout
+SO56  B138            sign-off   +0.259 B   --     +0.105 ff      --            0    1.275        port_reset_layout
 ====  ==============  =========  =========  =====  =============  ============  ===  ===========  ===================
 
 R1 to SO2 are of 2026-12-25 and R10 to SO14 of 2026-12-26. R10 to R16, R19 and R20 tried changes to the clock tree and R17 and R18 to
@@ -347,4 +353,10 @@ R137 with the ECO's main rounds aiming 8 ps lower. R136 is ``make route`` at com
 ``make signoff`` on R136 and of ``make signoff REVISION=b`` on B136, from commit fbfff40 in the build that made R136:
 SO53 fails on release 1.1's goals alone, SO54 on setup at revision B's ``in_`` budget as well. No run with the release
 bars was made on them.
-
+R138 and B137 are trials of the routed setup stage's port tree shortcuts on R136's routed database. R139 is ``make
+route`` at commit 5d88745 (final DEF d21476ce..., sha1) and B138 ``make revb`` on it (7b449dd3...); a clean clone of
+that commit with an empty build folder and HOME passed ``.ci/run`` in 34.5 minutes and gave both DEFs byte for byte.
+SO55 is ``make signoff`` on R139 (fails on release 1.1's power, area and wire goals and on two pending rows that its
+passing setup and hold goals left stale, since taken out); SO56 is ``make signoff REVISION=b`` on B138 at commit
+0c393da: SIGNOFF PASS. The runs with the release bars were started on B138 and stopped unfinished when the session's
+time ran out.
