@@ -35,8 +35,8 @@ IR drop) and misses only release 1.1's listed power, area and wire goals, so it 
 two pending rows of goals that now pass, taken out since. The runs with the release bars were not finished, so main's
 views do not replace release 1.0's ([record](runs/port_reset_layout.rst), sections 5 and 6).
 
-The routed tree misses the flow's own 0.15 ns clock-path slew limit at the slow corner: 0.168 ns at 7 pins, read on
-the kit's maximum rules (5 pins on R139), after seven trials (`signoff/pending`, and the record's section 3). One SRAM's clock pin lies
+The routed tree misses the flow's own 0.15 ns clock-path slew limit at the slow corner: 0.168 ns at 5 pins (R139), read on
+the kit's maximum rules, after seven trials (`signoff/pending`, and the record's section 3). One SRAM's clock pin lies
 0.440 ns after the flops' median at ss, against the clock tree check's 0.30 ns, behind a repeater of the slew ECO
 (listed as well). Release 1.1 was not made.
 Its targets stay in `signoff/pending` with their attempts and causes: standard-cell power (90 mW), cell area (1,230,000
@@ -125,8 +125,8 @@ Open, and known weaknesses:
   ns at 5 pins of three gated trees, with tt and ff inside it (R139; `check-clock-slew` in `signoff/pending`). Release
   1.0's 0.148 ns was read on the platform's typical rules, on which main's layout before the mend read 0.147 ns and the
   maximum rules 0.165 ns. Sign-off's own limit, 0.15 ns at the registers at the typical corner, is met.
-- Margins under 150 ps: in release 1.0 revision B's `profile_ready` input keeps +0.118 ns at the slow corner, and on
-  main's layout it keeps +0.259 ns (SO56).
+- Margins under 150 ps: in release 1.0 revision B's `profile_ready` input keeps +0.118 ns at the slow corner (main's
+  layout: +0.259 ns, SO56), and on main's layout hold keeps +0.105 ns at ff in both revisions (SO55, SO56).
 - The request synchronizer's half of the reset mend (cleared by `cfg_rst_n`) is caught by no test: at the 160 ns
   minimum reset that level clears long before the port can raise a new request, so the ports do not show it.
 - Synthesis warns that each synchronizer flop of the register port is cleared by the AND of two reset synchronizers'
