@@ -333,7 +333,7 @@ A read returns the value that the register holds in one cycle of ``clk`` between
 ``cfg_ack`` rises at the third to seventh rising edge of ``cfg_clk`` after the first edge that sees ``cfg_req`` high, when
 ``cfg_req`` was low at the two edges before that one. A global register or a coefficient takes 3 edges, a lane register
 4 to 6, and a staging write held behind an apply (section 7.2) at most 7. A request raised sooner after ``cfg_ack``
-falls can be taken one edge later.
+falls, or first seen at the first rising edge of ``cfg_clk`` after ``rst_n`` rises, can take one edge more.
 
 7.2 Outcomes where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -270,8 +270,8 @@ estimates.
 4.2 Resets
 ~~~~~~~~~~
 
-Each domain has one ``reset_synchronizer``. Its reset input is asserted asynchronously and released at the second rising
-edge of the domain's clock, and the first transfer that the domain can accept is at the third. A second
+Each reset has a ``reset_synchronizer`` on its own clock. Its reset input is asserted asynchronously and released at the
+second rising edge of that clock, and the first transfer that the domain can accept is at the third. A second
 ``reset_synchronizer`` of each reset, on the other domain's clock, clears the register port's synchronizer in that
 domain: ``rst_n`` the acknowledge synchronizer on ``cfg_clk``, and ``cfg_rst_n`` the request synchronizer on ``clk``. An
 acknowledge that the sample domain raised just before ``rst_n`` fell then never finishes the access, which the sample
