@@ -128,9 +128,12 @@ register port's reset (section 5 and Fold engine: interface, section 3.2) and la
 records in ``runs/``, ``port_reset_layout.rst``). It keeps release 1.0's physical abstract: the outline, every pin of both
 revisions (layer, shape and place), the SRAMs' places and orientations, the power grid with its met5 straps and the LEF
 view's pins and outline, as ``make check-abstract`` shows. The netlist has four flops more and a new scan order
-(section 8). Revision A of R139 meets every limit of the specification in sign-off (SO55) and misses release 1.1's
-power, area and wire goals; revision B on it (B138) is signed off (SO56, SIGNOFF PASS). Neither revision's run with the
-release bars was finished, so no view of main replaces release 1.0's.
+(section 8). Neither revision of main's layout is signed off: on the clock tree that both share, the project's clock
+slew check fails at the slow corner (0.168 ns at 5 pins against the 0.15 ns clock-path limit) and its clock tree check
+at one SRAM clock pin (0.440 ns after the flops' median against 0.30 ns), and revision A (R139) also misses release
+1.1's power, area and wire goals. The sign-off runs give revision A FAIL on those goals alone (SO55) and revision B
+(B138) SIGNOFF PASS (SO56). Neither revision's run with the release bars was finished, so no view of main replaces
+release 1.0's.
 
 Revision A's insertion and port registers on R136, from SO53 (R139's, in SO55, are within 0.02 ns of them) (``make clock-insertion``), are given below. Against
 release 1.0, the reference latency of ``clk`` is 0.29, 0.18 and 0.11 ns later at ss, tt and ff, and that of

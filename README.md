@@ -28,17 +28,18 @@ corner on the kit's maximum rules, as sign-off and the views read it), and the s
 met3 and met4 and puts repeaters on nets whose driver can't grow ([record](runs/port_reset_layout.rst)). The routed setup
 stage also gives the sinks of an input's buffer tree that hang behind a detour a buffer of their own nearer the pin,
 and a last stage puts delay cells on the shortest hold paths. The layouts are R139 and B138 (commit 5d88745;
-[revision B](runs/routed_revb_1.1.png)), rebuilt byte for byte by a clean checkout's CI build. **Revision B is signed
-off: SO56 gives SIGNOFF PASS** (setup +0.259 ns at ss, hold +0.105 ns at ff, 0.199% of cells disturbed). Revision A
-(SO55) meets every limit of the specification (setup +0.660 ns, hold +0.105 ns, DRC 0, LVS clean, 269.8 mW, 0.61% of
-IR drop) and misses only release 1.1's listed power, area and wire goals, so it is not signed off; its run also failed on
-two pending rows of goals that now pass, taken out since. The runs with the release bars were not finished, so main's
-views do not replace release 1.0's ([record](runs/port_reset_layout.rst), sections 5 and 6).
+[revision B](runs/routed_revb_1.1.png)), rebuilt byte for byte by a clean checkout's CI build. **Neither revision is
+signed off.** The project's clock slew check fails on the tree that both revisions share, 0.168 ns at 5 pins at the
+slow corner on the kit's maximum rules against the flow's 0.15 ns clock-path limit, after seven trials, and its clock
+tree check fails at one SRAM clock pin (lane 1, north), 0.440 ns after the flops' median at ss against 0.30 ns, behind a
+repeater of the slew ECO; revision A also misses release 1.1's power, area and wire goals. All of these are listed in
+`signoff/pending` with their causes. The sign-off runs themselves give revision B SIGNOFF PASS (SO56: setup +0.259 ns at
+ss, hold +0.105 ns at ff, 0.199% of cells disturbed), and fail revision A on those goals alone (SO55: setup +0.660 ns,
+hold +0.105 ns, DRC 0, LVS clean, 269.8 mW, 0.61% of IR drop; the run also failed on two rows of goals that now pass,
+taken out since). The runs with the release bars were not finished, so main's views do not replace release 1.0's
+([record](runs/port_reset_layout.rst), sections 3, 5 and 6).
 
-The routed tree misses the flow's own 0.15 ns clock-path slew limit at the slow corner: 0.168 ns at 5 pins (R139), read on
-the kit's maximum rules, after seven trials (`signoff/pending`, and the record's section 3). One SRAM's clock pin lies
-0.440 ns after the flops' median at ss, against the clock tree check's 0.30 ns, behind a repeater of the slew ECO
-(listed as well). Release 1.1 was not made.
+Release 1.1 was not made.
 Its targets stay in `signoff/pending` with their attempts and causes: standard-cell power (90 mW), cell area (1,230,000
 um2), wire length (6.2 m), `clk` insertion (3.9 ns), the routed tree's slew (0.14 ns), global-route overflow (0) and
 the lanes' registers in their columns (80%). They stand in the sign-off configuration as goals and in `make signoff` as
@@ -108,17 +109,16 @@ Closed:
   port budgets, the hand-off views with each revision's budgets, the worst paths against the sign-off run, and clock
   insertion.
 - The register port's reset mend with the test that failed before it, every check and change on the routed database
-  reading each corner on its own wire rules, and both revisions laid out again (R139, B138), with revision B signed off (SO56, SIGNOFF PASS), revision A meeting
-  every limit of the specification in sign-off (SO55, which fails release 1.1's goals only) and both revisions' views
-  rebuilt and checked.
+  reading each corner on its own wire rules, and both revisions laid out again (R139, B138), with a whole sign-off run
+  and every project check of each (SO55, SO56) and both revisions' views rebuilt and checked.
 - Closure records: the global-route overflow by place and its causes, the slack from global route to sign-off
   ([runs/routing.rst](runs/routing.rst)), and the worst path of each kind of endpoint
   ([runs/signoff_whole.rst](runs/signoff_whole.rst), section 7).
 
 Open, and known weaknesses:
 
-- Revision A on main's layout (SO55) is not signed off: release 1.1's power, area and wire goals are missed and listed.
-  Neither revision's run with the release bars was finished.
+- Revision A on main's layout (SO55) misses release 1.1's power, area and wire goals (listed). Neither revision's run
+  with the release bars was finished.
 - One SRAM clock pin (lane 1, north) arrives 0.440 ns after the flops' median at ss, against the clock tree check's
   0.30 ns, behind a repeater that the slew ECO put on its path after the SRAM clock delays were aimed.
 - The routed tree misses the flow's 0.15 ns clock-path slew limit at the slow corner on the kit's maximum rules: 0.168
