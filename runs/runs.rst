@@ -238,6 +238,12 @@ R139  5d88745         GDS        +0.675     0      +0.120 ff      2 tracks      
 B138  5d88745         GDS        +0.192 B   0      +0.121 ff      --            0    --           port_reset_layout
 SO55  R139            sign-off   +0.660     --     +0.105 ff      --            0    1.273        port_reset_layout
 SO56  B138            sign-off   +0.259 B   --     +0.105 ff      --            0    1.275        port_reset_layout
+R140  622f1a9         GDS        +0.675     0      +0.120 ff      2 tracks      0    1.273        release_1.0.1
+SO57  R140            sign-off   +0.660     --     +0.105 ff      --            0    1.273        release_1.0.1
+SO58  R140            sign-off   +0.660     --     +0.105 ff      --            0    1.273        release_1.0.1
+B139  622f1a9         GDS        +0.192 B   0      +0.121 ff      --            0    --           release_1.0.1
+SO59  B139            sign-off   +0.259 B   --     +0.105 ff      --            0    1.275        release_1.0.1
+SO60  B139            sign-off   +0.259 B   --     +0.105 ff      --            0    1.275        release_1.0.1
 ====  ==============  =========  =========  =====  =============  ============  ===  ===========  ===================
 
 R1 to SO2 are of 2026-12-25 and R10 to SO14 of 2026-12-26. R10 to R16, R19 and R20 tried changes to the clock tree and R17 and R18 to
@@ -359,4 +365,6 @@ that commit with an empty build folder and HOME passed ``.ci/run`` in 34.5 minut
 SO55 is ``make signoff`` on R139 (fails on release 1.1's power, area and wire goals and on two pending rows that its
 passing setup and hold goals left stale, since taken out); SO56 is ``make signoff REVISION=b`` on B138 at commit
 0c393da: SIGNOFF PASS. The runs with the release bars were started on B138 and stopped unfinished when the session's
-time ran out.
+time ran out. R140, SO57 and SO58, B139, SO59 and SO60 are release 1.0.1, ``make release THREADS=14`` from a clean
+checkout of commit 622f1a9: R140's final DEF is R139's byte for byte and B139's B138's; SO57 and SO59 are the recorded
+whole runs, SO58 and SO60 those with the release bars.
