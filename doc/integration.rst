@@ -73,8 +73,9 @@ Ports                                       Clock        Revision A             
 ==========================================  ===========  ======================  ======================
 
 The block's clock insertion, from the ``clk`` and ``cfg_clk`` pins to its registers, is given below for each corner in
-``func``, from SO10's reports on revision A (``make clock-insertion``, ``runs/excerpts/clock_insertion_a.txt``).
-Revision B's tree is revision A's, and SO9 gives the same figures. The reference latency is that of the register whose
+``func``, as release 1.0 gave it, from SO10's reports on revision A (``make clock-insertion``,
+``runs/excerpts/clock_insertion_a_release_1.0.txt``); the views handed to the top now are release 1.0.1's, whose figures
+section 3.1 gives. Revision B's tree is revision A's, and SO9 gives the same figures. The reference latency is that of the register whose
 clock pin the constraints use as the reference of the port delays, and the Liberty views carry it as the clock latency
 of every port arc.
 
@@ -120,33 +121,35 @@ the wire delay plus the block's hold margins at the fast corner (``out_`` +0.36 
 A's budgets leave no time for that connection (4.72 ns against 3.6 ns), although revision A is laid out to meet the
 revision B figures.
 
-3.1 Main's layout
+3.1 Release 1.0.1
 ~~~~~~~~~~~~~~~~~
 
-The views handed to the top are release 1.0's, and the figures above are theirs. Main differs in one RTL mend of the
-register port's reset (section 5 and Fold engine: interface, section 3.2) and lays the block out again (layout R139,
-records in ``runs/``, ``port_reset_layout.rst``). It keeps release 1.0's physical abstract: the outline, every pin of both
-revisions (layer, shape and place), the SRAMs' places and orientations, the power grid with its met5 straps and the LEF
-view's pins and outline, as ``make check-abstract`` shows. The netlist has four flops more and a new scan order
-(section 8). Neither revision of main's layout is signed off: on the clock tree that both share, the project's clock
-slew check fails at the slow corner (0.168 ns at 5 pins against the 0.15 ns clock-path limit) and its clock tree check
-at one SRAM clock pin (0.440 ns after the flops' median against 0.30 ns), and revision A (R139) also misses release
-1.1's power, area and wire goals. The sign-off runs give revision A FAIL on those goals alone (SO55) and revision B
-(B138) SIGNOFF PASS (SO56). Neither revision's run with the release bars was finished, so no view of main replaces
-release 1.0's.
+The views handed to the top are release 1.0.1's (commit 622f1a9, record in ``runs/``, ``release_1.0.1.rst``), built from
+main's layouts: revision A's R140 and revision B's B139, byte for byte the layouts R139 and B138. The release differs
+from release 1.0 in one RTL mend of the register port's reset (section 5 and Fold engine: interface, sections 3.2 and
+7.2) and lays the block out again (``port_reset_layout.rst``). It keeps release 1.0's physical abstract: the outline,
+every pin of both revisions (layer, shape and place), the SRAMs' places and orientations, the power grid with its met5
+straps and the LEF view's pins and outline, as ``make check-abstract`` shows. The netlist has four flops more and a new
+scan order (section 8). Neither revision is signed off: on the clock tree that both share, the project's clock slew
+check fails at the slow corner (0.168 ns at 5 pins against the 0.15 ns clock-path limit) and its clock tree check at one
+SRAM clock pin (0.440 ns after the flops' median against 0.30 ns), and revision A also misses release 1.1's power, area
+and wire goals. The release's sign-off runs leave revision A open on those goals (SO57) and fail it on them with the
+release bars (SO58), and give revision B SIGNOFF PASS in both its runs (SO59, SO60), whose checks leave out
+the project's two clock checks. Every other check of the sign-off command and of the project passed in them.
 
-Revision A's insertion and port registers on R136, from SO53 (R139's, in SO55, are within 0.02 ns of them) (``make clock-insertion``), are given below. Against
-release 1.0, the reference latency of ``clk`` is 0.29, 0.18 and 0.11 ns later at ss, tt and ff, and that of
-``cfg_clk`` 0.47, 0.28 and 0.17 ns later.
+The release's insertion and port registers of revision A, from SO57 (``make clock-insertion``,
+``runs/excerpts/clock_insertion_a_release_1.0.1.txt``), are given below; revision B's, from SO59
+(``clock_insertion_b_release_1.0.1.txt``), differ from them by at most 0.006 ns. Against release 1.0, the reference latency of
+``clk`` is 0.29, 0.18 and 0.11 ns later at ss, tt and ff, and that of ``cfg_clk`` 0.47, 0.27 and 0.17 ns later.
 
 ================  ===========  ======  =============  ========  ========  =================
 Corner            Clock        Sinks   Insertion min  Median    Max       Reference latency
 ================  ===========  ======  =============  ========  ========  =================
-``ss_100C_1v60``  ``clk``      22,853  4.914 ns       5.164 ns  5.876 ns  5.167 ns
-``ss_100C_1v60``  ``cfg_clk``  87      1.946 ns       1.958 ns  2.033 ns  1.978 ns
-``tt_025C_1v80``  ``clk``      22,853  2.802 ns       2.931 ns  3.337 ns  2.935 ns
-``tt_025C_1v80``  ``cfg_clk``  87      1.101 ns       1.106 ns  1.138 ns  1.118 ns
-``ff_n40C_1v95``  ``clk``      22,853  1.904 ns       1.994 ns  2.278 ns  2.000 ns
+``ss_100C_1v60``  ``clk``      22,853  4.916 ns       5.166 ns  5.876 ns  5.169 ns
+``ss_100C_1v60``  ``cfg_clk``  87      1.945 ns       1.956 ns  2.033 ns  1.982 ns
+``tt_025C_1v80``  ``clk``      22,853  2.802 ns       2.932 ns  3.361 ns  2.936 ns
+``tt_025C_1v80``  ``cfg_clk``  87      1.101 ns       1.106 ns  1.138 ns  1.112 ns
+``ff_n40C_1v95``  ``clk``      22,853  1.903 ns       1.995 ns  2.292 ns  2.000 ns
 ``ff_n40C_1v95``  ``cfg_clk``  87      0.739 ns       0.747 ns  0.765 ns  0.750 ns
 ================  ===========  ======  =============  ========  ========  =================
 
@@ -155,24 +158,24 @@ The port registers lie close to the reference, as the next table shows.
 ================  ====================  ===========  =========  =================  ===================
 Corner            Port registers        Clock        Registers  Latency            Against reference
 ================  ====================  ===========  =========  =================  ===================
-``ss_100C_1v60``  ``in_`` capture       ``clk``      203        5.035 to 5.224 ns  -0.133 to +0.057 ns
-``ss_100C_1v60``  ``out_`` launch       ``clk``      202        5.047 to 5.310 ns  -0.121 to +0.142 ns
-``ss_100C_1v60``  ``profile_`` capture  ``clk``      11         4.995 to 5.159 ns  -0.172 to -0.009 ns
-``ss_100C_1v60``  ``profile_`` launch   ``clk``      66         5.073 to 5.119 ns  -0.094 to -0.049 ns
-``ss_100C_1v60``  ``cfg_`` capture      ``cfg_clk``  51         1.946 to 1.978 ns  -0.032 to +0.000 ns
-``ss_100C_1v60``  ``cfg_`` launch       ``cfg_clk``  33         1.969 to 2.033 ns  -0.009 to +0.055 ns
-``tt_025C_1v80``  ``in_`` capture       ``clk``      203        2.846 to 2.979 ns  -0.089 to +0.044 ns
-``tt_025C_1v80``  ``out_`` launch       ``clk``      202        2.848 to 3.037 ns  -0.087 to +0.102 ns
-``tt_025C_1v80``  ``profile_`` capture  ``clk``      11         2.844 to 2.934 ns  -0.091 to -0.001 ns
-``tt_025C_1v80``  ``profile_`` launch   ``clk``      66         2.875 to 2.904 ns  -0.060 to -0.031 ns
-``tt_025C_1v80``  ``cfg_`` capture      ``cfg_clk``  51         1.101 to 1.121 ns  -0.017 to +0.003 ns
-``tt_025C_1v80``  ``cfg_`` launch       ``cfg_clk``  33         1.118 to 1.138 ns  +0.000 to +0.019 ns
-``ff_n40C_1v95``  ``in_`` capture       ``clk``      203        1.932 to 2.039 ns  -0.068 to +0.040 ns
-``ff_n40C_1v95``  ``out_`` launch       ``clk``      202        1.931 to 2.079 ns  -0.069 to +0.079 ns
-``ff_n40C_1v95``  ``profile_`` capture  ``clk``      11         1.935 to 2.002 ns  -0.065 to +0.002 ns
-``ff_n40C_1v95``  ``profile_`` launch   ``clk``      66         1.965 to 1.983 ns  -0.035 to -0.016 ns
-``ff_n40C_1v95``  ``cfg_`` capture      ``cfg_clk``  51         0.739 to 0.753 ns  -0.010 to +0.003 ns
-``ff_n40C_1v95``  ``cfg_`` launch       ``cfg_clk``  33         0.746 to 0.765 ns  -0.004 to +0.015 ns
+``ss_100C_1v60``  ``in_`` capture       ``clk``      203        5.036 to 5.232 ns  -0.133 to +0.063 ns
+``ss_100C_1v60``  ``out_`` launch       ``clk``      202        5.047 to 5.299 ns  -0.122 to +0.130 ns
+``ss_100C_1v60``  ``profile_`` capture  ``clk``      11         4.996 to 5.162 ns  -0.173 to -0.007 ns
+``ss_100C_1v60``  ``profile_`` launch   ``clk``      66         5.074 to 5.120 ns  -0.094 to -0.049 ns
+``ss_100C_1v60``  ``cfg_`` capture      ``cfg_clk``  51         1.945 to 1.977 ns  -0.037 to -0.006 ns
+``ss_100C_1v60``  ``cfg_`` launch       ``cfg_clk``  33         1.968 to 2.033 ns  -0.014 to +0.051 ns
+``tt_025C_1v80``  ``in_`` capture       ``clk``      203        2.846 to 2.984 ns  -0.089 to +0.048 ns
+``tt_025C_1v80``  ``out_`` launch       ``clk``      202        2.848 to 3.031 ns  -0.088 to +0.095 ns
+``tt_025C_1v80``  ``profile_`` capture  ``clk``      11         2.844 to 2.937 ns  -0.092 to +0.001 ns
+``tt_025C_1v80``  ``profile_`` launch   ``clk``      66         2.876 to 2.905 ns  -0.059 to -0.031 ns
+``tt_025C_1v80``  ``cfg_`` capture      ``cfg_clk``  51         1.101 to 1.120 ns  -0.011 to +0.008 ns
+``tt_025C_1v80``  ``cfg_`` launch       ``cfg_clk``  33         1.119 to 1.138 ns  +0.007 to +0.026 ns
+``ff_n40C_1v95``  ``in_`` capture       ``clk``      203        1.932 to 2.041 ns  -0.068 to +0.041 ns
+``ff_n40C_1v95``  ``out_`` launch       ``clk``      202        1.931 to 2.075 ns  -0.069 to +0.075 ns
+``ff_n40C_1v95``  ``profile_`` capture  ``clk``      11         1.935 to 2.003 ns  -0.065 to +0.003 ns
+``ff_n40C_1v95``  ``profile_`` launch   ``clk``      66         1.966 to 1.984 ns  -0.035 to -0.016 ns
+``ff_n40C_1v95``  ``cfg_`` capture      ``cfg_clk``  51         0.739 to 0.752 ns  -0.011 to +0.003 ns
+``ff_n40C_1v95``  ``cfg_`` launch       ``cfg_clk``  33         0.746 to 0.765 ns  -0.003 to +0.015 ns
 ================  ====================  ===========  =========  =================  ===================
 
 4 Supply
@@ -253,7 +256,7 @@ shift      1            1              40 ns both           Scan shift at 25 MHz
 
 There are 16 chains, chain *i* from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 hold the ``clk`` domain and shift on
 ``clk``, and chain 15 holds the ``cfg_clk`` domain and shifts on ``cfg_clk``. Chains 0 to 14 hold 1,523 or 1,524 flops each and chain
-15 holds 85, 22,936 in all (run R9), and the netlist view gives their order. On main's layout (section 3.1) chain 15
+15 holds 85, 22,936 in all (run R9), and the netlist view gives their order. In release 1.0.1 (section 3.1) chain 15
 holds 87, 22,940 in all, in another order, since the register port's reset mend added four flops and the block was
 placed again. With ``test_mode`` high every clock gate is open. In
 functional use the top holds ``scan_en`` and ``test_mode`` at 0.

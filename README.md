@@ -28,16 +28,22 @@ corner on the kit's maximum rules, as sign-off and the views read it), and the s
 met3 and met4 and puts repeaters on nets whose driver can't grow ([record](runs/port_reset_layout.rst)). The routed setup
 stage also gives the sinks of an input's buffer tree that hang behind a detour a buffer of their own nearer the pin,
 and a last stage puts delay cells on the shortest hold paths. The layouts are R139 and B138 (commit 5d88745;
-[revision B](runs/routed_revb_1.1.png)), rebuilt byte for byte by a clean checkout's CI build. **Neither revision is
-signed off.** The project's clock slew check fails on the tree that both revisions share, 0.168 ns at 5 pins at the
-slow corner on the kit's maximum rules against the flow's 0.15 ns clock-path limit, after seven trials, and its clock
-tree check fails at one SRAM clock pin (lane 1, north), 0.440 ns after the flops' median at ss against 0.30 ns, behind a
-repeater of the slew ECO; revision A also misses release 1.1's power, area and wire goals. All of these are listed in
-`signoff/pending` with their causes. The sign-off runs themselves give revision B SIGNOFF PASS (SO56: setup +0.259 ns at
-ss, hold +0.105 ns at ff, 0.199% of cells disturbed), and fail revision A on those goals alone (SO55: setup +0.660 ns,
-hold +0.105 ns, DRC 0, LVS clean, 269.8 mW, 0.61% of IR drop; the run also failed on two rows of goals that now pass,
-taken out since). The runs with the release bars were not finished, so main's views do not replace release 1.0's
-([record](runs/port_reset_layout.rst), sections 3, 5 and 6).
+[revision B](runs/routed_revb_1.1.png)), rebuilt byte for byte by a clean checkout's CI build.
+
+**Release 1.0.1** is commit 622f1a9, made from main's layouts as release 1.0 was made: from a clean checkout of it, with
+an empty build folder, `make release` rebuilt R139 and B138 byte for byte (as R140 and B139), ran each revision's
+recorded sign-off with every project check and its fault (SO57, SO59), then a whole run with the release bars (SO58,
+SO60), and built and checked both revisions' hand-off views ([release record](runs/release_1.0.1.rst)). Its views are
+those handed to the top ([integration notes](doc/integration.rst), section 3.1, with its clock insertion and port
+registers), in place of release 1.0's, whose register port has the fault above. **Neither revision is signed off.** The project's clock slew check fails on the tree that both revisions
+share, 0.168 ns at 5 pins at the slow corner on the kit's maximum rules against the flow's 0.15 ns clock-path limit,
+after seven trials, and its clock tree check fails at one SRAM clock pin (lane 1, north), 0.440 ns after the flops'
+median at ss against 0.30 ns, behind a repeater of the slew ECO; revision A also misses release 1.1's power, area and
+wire goals. All of these are listed in `signoff/pending` with their causes, and the release record lists them as what
+fails. The sign-off runs leave revision A open on those goals (SO57: setup +0.660 ns, hold +0.105 ns at ff, DRC 0, LVS
+clean, 269.8 mW, 0.61% of IR drop) and fail it on them with the release bars (SO58); revision B gets SIGNOFF PASS from both
+its recorded run (SO59: setup +0.259 ns at ss, hold +0.105 ns at ff, 0.199% of cells disturbed) and its run with the
+release bars (SO60), whose checks leave out the project's two clock checks that fail.
 
 Release 1.1 was not made.
 Its targets stay in `signoff/pending` with their attempts and causes: standard-cell power (90 mW), cell area (1,230,000
@@ -48,35 +54,35 @@ main's `make route PLAN=1.0` lays out release 1.0's plan with the mended RTL and
 
 ## Targets and results
 
-The table gives each target of the specification against main's sign-off runs: revision A's from SO55 and the project
-checks of the same `make signoff` (commit 5d88745, layout R139), revision B's from SO56 and its checks (commit 0c393da,
-layout B138). Release 1.0's figures, all met, stand in its [record](runs/release_1.0.rst). Run names refer to the records in
+The table gives each target of the specification against release 1.0.1's sign-off runs, from a clean checkout of commit
+622f1a9: revision A's from SO57 and the project checks of the same `make signoff` (layout R140, byte for byte R139),
+revision B's from SO59 and its checks (layout B139, byte for byte B138). Release 1.0's figures, all met, stand in its [record](runs/release_1.0.rst). Run names refer to the records in
 [runs/](runs/).
 
 | Target (specification) | Required | Revision A | Revision B | Run |
 |---|---|---|---|---|
-| Sample clock `clk`, setup at ss_100C_1v60, 270 ps uncertainty, 5% OCV | 9.09 ns, slack >= 0 | +0.660 ns | +0.259 ns (`profile_ready`) | SO55, SO56 |
-| Hold at every corner, 50 ps uncertainty | slack >= 0 | +0.105 ns at ff | +0.105 ns at ff | SO55, SO56 |
-| Register-port clock `cfg_clk`, asynchronous | 40 ns | met, crossings +5.992 ns | met | SO55, SO56 |
-| Scan shift (`shift` mode) at 25 MHz | 40 ns | +5.991 ns at ss, hold +0.105 ns at ff | +5.991 ns at ss, hold +0.105 ns at ff | SO55, SO56 |
-| Sample input `in_*`, west edge | A: 3.6 ns, B: 4.5 ns input delay | +1.326 ns | +0.426 ns | SO55, SO56 |
-| Pass-through `out_*`, east edge | A: 4.1 ns, B: 5.0 ns output delay | +1.562 ns | +0.661 ns | SO55, SO56 |
-| Profile bus `profile_*` | 4.5 ns in and out; A: east edge, B: south edge, eastern third | +0.777 ns in, +2.506 ns out | +0.259 ns in, +1.074 ns out | SO55, SO56 |
-| Register port `cfg_*`, north edge | 20 ns in and out | +17.128 ns in, +16.816 ns out | the same | SO55, SO56 |
+| Sample clock `clk`, setup at ss_100C_1v60, 270 ps uncertainty, 5% OCV | 9.09 ns, slack >= 0 | +0.660 ns | +0.259 ns (`profile_ready`) | SO57, SO59 |
+| Hold at every corner, 50 ps uncertainty | slack >= 0 | +0.105 ns at ff | +0.105 ns at ff | SO57, SO59 |
+| Register-port clock `cfg_clk`, asynchronous | 40 ns | met, crossings +5.992 ns | met | SO57, SO59 |
+| Scan shift (`shift` mode) at 25 MHz | 40 ns | +5.991 ns at ss, hold +0.105 ns at ff | +5.991 ns at ss, hold +0.105 ns at ff | SO57, SO59 |
+| Sample input `in_*`, west edge | A: 3.6 ns, B: 4.5 ns input delay | +1.326 ns | +0.426 ns | SO57, SO59 |
+| Pass-through `out_*`, east edge | A: 4.1 ns, B: 5.0 ns output delay | +1.562 ns | +0.661 ns | SO57, SO59 |
+| Profile bus `profile_*` | 4.5 ns in and out; A: east edge, B: south edge, eastern third | +0.777 ns in, +2.506 ns out | +0.259 ns in, +1.074 ns out | SO57, SO59 |
+| Register port `cfg_*`, north edge | 20 ns in and out | +17.128 ns in, +16.816 ns out | the same | SO57, SO59 |
 | Pass-through latency | at most 4 cycles pin to pin, fixed | exactly 4 cycles, 414 cycles of random input | the same | pass-latency |
-| Throughput | 1 sample per beam per cycle | 1.0 (lowest lane) | the same netlist | SO55 bench |
-| Flush of six lanes | at most 1,536 cycles | 1,536 | the same netlist | SO55 bench |
-| Die area (outline frozen with the RTL) | at most 7,855,000 um2, about 2.5:1, 55% starting utilization | 7,854,453 um2, 4519.04 x 1738.08 um, 2.60:1, 54.9% | the same outline | SO55, floorplan check |
-| Planned size | about 80,000 cells, `LANES` 3 to 6 | 70,372 synthesized cells at `LANES` = 6 | the same | SO55 |
+| Throughput | 1 sample per beam per cycle | 1.0 (lowest lane) | the same netlist | SO57 bench |
+| Flush of six lanes | at most 1,536 cycles | 1,536 | the same netlist | SO57 bench |
+| Die area (outline frozen with the RTL) | at most 7,855,000 um2, about 2.5:1, 55% starting utilization | 7,854,453 um2, 4519.04 x 1738.08 um, 2.60:1, 54.9% | the same outline | SO57, floorplan check |
+| Planned size | about 80,000 cells, `LANES` 3 to 6 | 70,372 synthesized cells at `LANES` = 6 | the same | SO57 |
 | Full scan, clock gating | every flop on a chain | 22,940 scan flops on 16 chains, 671 clock gates; a pattern shifts through every chain | the same | floorplan check, scan-shift |
 | Clock tree slew | 0.15 ns at every tree pin, every corner and mode (the flow's limit) | **0.168 ns at ss** on the kit's maximum rules, 5 pins over, missed; 0.099 ns at tt, 0.072 ns at ff | the same tree | check-clock-slew |
 | Clock insertion `clk` (for the top) | given to the top | 5.16, 2.93, 1.99 ns at ss, tt, ff (median) | the same tree | clock-insertion |
-| Power, workload activity | reported | 269.8 mW: 169.2 mW of SRAM, 100.5 mW of standard cells | 269.8 mW | SO55, SO56 |
-| Static IR drop, fed at the met5 strap ends | within 3% per rail | 0.61% (11.0 mV), an estimate | 0.61% | SO55, SO56 |
-| DRC (density rules included), LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | SO55, SO56 |
-| Equivalence of the layout netlist with the RTL | proved | proved | proved | SO55, SO56, CI |
-| Revision B: profile bus moved, other pins, clock trees and logic frozen | 67 pins moved, no other change | | 33 pins at the last south gap, 34 at the east corridor; 0 other changes | SO56 frozen |
-| Revision B: disturbed standard cells | at most 4% | | 121 added, 52 resized, 52 moved: 225 cells, 0.199% | SO56 frozen |
+| Power, workload activity | reported | 269.8 mW: 169.2 mW of SRAM, 100.5 mW of standard cells | 269.8 mW | SO57, SO59 |
+| Static IR drop, fed at the met5 strap ends | within 3% per rail | 0.61% (11.0 mV), an estimate | 0.61% | SO57, SO59 |
+| DRC (density rules included), LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | SO57, SO59 |
+| Equivalence of the layout netlist with the RTL | proved | proved | proved | SO57, SO59, CI |
+| Revision B: profile bus moved, other pins, clock trees and logic frozen | 67 pins moved, no other change | | 33 pins at the last south gap, 34 at the east corridor; 0 other changes | SO59 frozen |
+| Revision B: disturbed standard cells | at most 4% | | 121 added, 52 resized, 52 moved: 225 cells, 0.199% | SO59 frozen |
 | Hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC | built and consistent | three corners, two modes | three corners, two modes | make views |
 
 The run names are those of [runs/runs.rst](runs/runs.rst). `check-*`, `pass-latency`, `clock-insertion` and
@@ -109,16 +115,16 @@ Closed:
   port budgets, the hand-off views with each revision's budgets, the worst paths against the sign-off run, and clock
   insertion.
 - The register port's reset mend with the test that failed before it, every check and change on the routed database
-  reading each corner on its own wire rules, and both revisions laid out again (R139, B138), with a whole sign-off run
-  and every project check of each (SO55, SO56) and both revisions' views rebuilt and checked.
+  reading each corner on its own wire rules, and both revisions laid out again (R139, B138).
+- Release 1.0.1 from one clean checkout of commit 622f1a9: both revisions' recorded and release runs, every project
+  check with its fault, and their hand-off views built and checked ([runs/release_1.0.1.rst](runs/release_1.0.1.rst)).
 - Closure records: the global-route overflow by place and its causes, the slack from global route to sign-off
   ([runs/routing.rst](runs/routing.rst)), and the worst path of each kind of endpoint
   ([runs/signoff_whole.rst](runs/signoff_whole.rst), section 7).
 
 Open, and known weaknesses:
 
-- Revision A on main's layout (SO55) misses release 1.1's power, area and wire goals (listed). Neither revision's run
-  with the release bars was finished.
+- Revision A misses release 1.1's power, area and wire goals (SO57, SO58; listed).
 - One SRAM clock pin (lane 1, north) arrives 0.440 ns after the flops' median at ss, against the clock tree check's
   0.30 ns, behind a repeater that the slew ECO put on its path after the SRAM clock delays were aimed.
 - The routed tree misses the flow's 0.15 ns clock-path slew limit at the slow corner on the kit's maximum rules: 0.168
@@ -126,7 +132,7 @@ Open, and known weaknesses:
   1.0's 0.148 ns was read on the platform's typical rules, on which main's layout before the mend read 0.147 ns and the
   maximum rules 0.165 ns. Sign-off's own limit, 0.15 ns at the registers at the typical corner, is met.
 - Margins under 150 ps: in release 1.0 revision B's `profile_ready` input keeps +0.118 ns at the slow corner (main's
-  layout: +0.259 ns, SO56), and on main's layout hold keeps +0.105 ns at ff in both revisions (SO55, SO56).
+  release 1.0.1: +0.259 ns, SO59), and in release 1.0.1 hold keeps +0.105 ns at ff in both revisions (SO57, SO59).
 - The request synchronizer's half of the reset mend (cleared by `cfg_rst_n`) is caught by no test: at the 160 ns
   minimum reset that level clears long before the port can raise a new request, so the ports do not show it.
 - Synthesis warns that each synchronizer flop of the register port is cleared by the AND of two reset synchronizers'
@@ -208,7 +214,7 @@ hand-off views into `build/views` ([Fold engine: integration notes](doc/integrat
 `make check-port-budgets`, `make reset-unknown`, `make scan-shift`, `make pass-latency`, `make equivalence` and
 `make pictures`, and reports that read the layout or the last sign-off run: `make worst-paths`, `make clock-insertion`,
 `make grt-overflow`, `make grt-slack` and `make lane-placement`. `make release` makes both revisions' recorded and
-release runs one after the other (3.5 hours for release 1.0; 2.9 hours with `THREADS=14` for release 1.1's first release run). Layout stages are redone when the content of their source files
+release runs one after the other (3.5 hours for release 1.0; 2.9 hours with `THREADS=14` for release 1.1's first release run, 4.2 hours for release 1.0.1). Layout stages are redone when the content of their source files
 changes.
 
 Required tools, installed on the build machine: the `signoff` command (the project's sign-off), OpenROAD and
