@@ -75,8 +75,8 @@ Ports                                       Clock        Revision A             
 The block's clock insertion, from the ``clk`` and ``cfg_clk`` pins to its registers, is given below for each corner in
 ``func``, as release 1.0 gave it, from SO10's reports on revision A (``make clock-insertion``,
 ``runs/excerpts/clock_insertion_a_release_1.0.txt``); the views handed to the top now are release 1.0.1's, whose figures
-section 3.1 gives. Revision B's tree is revision A's, and SO9 gives the same figures. The reference latency is that of the register whose
-clock pin the constraints use as the reference of the port delays, and the Liberty views carry it as the clock latency
+section 3.1 gives. Revision B's tree is revision A's, and SO9 gives the same figures. The reference latency is that of
+the register whose clock pin the constraints use as the reference of the port delays, and the Liberty views carry it as the clock latency
 of every port arc.
 
 ================  ===========  ======  =============  ========  ========  =================
@@ -139,8 +139,8 @@ the project's two clock checks. Every other check of the sign-off command and of
 
 The release's insertion and port registers of revision A, from SO57 (``make clock-insertion``,
 ``runs/excerpts/clock_insertion_a_release_1.0.1.txt``), are given below; revision B's, from SO59
-(``clock_insertion_b_release_1.0.1.txt``), differ from them by at most 0.006 ns. Against release 1.0, the reference latency of
-``clk`` is 0.29, 0.18 and 0.11 ns later at ss, tt and ff, and that of ``cfg_clk`` 0.47, 0.27 and 0.17 ns later.
+(``clock_insertion_b_release_1.0.1.txt``), differ from them by at most 0.006 ns. Against release 1.0, the reference
+latency of ``clk`` is 0.29, 0.18 and 0.11 ns later at ss, tt and ff, and that of ``cfg_clk`` 0.47, 0.27 and 0.17 ns later.
 
 ================  ===========  ======  =============  ========  ========  =================
 Corner            Clock        Sinks   Insertion min  Median    Max       Reference latency

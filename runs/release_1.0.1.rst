@@ -37,8 +37,8 @@ SO60         B           ``signoff run --release``                  SIGNOFF PASS
 R140's final DEF is R139's byte for byte (sha1 d21476ce...), and B139's is B138's (7b449dd3...), so the release
 layouts are those that SO55 and SO56 read. Neither recorded run moved a figure of ``runs/signoff.csv``, and each release
 run's ``record`` check found its figures within 2% of it (18 of 18 items in SO58 and in SO60). The ``lock`` check had
-nothing to compare in the release folder, which holds no copy of the locked limits, and is N/A in all four runs, as in
-CI; the limits file that the runs include is the committed one.
+nothing to compare in the release folder, which holds no copy of the locked limits, and is N/A in all four runs; the limits
+file that the runs include is the committed one.
 
 2 What fails
 ------------
